@@ -1,0 +1,227 @@
+Yapok-FHT interface
+===================
+
+This document gives what is seen at the block's ports and registers, fully
+enough to build a testbench from. The arithmetic and the timing rules that it
+names are in the *Yapok-FHT design plan*. ``CHANNELS`` is 2 unless stated.
+
+Ports
+-----
+
+Every port is registered at its pin, and no input reaches an output without a
+register.
+
+=====================  =====  =====  ==========  =================================================
+Port                   Dir    Width  Clock       Use
+=====================  =====  =====  ==========  =================================================
+``core_clk``           in     1                  core clock, 140 MHz
+``core_rst_n``         in     1      async       core reset, active low
+``fe_sample``          in     24     core_clk    two IF samples, lane 0 in bits 11:0
+``fe_hop_strobe``      out    CH     core_clk    one-cycle pulse per hop of channel *ch*
+``fe_gain_step``       out    3      core_clk    front-end attenuation, 6 dB steps
+``ctx_data``           in     64     core_clk    context stream data
+``ctx_valid``          in     1      core_clk    context stream valid
+``ctx_last``           in     1      core_clk    last beat of a context packet
+``ctx_ready``          out    1      core_clk    context stream ready
+``pkt_data``           out    64     core_clk    packet stream data
+``pkt_valid``          out    1      core_clk    packet stream valid
+``pkt_last``           out    1      core_clk    last beat of a data packet
+``pkt_ready``          in     1      core_clk    packet stream ready
+``reg_clk``            in     1                  register clock, 40 MHz, asynchronous
+``reg_rst_n``          in     1      async       register port reset, active low
+``reg_req``            in     1      reg_clk     request level
+``reg_we``             in     1      reg_clk     1 for a write
+``reg_addr``           in     16     reg_clk     byte address
+``reg_wdata``          in     32     reg_clk     write data
+``reg_ack``            out    1      reg_clk     acknowledge level
+``reg_rdata``          out    32     reg_clk     read data, valid while ``reg_ack`` is high
+``scan_en``            in     1      shift       scan enable
+``test_mode``          in     1      static      test mode (clock gates open, resets from pins)
+``scan_in``            in     8      shift       scan chain inputs
+``scan_out``           out    8      shift       scan chain outputs, 0 while ``scan_en`` is low
+=====================  =====  =====  ==========  =================================================
+
+Front end
+---------
+
+``fe_sample`` is captured at every rising edge of ``core_clk``. The pair
+numbering and the hop strobe timing are in the plan (*Sample numbering*, *Hop
+latency*): the strobe of a hop on pair *p* rises after the edge that captures
+pair *p* + 2. ``fe_gain_step`` changes only after the same edge as a strobe.
+The front end applies a new attenuation to samples from 2 *p* +
+``FE_LATENCY`` on, and the bench's stimulus must do the same.
+
+Streams
+-------
+
+Both streams move one 64-bit beat per cycle while valid and ready are both
+high. A beat carries two 32-bit VITA 49 words, the first in bits 63:32. Data
+and ``last`` must stay stable while valid is high and ready is low. While the
+core is in reset ``ctx_ready`` and ``pkt_valid`` are low. ``ctx_ready`` is high
+whenever the parser can take a beat, which is every cycle unless more than four
+table rows are waiting.
+
+Context packets
+~~~~~~~~~~~~~~~
+
+A hop schedule arrives as an extension context packet. Words are numbered from
+0, and *N* is the number of hop entries.
+
+=======  ================================================================
+Word     Content
+=======  ================================================================
+0        header: bits 31:28 = 0101 (extension context), bits 27:20 = 0,
+         bits 19:16 packet count (ignored), bits 15:0 size *S* in words
+1        Stream ID, selects the channel (``CTX_STREAM_ID``)
+2        bits 7:0 entry count *N*, bits 31:8 = 0
+3 + 4i   entry *i*: frequency word
+4 + 4i   entry *i*: dwell length in samples
+5 + 4i   entry *i*: bits 31:16 start phase, bits 15:0 hop time *T*\ [47:32]
+6 + 4i   entry *i*: hop time *T*\ [31:0]
+=======  ================================================================
+
+The parser accepts the packet only if all of these hold: the header's fixed
+bits are as shown, the Stream ID equals ``CTX_STREAM_ID`` of a channel (the
+lowest such channel is taken), 1 ≤ *N* ≤ the channel's free slots, *S* = 3 +
+4\ *N*, and ``ctx_last`` comes with the beat that holds word *S* − 1 and not
+before. As *S* is odd, the low half of the last beat is not used. A packet
+that fails is dropped whole and counted in ``CTX_DROP_COUNT``. A packet that
+runs past word *S* − 1 is discarded up to its ``ctx_last``. An accepted packet
+counts in ``CTX_ACCEPT_COUNT``. Its entries are appended to the channel's list
+in packet order and become eligible 16 pairs after the pair captured at the
+edge that accepted ``ctx_last``.
+
+Data packets
+~~~~~~~~~~~~
+
+Each capture leaves as one signal data packet.
+
+=======  ================================================================
+Word     Content
+=======  ================================================================
+0        header: bits 31:28 = 0001 (signal data with Stream ID), bits
+         27:24 = 0, bits 23:22 = 00 (no integer timestamp), bits 21:20 =
+         01 (sample-count timestamp), bits 19:16 packet count, bits 15:0
+         size 4 + *K*
+1        Stream ID (``PKT_STREAM_ID`` of the channel)
+2        fractional timestamp bits 63:32 (zero)
+3        fractional timestamp bits 31:0
+4 … 3+K  samples, oldest first, each ``{I[15:0], Q[15:0]}``
+=======  ================================================================
+
+The timestamp is the 48-bit epoch of the hop sample that ended the capture,
+zero-extended to 64 bits: word 2 carries bits 63:32 (so its low 16 bits are
+epoch bits 47:32) and word 3 carries epoch bits 31:0. The *K* samples (1 to
+256) are the last *K* output samples before that hop sample. The packet count
+is 4 bits per channel, 0 for the first packet after reset. When 4 + *K* is
+odd the low half of the last beat is 0. ``pkt_last`` marks the last beat.
+Packets from different channels never interleave. Full banks are taken in
+round-robin order, starting after the channel of the previous packet.
+
+Register port
+-------------
+
+An access is a four-phase handshake. The master drives ``reg_addr``,
+``reg_we`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until
+``reg_ack`` rises. ``reg_rdata`` is valid from the edge at which ``reg_ack``
+rises until the master drops ``reg_req``. The port drops ``reg_ack`` after it
+sees ``reg_req`` low, and the master may raise ``reg_req`` again once
+``reg_ack`` is low. Registers are 32 bits at byte addresses that are multiples
+of 4. A read of an unused address returns 0, and a write to it or to a
+read-only register does nothing and is still acknowledged.
+
+Resets
+~~~~~~
+
+* ``core_rst_n`` alone resets the core side: registers, counters, lists,
+  channels, captures and the FIFO. While it is low ``reg_ack`` does not rise. An
+  access that the core had not executed when the reset came is executed once
+  after the reset ends. One that it had executed has its effect on registers
+  that the reset then clears, so it counts as not done. Either way the master
+  gets its acknowledge.
+* ``reg_rst_n`` alone aborts the access in flight on the register side. The
+  access has taken effect exactly once (if the core had already executed it) or
+  not at all, and no acknowledge is given for it. The master must drop
+  ``reg_req``. The port takes a new request only after it has sampled
+  ``reg_req`` low, which it also does during the reset, so a master that holds
+  ``reg_req`` low through the reset can start an access in the first cycle
+  after it. Core state is never changed by ``reg_rst_n``.
+* Both together reset everything, and the first access after both have ended
+  is handled normally.
+
+Order of requests on one resource
+---------------------------------
+
+* Hop table: one access per cycle, in the order scheduler read, parser write,
+  register debug read. A debug read can wait but always completes, because the
+  other two leave idle cycles.
+* A context packet for a channel that is in mid-hop: publication only appends
+  entries, so the hop that is firing and the entry already prefetched are
+  never changed. The new entries follow in list order.
+* A channel enable change near a hop: the new value takes effect at the
+  channel's first hop that fires after the core has seen the write. Which hop
+  that is, for a write that lands within a few cycles of a hop, is free.
+* A counter that counts in the same cycle as a write clears it: the write wins
+  and the count is lost.
+* ``EPOCH_TRIM`` and a detector trim in the same cycle both apply.
+
+Registers
+---------
+
+Counters are 32 bits, saturate at all ones, and are cleared by any write.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+=========  ===================  ======  ===========  ====================================================
+Address    Name                 Access  Reset        Content
+=========  ===================  ======  ===========  ====================================================
+0x0000     ``ID``               RO      0x5946_4854  block identifier
+0x0004     ``CONFIG``           RO      see content  bits 3:0 ``CHANNELS``, bits 15:8 ``LIST_SIZE``
+0x0008     ``CONTROL``          RW      0            bit *ch*: enable of channel *ch*
+0x000C     ``STATUS``           RO      0            bit *ch*: channel *ch* active; bit 8 + *ch*: next entry loaded
+0x0010     ``FE_LATENCY``       RW      16           bits 7:0: front-end latency of a gain change, samples
+0x0014     ``GAIN_HIGH``        RW      0x1000_0000  highest normalized power wanted at the ADC
+0x0018     ``MIN_POWER``        RW      0x0001_0000  least reference power for an estimate
+0x001C     ``GAIN_STEP``        RO      0            bits 2:0: value on ``fe_gain_step``
+0x0020     ``CTX_ACCEPT_COUNT`` RO/W    0            accepted context packets
+0x0024     ``CTX_DROP_COUNT``   RO/W    0            dropped context packets
+0x0028     ``DEBUG_ADDR``       RW      0            bits 7:0: hop table row; a write starts a read
+0x002C     ``DEBUG_DATA_HI``    RO      0            bits 63:32 of the row read
+0x0030     ``DEBUG_DATA_LO``    RO      0            bits 31:0 of the row read
+=========  ===================  ======  ===========  ====================================================
+
+The row read that a ``DEBUG_ADDR`` write starts has completed before any later
+access is executed, so a read of ``DEBUG_DATA_*`` right after it returns the
+row.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel *ch* has its block at 0x0100 + 0x40 · *ch*.
+
+=======  ====================  ======  ===========  ==================================================
+Offset   Name                  Access  Reset        Content
+=======  ====================  ======  ===========  ==================================================
+0x00     ``CTX_STREAM_ID``     RW      0x0000_0100  Stream ID of context packets + *ch*
+                                       + *ch*
+0x04     ``PKT_STREAM_ID``     RW      0x0000_0200  Stream ID of data packets + *ch*
+                                       + *ch*
+0x08     ``EPOCH_HI``          RO      0            bits 15:0: epoch bits 47:32 captured by the last
+                                                    ``EPOCH_LO`` read
+0x0C     ``EPOCH_LO``          RO      0            epoch bits 31:0; a read captures all 48 bits
+0x10     ``EPOCH_TRIM``        RW      0            a write adds the signed value to the epoch counter
+                                                    once; reads return the last value written
+0x14     ``DETECT_CONTROL``    RW      1            bit 0: apply detector trims
+0x18     ``LAST_TRIM``         RO      0            last detector trim, signed (0 when trimming is off)
+0x1C     ``GAIN_REQUEST``      RO      0            bits 2:0: the detector's attenuation request
+0x20     ``LIST_STATUS``       RO      see content  bits 7:0 entries in use, bits 15:8 free slots
+0x24     ``HOP_COUNT``         RO/W    0            hops fired
+0x28     ``LATE_COUNT``        RO/W    0            late hops
+0x2C     ``OVERRUN_COUNT``     RO/W    0            captures dropped because both banks were held
+0x30     ``STARVED_COUNT``     RO/W    0            dwells that ended with no eligible entry
+0x34     ``PACKET_COUNT``      RO/W    0            data packets sent
+=======  ====================  ======  ===========  ==================================================
+
+The epoch read by ``EPOCH_LO`` is the counter of the pair in the input register
+in the cycle in which the core executes the read.

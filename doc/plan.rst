@@ -1,0 +1,415 @@
+Yapok-FHT design plan
+=====================
+
+Yapok-FHT tracks frequency-hopped telemetry carriers in the real IF stream of a
+ground-station digitizer. The ADC runs at 280 MS/s, and the block receives two
+12-bit samples in every cycle of its 140 MHz core clock. Each tracked channel
+mixes its carrier to baseband with a two-lane NCO, decimates by 16 to 17.5 MS/s,
+follows the transmitter's hop timing from the power step at each hop edge, and
+keeps the 256 output samples before every hop edge. A framer sends these
+captures out as VITA 49 signal data packets. Hop schedules arrive as VITA 49.2
+extension context packets, and a 40 MHz register port configures the block and
+reads its status.
+
+The block is one flat level, ``yapok_fht``, in IHP SG13G2. Because it is flat,
+the sign-off's timing is already flat timing, and no separate flat run is
+needed. This document is the specification. The port and register behaviour is
+in the interface document (*Yapok-FHT interface*), and the bit-exact reference
+model in ``model/`` follows this text.
+
+Parameters and number formats
+-----------------------------
+
+=====================  ========================================================
+Item                   Value
+=====================  ========================================================
+``CHANNELS``           2 (1 to 3 allowed, set from the first synthesis)
+IF sample              12-bit two's complement, ``fe_sample[11:0]`` is lane 0
+                       (the earlier sample), ``fe_sample[23:12]`` lane 1
+Epoch counter          48 bits per channel, counts ADC samples
+NCO                    32-bit phase and frequency word, 16-bit sine and cosine
+Mixer output           18-bit I and Q per lane
+Output sample          16-bit I and Q, one 32-bit word ``{I, Q}``
+Hop list               ``LIST_SIZE`` entries per channel: 128 for one channel,
+                       64 for two, 32 for three
+=====================  ========================================================
+
+Sample numbering
+~~~~~~~~~~~~~~~~
+
+The core reset is released through a two-stage synchronizer. If rising edge
+*r* of ``core_clk`` is the first to sample ``core_rst_n`` high, the logic
+leaves reset at edge *r* + 2, and the ``fe_sample`` value captured at that edge
+is pair 0. Pair *p* is the value captured *p* edges later. Its lane 0 is sample
+*n* = 2\ *p* and its lane 1 is sample *n* = 2\ *p* + 1. Every rule below that
+names a pair or a sample uses this numbering, which restarts at every core
+reset.
+
+Data path
+---------
+
+Each channel's path is the input register at the west pins, a copy register
+beside the channel's mixer, the NCO and mixer, the decimator, and then the
+pre-trigger write. The detector taps the mixer output. A channel produces
+exactly one output sample every 8 cycles and the input is never stalled.
+
+Input stage
+~~~~~~~~~~~
+
+``fe_input`` captures ``fe_sample`` in flops at the west pins and copies the
+pair into one register per channel, which is placed beside that channel's
+mixer. Synthesis must keep the copies apart (they are one logical value). The
+hop strobe and gain-step output flops also sit in ``fe_input``.
+
+NCO
+~~~
+
+Each channel holds a frequency word *f* and a phase accumulator. Sample *n* is
+mixed with phase φ(*n*), and φ(*n* + 1) = φ(*n*) + *f* (mod 2\ :sup:`32`). The
+two lanes of a pair use φ and φ + *f*, and the accumulator advances by 2\ *f*
+each cycle. This add with its hop load is a one-cycle loop.
+
+A hop at sample *h* with word *f'* and start phase *s* (the entry's 16-bit
+phase in bits 31:16, zeros below) sets φ(*h*) = *s* and uses *f'* from sample
+*h* on. For a hop on lane 0 the pair uses *s* and *s* + *f'*. For a hop on
+lane 1 the pair uses the old φ and *s*. Before its first hop after reset a
+channel is inactive and produces nothing, so its initial phase is never seen.
+
+Sine and cosine come from a quarter-wave table of 256 entries:
+
+    S(*k*) = round(32767 · sin(2π (*k* + 0.5) / 1024)),  *k* = 0 … 255
+
+with round-half-away-from-zero (all values are positive, so this is
+round-half-up). Let *a* = φ[31:22], *q* = *a*\ [9:8] and *i* = *a*\ [7:0]. Then
+
+=======  ====================
+*q*      sin φ
+=======  ====================
+0        S(*i*)
+1        S(255 − *i*)
+2        −S(*i*)
+3        −S(255 − *i*)
+=======  ====================
+
+and cos φ is sin(φ + 2\ :sup:`30`), that is the same rule with *q* + 1
+(mod 4). Both lie in −32767 … 32767. The half-step offset keeps the table
+symmetric, so no entry needs a special case at the quadrant edges.
+
+Mixer
+~~~~~
+
+The mixer shifts the carrier down, so it multiplies by e\ :sup:`−jφ`:
+
+    I(*n*) = (*x*\ (*n*) · cos φ(*n*) + 256) >>> 9
+
+    Q(*n*) = (−(*x*\ (*n*) · sin φ(*n*)) + 256) >>> 9
+
+where >>> is an arithmetic shift (floor). The products fit 27 bits, and the
+results fit 18 bits (at most 131,069 in magnitude), so no saturation is
+needed. Four 12 x 16 multipliers per channel (two lanes, I and Q) run in two
+pipeline stages.
+
+Decimator
+~~~~~~~~~
+
+The decimator is an order-4 CIC filter decimating by 8, followed by an 11-tap
+halfband filter decimating by 2. The CIC's impulse response *g* is the
+four-fold convolution of eight ones (29 taps, sum 4096). The halfband taps are
+
+    *b* = [3, 0, −25, 0, 150, 256, 150, 0, −25, 0, 3] / 512
+
+Output sample *k* (*k* = 0, 1, 2, …) ends at input sample *n*\ :sub:`k` =
+16\ *k* + 15. Its inputs are masked to the current dwell: with *h* the last hop
+sample of the channel at or before *n*\ :sub:`k`, the masked input *m'*\ (*n*)
+is the mixer output for *h* ≤ *n* ≤ *n*\ :sub:`k` and zero otherwise. Then
+
+    *c*\ (*j*) = (Σ\ :sub:`i=0..28` *g*\ (*i*) · *m'*\ (8\ *j* + 7 − *i*) + 2048) >>> 12
+
+and
+
+    *y*\ (*k*) = sat16((Σ\ :sub:`i=0..10` *B*\ (*i*) · *c*\ (2\ *k* + 1 − *i*) + 1024) >>> 11)
+
+with *B* = [3, 0, −25, 0, 150, 256, 150, 0, −25, 0, 3], applied to I and Q
+separately. ``sat16`` clamps to −32768 … 32767. Each *c*\ (*j*) is computed
+from the same masked input (so *c*\ (*j*) = 0 when 8\ *j* + 7 < *h*), and it
+fits 18 bits. The output gain is 1/4 of the mixer's, so a full-scale 12-bit
+tone gives about 16,384 at the output.
+
+The mask is the flush. In hardware it is carried as a hop mark that travels
+with the samples: each filter stage clears its history when the marked sample
+reaches it, and for a hop on lane 1 the lane-0 sample of the hop pair is
+zeroed. The 8-cycle output phase never stops, so output *k* always ends at
+16\ *k* + 15 and no sample before the hop sample reaches an output after it.
+The output phase is counted from pair 0 on the ungated clock, so it stays
+right across a closed channel gate. Outputs are passed on only while the
+channel is active (see *Channel enable*).
+
+Energy detector and dwell timing
+--------------------------------
+
+The detector measures the power of short block sums of the mixer output, so
+that it sees the step on both sides of the hop edge without the decimator's
+delay. The decimator's flush would hide an early transmitter, because the
+evidence lies on the old frequency just before the edge.
+
+Blocks
+~~~~~~
+
+After a hop at sample *h*, block *j* holds samples *h* + 4\ *j* … *h* + 4\ *j*
++ 3 of the mixer output. A block that the next hop cuts short is discarded.
+For each complete block the complex sum *B* = Σ *m* (I and Q apart, 20 bits) is
+shifted, *b* = *B* >>> 4 (16 bits), and its power is *P* = *b*\ :sub:`I`\ :sup:`2`
++ *b*\ :sub:`Q`\ :sup:`2` (32 bits unsigned). One multiplier per channel
+computes both squares.
+
+Powers are normalized to zero attenuation. With *a* the front-end attenuation
+in effect at the block's first sample (see *Gain step*), the detector uses
+*P*\ :sub:`n` = min(*P* · 4\ :sup:`a`, 2\ :sup:`32` − 1). A block that spans
+the gain change is scaled by the attenuation at its first sample.
+
+Edge estimate
+~~~~~~~~~~~~~
+
+At each hop edge of an active channel the detector compares the 16 complete
+blocks before the edge (pre\ :sub:`0` nearest the edge, pre\ :sub:`15` the
+oldest) with the first 16 blocks after it (post\ :sub:`0` … post\ :sub:`15`).
+It needs all 32, so both dwells must be at least 64 samples long and the
+channel must have been active before the edge. Otherwise there is no estimate.
+
+1. References: *R*\ :sub:`pre` = max(pre\ :sub:`8` … pre\ :sub:`15`) and
+   *R*\ :sub:`post` = max(post\ :sub:`8` … post\ :sub:`15`). If either is below
+   ``MIN_POWER`` there is no estimate.
+2. A block is low when 4 · *P*\ :sub:`n` < *R* of its side (the amplitude is
+   below half).
+3. *e* is the number of low blocks in pre\ :sub:`0`, pre\ :sub:`1`, … before
+   the first block that is not low (at most 8). *l* is the same count over
+   post\ :sub:`0`, post\ :sub:`1`, … (at most 8).
+4. The offset estimate is δ = 4 (*l* − *e*) samples. A positive δ means the
+   transmitter hopped after our edge.
+5. The trim is −δ when trimming is enabled (``DETECT_CONTROL``), else 0.
+
+The estimate's resolution is one block (4 samples), so the loop settles within
+about 4 samples of the transmitter's epoch. The last complete pre-edge block
+can end up to 3 samples before the edge, which the 4-sample resolution
+absorbs.
+
+Trim timing
+~~~~~~~~~~~
+
+For the hop on pair *p*\ :sub:`h`, the estimate is ready in time for pair
+*p*\ :sub:`h` + 48: the counter then steps by 2 + trim instead of 2, so
+E(*p*\ :sub:`h` + 48) = E(*p*\ :sub:`h` + 47) + 2 + trim. The gain request
+(below) is updated at the same point, and ``LAST_TRIM`` records the trim. A
+trim may be any signed amount, including odd ones and ones that carry the
+counter past the next hop time.
+
+Hop scheduler
+-------------
+
+Epoch counters
+~~~~~~~~~~~~~~
+
+Each channel has a 48-bit counter E that gives the epoch of the lane-0 sample
+of the pair in the input register: E(0) = 0 after reset, and E(*p* + 1) = E(*p*)
++ 2 + the trims that take effect at pair *p* + 1 (mod 2\ :sup:`48`). Lane 1 of
+pair *p* has epoch E(*p*) + 1. The counters run on the ungated clock whether
+the channel is active or not. A trim written through ``EPOCH_TRIM`` takes
+effect at a pair a few cycles after the core sees the write.
+
+Hop decision
+~~~~~~~~~~~~
+
+Each channel's list gives its next entry, with hop time *T*. In every cycle the
+scheduler computes the signed 48-bit difference *d* = *T* − E(*p*) for the pair
+*p* in the input register (48-bit wrap, so the horizon is ±2\ :sup:`47`
+samples). The hop fires on the first eligible pair with *d* < 2:
+
+* *d* = 0 or 1: the hop sample is lane *d* of pair *p*.
+* *d* < 0: the hop is late. It fires on lane 0 of pair *p* and ``LATE_COUNT``
+  counts it.
+
+An equality compare would miss a hop after an odd trim, after a trim that
+jumps the hop time, or for an entry that arrives after its time, and an
+unsigned compare fires early at the wrap. The signed difference handles all of
+these.
+
+An entry becomes eligible at the later of two pairs: 16 pairs after the pair
+captured at the edge that accepted the ``ctx_last`` beat of the packet that
+published it, and 8 pairs after the channel's previous hop. A channel that is
+inactive and enabled must also have had its clock gate open for 4 cycles (see
+*Channel enable*). Eligibility is also the point at which a late entry fires,
+so late hops land on a known pair.
+
+Hop latency
+~~~~~~~~~~~
+
+For a hop on pair *p*\ :sub:`h`, captured at edge *t*\ :sub:`0`, the scheduler
+registers its decision at edge *t*\ :sub:`0` + 1. At edge *t*\ :sub:`0` + 2 the
+strobe flop at the west pins rises (``fe_hop_strobe[ch]`` is high for exactly
+one cycle) and the new word and phase are in both lanes of the NCO
+accumulator. The latency from the counter reaching the hop time to both is
+therefore 2 cycles, against the limit of 4. The hop pair itself meets the new
+word because the sample path from the input register to the multipliers is as
+deep as the NCO's path from the decision register.
+
+Dwell length
+~~~~~~~~~~~~
+
+If a channel's current dwell ends (E(*p*) + 1 ≥ *T* + dwell, by the same signed
+compare) before its next entry is eligible, ``STARVED_COUNT`` counts it once
+for that dwell. The channel stays on its frequency until an entry arrives.
+
+Gain step
+~~~~~~~~~
+
+There is one front end, so ``fe_gain_step`` (attenuation in 6 dB steps, 0 to
+7) is shared. At every estimate each detector requests the smallest
+attenuation *a* in 0 … 7 for which *R*\ :sub:`post` / 4\ :sup:`a` ≤
+``GAIN_HIGH`` (7 if none). With every hop strobe of any channel the scheduler
+sets ``fe_gain_step`` to the largest request of the channels that are active
+after that hop, and changes it at no other time. Requests of inactive channels
+are ignored. The new attenuation applies at the ADC to samples *n* ≥ 2
+*p*\ :sub:`s` + ``FE_LATENCY``, where *p*\ :sub:`s` is the pair of the strobe's
+hop. Each detector uses that point to normalize its block powers, so a gain
+step is not taken for a hop edge.
+
+Channel enable
+~~~~~~~~~~~~~~
+
+Software sets ``CONTROL.enable[ch]``. A channel becomes active or inactive only
+at its own hops: at each hop the channel's active state takes the value of its
+enable bit. An inactive channel with its enable bit clear consumes no entries
+and gives no strobes. The channel's clock gate is open while the enable bit is
+set, while the channel is active, and for 64 cycles after a hop that makes it
+inactive, so that the hop's flush reaches the decimator's output and the last
+capture is handed over. A due hop of a channel whose gate has been open for
+fewer than 4 cycles waits, then fires (late if *d* < 0 by then). A capture
+that is waiting when a channel is disabled is still drained.
+
+Context parser and hop table
+----------------------------
+
+The hop table is one 256 x 64 single-port SRAM. Channel *c*'s list holds
+entries *c* · ``LIST_SIZE`` … (*c* + 1) · ``LIST_SIZE`` − 1 and is used as a
+circular list. Entry *e* takes rows 2\ *e* ({frequency word, dwell}) and
+2\ *e* + 1 ({*T*\ [47:0], start phase[15:0]}).
+
+The parser reads extension context packets (format in the interface document).
+It stages a packet's entries only in free slots of the addressed channel's
+list, after checking the announced count against the free space, and publishes
+them at the packet's ``ctx_last`` once every check has passed. A slot is in use
+from its publication until its hop fires. A malformed, truncated or oversized
+packet is dropped whole, counted in ``CTX_DROP_COUNT``, and leaves the live
+list unchanged. After a core reset the lists are empty, and the first beat is
+taken as a header, so a stream that resumes mid-packet is dropped by the
+header checks up to its ``ctx_last``.
+
+Table accesses are granted one per cycle, in the order scheduler read, parser
+write, register debug read. The parser holds up to four rows, so a scheduler
+read does not stall the stream.
+
+Pre-trigger capture and framing
+-------------------------------
+
+Each channel has two 256 x 32 banks. The active bank is written circularly with
+the channel's output samples and counts its valid samples up to 256 since it
+became active. At each hop edge of an active channel the outputs with
+*n*\ :sub:`k` below the hop sample belong to the ending capture and the rest to
+the next. If the capture holds at least one sample and the other bank is free,
+the banks swap and the full bank is offered to the framer, with the epoch of
+the hop sample as its timestamp. If the other bank is still held by the
+framer, the capture is dropped whole, ``OVERRUN_COUNT`` counts it, and the
+active bank restarts with a count of zero. A capture of zero samples sends
+nothing. Each bank has its own clock gate, fed from the trunk, enabled for a
+write or a framer read.
+
+The framer holds the full or free state of every bank as levels. It takes full
+banks in round-robin order over the channels, reads one word a cycle, oldest
+first, and writes 64-bit packet words into the output FIFO (two 256 x 32
+two-port SRAMs holding the high and low halves). The FIFO drives ``pkt_*``
+through an output register. A bank is free again once its last word has been
+read.
+
+Register port
+-------------
+
+The register port uses a four-phase request and acknowledge handshake in
+``reg_clk``. The request and acknowledge levels cross between the clocks through
+two-flop synchronizers. Address, data and direction are held stable in
+``reg_clk`` registers with no reset and are qualified by the synchronized
+request. The read data is held in a ``core_clk`` register and qualified by the
+synchronized acknowledge. The registers and counters live in ``core_clk``.
+
+Clocks, resets and modes
+------------------------
+
+=============  ====================  ==========  =====================================
+Clock          Functional period     Shift       Source
+=============  ====================  ==========  =====================================
+``core_clk``   7.143 ns (140 MHz),   40 ns       ADC receiver, west edge
+               6.868 ns after the
+               late change
+``reg_clk``    25 ns, asynchronous   40 ns       register master, north edge
+=============  ====================  ==========  =====================================
+
+Setup uncertainty is 3% of the period (0.214 ns on ``core_clk``, kept in
+absolute terms after the late change) and hold uncertainty 50 ps.
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. ``core_rst_n`` must be low for at least 4
+``core_clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with
+both clocks running. What a reset of one domain alone does is in the interface
+document.
+
+Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Each
+channel gate covers that channel's NCO, mixer, decimator and detector. The
+epoch counters, the scheduler and the pre-trigger control stay on the ungated
+clock. Each bank gate is fed from the trunk, not from the channel gate.
+
+The modes are ``func`` and ``shift``. Every flop is a scan flop, stitched by
+location into eight chains after the first global placement. Chain 7 holds the
+``reg_clk`` domain alone, so no chain mixes clocks. No chain ends on a
+synchronizer's first stage. In ``test_mode`` every clock gate passes the clock
+and each reset comes straight from its pin. In ``shift`` both clocks run at 25
+MHz, ``test_mode`` is 1, the reset pins are inactive, and ``scan_en`` is timed.
+In ``func`` ``scan_en`` and ``test_mode`` are 0, and each ``scan_out`` bit is
+gated by ``scan_en``.
+
+Unit boundaries
+---------------
+
+The port lists of the units are in ``rtl/``. The timing rules at their
+boundaries are these, with edge *t*\ :sub:`0` the one that captures the hop
+pair in the input register.
+
+* ``fe_input``: the pair captured at edge *t* is in ``channel_sample`` after
+  edge *t* + 1. ``fe_hop_strobe`` and ``fe_gain_step`` are the scheduler's
+  ``hop_fire`` and ``gain_step`` one edge later.
+* ``hop_scheduler`` to a channel: ``hop_fire`` and everything that goes with
+  it (``hop_lane``, ``hop_freq``, ``hop_phase``, ``hop_epoch``, ``hop_active``,
+  ``gain_change``, the new ``gain_step``) are registers set at edge
+  *t*\ :sub:`0` + 1, so they are valid in the cycle in which the hop pair is in
+  the channel's copy register. ``hop_epoch`` is the epoch of the hop sample.
+  ``output_phase`` is the copy register's pair number mod 8 in the same cycle.
+* Channel to ``hop_scheduler``: ``estimate_valid`` is a one-cycle pulse in the
+  cycle in which pair *p*\ :sub:`h` + 47 is in the input register (46 cycles
+  after ``hop_fire``), so that the trim lands on pair *p*\ :sub:`h` + 48.
+  ``trim_value`` is signed and is 0 when trimming is off. ``gain_request`` and
+  ``last_trim`` change with it.
+* Channel to ``pretrigger``: ``out_valid`` pulses once for each output sample of
+  an active dwell. ``edge_valid`` pulses once per hop, after the last output
+  before the hop sample and before the first one after it, with the hop's
+  epoch and the channel's new active state.
+* ``pretrigger`` to ``packet_framer``: ``capture_valid`` pulses once per
+  capture of at least one sample. ``bank_busy`` holds a bank from that pulse
+  until the framer has read its last word. A read issued in cycle *c* returns
+  its word in cycle *c* + 2.
+* ``context_parser`` to ``hop_scheduler``: ``publish_valid`` pulses in the cycle
+  after the edge that accepts ``ctx_last`` of an accepted packet. Every row of
+  the packet is in the table within 8 cycles of that pulse, and the scheduler
+  reads no published row earlier.
+* ``hop_table``: a scheduler read in cycle *c* returns its row in cycle *c* + 1.
+  A parser write or debug read is done in the cycle in which it is granted.
+* ``reg_port`` to ``reg_file``: ``access_valid`` is a one-cycle pulse with the
+  access, and ``access_done`` a one-cycle pulse, at least one cycle later, with
+  the read data. A write to ``DEBUG_ADDR`` is done once its row is captured.
