@@ -267,7 +267,7 @@ There is one front end, so ``fe_gain_step`` (attenuation in 6 dB steps, 0 to
 attenuation *a* in 0 … 7 for which *R*\ :sub:`post` / 4\ :sup:`a` ≤
 ``GAIN_HIGH`` (7 if none). With every hop strobe of any channel the scheduler
 sets ``fe_gain_step`` to the largest request of the channels that are active
-after that hop, and changes it at no other time. Requests of inactive channels
+after that hop (0 when none is), and changes it at no other time. Requests of inactive channels
 are ignored. The new attenuation applies at the ADC to samples *n* ≥ 2
 *p*\ :sub:`s` + ``FE_LATENCY``, where *p*\ :sub:`s` is the pair of the strobe's
 hop. Each detector uses that point to normalize its block powers, so a gain
@@ -413,3 +413,17 @@ pair in the input register.
 * ``reg_port`` to ``reg_file``: ``access_valid`` is a one-cycle pulse with the
   access, and ``access_done`` a one-cycle pulse, at least one cycle later, with
   the read data. A write to ``DEBUG_ADDR`` is done once its row is captured.
+
+Shared cells
+~~~~~~~~~~~~
+
+* ``clock_gate`` (``clk``, ``enable``, ``test_mode``, ``gated_clk``): one
+  ``sg13g2_slgcp_1`` as ``u_cell``, with ``test_mode`` on its test enable.
+* ``synchronizer`` (``clk``, ``rst_n``, ``d``, ``q``): two flops, ``meta_q``
+  then ``sync_q``.
+* ``reset_sync`` (``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``): two
+  flops, ``meta_q`` then ``sync_q``, asserted asynchronously and bypassed in
+  test mode.
+* ``sram_sp_256x32``, ``sram_dp_256x32`` and the hop table wrap the kit's
+  macros as ``u_macro``, with the delay inputs tied to 1 and the BIST inputs
+  inactive.
