@@ -174,7 +174,11 @@ At each hop edge of an active channel the detector compares the 16 complete
 blocks before the edge (pre\ :sub:`0` nearest the edge, pre\ :sub:`15` the
 oldest) with the first 16 blocks after it (post\ :sub:`0` … post\ :sub:`15`).
 It needs all 32, so both dwells must be at least 64 samples long and the
-channel must have been active before the edge. Otherwise there is no estimate.
+channel must be active on both sides of the edge. Otherwise there is no
+estimate, and the counter, ``LAST_TRIM`` and the gain request stay as they
+were. The blocks use the mixer output as it is, without the decimator's mask,
+so for a hop on lane 1 the lane-0 sample of the hop pair ends the old dwell's
+last block.
 
 1. References: *R*\ :sub:`pre` = max(pre\ :sub:`8` … pre\ :sub:`15`) and
    *R*\ :sub:`post` = max(post\ :sub:`8` … post\ :sub:`15`). If either is below
@@ -255,9 +259,10 @@ deep as the NCO's path from the decision register.
 Dwell length
 ~~~~~~~~~~~~
 
-If a channel's current dwell ends (E(*p*) + 1 ≥ *T* + dwell, by the same signed
-compare) before its next entry is eligible, ``STARVED_COUNT`` counts it once
-for that dwell. The channel stays on its frequency until an entry arrives.
+If an active channel's current dwell ends (E(*p*) + 1 ≥ *T* + dwell, by the
+same signed compare, with the *T* and dwell of the entry that started the
+dwell) before its next entry is eligible, ``STARVED_COUNT`` counts it once for
+that dwell. A late hop whose dwell has already ended counts at once. The channel stays on its frequency until an entry arrives.
 
 Gain step
 ~~~~~~~~~
@@ -296,7 +301,8 @@ circular list. Entry *e* takes rows 2\ *e* ({frequency word, dwell}) and
 
 The parser reads extension context packets (format in the interface document).
 It stages a packet's entries only in free slots of the addressed channel's
-list, after checking the announced count against the free space, and publishes
+list, after checking the announced count against the free space when word 2
+arrives, and publishes
 them at the packet's ``ctx_last`` once every check has passed. A slot is in use
 from its publication until its hop fires. A malformed, truncated or oversized
 packet is dropped whole, counted in ``CTX_DROP_COUNT``, and leaves the live

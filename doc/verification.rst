@@ -40,7 +40,10 @@ Kind    Meaning                      Argument and data
 0x03    register read and compare    arg bits 15:0 address, data bits 63:32
                                      mask, bits 31:0 expected value.
 0x04    ``pkt_ready`` level          arg bit 0 = level from this edge on.
-0x05    core reset                   arg = cycles low, starting at this edge.
+0x05    core reset                   arg = *L*, cycles low from this edge *e*,
+                                     so edge *e* + *L* is the first to sample
+                                     ``core_rst_n`` high and pair 0 is
+                                     captured at edge *e* + *L* + 2.
 0x06    register port reset          arg = ``reg_clk`` cycles low.
 0x10    expected hop strobe          arg = channel, data bits 31:0 = the edge
                                      that captured the hop pair. The strobe

@@ -1,0 +1,158 @@
+Yapok-FHT design review
+=======================
+
+The plan was reviewed before design work by reviewers who had not written it
+and who were given only the requirements and the plan. They worked concrete
+cases through it by reading and reported only faults that they could show. A
+second reading of the plan added cases R2-1 to R2-5. Each fix below is in the
+specification. The last column names the testbench run (``+test=NAME``) or the
+layout run that must show the fix holds, and it says "planned" where that run
+has not yet passed on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The counter steps by 2. An equality compare misses the hop after an odd
+       trim, after a trim of 2 across the hop time, or for an entry that
+       arrives late, and the channel keeps its frequency until the counter
+       wraps. An unsigned compare fires early at the wrap.
+     - serious
+     - Signed 48-bit difference d = T − E, fire when d < 2 on lane d, a late
+       entry fires on lane 0 and is counted.
+     - ``epoch_edges`` (planned)
+   * - DR-2
+     - An extra register on the scheduler's path or a deeper sine pipeline
+       makes the hop sample meet the old word, and the entry had no start
+       phase.
+     - moderate
+     - The sample path to the multipliers is exactly as deep as the NCO's path
+       from the decision register. The entry carries a 16-bit start phase.
+     - ``hop_lanes`` (planned)
+   * - DR-3
+     - A hop while the channel's gate is closed loses the NCO load and the
+       flush, and a bank gate nested under the channel gate stops a bank that
+       the framer still drains.
+     - serious
+     - Bank gates hang on the trunk. Bank state is held as levels in the
+       framer. Enable changes only at hops, with the gate open ahead of the
+       hop and 64 cycles after a disabling hop.
+     - ``channel_enable`` (planned)
+   * - DR-4
+     - ``reg_rst_n`` clears the held address and data just before the core
+       captures them, so the core performs an access that was never sent.
+     - serious
+     - Held address, data and direction have no reset. Only the request and
+       acknowledge levels are reset.
+     - ``resets`` (planned)
+   * - DR-5
+     - Scan flops in the reset synchronizers clear chains 0 to 6 during shift,
+       and with ``scan_en`` held the capture at the shift clock is never
+       timed.
+     - moderate
+     - Resets come straight from their pins in ``test_mode``. The reset pins
+       are inactive in ``shift``, where ``scan_en`` is timed.
+     - scan shift simulation and sign-off mode ``shift`` (planned)
+   * - DR-6
+     - A packet announces 8 entries and ends after 5 rows, overwriting a live
+       slot. A core reset with the upstream resuming mid-packet does the same.
+     - moderate
+     - Entries are staged in free slots and published at ``ctx_last`` of a
+       packet that passed every check. Others are dropped and counted.
+     - ``context_errors`` (planned)
+   * - DR-7
+     - With a dwell of 128 output samples a bank holds 128 new and 128 stale
+       samples, and the packet presents them all. The first edge after reset
+       does the same.
+     - moderate
+     - Each bank counts its valid samples since it became active and the
+       packet carries only those.
+     - ``short_dwells`` (planned)
+   * - DR-8
+     - Pre-trigger pairs at the west ends of the edges made about 172 nets
+       run 0.4 to 1.2 mm across both channel bands every cycle.
+     - moderate
+     - The pairs sit in the middle of the north and south edges.
+     - placed congestion map and the floorplan check in CI (planned)
+   * - DR-9
+     - Two detectors and one gain step, with no rule for conflicting requests,
+       and a gain change seen as a power step in the other channel's edge
+       search.
+     - moderate
+     - Largest request of the active channels, changed only with a strobe.
+       Detectors normalize block powers from the sample where the change
+       takes effect.
+     - ``gain_step`` (planned)
+   * - DR-10
+     - The first outline left out the factor for scan, clock tree and repair
+       and landed at 59% utilization.
+     - moderate
+     - Core = (synthesized cell area x 1.3 + macro area) / 0.53 at 1.6:1.
+     - utilization on the routed database (planned)
+   * - DR-11
+     - SRAM read margins were quoted without the 5% derate, and the
+       pre-trigger read behind its gate could fall below 0.3 ns at
+       145.6 MHz.
+     - moderate
+     - The 0.3 ns floor covers SRAM reads, and SRAM clock pins are tapped
+       about 0.7 ns early, gates included.
+     - sign-off slack at both frequencies (planned)
+   * - DR-12
+     - The macros need 0.85 to 1.4 ns of hold on address and data at the slow
+       corner, and a flop clocked with the macro gives about 0.42 ns.
+     - moderate
+     - The early SRAM clock covers most of it and hold buffers the rest.
+     - hold slack at both corners in sign-off (planned)
+   * - DR-13
+     - The unit estimates already exceed the planned 32,000 placed cells
+       before scan, tree and repair.
+     - moderate
+     - Synthesized and placed counts are kept apart, and the first synthesis
+       sets ``CHANNELS``.
+     - first synthesis record in ``runs/`` (planned)
+   * - R2-1
+     - A transmitter that hops 32 samples early leaves its evidence on the
+       old frequency just before the edge, which the decimator's delay and
+       flush hide, so the loop corrects only late hops.
+     - serious
+     - The detector works on block sums of the mixer output, restarted at
+       the hop sample, on both sides of the edge.
+     - ``detector_offsets`` (planned)
+   * - R2-2
+     - The flush fires while older samples are still in the multipliers, so
+       they reach the first outputs after the hop, and an in-flight output
+       lands in the next capture.
+     - serious
+     - A hop mark travels with the samples. Each stage flushes when the mark
+       reaches it, and lane 0 is zeroed for a lane-1 hop. The capture swaps
+       at the mark.
+     - ``hop_lanes``, ``short_dwells`` (planned)
+   * - R2-3
+     - The strobe's output budget of 2.19 ns at 145.6 MHz has to cover the
+       strobe flop's clock arrival, which a balanced tree sets at 1.4 to
+       1.6 ns.
+     - moderate
+     - The hop decision is registered ahead of the strobe flop, and the
+       front-end flops take an early clock tap near the west pin, with their
+       arrival budgeted at both frequencies.
+     - port budgets in sign-off at both frequencies (planned)
+   * - R2-4
+     - A late first hop after an enable fires while the channel's clock is
+       still stopped, so the retune and flush are lost.
+     - moderate
+     - A due hop of an enabling channel waits until its gate has been open
+       for 4 cycles, then fires and is counted as late.
+     - ``channel_enable`` (planned)
+   * - R2-5
+     - ``reg_rst_n`` after the core executed a counter clear, with the master
+       still holding ``reg_req``, makes the port execute it again.
+     - moderate
+     - ``reg_rst_n`` aborts the access. A new request is taken only after
+       ``reg_req`` has been sampled low, also during the reset.
+     - ``resets`` (planned)

@@ -1,0 +1,516 @@
+#!/usr/bin/env python3
+"""Writes every test case of the top-level testbench into tests/cases/."""
+
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import regmap  # noqa: E402
+from model.block import Block, ModelError  # noqa: E402
+from model.context import Entry, beats, packet_words  # noqa: E402
+from model.run import Run, write_files  # noqa: E402
+from model.transmitter import Transmitter, TxHop  # noqa: E402
+
+MASK32 = 0xFFFF_FFFF
+MASK48 = (1 << 48) - 1
+
+# Two frequency bands a quarter of the sample rate apart. A channel alternates
+# between them, and the two channels always sit in opposite bands, so the
+# detector's 4-sample blocks put every other tone near a null.
+LOW_BAND = (0.115, 0.135)
+HIGH_BAND = (0.365, 0.385)
+
+
+def word(cycles_per_sample):
+    return round(cycles_per_sample * (1 << 32)) & MASK32
+
+
+def register(channel, offset):
+    return regmap.channel_register(channel, offset)
+
+
+class Plan:
+    """Hop list of one channel, with its transmitter's matching hops."""
+
+    def __init__(self, rng, channel, amplitude=700, band=0):
+        self.rng = rng
+        self.channel = channel
+        self.amplitude = amplitude
+        self.band = band
+        self.entries = []
+        self.tx = []
+
+    def hop(self, time, dwell, offset=0, amplitude=None, freq=None, transmit=True, publish=True):
+        bounds = LOW_BAND if self.band == 0 else HIGH_BAND
+        self.band ^= 1
+        if freq is None:
+            freq = word(self.rng.uniform(*bounds))
+        phase = int(self.rng.integers(0, 1 << 16))
+        entry = Entry(freq, dwell, time & MASK48, phase)
+        if publish:
+            self.entries.append(entry)
+        if transmit:
+            level = self.amplitude if amplitude is None else amplitude
+            self.tx.append(TxHop(time & MASK48, freq, int(self.rng.integers(0, 1 << 32)), level, offset))
+        return entry
+
+    def run_of(self, start, dwells, offsets=None, **keywords):
+        time = start
+        entries = []
+        for index, dwell in enumerate(dwells):
+            offset = offsets[index] if offsets else 0
+            entries.append(self.hop(time, dwell, offset, **keywords))
+            time += dwell
+        return entries
+
+
+def publish(run, edge, channel, entries, count=0, stream=None):
+    stream = 0x100 + channel if stream is None else stream
+    return run.send(edge, packet_words(stream, entries, count))
+
+
+def reads(run, edge, addresses, spacing=60):
+    for address in addresses:
+        run.read(edge, address)
+        edge += spacing
+    return edge
+
+
+def counters(channel):
+    offsets = (regmap.HOP_COUNT, regmap.LATE_COUNT, regmap.OVERRUN_COUNT, regmap.STARVED_COUNT, regmap.PACKET_COUNT)
+    return [register(channel, offset) for offset in offsets]
+
+
+def workload():
+    """Both channels hop every 4,096 samples, lists sent ahead in three packets each."""
+    rng = np.random.default_rng(101)
+    run = Run('workload', 22_600)
+    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
+    dwells = [4096] * 11
+    offsets = [[0, 4, 4, 0, -4, -4, 0, 4, 0, -4, 0], [0, -4, -4, 0, 4, 4, 0, -4, 0, 4, 0]]
+    lists = [plan.run_of(1208, dwells, offsets[plan.channel]) for plan in plans]
+    run.write(20, regmap.CONTROL, 0x3)
+    edge = 100
+    for first, last in ((0, 4), (4, 8), (8, 11)):
+        for channel in (0, 1):
+            edge = publish(run, edge, channel, lists[channel][first:last], first // 4) + 20
+        edge += 5000
+    edge = reads(run, 21_800, counters(0) + counters(1))
+    reads(run, edge, [regmap.CTX_ACCEPT_COUNT, regmap.CTX_DROP_COUNT])
+    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=11))
+    return run
+
+
+def hop_lanes():
+    """Short dwells of odd and even length, so hops land on both lanes."""
+    rng = np.random.default_rng(202)
+    run = Run('hop_lanes', 5_600)
+    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
+    dwells = [[601, 600, 599, 602, 597, 604, 601, 598, 603, 600, 605, 596, 600, 600],
+              [599, 602, 601, 598, 603, 596, 605, 600, 601, 599, 600, 602, 600, 600]]
+    starts = [1001, 1000]
+    lists = [plan.run_of(starts[plan.channel], dwells[plan.channel]) for plan in plans]
+    run.write(20, regmap.CONTROL, 0x3)
+    edge = publish(run, 100, 0, lists[0])
+    publish(run, edge + 10, 1, lists[1])
+    reads(run, 5_000, [register(0, regmap.HOP_COUNT), register(1, regmap.HOP_COUNT),
+                       register(0, regmap.LATE_COUNT), register(1, regmap.LATE_COUNT)])
+    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=12))
+    return run
+
+
+def epoch_edges():
+    """Odd register trim, a detector trim that jumps a hop time, a late entry and the 48-bit wrap."""
+    rng = np.random.default_rng(303)
+    run = Run('epoch_edges', 8_000)
+    plan0 = Plan(rng, 0, 800, band=0)
+    plan1 = Plan(rng, 1, 0, band=1)
+
+    # Channel 0: an odd trim between the first hops, then a transmitter that
+    # runs 12 samples early ahead of a 100-sample dwell, so that the detector's
+    # trim of +12 carries the counter past the next hop time.
+    first = plan0.run_of(1000, [1000, 1000, 1000], [0, 0, 0])
+    jump = plan0.run_of(4003, [4096, 100, 1000], [0, -12, -12])
+    run.write(20, regmap.CONTROL, 0x3)
+    run.write(80, register(1, regmap.DETECT_CONTROL), 0)
+    run.write(140, register(1, regmap.EPOCH_TRIM), -5000)
+    edge = publish(run, 200, 0, first + jump)
+    run.write(1_200, register(0, regmap.EPOCH_TRIM), 3)
+
+    # Channel 1: hop times straddle 2^48 after the trim of -5000.
+    top = 1 << 48
+    wrap = plan1.run_of(top - 3000, [1500, 1200, 700, 800, 900, 600], [0] * 6)
+    publish(run, edge + 20, 1, wrap)
+    reads(run, 1_300, [register(1, regmap.EPOCH_LO), register(1, regmap.EPOCH_HI),
+                       register(0, regmap.EPOCH_TRIM), register(1, regmap.EPOCH_TRIM)])
+    reads(run, 3_200, [register(1, regmap.EPOCH_LO), register(1, regmap.EPOCH_HI)])
+
+    # Channel 0 starves after its last dwell, then an entry arrives after its time.
+    late = plan0.hop(9_500, 1000, 0)
+    publish(run, 5_300, 0, [late])
+    edge = reads(run, 7_000, [register(0, regmap.HOP_COUNT), register(0, regmap.LATE_COUNT),
+                              register(0, regmap.STARVED_COUNT), register(1, regmap.HOP_COUNT),
+                              register(1, regmap.LATE_COUNT), register(0, regmap.LAST_TRIM)])
+    reads(run, edge, [register(1, regmap.EPOCH_LO), register(1, regmap.EPOCH_HI)])
+    run.transmitters.append(Transmitter([plan0.tx, plan1.tx], noise=2, seed=13))
+    return run
+
+
+def channel_enable():
+    """Disable and re-enable a channel before a hop and with a capture waiting, then a late first hop."""
+    rng = np.random.default_rng(404)
+    run = Run('channel_enable', 13_600)
+    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
+    run.write(20, regmap.CONTROL, 0x3)
+
+    # Both channels hop together every 2,048 samples. Channel 1 is disabled
+    # before its third hop, whose dwell lasts until the entry after it, and is
+    # re-enabled in time for that entry. Its transmitter keeps hopping.
+    first = plans[0].run_of(1200, [2048] * 8) + [plans[0].hop(1200 + 8 * 2048, 40_000)]
+    second = plans[1].run_of(1200, [2048, 2048, 6144])
+    plans[1].hop(7344, 2048, publish=False)
+    plans[1].hop(9392, 2048, publish=False)
+    second += plans[1].run_of(11440, [2048] * 7)
+    edge = publish(run, 100, 0, first)
+    publish(run, edge + 10, 1, second)
+    run.write(2_500, regmap.CONTROL, 0x1)
+    run.write(4_000, regmap.CONTROL, 0x3)
+
+    # Captures pile up behind a low pkt_ready, and channel 0 is disabled at
+    # its last hop while one of its banks still waits for the framer.
+    run.pkt_ready(6_700, 0)
+    run.write(8_100, regmap.CONTROL, 0x2)
+    run.pkt_ready(9_300, 1)
+    reads(run, 10_200, [register(0, regmap.OVERRUN_COUNT), register(1, regmap.OVERRUN_COUNT), regmap.STATUS])
+
+    # Channel 0 back on, and its first entry is already past its time.
+    run.write(10_500, regmap.CONTROL, 0x3)
+    late = plans[0].hop(19_000, 4096, 0)
+    publish(run, 10_700, 0, [late])
+    reads(run, 12_000, [regmap.STATUS, register(0, regmap.HOP_COUNT), register(0, regmap.LATE_COUNT),
+                        register(1, regmap.HOP_COUNT), register(1, regmap.LATE_COUNT),
+                        register(0, regmap.PACKET_COUNT), register(1, regmap.PACKET_COUNT)])
+    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=14))
+    return run
+
+
+def context_errors():
+    """Malformed context packets and a core reset in mid-packet leave the live list alone."""
+    rng = np.random.default_rng(505)
+    run = Run('context_errors', 9_000)
+    plan = Plan(rng, 0, 800, band=0)
+    stray = Plan(rng, 0, 800, band=1)
+    run.write(20, regmap.CONTROL, 0x1)
+
+    good = plan.run_of(2000, [1024] * 4)
+    edge = publish(run, 100, 0, good) + 4
+    bad = [stray.hop(2000 + 512 + 1024 * i, 300, transmit=False, publish=False) for i in range(3)]
+    stream = 0x100
+    edge = run.send(edge, packet_words(stream, bad[:1], packet_type=0b0100)) + 4
+    edge = run.send(edge, packet_words(stream, bad[:1], reserved=0x01)) + 4
+    edge = run.send(edge, packet_words(stream, bad[:1], count_reserved=0x10)) + 4
+    edge = run.send(edge, packet_words(stream, bad[:2], size=15)) + 4
+    edge = run.send(edge, packet_words(0x1234, bad[:1])) + 4
+    edge = run.send(edge, packet_words(stream, [], number=0)) + 4
+    crowd = [stray.hop(50_000 + 400 * i, 400, transmit=False, publish=False) for i in range(61)]
+    edge = run.send(edge, packet_words(stream, crowd)) + 4
+    words = packet_words(stream, bad[:2])
+    edge = run.send(edge, words[:6] + [0]) + 4
+    edge = run.send(edge, packet_words(stream, bad[:1]) + [0, 0]) + 4
+    edge = run.send(edge, words[:2]) + 4
+    reads(run, 1_000, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(0, regmap.LIST_STATUS)])
+
+    # A second good packet, then a core reset after the first three beats of a third.
+    more = plan.run_of(2000 + 4 * 1024, [1024] * 2)
+    publish(run, 1_300, 0, more)
+    reads(run, 5_300, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(0, regmap.HOP_COUNT),
+                       register(0, regmap.LATE_COUNT)])
+    cut = packet_words(stream, [stray.hop(20_000 + 1024 * i, 1024, transmit=False, publish=False) for i in range(3)])
+    reset_edge = 5_700
+    cut_beats = beats(cut)
+    run.send_beats(reset_edge - 3, cut_beats[:3])
+    run.core_reset(reset_edge, 8)
+    run.send_beats(reset_edge + 40, cut_beats[3:])
+    run.transmitters.append(Transmitter([plan.tx, []], noise=2, seed=15))
+
+    # After the reset: the resumed tail is dropped, then one good packet.
+    after = Plan(rng, 0, 800, band=0)
+    base = reset_edge + 8 + 2
+    run.write(base + 40, regmap.CONTROL, 0x1)
+    fresh = after.run_of(1400, [1024] * 3)
+    publish(run, base + 200, 0, fresh)
+    reads(run, base + 2_600, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(0, regmap.HOP_COUNT),
+                              register(0, regmap.LIST_STATUS), register(0, regmap.PACKET_COUNT)])
+    run.transmitters.append(Transmitter([after.tx, []], noise=2, seed=16))
+    return run
+
+
+def short_dwells():
+    """Dwells shorter than a full capture, and the first edges after a reset."""
+    rng = np.random.default_rng(606)
+    run = Run('short_dwells', 10_900)
+    plan = Plan(rng, 0, 800, band=0)
+    run.write(20, regmap.CONTROL, 0x1)
+    publish(run, 100, 0, plan.run_of(1200, [4096, 4096, 8192]))
+    reset_edge = 5_400
+    run.core_reset(reset_edge, 8)
+    run.transmitters.append(Transmitter([plan.tx, []], noise=2, seed=17))
+
+    after = Plan(rng, 0, 800, band=0)
+    base = reset_edge + 8 + 2
+    run.write(base + 40, regmap.CONTROL, 0x1)
+    dwells = [16, 1024, 1024, 600, 1024, 4096, 16, 17, 1024, 1000]
+    publish(run, base + 100, 0, after.run_of(800, dwells))
+    reads(run, base + 5_000, [register(0, regmap.HOP_COUNT), register(0, regmap.PACKET_COUNT),
+                              register(0, regmap.OVERRUN_COUNT)])
+    run.transmitters.append(Transmitter([after.tx, []], noise=2, seed=18))
+    return run
+
+
+def gain_step():
+    """Both channels hop together while the shared attenuation steps up and back down."""
+    rng = np.random.default_rng(707)
+    run = Run('gain_step', 12_200)
+    plans = [Plan(rng, 0, 300, band=0), Plan(rng, 1, 300, band=1)]
+    run.write(20, regmap.CONTROL, 0x3)
+    run.write(80, regmap.GAIN_HIGH, 0x0100_0000)
+    run.write(140, regmap.FE_LATENCY, 40)
+    amplitudes = [[300, 300, 300, 900, 900, 900, 900, 900, 300, 300, 300],
+                  [300, 300, 300, 300, 300, 300, 1500, 1500, 300, 300, 300]]
+    lists = []
+    for plan in plans:
+        entries = []
+        for index, level in enumerate(amplitudes[plan.channel]):
+            entries.append(plan.hop(1200 + 2048 * index, 2048, 0, amplitude=level))
+        lists.append(entries)
+    edge = publish(run, 200, 0, lists[0])
+    publish(run, edge + 10, 1, lists[1])
+    for index in range(10):
+        hop_edge = 10 + (1200 + 2048 * index) // 2
+        edge = hop_edge + 160
+        edge = reads(run, edge, [regmap.GAIN_STEP, register(0, regmap.GAIN_REQUEST),
+                                 register(1, regmap.GAIN_REQUEST)])
+    reads(run, 11_400, [register(0, regmap.LAST_TRIM), register(1, regmap.LAST_TRIM)])
+    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=19))
+    return run
+
+
+def overrun():
+    """pkt_ready held low until captures overrun; the packets that go out are whole."""
+    rng = np.random.default_rng(808)
+    run = Run('overrun', 11_400)
+    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
+    run.write(20, regmap.CONTROL, 0x3)
+    lists = [plan.run_of(1200, [2048] * 10) for plan in plans]
+    edge = publish(run, 100, 0, lists[0])
+    publish(run, edge + 10, 1, lists[1])
+    run.pkt_ready(1_800, 0)
+    run.pkt_ready(7_400, 1)
+    reads(run, 10_600, [register(0, regmap.OVERRUN_COUNT), register(1, regmap.OVERRUN_COUNT),
+                        register(0, regmap.PACKET_COUNT), register(1, regmap.PACKET_COUNT)])
+    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=20))
+    return run
+
+
+def detector_offsets():
+    """The transmitter hops early and late, and the counter follows it."""
+    rng = np.random.default_rng(909)
+    run = Run('detector_offsets', 14_400)
+    plan = Plan(rng, 0, 800, band=0)
+    offsets = [0, 0, -12, -12, 12, 12, -32, -32, 0, 32, 32, 0, 12, 12]
+    entries = plan.run_of(1200, [2048] * len(offsets), offsets)
+    run.write(20, regmap.CONTROL, 0x1)
+    publish(run, 100, 0, entries)
+    for index in range(1, len(offsets)):
+        hop_edge = 10 + (1200 + 2048 * index) // 2
+        run.read(hop_edge + 300, register(0, regmap.LAST_TRIM))
+    run.write(10 + (1200 + 2048 * 11) // 2 + 400, register(0, regmap.DETECT_CONTROL), 0)
+    run.transmitters.append(Transmitter([plan.tx, []], noise=2, seed=21))
+    return run
+
+
+def registers():
+    """Reset values, write and read back, hop table reads and counter clears."""
+    rng = np.random.default_rng(1010)
+    run = Run('registers', 7_000)
+    edge = 20
+    global_registers = [regmap.ID, regmap.CONFIG, regmap.CONTROL, regmap.STATUS, regmap.FE_LATENCY,
+                        regmap.GAIN_HIGH, regmap.MIN_POWER, regmap.GAIN_STEP, regmap.CTX_ACCEPT_COUNT,
+                        regmap.CTX_DROP_COUNT, regmap.DEBUG_ADDR, regmap.DEBUG_DATA_HI, regmap.DEBUG_DATA_LO]
+    channel_offsets = [regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID, regmap.EPOCH_HI, regmap.EPOCH_TRIM,
+                       regmap.DETECT_CONTROL, regmap.LAST_TRIM, regmap.GAIN_REQUEST, regmap.LIST_STATUS,
+                       regmap.HOP_COUNT, regmap.LATE_COUNT, regmap.OVERRUN_COUNT, regmap.STARVED_COUNT,
+                       regmap.PACKET_COUNT]
+    edge = reads(run, edge, global_registers)
+    edge = reads(run, edge, [register(0, offset) for offset in channel_offsets])
+    edge = reads(run, edge, [register(1, offset) for offset in channel_offsets])
+    edge = reads(run, edge, [0x0034, 0x00FC, 0x0138, 0x0180, 0x1000])
+
+    # Writes and read-back, then the defaults again
+    patterns = [(regmap.FE_LATENCY, 0xA5), (regmap.GAIN_HIGH, 0x5A5A_A5A5), (regmap.MIN_POWER, 0x0123_4567),
+                (register(0, regmap.DETECT_CONTROL), 0), (register(1, regmap.PKT_STREAM_ID), 0xFEDC_BA98),
+                (register(1, regmap.EPOCH_TRIM), 0x8000_0001), (regmap.ID, 0), (regmap.CONFIG, 0xFFFF_FFFF)]
+    for address, value in patterns:
+        run.write(edge, address, value)
+        run.read(edge + 60, address)
+        edge += 120
+    defaults = [(register(1, regmap.EPOCH_TRIM), 0x7FFF_FFFF), (regmap.FE_LATENCY, 16),
+                (regmap.GAIN_HIGH, 0x1000_0000), (regmap.MIN_POWER, 0x0001_0000),
+                (register(0, regmap.DETECT_CONTROL), 1), (register(1, regmap.PKT_STREAM_ID), 0x201)]
+    for address, value in defaults:
+        run.write(edge, address, value)
+        edge += 60
+
+    # Own Stream IDs, one packet per channel, hop table reads
+    run.write(edge, register(0, regmap.CTX_STREAM_ID), 0xABCD_0000)
+    run.write(edge + 60, register(0, regmap.PKT_STREAM_ID), 0x00C0_FFEE)
+    edge += 120
+    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
+    start = 2 * (edge - 10) + 1600
+    lists = [plan.run_of(start, [1024] * 4) for plan in plans]
+    run.write(edge, regmap.CONTROL, 0x3)
+    sent = publish(run, edge + 20, 0, lists[0], stream=0xABCD_0000)
+    publish(run, sent + 10, 1, lists[1])
+    edge += 120
+    for row in (0, 1, 6, 7, 128, 129):
+        run.write(edge, regmap.DEBUG_ADDR, row)
+        edge = reads(run, edge + 60, [regmap.DEBUG_DATA_HI, regmap.DEBUG_DATA_LO, regmap.DEBUG_ADDR])
+    edge = reads(run, edge, [register(0, regmap.LIST_STATUS), register(1, regmap.LIST_STATUS), regmap.STATUS])
+
+    # After the hops: counters, then clear them and read again
+    edge = 10 + start // 2 + 4 * 512 + 600
+    edge = reads(run, edge, [register(0, regmap.HOP_COUNT), register(0, regmap.PACKET_COUNT),
+                             regmap.CTX_ACCEPT_COUNT, register(0, regmap.EPOCH_LO), register(0, regmap.EPOCH_HI),
+                             register(1, regmap.EPOCH_TRIM), regmap.STATUS])
+    for address in (register(0, regmap.HOP_COUNT), register(0, regmap.PACKET_COUNT), regmap.CTX_ACCEPT_COUNT,
+                    register(1, regmap.HOP_COUNT)):
+        run.write(edge, address, 0xFFFF_FFFF)
+        run.read(edge + 60, address)
+        edge += 120
+    run.end = edge + 300
+    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=22))
+    return run
+
+
+def captures(block, channel=None):
+    return [hop for hop in block.all_hops if hop.active_before and (channel is None or hop.channel == channel)]
+
+
+def check_workload(block):
+    yield all(hop.total == 256 and hop.capture == 'sent' for hop in captures(block)), 'a dwell without 256 outputs'
+    yield len(captures(block)) == 20, 'not ten captures per channel'
+
+
+def check_hop_lanes(block):
+    for channel in (0, 1):
+        lanes = {hop.lane for hop in block.all_hops if hop.channel == channel}
+        yield lanes == {0, 1}, f'channel {channel} hops on lanes {lanes} only'
+
+
+def check_epoch_edges(block):
+    hops = [hop for hop in block.all_hops if hop.channel == 0]
+    jumped = [hop for hop in hops if hop.late and hop.previous and hop.pair == hop.previous.pair + 48]
+    yield len(jumped) == 1, 'no hop made late by a detector trim'
+    yield sum(hop.late for hop in hops) == 2, 'channel 0 should have two late hops'
+    yield any(hop.lane == 1 for hop in hops), 'no lane 1 hop after the odd trim'
+    epochs = [hop.epoch for hop in block.all_hops if hop.channel == 1]
+    yield any(e >> 47 for e in epochs) and any(not e >> 47 for e in epochs), 'channel 1 does not straddle the wrap'
+
+
+def check_channel_enable(block):
+    states = {channel: [hop.active_after for hop in block.all_hops if hop.channel == channel] for channel in (0, 1)}
+    yield False in states[1] and states[1][-1], 'channel 1 not disabled and re-enabled'
+    off = [hop for hop in block.all_hops if hop.channel == 0 and not hop.active_after]
+    yield len(off) == 1 and off[0].capture == 'overrun', 'channel 0 not disabled with a capture waiting'
+    last = [hop for hop in block.all_hops if hop.channel == 0][-1]
+    yield last.late and last.active_after and not last.active_before, 'no late first hop after enabling'
+
+
+def check_context_errors(block):
+    yield len(block.all_hops) == 9, 'hops other than the six and three good entries'
+
+
+def check_short_dwells(block):
+    sizes = [hop.ended for hop in captures(block) if hop.capture == 'sent']
+    yield 1 in sizes and any(1 < k < 64 for k in sizes) and 64 in sizes, f'capture sizes {sizes}'
+    yield sum(hop.capture == 'overrun' for hop in captures(block)) == 2, 'the two tiny dwells should overrun'
+
+
+def check_gain_step(block):
+    gains = [hop.gain for hop in block.all_hops if hop.gain is not None]
+    yield gains == [1, 1, 2, 2, 0, 0], f'gain steps {gains}'
+    trims = [hop.estimate[1] for hop in captures(block) if isinstance(hop.estimate, tuple)]
+    yield not any(trims), 'a trim at a gain step'
+
+
+def check_overrun(block):
+    for channel in (0, 1):
+        yield any(hop.capture == 'overrun' for hop in captures(block, channel)), f'no overrun on channel {channel}'
+
+
+def check_detector_offsets(block):
+    deltas = [hop.estimate[0] for hop in captures(block) if isinstance(hop.estimate, tuple)]
+    yield deltas == [0, -12, 0, 24, 0, -32, -12, 32, 32, 0, -32, 12, 12], f'estimates {deltas}'
+
+
+CHECKS = {
+    'workload': check_workload,
+    'hop_lanes': check_hop_lanes,
+    'epoch_edges': check_epoch_edges,
+    'channel_enable': check_channel_enable,
+    'context_errors': check_context_errors,
+    'short_dwells': check_short_dwells,
+    'gain_step': check_gain_step,
+    'overrun': check_overrun,
+    'detector_offsets': check_detector_offsets,
+}
+
+
+CASES = [workload, hop_lanes, epoch_edges, channel_enable, context_errors, short_dwells, gain_step, overrun,
+         detector_offsets, registers]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('names', nargs='*', help='cases to write (default: all)')
+    parser.add_argument('--out', default=str(ROOT / 'tests' / 'cases'))
+    parser.add_argument('--summary', action='store_true', help='print the hops and captures of each case')
+    args = parser.parse_args()
+    failed = False
+    for make in CASES:
+        run = make()
+        if args.names and run.name not in args.names:
+            continue
+        block = Block(run)
+        try:
+            records = block.simulate()
+        except ModelError as error:
+            print(f'{run.name}: {error}', file=sys.stderr)
+            failed = True
+            continue
+        problems = [text for ok, text in CHECKS.get(run.name, lambda _: [])(block) if not ok]
+        if problems:
+            print(f'{run.name}: ' + '; '.join(problems), file=sys.stderr)
+            failed = True
+            continue
+        write_files(Path(args.out) / run.name, block.samples, records)
+        hops = len(block.all_hops)
+        print(f'{run.name}: {run.end + 1} edges, {len(records)} events, {hops} hops, '
+              f'{len(block.packets)} packets, least overrun margin '
+              f'{min((m for m, _ in block.margins), default=None)}')
+        if args.summary:
+            for hop in block.all_hops:
+                print(f'  ch{hop.channel} edge {hop.edge} pair {hop.pair} lane {hop.lane} epoch {hop.epoch:#x}'
+                      f'{" late" if hop.late else ""} active {int(hop.active_after)} ended {hop.ended}'
+                      f' {hop.capture} estimate {hop.estimate}'
+                      f'{"" if hop.gain is None else f" gain {hop.gain}"}')
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
