@@ -54,7 +54,7 @@ pre-trigger write. The detector taps the mixer output. A channel produces
 exactly one output sample every 8 cycles and the input is never stalled.
 
 Input stage
-~~~~~~~~~~~
+~~~~~~~~~~~~
 
 ``fe_input`` captures ``fe_sample`` in flops at the west pins and copies the
 pair into one register per channel, which is placed beside that channel's
@@ -198,7 +198,7 @@ can end up to 3 samples before the edge, which the 4-sample resolution
 absorbs.
 
 Trim timing
-~~~~~~~~~~~
+~~~~~~~~~~~~
 
 For the hop on pair *p*\ :sub:`h`, the estimate is ready in time for pair
 *p*\ :sub:`h` + 48: the counter then steps by 2 + trim instead of 2, so
@@ -245,7 +245,7 @@ inactive and enabled must also have had its clock gate open for 4 cycles (see
 so late hops land on a known pair.
 
 Hop latency
-~~~~~~~~~~~
+~~~~~~~~~~~~
 
 For a hop on pair *p*\ :sub:`h`, captured at edge *t*\ :sub:`0`, the scheduler
 registers its decision at edge *t*\ :sub:`0` + 1. At edge *t*\ :sub:`0` + 2 the
@@ -268,7 +268,7 @@ Gain step
 ~~~~~~~~~
 
 There is one front end, so ``fe_gain_step`` (attenuation in 6 dB steps, 0 to
-7) is shared. At every estimate each detector requests the smallest
+7) serves every channel. At every estimate each detector requests the smallest
 attenuation *a* in 0 … 7 for which *R*\ :sub:`post` / 4\ :sup:`a` ≤
 ``GAIN_HIGH`` (7 if none). With every hop strobe of any channel the scheduler
 sets ``fe_gain_step`` to the largest request of the channels that are active
@@ -420,7 +420,7 @@ pair in the input register.
   access, and ``access_done`` a one-cycle pulse, at least one cycle later, with
   the read data. A write to ``DEBUG_ADDR`` is done once its row is captured.
 
-Shared cells
+Common cells
 ~~~~~~~~~~~~
 
 * ``clock_gate`` (``clk``, ``enable``, ``test_mode``, ``gated_clk``): one

@@ -273,7 +273,7 @@ def short_dwells():
 
 
 def gain_step():
-    """Both channels hop together while the shared attenuation steps up and back down."""
+    """Both channels hop together while the common attenuation steps up and back down."""
     rng = np.random.default_rng(707)
     run = Run('gain_step', 12_200)
     plans = [Plan(rng, 0, 300, band=0), Plan(rng, 1, 300, band=1)]
