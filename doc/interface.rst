@@ -58,8 +58,9 @@ Both streams move one 64-bit beat per cycle while valid and ready are both
 high. A beat carries two 32-bit VITA 49 words, the first in bits 63:32. Data
 and ``last`` must stay stable while valid is high and ready is low. While the
 core is in reset ``ctx_ready`` and ``pkt_valid`` are low. ``ctx_ready`` is high
-whenever the parser can take a beat, which is every cycle unless more than four
-table rows are waiting.
+whenever the parser can take a beat. It falls only when the table rows waiting
+to be written, with one beat that may already be on its way, could fill the
+parser's buffer of four rows.
 
 Context packets
 ~~~~~~~~~~~~~~~

@@ -237,9 +237,10 @@ jumps the hop time, or for an entry that arrives after its time, and an
 unsigned compare fires early at the wrap. The signed difference handles all of
 these.
 
-An entry becomes eligible at the later of two pairs: 16 pairs after the pair
-captured at the edge that accepted the ``ctx_last`` beat of the packet that
-published it, and 8 pairs after the channel's previous hop. A channel that is
+An entry becomes eligible at the later of two pairs: pair *a* + 16, where
+pair *a* is captured at the edge that accepted the ``ctx_last`` beat of the
+packet that published it, and pair *p* + 8, where *p* is the channel's previous
+hop pair. A channel that is
 inactive and enabled must also have had its clock gate open for 4 cycles (see
 *Channel enable*). Eligibility is also the point at which a late entry fires,
 so late hops land on a known pair.
