@@ -13,9 +13,10 @@ Case files
 ----------
 
 Time is counted in ``core_clk`` rising edges from the start of the run (edge
-0 is the first rising edge). The bench holds ``core_rst_n`` and ``reg_rst_n``
-low for the first 8 edges of ``core_clk``, so edge 8 is the first to sample
-``core_rst_n`` high and pair 0 is captured at edge 10.
+0 is the first rising edge). The bench holds ``core_rst_n`` low for the first 8
+edges of ``core_clk``, so edge 8 is the first to sample ``core_rst_n`` high and
+pair 0 is captured at edge 10. It holds ``reg_rst_n`` low for the first 4
+edges of ``reg_clk``.
 
 ``samples.hex``
     One line per edge from edge 0: the 24-bit ``fe_sample`` value that the
