@@ -1,3 +1,5 @@
+// One tracked channel: NCO and mixer, decimator and detector behind the
+// channel clock gate, with the gain-step tracking on the ungated clock.
 module channel (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,4 +38,82 @@ module channel (
   output logic [2:0]  gain_request,
   output logic [15:0] last_trim
 );
+
+  logic             gated_clk;
+  logic [2:0]       gain_lane0;
+  logic [2:0]       gain_lane1;
+  logic [1:0][17:0] mix_i;
+  logic [1:0][17:0] mix_q;
+  logic             mix_mark;
+  logic             mix_lane;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
+  gain_tracker u_gain_tracker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .gain_change (gain_change),
+    .gain_step   (gain_step),
+    .fe_latency  (fe_latency),
+    .gain_lane0  (gain_lane0),
+    .gain_lane1  (gain_lane1)
+  );
+
+  nco_mixer u_nco_mixer (
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .sample_pair (sample_pair),
+    .hop_fire    (hop_fire),
+    .hop_lane    (hop_lane),
+    .hop_freq    (hop_freq),
+    .hop_phase   (hop_phase),
+    .mix_i       (mix_i),
+    .mix_q       (mix_q),
+    .mix_mark    (mix_mark),
+    .mix_lane    (mix_lane)
+  );
+
+  decimator u_decimator (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .output_phase (output_phase),
+    .mix_i        (mix_i),
+    .mix_q        (mix_q),
+    .mix_mark     (mix_mark),
+    .mix_lane     (mix_lane),
+    .hop_fire     (hop_fire),
+    .hop_epoch    (hop_epoch),
+    .hop_active   (hop_active),
+    .out_valid    (out_valid),
+    .out_sample   (out_sample),
+    .edge_valid   (edge_valid),
+    .edge_epoch   (edge_epoch),
+    .edge_active  (edge_active)
+  );
+
+  dwell_tracker u_dwell_tracker (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .mix_i          (mix_i),
+    .mix_q          (mix_q),
+    .mix_mark       (mix_mark),
+    .mix_lane       (mix_lane),
+    .hop_fire       (hop_fire),
+    .hop_active     (hop_active),
+    .gain_lane0     (gain_lane0),
+    .gain_lane1     (gain_lane1),
+    .min_power      (min_power),
+    .gain_high      (gain_high),
+    .trim_enable    (trim_enable),
+    .estimate_valid (estimate_valid),
+    .trim_value     (trim_value),
+    .gain_request   (gain_request),
+    .last_trim      (last_trim)
+  );
+
 endmodule

@@ -1,3 +1,7 @@
+// Register map and event counters. A write takes effect at the end of its
+// access_valid cycle, and a read is taken from the live values in the next
+// cycle, when access_done is raised. A DEBUG_ADDR write finishes only once the
+// hop table row has been captured.
 module reg_file #(
   parameter int CHANNELS  = 2,
   parameter int LIST_SIZE = 64
@@ -49,4 +53,250 @@ module reg_file #(
   input  logic                      ctx_accept_count_pulse,
   input  logic                      ctx_drop_count_pulse
 );
+
+  // Global registers
+  localparam logic [7:0] ID_ADDRESS            = 8'h00;
+  localparam logic [7:0] CONFIG_ADDRESS        = 8'h04;
+  localparam logic [7:0] CONTROL_ADDRESS       = 8'h08;
+  localparam logic [7:0] STATUS_ADDRESS        = 8'h0C;
+  localparam logic [7:0] FE_LATENCY_ADDRESS    = 8'h10;
+  localparam logic [7:0] GAIN_HIGH_ADDRESS     = 8'h14;
+  localparam logic [7:0] MIN_POWER_ADDRESS     = 8'h18;
+  localparam logic [7:0] GAIN_STEP_ADDRESS     = 8'h1C;
+  localparam logic [7:0] CTX_ACCEPT_ADDRESS    = 8'h20;
+  localparam logic [7:0] CTX_DROP_ADDRESS      = 8'h24;
+  localparam logic [7:0] DEBUG_ADDR_ADDRESS    = 8'h28;
+  localparam logic [7:0] DEBUG_DATA_HI_ADDRESS = 8'h2C;
+  localparam logic [7:0] DEBUG_DATA_LO_ADDRESS = 8'h30;
+
+  // Channel registers, offsets in the channel's block
+  localparam logic [5:0] CTX_STREAM_ID_OFFSET  = 6'h00;
+  localparam logic [5:0] PKT_STREAM_ID_OFFSET  = 6'h04;
+  localparam logic [5:0] EPOCH_HI_OFFSET       = 6'h08;
+  localparam logic [5:0] EPOCH_LO_OFFSET       = 6'h0C;
+  localparam logic [5:0] EPOCH_TRIM_OFFSET     = 6'h10;
+  localparam logic [5:0] DETECT_CONTROL_OFFSET = 6'h14;
+  localparam logic [5:0] LAST_TRIM_OFFSET      = 6'h18;
+  localparam logic [5:0] GAIN_REQUEST_OFFSET   = 6'h1C;
+  localparam logic [5:0] LIST_STATUS_OFFSET    = 6'h20;
+  localparam logic [5:0] COUNTER_OFFSET        = 6'h24;
+
+  localparam logic [31:0] BLOCK_ID = 32'h5946_4854;
+  localparam int          COUNTERS = 5;
+
+  logic                      global_hit;
+  logic [CHANNELS-1:0]       channel_hit;
+  logic [7:0]                global_offset;
+  logic [5:0]                channel_offset;
+  logic                      write_strobe;
+  logic                      read_strobe;
+  logic                      debug_write;
+  logic                      debug_capture;
+  logic [31:0]               read_value;
+
+  logic [CHANNELS-1:0][15:0] epoch_high;
+  logic [7:0]                debug_address;
+  logic [63:0]               debug_row_data;
+  logic [31:0]               ctx_accept_count;
+  logic [31:0]               ctx_drop_count;
+  logic [CHANNELS-1:0][COUNTERS-1:0][31:0] channel_count;
+  logic [CHANNELS-1:0][COUNTERS-1:0]       channel_count_pulse;
+  logic [CHANNELS-1:0][COUNTERS-1:0]       channel_count_clear;
+  logic                      ctx_accept_clear;
+  logic                      ctx_drop_clear;
+
+  // Decode
+  // Addresses that are not a multiple of 4 match nothing.
+  assign global_offset = access_address[7:0];
+  assign channel_offset = access_address[5:0];
+  assign global_hit = access_address[15:8] == 8'h00;
+
+  for (genvar index = 0; index < CHANNELS; index++) begin : g_hit
+    assign channel_hit[index] = access_address[15:6] == 10'(4 + index);
+  end
+
+  assign write_strobe = access_valid && access_write;
+  assign read_strobe = access_done && !access_write;
+  assign debug_write = write_strobe && global_hit && global_offset == DEBUG_ADDR_ADDRESS;
+
+  // Global settings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_enable <= '0;
+      fe_latency <= 8'd16;
+      gain_high <= 32'h1000_0000;
+      min_power <= 32'h0001_0000;
+      debug_address <= 8'd0;
+    end else if (write_strobe && global_hit) begin
+      case (global_offset)
+        CONTROL_ADDRESS: channel_enable <= access_wdata[CHANNELS-1:0];
+        FE_LATENCY_ADDRESS: fe_latency <= access_wdata[7:0];
+        GAIN_HIGH_ADDRESS: gain_high <= access_wdata;
+        MIN_POWER_ADDRESS: min_power <= access_wdata;
+        DEBUG_ADDR_ADDRESS: debug_address <= access_wdata[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Channel settings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        ctx_stream_id[index] <= 32'h0000_0100 + 32'(index);
+        pkt_stream_id[index] <= 32'h0000_0200 + 32'(index);
+        register_trim_value[index] <= 32'd0;
+        trim_enable[index] <= 1'b1;
+        epoch_high[index] <= 16'd0;
+      end
+      register_trim_valid <= '0;
+    end else begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        register_trim_valid[index] <= write_strobe && channel_hit[index] && channel_offset == EPOCH_TRIM_OFFSET;
+        if (write_strobe && channel_hit[index]) begin
+          case (channel_offset)
+            CTX_STREAM_ID_OFFSET: ctx_stream_id[index] <= access_wdata;
+            PKT_STREAM_ID_OFFSET: pkt_stream_id[index] <= access_wdata;
+            EPOCH_TRIM_OFFSET: register_trim_value[index] <= access_wdata;
+            DETECT_CONTROL_OFFSET: trim_enable[index] <= access_wdata[0];
+            default: ;
+          endcase
+        end
+        if (read_strobe && channel_hit[index] && channel_offset == EPOCH_LO_OFFSET) begin
+          epoch_high[index] <= epoch[index][47:32];
+        end
+      end
+    end
+  end
+
+  // Counters
+  // The clears are registered, so that the address decode, which starts in
+  // the reg_clk domain, stays off the increment chains. A write still wins
+  // over a count in the cycle of its clear.
+  for (genvar index = 0; index < CHANNELS; index++) begin : g_pulse
+    assign channel_count_pulse[index] = {packet_count_pulse[index], starved_count_pulse[index], overrun_count_pulse[index], late_count_pulse[index], hop_count_pulse[index]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_count_clear <= '0;
+      ctx_accept_clear <= 1'b0;
+      ctx_drop_clear <= 1'b0;
+    end else begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
+          channel_count_clear[index][counter] <= write_strobe && channel_hit[index] && channel_offset == COUNTER_OFFSET + 6'(4 * counter);
+        end
+      end
+      ctx_accept_clear <= write_strobe && global_hit && global_offset == CTX_ACCEPT_ADDRESS;
+      ctx_drop_clear <= write_strobe && global_hit && global_offset == CTX_DROP_ADDRESS;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_count <= '0;
+      ctx_accept_count <= 32'd0;
+      ctx_drop_count <= 32'd0;
+    end else begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        for (int counter = 0; counter < COUNTERS; counter++) begin
+          if (channel_count_clear[index][counter]) begin
+            channel_count[index][counter] <= 32'd0;
+          end else if (channel_count_pulse[index][counter] && channel_count[index][counter] != '1) begin
+            channel_count[index][counter] <= channel_count[index][counter] + 32'd1;
+          end
+        end
+      end
+      if (ctx_accept_clear) begin
+        ctx_accept_count <= 32'd0;
+      end else if (ctx_accept_count_pulse && ctx_accept_count != '1) begin
+        ctx_accept_count <= ctx_accept_count + 32'd1;
+      end
+      if (ctx_drop_clear) begin
+        ctx_drop_count <= 32'd0;
+      end else if (ctx_drop_count_pulse && ctx_drop_count != '1) begin
+        ctx_drop_count <= ctx_drop_count + 32'd1;
+      end
+    end
+  end
+
+  // Hop table debug read
+  // The row appears on debug_data in the cycle after the grant.
+  assign debug_row = debug_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      debug_read <= 1'b0;
+      debug_capture <= 1'b0;
+      debug_row_data <= 64'd0;
+    end else begin
+      if (debug_write) begin
+        debug_read <= 1'b1;
+      end else if (debug_grant) begin
+        debug_read <= 1'b0;
+      end
+      debug_capture <= debug_read && debug_grant;
+      if (debug_capture) begin
+        debug_row_data <= debug_data;
+      end
+    end
+  end
+
+  // Completion
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= (access_valid && !debug_write) || debug_capture;
+    end
+  end
+
+  // Read data
+  always_comb begin
+    read_value = 32'd0;
+    if (global_hit) begin
+      case (global_offset)
+        ID_ADDRESS: read_value = BLOCK_ID;
+        CONFIG_ADDRESS: read_value = {16'd0, 8'(LIST_SIZE), 4'd0, 4'(CHANNELS)};
+        CONTROL_ADDRESS: read_value = 32'(channel_enable);
+        STATUS_ADDRESS: read_value = {16'd0, 8'(next_loaded), 8'(channel_active)};
+        FE_LATENCY_ADDRESS: read_value = {24'd0, fe_latency};
+        GAIN_HIGH_ADDRESS: read_value = gain_high;
+        MIN_POWER_ADDRESS: read_value = min_power;
+        GAIN_STEP_ADDRESS: read_value = {29'd0, gain_step};
+        CTX_ACCEPT_ADDRESS: read_value = ctx_accept_count;
+        CTX_DROP_ADDRESS: read_value = ctx_drop_count;
+        DEBUG_ADDR_ADDRESS: read_value = {24'd0, debug_address};
+        DEBUG_DATA_HI_ADDRESS: read_value = debug_row_data[63:32];
+        DEBUG_DATA_LO_ADDRESS: read_value = debug_row_data[31:0];
+        default: ;
+      endcase
+    end
+    for (int index = 0; index < CHANNELS; index++) begin
+      if (channel_hit[index]) begin
+        case (channel_offset)
+          CTX_STREAM_ID_OFFSET: read_value = ctx_stream_id[index];
+          PKT_STREAM_ID_OFFSET: read_value = pkt_stream_id[index];
+          EPOCH_HI_OFFSET: read_value = {16'd0, epoch_high[index]};
+          EPOCH_LO_OFFSET: read_value = epoch[index][31:0];
+          EPOCH_TRIM_OFFSET: read_value = register_trim_value[index];
+          DETECT_CONTROL_OFFSET: read_value = {31'd0, trim_enable[index]};
+          LAST_TRIM_OFFSET: read_value = {{16{last_trim[index][15]}}, last_trim[index]};
+          GAIN_REQUEST_OFFSET: read_value = {29'd0, gain_request[index]};
+          LIST_STATUS_OFFSET: read_value = {16'd0, list_free[index], list_used[index]};
+          default: begin
+            for (int counter = 0; counter < COUNTERS; counter++) begin
+              if (channel_offset == COUNTER_OFFSET + 6'(4 * counter)) begin
+                read_value = channel_count[index][counter];
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  assign access_rdata = read_value;
+
 endmodule

@@ -136,6 +136,7 @@ module yapok_fht_tb;
   int reset_low_edges = 0;
   bit core_checks_on = 1'b0;
   bit core_held = 1'b1;
+  bit core_held_previous = 1'b1;
   int core_reset_left = 8;
   int core_release_edge = -1;
   int pair0_edge = -1;
@@ -772,7 +773,8 @@ module yapok_fht_tb;
     if (reg_checks_on && !run_over && reg_rst_n === 1'b1) begin
       if (ack_sample === 1'b1 && reg_ack_previous !== 1'b1) begin
         acks_seen++;
-        if (core_held)
+        // The acknowledge changed at the previous edge, so judge it by the core reset of that edge
+        if (core_held_previous)
           fail($sformatf("reg_ack rose at %0.1f ns while the core is in reset (core_rst_n is %b)", $realtime / 1ns,
                          core_rst_n));
         else if (req_sample !== 1'b1)
@@ -786,6 +788,7 @@ module yapok_fht_tb;
     req_high_edges = req_sample === 1'b1 ? req_high_edges + 1 : 0;
     reg_low_previous = reg_rst_n === 1'b0;
     reg_ack_previous = ack_sample;
+    core_held_previous = core_held;
   end
 
   // Register master
