@@ -436,7 +436,7 @@ module hop_scheduler #(
     assign starved_count_pulse[c] = starved_pulse_q;
   end
 
-  // shared gain step
+  // common gain step
   logic [2:0] gain_largest;
   logic       gain_change_q;
   logic [2:0] gain_step_q;

@@ -1,4 +1,4 @@
-// Hop table: the 256x64 single-port macro, shared by one access per cycle.
+// Hop table: the 256x64 single-port macro, one access per cycle.
 
 module hop_table (
   input  logic        clk,
