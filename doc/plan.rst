@@ -174,8 +174,9 @@ At each hop edge of an active channel the detector compares the 16 complete
 blocks before the edge (pre\ :sub:`0` nearest the edge, pre\ :sub:`15` the
 oldest) with the first 16 blocks after it (post\ :sub:`0` … post\ :sub:`15`).
 It needs all 32, so both dwells must be at least 64 samples long and the
-channel must be active on both sides of the edge. Otherwise there is no
-estimate, and the counter, ``LAST_TRIM`` and the gain request stay as they
+channel must have been active before the edge. A hop that disables the channel
+still has its 16 post blocks, because the gate stays open for 64 cycles after
+it. Otherwise there is no estimate, and the counter, ``LAST_TRIM`` and the gain request stay as they
 were. The blocks use the mixer output as it is, without the decimator's mask,
 so for a hop on lane 1 the lane-0 sample of the hop pair ends the old dwell's
 last block.
@@ -277,7 +278,9 @@ after that hop (0 when none is), and changes it at no other time. Requests of in
 are ignored. The new attenuation applies at the ADC to samples *n* ≥ 2
 *p*\ :sub:`s` + ``FE_LATENCY``, where *p*\ :sub:`s` is the pair of the strobe's
 hop. Each detector uses that point to normalize its block powers, so a gain
-step is not taken for a hop edge.
+step is not taken for a hop edge. A detector keeps up to eight changes that
+have not yet taken effect, so ``FE_LATENCY`` must stay at or below 59 samples
+with two channels (27 with three), which covers every hop pattern.
 
 Channel enable
 ~~~~~~~~~~~~~~
