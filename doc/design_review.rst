@@ -4,7 +4,9 @@ Yapok-FHT design review
 The plan was reviewed before design work by reviewers who had not written it
 and who were given only the requirements and the plan. They worked concrete
 cases through it by reading and reported only faults that they could show. A
-second reading of the plan added cases R2-1 to R2-5. Each fix below is in the
+second reading of the plan added cases R2-1 to R2-5. After the first synthesis
+set the channel count to one, the revised plan was reviewed again in the same
+way (R3-1 to R3-7). Each fix below is in the
 specification. The last column names the testbench run (``+test=NAME``) or the
 layout run that must show the fix holds, and it says "planned" where that run
 has not yet passed on the design.
@@ -156,3 +158,50 @@ has not yet passed on the design.
      - ``reg_rst_n`` aborts the access. A new request is taken only after
        ``reg_req`` has been sampled low, also during the reset.
      - ``resets`` (planned)
+   * - R3-1
+     - With one channel the hop table, centred in the core, filled the band
+       between the north and south banks, so the bank nets had to run round it
+       (870 to 1,280 um).
+     - moderate
+     - The hop table sits flush on the east edge between the FIFO halves,
+       50 um from the banks, with a capture register at its pins.
+     - floorplan check in CI and the placed congestion map (planned)
+   * - R3-2
+     - The interface still assumed two channels, so a bench written from it
+       would expect the wrong ``CONFIG``, ``LIST_STATUS`` and strobe width.
+     - moderate
+     - The interface states one channel, ``LIST_SIZE`` 128, and that bits of
+       absent channels read 0.
+     - ``registers``
+   * - R3-3
+     - No ``FE_LATENCY`` limit was given for one channel, and the register
+       allows 255.
+     - moderate
+     - The limit is 59 samples for one channel (four pending changes), and
+       what happens above it is stated.
+     - ``gain_step`` (planned)
+   * - R3-4
+     - The plan had no power grid for the resized die, and a Metal5 strap
+       pitch above 39 um can miss an SRAM's ``VDD!`` band.
+     - moderate
+     - Metal5 straps are placed from each macro's own pin shapes.
+     - sign-off ``grid`` and ``ir`` (planned)
+   * - R3-5
+     - The SRAM read figures came from the sharpest clock slew, the hop table
+       was missing, and the hold range was understated.
+     - minor
+     - Figures restated at a 0.19 ns leaf slew, hop table added, hold 0.50 to
+       1.05 ns.
+     - sign-off slack (planned)
+   * - R3-6
+     - The ECO keeps 0.214 ns of setup uncertainty where 3% of the new period
+       is 0.206 ns, with no reason given.
+     - minor
+     - The reason is written: the limit is absolute and 0.214 ns is tighter.
+     - ECO sign-off (planned)
+   * - R3-7
+     - The size section did not tie one carrier and five SRAMs to the
+       requirements' allowance, and its per-channel figure was rounded.
+     - minor
+     - Both stated.
+     - this record

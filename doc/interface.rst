@@ -3,7 +3,9 @@ Yapok-FHT interface
 
 This document gives what is seen at the block's ports and registers, fully
 enough to build a testbench from. The arithmetic and the timing rules that it
-names are in the *Yapok-FHT design plan*. ``CHANNELS`` is 2 unless stated.
+names are in the *Yapok-FHT design plan*. ``CHANNELS`` is 1 and ``LIST_SIZE``
+is 128. Register bits and blocks of channels at or above ``CHANNELS`` read 0
+and ignore writes.
 
 Ports
 -----
@@ -174,23 +176,23 @@ Counters are 32 bits, saturate at all ones, and are cleared by any write.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-=========  ===================  ======  ===========  ====================================================
-Address    Name                 Access  Reset        Content
-=========  ===================  ======  ===========  ====================================================
-0x0000     ``ID``               RO      0x5946_4854  block identifier
-0x0004     ``CONFIG``           RO      see content  bits 3:0 ``CHANNELS``, bits 15:8 ``LIST_SIZE``
-0x0008     ``CONTROL``          RW      0            bit *ch*: enable of channel *ch*
-0x000C     ``STATUS``           RO      0            bit *ch*: channel *ch* active; bit 8 + *ch*: next entry loaded
-0x0010     ``FE_LATENCY``       RW      16           bits 7:0: front-end latency of a gain change, samples
-0x0014     ``GAIN_HIGH``        RW      0x1000_0000  highest normalized power wanted at the ADC
-0x0018     ``MIN_POWER``        RW      0x0001_0000  least reference power for an estimate
-0x001C     ``GAIN_STEP``        RO      0            bits 2:0: value on ``fe_gain_step``
-0x0020     ``CTX_ACCEPT_COUNT`` RO/W    0            accepted context packets
-0x0024     ``CTX_DROP_COUNT``   RO/W    0            dropped context packets
-0x0028     ``DEBUG_ADDR``       RW      0            bits 7:0: hop table row; a write starts a read
-0x002C     ``DEBUG_DATA_HI``    RO      0            bits 63:32 of the row read
-0x0030     ``DEBUG_DATA_LO``    RO      0            bits 31:0 of the row read
-=========  ===================  ======  ===========  ====================================================
+=========  ======================  ======  ===========  ====================================================
+Address    Name                    Access  Reset        Content
+=========  ======================  ======  ===========  ====================================================
+0x0000     ``ID``                  RO      0x5946_4854  block identifier
+0x0004     ``CONFIG``              RO      see content  bits 3:0 ``CHANNELS``, bits 15:8 ``LIST_SIZE``
+0x0008     ``CONTROL``             RW      0            bit *ch*: enable of channel *ch*
+0x000C     ``STATUS``              RO      0            bit *ch*: channel *ch* active; bit 8 + *ch*: next entry loaded
+0x0010     ``FE_LATENCY``          RW      16           bits 7:0: front-end latency of a gain change, samples (at most 59)
+0x0014     ``GAIN_HIGH``           RW      0x1000_0000  highest normalized power wanted at the ADC
+0x0018     ``MIN_POWER``           RW      0x0001_0000  least reference power for an estimate
+0x001C     ``GAIN_STEP``           RO      0            bits 2:0: value on ``fe_gain_step``
+0x0020     ``CTX_ACCEPT_COUNT``    RO/W    0            accepted context packets
+0x0024     ``CTX_DROP_COUNT``      RO/W    0            dropped context packets
+0x0028     ``DEBUG_ADDR``          RW      0            bits 7:0: hop table row; a write starts a read
+0x002C     ``DEBUG_DATA_HI``       RO      0            bits 63:32 of the row read
+0x0030     ``DEBUG_DATA_LO``       RO      0            bits 31:0 of the row read
+=========  ======================  ======  ===========  ====================================================
 
 The row read that a ``DEBUG_ADDR`` write starts has completed before any later
 access is executed, so a read of ``DEBUG_DATA_*`` right after it returns the

@@ -23,7 +23,7 @@ Parameters and number formats
 =====================  ========================================================
 Item                   Value
 =====================  ========================================================
-``CHANNELS``           2 (1 to 3 allowed, set from the first synthesis)
+``CHANNELS``           1, set from the first synthesis (1 to 3 allowed)
 IF sample              12-bit two's complement, ``fe_sample[11:0]`` is lane 0
                        (the earlier sample), ``fe_sample[23:12]`` lane 1
 Epoch counter          48 bits per channel, counts ADC samples
@@ -278,9 +278,12 @@ after that hop (0 when none is), and changes it at no other time. Requests of in
 are ignored. The new attenuation applies at the ADC to samples *n* ≥ 2
 *p*\ :sub:`s` + ``FE_LATENCY``, where *p*\ :sub:`s` is the pair of the strobe's
 hop. Each detector uses that point to normalize its block powers, so a gain
-step is not taken for a hop edge. A detector keeps up to eight changes that
-have not yet taken effect, so ``FE_LATENCY`` must stay at or below 59 samples
-with two channels (27 with three), which covers every hop pattern.
+step is not taken for a hop edge. A detector keeps up to four changes that
+have not yet taken effect. Changes come only with hops, at least 8 pairs apart
+per channel, so ``FE_LATENCY`` must stay at or below 59 samples with one
+channel (27 with two, 11 with three) to cover every hop pattern. Above that a
+detector can lose a change and normalize some blocks with the wrong
+attenuation. The front end itself is not affected.
 
 Channel enable
 ~~~~~~~~~~~~~~
@@ -362,8 +365,10 @@ Clock          Functional period     Shift       Source
 ``reg_clk``    25 ns, asynchronous   40 ns       register master, north edge
 =============  ====================  ==========  =====================================
 
-Setup uncertainty is 3% of the period (0.214 ns on ``core_clk``, kept in
-absolute terms after the late change) and hold uncertainty 50 ps.
+Setup uncertainty is 3% of the period (0.214 ns on ``core_clk``) and hold
+uncertainty 50 ps. After the late change 3% would be 0.206 ns, but the
+specification's limit is absolute, so the ECO keeps 0.214 ns, which is the
+tighter of the two.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain. ``core_rst_n`` must be low for at least 4
@@ -437,3 +442,107 @@ Common cells
 * ``sram_sp_256x32``, ``sram_dp_256x32`` and the hop table wrap the kit's
   macros as ``u_macro``, with the delay inputs tied to 1 and the BIST inputs
   inactive.
+
+Size and channel count
+----------------------
+
+The first synthesis (``runs/``, run *synth-1*) gave 51,534 cells for two
+channels, of which 7,654 are flops, and the first placement of that netlist
+held about 50,100 cells. One channel costs 23,320 synthesized cells, so
+one channel synthesizes to 28,214 cells and places at about 27,400 before the
+clock tree and hold repair. That is the count nearest to the planned 32,000
+placed cells, so ``CHANNELS`` is 1, with ``LIST_SIZE`` 128 and five SRAMs (the
+hop table, one pre-trigger pair and the two FIFO halves). The requirements
+plan two tracked carriers and seven SRAMs and accept one to three channels once
+the area is known, so the block tracks one carrier. The per-channel
+throughput is unchanged. The planned size stays at about 32,000 placed cells,
+which the clock tree, hold buffers and timing repair are expected to reach
+from the 27,400.
+
+Floorplan
+---------
+
+The core is sized from synthesis as (synthesized cell area x 1.3 + macro area)
+/ 0.53 at a width of 1.6 times the height, with a 20 um ring margin on each
+side. The factor 1.3 covers scan flops, the clock tree and repair. With one
+channel the standard cells take 442,421 um² and the five macros 384,691 um²,
+which gives a core of about 1,702 x 1,064 um. Utilization is counted as
+standard cells (no fill, decap or tap) plus macros over the core area.
+
+=====================  ==========  ===================  ==========================
+Macro                  Size (um)   Place                Orientation
+=====================  ==========  ===================  ==========================
+pre-trigger bank 1     416.6 x     north edge, flush,   R0, pins face south
+                       118.8       x about 450 to 867
+pre-trigger bank 0     416.6 x     south edge, flush,   MX, pins face north
+                       118.8       x about 450 to 867
+FIFO high half         702.8 x     north edge, east     R0
+                       137.0       end
+FIFO low half          702.8 x     south edge, east     MX
+                       137.0       end
+hop table              784.5 x     east edge, flush,    R0, pins face south
+                       118.8       centred in y,
+                                   x 917 to 1,702
+=====================  ==========  ===================  ==========================
+
+Data flows from west to east. The west third holds the input stage, the
+scheduler's hop decision and strobe flops, and the NCO and mixer. The middle
+holds the decimator, the detector and the pre-trigger control, between its two
+banks. The east third holds the parser, the framer and the stream registers.
+The banks of the one pair sit on opposite edges, so each is about half the
+core height (about 450 um) from the control between them, and the band
+between them is free of macros. The hop table sits on the east edge between
+the FIFO halves, 50 um from the banks, so it blocks no path between the banks.
+Its rows are rarely read by the scheduler, which captures them in a register
+at the table's pins. The east edge carries the context pins above the hop
+table and the packet pins below it, each in about 336 um. The free 450 um at the west end of
+the north edge carries the register port pins, with the register port below
+them, and the same stretch of the south edge carries the test pins. Macros
+abut or stand at least 40 um apart (the banks stand 132 um from the FIFO
+halves), none is rotated, so their Metal4 supply pins stay vertical, and no
+signal channel runs between a macro and the core edge.
+
+Timing budgets
+--------------
+
+========================  ==============  ==============  =========================
+Path                      140 MHz         145.6 MHz       Note
+========================  ==============  ==============  =========================
+period                    7.143 ns        6.868 ns
+setup uncertainty         0.214 ns        0.214 ns        kept absolute
+front end, outside (65%)  4.643 ns        4.464 ns
+front end, inside         2.286 ns        2.190 ns        less uncertainty
+streams, inside (55%)     3.714 ns        3.563 ns
+register port, inside     14.25 ns        14.25 ns        60% of 25 ns less 0.75
+SRAM read, 1P banks       5.13 to 5.26    same            clock to data, slow
+                          ns                              corner, from the kit's
+                                                          Liberty
+SRAM read, FIFO (2P)      5.25 to 5.39    same
+                          ns
+SRAM read, hop table      5.15 to 5.29    same
+                          ns
+========================  ==============  ==============  =========================
+
+The read figures are the Liberty's first clock-slew column. At a leaf clock
+slew of about 0.19 ns the FIFO read takes 5.32 to 5.46 ns, 5.73 ns with the 5%
+derate, so the capture flop at the macro's pins has about 1.0 ns at 140 MHz
+and 0.75 ns at 145.6 MHz before clock skew. The macros also need 0.50 to
+1.05 ns of hold on address and data at the slow corner. The clock tree therefore taps every SRAM clock pin about
+0.7 ns ahead of the flops around it, which adds that much to the read margin
+and covers most of the hold. The address side has over 4 ns of setup slack to
+pay for it. Every other register-to-register path is closed at 140 MHz with at
+least 0.3 ns of setup slack, so that the 4% ECO touches few cells.
+
+Power grid
+----------
+
+The grid has Metal1 rails under the rows, a ring on Metal5 and TopMetal1 in the
+20 um margin, TopMetal1 straps across the core, and Metal5 straps over every
+SRAM. The Metal5 straps are placed from each macro's own pin shapes, so that
+they cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins wherever those
+lie (``VDD!`` covers only the 39 um (47 um on the FIFOs) at the pin side).
+``VDDARRAY!`` is joined to ``VDD``. The block's supply pins are its TopMetal1
+straps, and the drop is judged with the supply fed where the chip's TopMetal2
+straps will cross them. TopMetal2 stays empty. The limit is 3% of 1.08 V
+(32 mV) per rail at the slow corner's supply, and a flat block takes all of
+it, since the chip's own drop is budgeted above the block's pins.
