@@ -1,6 +1,6 @@
 // Yapok-FHT frequency-hopped IF capture tracker
 module yapok_fht #(
-  parameter int CHANNELS = 2
+  parameter int CHANNELS = 1
 ) (
   // front end, west edge
   input  logic                core_clk,
