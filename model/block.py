@@ -182,6 +182,8 @@ class Block:
         self.transmitter = transmitter
         self.raw = []
         if transmitter is not None:
+            if any(transmitter.channels[CHANNELS:]):
+                raise ModelError(f'transmitter hops for {len(transmitter.channels)} channels, the block has {CHANNELS}')
             self.raw = transmitter.render(length, self.trim_pieces(e0, length)).tolist()
 
     def trim_pieces(self, e0, length):

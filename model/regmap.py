@@ -1,7 +1,8 @@
 """Register addresses and reset values of the register port."""
 
-CHANNELS = 2
-LIST_SIZE = 64
+# The channel count is set here alone, and the list size follows it
+CHANNELS = 1
+LIST_SIZE = {1: 128, 2: 64, 3: 32}[CHANNELS]
 
 ID = 0x0000
 CONFIG = 0x0004

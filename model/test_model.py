@@ -213,7 +213,7 @@ def small_run(times, write_edge=None, ready_low=None, packet_edge=100, offsets=N
     if ready_low is not None:
         run.pkt_ready(ready_low[0], 0)
         run.pkt_ready(ready_low[1], 1)
-    run.transmitters.append(Transmitter([hops, []], noise=0))
+    run.transmitters.append(Transmitter([hops], noise=0))
     return run
 
 

@@ -45,6 +45,20 @@ def hop_sample(target, pieces, earliest):
     raise AssertionError('unreachable')
 
 
+def first_behind(target, pieces):
+    """First sample whose reference epoch is still behind target.
+
+    A hop time placed just below 2^48 by an EPOCH_TRIM write lies behind the
+    untrimmed epoch at sample 0 by the signed compare, so the transmitter
+    would hop at once. Its first hop waits until the epoch is behind it, and
+    comes at once only if the epoch never is.
+    """
+    for start, offset in pieces:
+        if signed_difference(target, (start + offset) & MASK48) > 0:
+            return start
+    return None
+
+
 class Transmitter:
     def __init__(self, channels, noise=2, seed=1):
         self.channels = channels
@@ -53,8 +67,9 @@ class Transmitter:
 
     def hop_samples(self, channel, pieces):
         samples = []
-        earliest = 0
-        for hop in self.channels[channel]:
+        hops = self.channels[channel]
+        earliest = first_behind((hops[0].time + hops[0].offset) & MASK48, pieces) or 0
+        for hop in hops:
             n = hop_sample((hop.time + hop.offset) & MASK48, pieces, earliest)
             samples.append(n)
             earliest = n + 1
@@ -64,6 +79,8 @@ class Transmitter:
         """Unattenuated samples 0 .. length-1, in units of 2^-15 LSB."""
         total = np.zeros(length, dtype=np.int64)
         for channel, hops in enumerate(self.channels):
+            if not hops:
+                continue
             starts = self.hop_samples(channel, pieces_per_channel[channel])
             for index, hop in enumerate(hops):
                 first = min(starts[index], length)

@@ -3,7 +3,7 @@
 /* verilator lint_off ZERODLY */
 module yapok_fht_tb;
 
-  localparam int CHANNELS = 2;
+  localparam int CHANNELS = 1;
   localparam int SAMPLE_DEPTH = 1 << 20;
   localparam int RECORD_DEPTH = 1 << 18;
   localparam int FAIL_PRINT_LIMIT = 40;
@@ -17,7 +17,6 @@ module yapok_fht_tb;
   localparam logic [15:0] ADDR_CTX_ACCEPT_COUNT = 16'h0020;
   localparam logic [15:0] ADDR_CTX_DROP_COUNT = 16'h0024;
   localparam logic [15:0] CHANNEL_BASE = 16'h0100;
-  localparam logic [15:0] CHANNEL_STRIDE = 16'h0040;
   localparam logic [15:0] OFFSET_EPOCH_HI = 16'h0008;
   localparam logic [15:0] OFFSET_EPOCH_LO = 16'h000C;
   localparam logic [15:0] OFFSET_EPOCH_TRIM = 16'h0010;
@@ -177,7 +176,6 @@ module yapok_fht_tb;
   int access_cycles = 0;
 
   // Reset sequence
-  logic [15:0] trim_base = CHANNEL_BASE + CHANNEL_STRIDE * 16'(CHANNELS - 1);
   int list_size = 0;
   int phase_count = 0;
   longint feed_next_time = 0;
@@ -1197,9 +1195,9 @@ module yapok_fht_tb;
       for (int half = 0; half < 2; half++) begin
         @(posedge reg_clk);
         edge_before = edge_number;
-        read_epoch(trim_base, epoch_before);
-        cut_access(1'b1, trim_base + OFFSET_EPOCH_TRIM, TRIM_STEP, cycle, half == 1 ? 17ns : 5ns, outcome);
-        read_epoch(trim_base, epoch_after);
+        read_epoch(CHANNEL_BASE, epoch_before);
+        cut_access(1'b1, CHANNEL_BASE + OFFSET_EPOCH_TRIM, TRIM_STEP, cycle, half == 1 ? 17ns : 5ns, outcome);
+        read_epoch(CHANNEL_BASE, epoch_after);
         trims = trim_count(epoch_before, epoch_after, edge_number - edge_before,
                            $sformatf("trim write cut in cycle %0d", cycle));
         if (outcome == ACKED && trims != 1)
@@ -1251,8 +1249,8 @@ module yapok_fht_tb;
       verdict = data == FE_LATENCY_RESET ? "cleared by the reset" : "done after the reset";
       $display("resets: core reset in cycle %0d of a FE_LATENCY write: %s", cycle, verdict);
       @(posedge reg_clk);
-      core_cut_write(trim_base + OFFSET_EPOCH_TRIM, TRIM_STEP, cycle, outcome);
-      read_epoch(trim_base, epoch_after);
+      core_cut_write(CHANNEL_BASE + OFFSET_EPOCH_TRIM, TRIM_STEP, cycle, outcome);
+      read_epoch(CHANNEL_BASE, epoch_after);
       trims = trim_count(48'd0, epoch_after, edge_number - pair0_edge,
                          $sformatf("trim write cut by a core reset in cycle %0d", cycle));
       if (trims > 1)

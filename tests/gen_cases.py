@@ -19,27 +19,28 @@ from model.transmitter import Transmitter, TxHop  # noqa: E402
 MASK32 = 0xFFFF_FFFF
 MASK48 = (1 << 48) - 1
 
-# Two frequency bands a quarter of the sample rate apart. A channel alternates
-# between them, and the two channels always sit in opposite bands, so the
-# detector's 4-sample blocks put every other tone near a null.
+# Two frequency bands a quarter of the sample rate apart. The channel swaps
+# bands at every hop, so in the detector's 4-sample blocks the previous dwell's
+# tone and the image of the current one fall near a null.
 LOW_BAND = (0.115, 0.135)
 HIGH_BAND = (0.365, 0.385)
+
+CONTEXT_STREAM = 0x100
 
 
 def word(cycles_per_sample):
     return round(cycles_per_sample * (1 << 32)) & MASK32
 
 
-def register(channel, offset):
+def register(offset, channel=0):
     return regmap.channel_register(channel, offset)
 
 
 class Plan:
-    """Hop list of one channel, with its transmitter's matching hops."""
+    """Hop list of the channel, with its transmitter's matching hops."""
 
-    def __init__(self, rng, channel, amplitude=700, band=0):
+    def __init__(self, rng, amplitude=700, band=0):
         self.rng = rng
-        self.channel = channel
         self.amplitude = amplitude
         self.band = band
         self.entries = []
@@ -59,18 +60,18 @@ class Plan:
             self.tx.append(TxHop(time & MASK48, freq, int(self.rng.integers(0, 1 << 32)), level, offset))
         return entry
 
-    def run_of(self, start, dwells, offsets=None, **keywords):
+    def run_of(self, start, dwells, offsets=None, amplitudes=None):
         time = start
         entries = []
         for index, dwell in enumerate(dwells):
             offset = offsets[index] if offsets else 0
-            entries.append(self.hop(time, dwell, offset, **keywords))
+            amplitude = amplitudes[index] if amplitudes else None
+            entries.append(self.hop(time, dwell, offset, amplitude))
             time += dwell
         return entries
 
 
-def publish(run, edge, channel, entries, count=0, stream=None):
-    stream = 0x100 + channel if stream is None else stream
+def publish(run, edge, entries, count=0, stream=CONTEXT_STREAM):
     return run.send(edge, packet_words(stream, entries, count))
 
 
@@ -81,28 +82,28 @@ def reads(run, edge, addresses, spacing=60):
     return edge
 
 
-def counters(channel):
-    offsets = (regmap.HOP_COUNT, regmap.LATE_COUNT, regmap.OVERRUN_COUNT, regmap.STARVED_COUNT, regmap.PACKET_COUNT)
-    return [register(channel, offset) for offset in offsets]
+def hop_edge(sample):
+    """Edge that captures the pair of an untrimmed hop sample, before any core reset."""
+    return 10 + sample // 2
+
+
+COUNTERS = [register(offset) for offset in regmap.CHANNEL_COUNTERS]
 
 
 def workload():
-    """Both channels hop every 4,096 samples, lists sent ahead in three packets each."""
+    """The channel hops every 4,096 samples, its list sent ahead in three packets."""
     rng = np.random.default_rng(101)
     run = Run('workload', 22_600)
-    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
-    dwells = [4096] * 11
-    offsets = [[0, 4, 4, 0, -4, -4, 0, 4, 0, -4, 0], [0, -4, -4, 0, 4, 4, 0, -4, 0, 4, 0]]
-    lists = [plan.run_of(1208, dwells, offsets[plan.channel]) for plan in plans]
-    run.write(20, regmap.CONTROL, 0x3)
+    plan = Plan(rng, 700)
+    offsets = [0, 4, 4, 0, -4, -4, 0, 4, 0, -4, 0]
+    entries = plan.run_of(1208, [4096] * 11, offsets)
+    run.write(20, regmap.CONTROL, 0x1)
     edge = 100
     for first, last in ((0, 4), (4, 8), (8, 11)):
-        for channel in (0, 1):
-            edge = publish(run, edge, channel, lists[channel][first:last], first // 4) + 20
-        edge += 5000
-    edge = reads(run, 21_800, counters(0) + counters(1))
+        edge = publish(run, edge, entries[first:last], first // 4) + 5000
+    edge = reads(run, 21_800, COUNTERS)
     reads(run, edge, [regmap.CTX_ACCEPT_COUNT, regmap.CTX_DROP_COUNT])
-    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=11))
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=11))
     return run
 
 
@@ -110,92 +111,78 @@ def hop_lanes():
     """Short dwells of odd and even length, so hops land on both lanes."""
     rng = np.random.default_rng(202)
     run = Run('hop_lanes', 5_600)
-    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
-    dwells = [[601, 600, 599, 602, 597, 604, 601, 598, 603, 600, 605, 596, 600, 600],
-              [599, 602, 601, 598, 603, 596, 605, 600, 601, 599, 600, 602, 600, 600]]
-    starts = [1001, 1000]
-    lists = [plan.run_of(starts[plan.channel], dwells[plan.channel]) for plan in plans]
-    run.write(20, regmap.CONTROL, 0x3)
-    edge = publish(run, 100, 0, lists[0])
-    publish(run, edge + 10, 1, lists[1])
-    reads(run, 5_000, [register(0, regmap.HOP_COUNT), register(1, regmap.HOP_COUNT),
-                       register(0, regmap.LATE_COUNT), register(1, regmap.LATE_COUNT)])
-    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=12))
+    plan = Plan(rng, 700)
+    dwells = [601, 600, 599, 602, 597, 604, 601, 598, 603, 600, 605, 596, 600, 600]
+    run.write(20, regmap.CONTROL, 0x1)
+    publish(run, 100, plan.run_of(1001, dwells))
+    reads(run, 5_000, [register(regmap.HOP_COUNT), register(regmap.LATE_COUNT)])
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=12))
     return run
 
 
 def epoch_edges():
-    """Odd register trim, a detector trim that jumps a hop time, a late entry and the 48-bit wrap."""
+    """Odd register trim, a detector trim that jumps a hop time and a late entry, across the 48-bit wrap."""
     rng = np.random.default_rng(303)
     run = Run('epoch_edges', 8_000)
-    plan0 = Plan(rng, 0, 800, band=0)
-    plan1 = Plan(rng, 1, 0, band=1)
+    plan = Plan(rng, 800)
 
-    # Channel 0: an odd trim between the first hops, then a transmitter that
-    # runs 12 samples early ahead of a 100-sample dwell, so that the detector's
-    # trim of +12 carries the counter past the next hop time.
-    first = plan0.run_of(1000, [1000, 1000, 1000], [0, 0, 0])
-    jump = plan0.run_of(4003, [4096, 100, 1000], [0, -12, -12])
-    run.write(20, regmap.CONTROL, 0x3)
-    run.write(80, register(1, regmap.DETECT_CONTROL), 0)
-    run.write(140, register(1, regmap.EPOCH_TRIM), -5000)
-    edge = publish(run, 200, 0, first + jump)
-    run.write(1_200, register(0, regmap.EPOCH_TRIM), 3)
+    # A trim of -5,000 before the first hop puts the counter just below 2^48,
+    # so the hop times below straddle the wrap.
+    base = (1 << 48) - 5000
+    run.write(20, regmap.CONTROL, 0x1)
+    run.write(140, register(regmap.EPOCH_TRIM), -5000)
 
-    # Channel 1: hop times straddle 2^48 after the trim of -5000.
-    top = 1 << 48
-    wrap = plan1.run_of(top - 3000, [1500, 1200, 700, 800, 900, 600], [0] * 6)
-    publish(run, edge + 20, 1, wrap)
-    reads(run, 1_300, [register(1, regmap.EPOCH_LO), register(1, regmap.EPOCH_HI),
-                       register(0, regmap.EPOCH_TRIM), register(1, regmap.EPOCH_TRIM)])
-    reads(run, 3_200, [register(1, regmap.EPOCH_LO), register(1, regmap.EPOCH_HI)])
+    # An odd trim between the first hops, then a transmitter that runs 12
+    # samples early ahead of a 100-sample dwell, so that the detector's trim of
+    # +12 carries the counter past the next hop time.
+    first = plan.run_of(base + 1000, [1000, 1000, 1000])
+    jump = plan.run_of(base + 4003, [4096, 100, 1000], [0, -12, -12])
+    publish(run, 200, first + jump)
+    run.write(1_200, register(regmap.EPOCH_TRIM), 3)
+    reads(run, 1_300, [register(regmap.EPOCH_LO), register(regmap.EPOCH_HI), register(regmap.EPOCH_TRIM)])
+    reads(run, 3_200, [register(regmap.EPOCH_LO), register(regmap.EPOCH_HI)])
 
-    # Channel 0 starves after its last dwell, then an entry arrives after its time.
-    late = plan0.hop(9_500, 1000, 0)
-    publish(run, 5_300, 0, [late])
-    edge = reads(run, 7_000, [register(0, regmap.HOP_COUNT), register(0, regmap.LATE_COUNT),
-                              register(0, regmap.STARVED_COUNT), register(1, regmap.HOP_COUNT),
-                              register(1, regmap.LATE_COUNT), register(0, regmap.LAST_TRIM)])
-    reads(run, edge, [register(1, regmap.EPOCH_LO), register(1, regmap.EPOCH_HI)])
-    run.transmitters.append(Transmitter([plan0.tx, plan1.tx], noise=2, seed=13))
+    # The channel starves after its last dwell, then an entry arrives after its time.
+    late = plan.hop(base + 9_500, 1000, 0)
+    publish(run, 5_300, [late])
+    edge = reads(run, 7_000, [register(regmap.HOP_COUNT), register(regmap.LATE_COUNT),
+                              register(regmap.STARVED_COUNT), register(regmap.LAST_TRIM)])
+    reads(run, edge, [register(regmap.EPOCH_LO), register(regmap.EPOCH_HI)])
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=13))
     return run
 
 
 def channel_enable():
-    """Disable and re-enable a channel before a hop and with a capture waiting, then a late first hop."""
+    """Disable and re-enable before a hop, disable with a capture waiting, then a late first hop."""
     rng = np.random.default_rng(404)
     run = Run('channel_enable', 13_600)
-    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
-    run.write(20, regmap.CONTROL, 0x3)
+    plan = Plan(rng, 700)
+    run.write(20, regmap.CONTROL, 0x1)
 
-    # Both channels hop together every 2,048 samples. Channel 1 is disabled
-    # before its third hop, whose dwell lasts until the entry after it, and is
-    # re-enabled in time for that entry. Its transmitter keeps hopping.
-    first = plans[0].run_of(1200, [2048] * 8) + [plans[0].hop(1200 + 8 * 2048, 40_000)]
-    second = plans[1].run_of(1200, [2048, 2048, 6144])
-    plans[1].hop(7344, 2048, publish=False)
-    plans[1].hop(9392, 2048, publish=False)
-    second += plans[1].run_of(11440, [2048] * 7)
-    edge = publish(run, 100, 0, first)
-    publish(run, edge + 10, 1, second)
-    run.write(2_500, regmap.CONTROL, 0x1)
-    run.write(4_000, regmap.CONTROL, 0x3)
+    # The channel is disabled before its second hop, whose dwell lasts until
+    # the entry after it, and is re-enabled in time for that entry. The
+    # transmitter keeps hopping.
+    entries = plan.run_of(1200, [2048, 4096])
+    plan.hop(5296, 2048, publish=False)
+    entries += plan.run_of(7344, [2048] * 5) + [plan.hop(7344 + 5 * 2048, 40_000)]
+    publish(run, 100, entries)
+    run.write(1_300, regmap.CONTROL, 0x0)
+    run.write(2_600, regmap.CONTROL, 0x1)
 
-    # Captures pile up behind a low pkt_ready, and channel 0 is disabled at
-    # its last hop while one of its banks still waits for the framer.
-    run.pkt_ready(6_700, 0)
-    run.write(8_100, regmap.CONTROL, 0x2)
+    # Captures pile up behind a low pkt_ready until the FIFO is full and one
+    # bank waits, and the channel is disabled at its next hop.
+    run.pkt_ready(4_200, 0)
+    run.write(8_100, regmap.CONTROL, 0x0)
     run.pkt_ready(9_300, 1)
-    reads(run, 10_200, [register(0, regmap.OVERRUN_COUNT), register(1, regmap.OVERRUN_COUNT), regmap.STATUS])
+    reads(run, 10_200, [register(regmap.OVERRUN_COUNT), regmap.STATUS])
 
-    # Channel 0 back on, and its first entry is already past its time.
-    run.write(10_500, regmap.CONTROL, 0x3)
-    late = plans[0].hop(19_000, 4096, 0)
-    publish(run, 10_700, 0, [late])
-    reads(run, 12_000, [regmap.STATUS, register(0, regmap.HOP_COUNT), register(0, regmap.LATE_COUNT),
-                        register(1, regmap.HOP_COUNT), register(1, regmap.LATE_COUNT),
-                        register(0, regmap.PACKET_COUNT), register(1, regmap.PACKET_COUNT)])
-    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=14))
+    # Enabled again, and its first entry is already past its time.
+    run.write(10_500, regmap.CONTROL, 0x1)
+    late = plan.hop(19_000, 4096, 0)
+    publish(run, 10_700, [late])
+    reads(run, 12_000, [regmap.STATUS, register(regmap.HOP_COUNT), register(regmap.LATE_COUNT),
+                        register(regmap.PACKET_COUNT), register(regmap.STARVED_COUNT)])
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=14))
     return run
 
 
@@ -203,50 +190,52 @@ def context_errors():
     """Malformed context packets and a core reset in mid-packet leave the live list alone."""
     rng = np.random.default_rng(505)
     run = Run('context_errors', 9_000)
-    plan = Plan(rng, 0, 800, band=0)
-    stray = Plan(rng, 0, 800, band=1)
+    plan = Plan(rng, 800)
+    stray = Plan(rng, 800, band=1)
     run.write(20, regmap.CONTROL, 0x1)
 
     good = plan.run_of(2000, [1024] * 4)
-    edge = publish(run, 100, 0, good) + 4
+    edge = publish(run, 100, good) + 4
     bad = [stray.hop(2000 + 512 + 1024 * i, 300, transmit=False, publish=False) for i in range(3)]
-    stream = 0x100
+    stream = CONTEXT_STREAM
     edge = run.send(edge, packet_words(stream, bad[:1], packet_type=0b0100)) + 4
     edge = run.send(edge, packet_words(stream, bad[:1], reserved=0x01)) + 4
     edge = run.send(edge, packet_words(stream, bad[:1], count_reserved=0x10)) + 4
     edge = run.send(edge, packet_words(stream, bad[:2], size=15)) + 4
     edge = run.send(edge, packet_words(0x1234, bad[:1])) + 4
+    edge = run.send(edge, packet_words(stream + 1, bad[:1])) + 4
     edge = run.send(edge, packet_words(stream, [], number=0)) + 4
-    crowd = [stray.hop(50_000 + 400 * i, 400, transmit=False, publish=False) for i in range(61)]
+    free = regmap.LIST_SIZE - len(good)
+    crowd = [stray.hop(50_000 + 400 * i, 400, transmit=False, publish=False) for i in range(free + 1)]
     edge = run.send(edge, packet_words(stream, crowd)) + 4
     words = packet_words(stream, bad[:2])
     edge = run.send(edge, words[:6] + [0]) + 4
     edge = run.send(edge, packet_words(stream, bad[:1]) + [0, 0]) + 4
     edge = run.send(edge, words[:2]) + 4
-    reads(run, 1_000, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(0, regmap.LIST_STATUS)])
+    reads(run, 1_000, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(regmap.LIST_STATUS)])
 
     # A second good packet, then a core reset after the first three beats of a third.
     more = plan.run_of(2000 + 4 * 1024, [1024] * 2)
-    publish(run, 1_300, 0, more)
-    reads(run, 5_300, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(0, regmap.HOP_COUNT),
-                       register(0, regmap.LATE_COUNT)])
+    publish(run, 1_300, more)
+    reads(run, 5_300, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(regmap.HOP_COUNT),
+                       register(regmap.LATE_COUNT)])
     cut = packet_words(stream, [stray.hop(20_000 + 1024 * i, 1024, transmit=False, publish=False) for i in range(3)])
     reset_edge = 5_700
     cut_beats = beats(cut)
     run.send_beats(reset_edge - 3, cut_beats[:3])
     run.core_reset(reset_edge, 8)
     run.send_beats(reset_edge + 40, cut_beats[3:])
-    run.transmitters.append(Transmitter([plan.tx, []], noise=2, seed=15))
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=15))
 
     # After the reset: the resumed tail is dropped, then one good packet.
-    after = Plan(rng, 0, 800, band=0)
+    after = Plan(rng, 800)
     base = reset_edge + 8 + 2
     run.write(base + 40, regmap.CONTROL, 0x1)
     fresh = after.run_of(1400, [1024] * 3)
-    publish(run, base + 200, 0, fresh)
-    reads(run, base + 2_600, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(0, regmap.HOP_COUNT),
-                              register(0, regmap.LIST_STATUS), register(0, regmap.PACKET_COUNT)])
-    run.transmitters.append(Transmitter([after.tx, []], noise=2, seed=16))
+    publish(run, base + 200, fresh)
+    reads(run, base + 2_600, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(regmap.HOP_COUNT),
+                              register(regmap.LIST_STATUS), register(regmap.PACKET_COUNT)])
+    run.transmitters.append(Transmitter([after.tx], noise=2, seed=16))
     return run
 
 
@@ -254,49 +243,47 @@ def short_dwells():
     """Dwells shorter than a full capture, and the first edges after a reset."""
     rng = np.random.default_rng(606)
     run = Run('short_dwells', 10_900)
-    plan = Plan(rng, 0, 800, band=0)
+    plan = Plan(rng, 800)
     run.write(20, regmap.CONTROL, 0x1)
-    publish(run, 100, 0, plan.run_of(1200, [4096, 4096, 8192]))
+    publish(run, 100, plan.run_of(1200, [4096, 4096, 8192]))
     reset_edge = 5_400
     run.core_reset(reset_edge, 8)
-    run.transmitters.append(Transmitter([plan.tx, []], noise=2, seed=17))
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=17))
 
-    after = Plan(rng, 0, 800, band=0)
+    after = Plan(rng, 800)
     base = reset_edge + 8 + 2
     run.write(base + 40, regmap.CONTROL, 0x1)
     dwells = [16, 1024, 1024, 600, 1024, 4096, 16, 17, 1024, 1000]
-    publish(run, base + 100, 0, after.run_of(800, dwells))
-    reads(run, base + 5_000, [register(0, regmap.HOP_COUNT), register(0, regmap.PACKET_COUNT),
-                              register(0, regmap.OVERRUN_COUNT)])
-    run.transmitters.append(Transmitter([after.tx, []], noise=2, seed=18))
+    publish(run, base + 100, after.run_of(800, dwells))
+    reads(run, base + 5_000, [register(regmap.HOP_COUNT), register(regmap.PACKET_COUNT),
+                              register(regmap.OVERRUN_COUNT)])
+    run.transmitters.append(Transmitter([after.tx], noise=2, seed=18))
     return run
 
 
+# A gain change lands this many samples after the hop sample of its strobe,
+# inside the post-edge blocks 8 to 15 that give the reference. Block 10 holds
+# samples of both gains and is scaled by the one at its first sample.
+GAIN_STEP_LATENCY = 42
+
+
 def gain_step():
-    """Both channels hop together while the common attenuation steps up and back down."""
+    """The tone grows and shrinks, so the attenuation steps 0, 1, 2 and back down inside the post-edge blocks."""
     rng = np.random.default_rng(707)
     run = Run('gain_step', 12_200)
-    plans = [Plan(rng, 0, 300, band=0), Plan(rng, 1, 300, band=1)]
-    run.write(20, regmap.CONTROL, 0x3)
+    plan = Plan(rng, 300)
+    run.write(20, regmap.CONTROL, 0x1)
     run.write(80, regmap.GAIN_HIGH, 0x0100_0000)
-    run.write(140, regmap.FE_LATENCY, 40)
-    amplitudes = [[300, 300, 300, 900, 900, 900, 900, 900, 300, 300, 300],
-                  [300, 300, 300, 300, 300, 300, 1500, 1500, 300, 300, 300]]
-    lists = []
-    for plan in plans:
-        entries = []
-        for index, level in enumerate(amplitudes[plan.channel]):
-            entries.append(plan.hop(1200 + 2048 * index, 2048, 0, amplitude=level))
-        lists.append(entries)
-    edge = publish(run, 200, 0, lists[0])
-    publish(run, edge + 10, 1, lists[1])
-    for index in range(10):
-        hop_edge = 10 + (1200 + 2048 * index) // 2
-        edge = hop_edge + 160
-        edge = reads(run, edge, [regmap.GAIN_STEP, register(0, regmap.GAIN_REQUEST),
-                                 register(1, regmap.GAIN_REQUEST)])
-    reads(run, 11_400, [register(0, regmap.LAST_TRIM), register(1, regmap.LAST_TRIM)])
-    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=19))
+    run.write(140, regmap.FE_LATENCY, GAIN_STEP_LATENCY)
+    amplitudes = [300, 300, 300, 900, 900, 1500, 1500, 900, 300, 300, 300]
+    entries = plan.run_of(1200, [2048] * len(amplitudes), amplitudes=amplitudes)
+    publish(run, 200, entries)
+    edge = 0
+    for index in range(len(amplitudes) - 1):
+        edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
+        edge = reads(run, edge, [regmap.GAIN_STEP, register(regmap.GAIN_REQUEST)])
+    reads(run, 11_400, [register(regmap.LAST_TRIM)])
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=19))
     return run
 
 
@@ -304,16 +291,13 @@ def overrun():
     """pkt_ready held low until captures overrun; the packets that go out are whole."""
     rng = np.random.default_rng(808)
     run = Run('overrun', 11_400)
-    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
-    run.write(20, regmap.CONTROL, 0x3)
-    lists = [plan.run_of(1200, [2048] * 10) for plan in plans]
-    edge = publish(run, 100, 0, lists[0])
-    publish(run, edge + 10, 1, lists[1])
+    plan = Plan(rng, 700)
+    run.write(20, regmap.CONTROL, 0x1)
+    publish(run, 100, plan.run_of(1200, [2048] * 10))
     run.pkt_ready(1_800, 0)
-    run.pkt_ready(7_400, 1)
-    reads(run, 10_600, [register(0, regmap.OVERRUN_COUNT), register(1, regmap.OVERRUN_COUNT),
-                        register(0, regmap.PACKET_COUNT), register(1, regmap.PACKET_COUNT)])
-    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=20))
+    run.pkt_ready(9_100, 1)
+    reads(run, 10_600, [register(regmap.OVERRUN_COUNT), register(regmap.PACKET_COUNT)])
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=20))
     return run
 
 
@@ -321,16 +305,15 @@ def detector_offsets():
     """The transmitter hops early and late, and the counter follows it."""
     rng = np.random.default_rng(909)
     run = Run('detector_offsets', 14_400)
-    plan = Plan(rng, 0, 800, band=0)
+    plan = Plan(rng, 800)
     offsets = [0, 0, -12, -12, 12, 12, -32, -32, 0, 32, 32, 0, 12, 12]
     entries = plan.run_of(1200, [2048] * len(offsets), offsets)
     run.write(20, regmap.CONTROL, 0x1)
-    publish(run, 100, 0, entries)
+    publish(run, 100, entries)
     for index in range(1, len(offsets)):
-        hop_edge = 10 + (1200 + 2048 * index) // 2
-        run.read(hop_edge + 300, register(0, regmap.LAST_TRIM))
-    run.write(10 + (1200 + 2048 * 11) // 2 + 400, register(0, regmap.DETECT_CONTROL), 0)
-    run.transmitters.append(Transmitter([plan.tx, []], noise=2, seed=21))
+        run.read(hop_edge(1200 + 2048 * index) + 300, register(regmap.LAST_TRIM))
+    run.write(hop_edge(1200 + 2048 * 11) + 400, register(regmap.DETECT_CONTROL), 0)
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=21))
     return run
 
 
@@ -347,88 +330,92 @@ def registers():
                        regmap.HOP_COUNT, regmap.LATE_COUNT, regmap.OVERRUN_COUNT, regmap.STARVED_COUNT,
                        regmap.PACKET_COUNT]
     edge = reads(run, edge, global_registers)
-    edge = reads(run, edge, [register(0, offset) for offset in channel_offsets])
-    edge = reads(run, edge, [register(1, offset) for offset in channel_offsets])
-    edge = reads(run, edge, [0x0034, 0x00FC, 0x0138, 0x0180, 0x1000])
+    edge = reads(run, edge, [register(offset) for offset in channel_offsets])
+
+    # Where a second channel's block would be, and other unused addresses
+    unused = [register(offset, regmap.CHANNELS) for offset in (regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID,
+                                                               regmap.LIST_STATUS, regmap.HOP_COUNT)]
+    edge = reads(run, edge, unused + [0x0034, 0x00FC, 0x0138, 0x01FC, 0x1000])
 
     # Writes and read-back, then the defaults again
     patterns = [(regmap.FE_LATENCY, 0xA5), (regmap.GAIN_HIGH, 0x5A5A_A5A5), (regmap.MIN_POWER, 0x0123_4567),
-                (register(0, regmap.DETECT_CONTROL), 0), (register(1, regmap.PKT_STREAM_ID), 0xFEDC_BA98),
-                (register(1, regmap.EPOCH_TRIM), 0x8000_0001), (regmap.ID, 0), (regmap.CONFIG, 0xFFFF_FFFF)]
+                (register(regmap.DETECT_CONTROL), 0), (register(regmap.PKT_STREAM_ID), 0xFEDC_BA98),
+                (register(regmap.EPOCH_TRIM), 0x8000_0001), (regmap.ID, 0), (regmap.CONFIG, 0xFFFF_FFFF),
+                (regmap.CONTROL, 0xFFFF_FFFE), (unused[0], 0x0000_0100), (unused[1], 0xFEDC_BA98)]
     for address, value in patterns:
         run.write(edge, address, value)
         run.read(edge + 60, address)
         edge += 120
-    defaults = [(register(1, regmap.EPOCH_TRIM), 0x7FFF_FFFF), (regmap.FE_LATENCY, 16),
+    defaults = [(register(regmap.EPOCH_TRIM), 0x7FFF_FFFF), (regmap.FE_LATENCY, 16),
                 (regmap.GAIN_HIGH, 0x1000_0000), (regmap.MIN_POWER, 0x0001_0000),
-                (register(0, regmap.DETECT_CONTROL), 1), (register(1, regmap.PKT_STREAM_ID), 0x201)]
+                (register(regmap.DETECT_CONTROL), 1)]
     for address, value in defaults:
         run.write(edge, address, value)
         edge += 60
 
-    # Own Stream IDs, one packet per channel, hop table reads
-    run.write(edge, register(0, regmap.CTX_STREAM_ID), 0xABCD_0000)
-    run.write(edge + 60, register(0, regmap.PKT_STREAM_ID), 0x00C0_FFEE)
+    # Own Stream IDs, one packet to the old context Stream ID (dropped) and
+    # one to the new, then hop table reads
+    run.write(edge, register(regmap.CTX_STREAM_ID), 0xABCD_0000)
+    run.write(edge + 60, register(regmap.PKT_STREAM_ID), 0x00C0_FFEE)
     edge += 120
-    plans = [Plan(rng, 0, 700, band=0), Plan(rng, 1, 650, band=1)]
+    plan = Plan(rng, 700)
     start = 2 * (edge - 10) + 1600
-    lists = [plan.run_of(start, [1024] * 4) for plan in plans]
-    run.write(edge, regmap.CONTROL, 0x3)
-    sent = publish(run, edge + 20, 0, lists[0], stream=0xABCD_0000)
-    publish(run, sent + 10, 1, lists[1])
-    edge += 120
-    for row in (0, 1, 6, 7, 128, 129):
+    entries = plan.run_of(start, [1024] * 4)
+    run.write(edge, regmap.CONTROL, 0x1)
+    sent = publish(run, edge + 20, entries[:1])
+    publish(run, sent + 10, entries, stream=0xABCD_0000)
+    edge = reads(run, edge + 240, [register(regmap.LIST_STATUS), regmap.STATUS, regmap.CTX_DROP_COUNT])
+    for row in (0, 1, 6, 7):
         run.write(edge, regmap.DEBUG_ADDR, row)
         edge = reads(run, edge + 60, [regmap.DEBUG_DATA_HI, regmap.DEBUG_DATA_LO, regmap.DEBUG_ADDR])
-    edge = reads(run, edge, [register(0, regmap.LIST_STATUS), register(1, regmap.LIST_STATUS), regmap.STATUS])
 
     # After the hops: counters, then clear them and read again
     edge = 10 + start // 2 + 4 * 512 + 600
-    edge = reads(run, edge, [register(0, regmap.HOP_COUNT), register(0, regmap.PACKET_COUNT),
-                             regmap.CTX_ACCEPT_COUNT, register(0, regmap.EPOCH_LO), register(0, regmap.EPOCH_HI),
-                             register(1, regmap.EPOCH_TRIM), regmap.STATUS])
-    for address in (register(0, regmap.HOP_COUNT), register(0, regmap.PACKET_COUNT), regmap.CTX_ACCEPT_COUNT,
-                    register(1, regmap.HOP_COUNT)):
+    edge = reads(run, edge, [register(regmap.HOP_COUNT), register(regmap.PACKET_COUNT), regmap.CTX_ACCEPT_COUNT,
+                             register(regmap.EPOCH_LO), register(regmap.EPOCH_HI), register(regmap.EPOCH_TRIM),
+                             regmap.STATUS])
+    for address in (register(regmap.HOP_COUNT), register(regmap.PACKET_COUNT), regmap.CTX_ACCEPT_COUNT,
+                    regmap.CTX_DROP_COUNT):
         run.write(edge, address, 0xFFFF_FFFF)
         run.read(edge + 60, address)
         edge += 120
     run.end = edge + 300
-    run.transmitters.append(Transmitter([plans[0].tx, plans[1].tx], noise=2, seed=22))
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=22))
     return run
 
 
-def captures(block, channel=None):
-    return [hop for hop in block.all_hops if hop.active_before and (channel is None or hop.channel == channel)]
+def captures(block):
+    return [hop for hop in block.all_hops if hop.active_before]
 
 
 def check_workload(block):
     yield all(hop.total == 256 and hop.capture == 'sent' for hop in captures(block)), 'a dwell without 256 outputs'
-    yield len(captures(block)) == 20, 'not ten captures per channel'
+    yield len(captures(block)) == 10, 'not ten captures'
 
 
 def check_hop_lanes(block):
-    for channel in (0, 1):
-        lanes = {hop.lane for hop in block.all_hops if hop.channel == channel}
-        yield lanes == {0, 1}, f'channel {channel} hops on lanes {lanes} only'
+    lanes = {hop.lane for hop in block.all_hops}
+    yield lanes == {0, 1}, f'hops on lanes {lanes} only'
 
 
 def check_epoch_edges(block):
-    hops = [hop for hop in block.all_hops if hop.channel == 0]
+    hops = block.all_hops
     jumped = [hop for hop in hops if hop.late and hop.previous and hop.pair == hop.previous.pair + 48]
     yield len(jumped) == 1, 'no hop made late by a detector trim'
-    yield sum(hop.late for hop in hops) == 2, 'channel 0 should have two late hops'
-    yield any(hop.lane == 1 for hop in hops), 'no lane 1 hop after the odd trim'
-    epochs = [hop.epoch for hop in block.all_hops if hop.channel == 1]
-    yield any(e >> 47 for e in epochs) and any(not e >> 47 for e in epochs), 'channel 1 does not straddle the wrap'
+    yield sum(hop.late for hop in hops) == 2, 'there should be two late hops'
+    yield any(hop.lane == 1 and hop.entry.time % 2 == 0 for hop in hops), 'no lane 1 hop after the odd trim'
+    epochs = [hop.epoch for hop in hops]
+    yield any(e >> 47 for e in epochs) and any(not e >> 47 for e in epochs), 'the hops do not straddle the wrap'
 
 
 def check_channel_enable(block):
-    states = {channel: [hop.active_after for hop in block.all_hops if hop.channel == channel] for channel in (0, 1)}
-    yield False in states[1] and states[1][-1], 'channel 1 not disabled and re-enabled'
-    off = [hop for hop in block.all_hops if hop.channel == 0 and not hop.active_after]
-    yield len(off) == 1 and off[0].capture == 'overrun', 'channel 0 not disabled with a capture waiting'
-    last = [hop for hop in block.all_hops if hop.channel == 0][-1]
-    yield last.late and last.active_after and not last.active_before, 'no late first hop after enabling'
+    hops = block.all_hops
+    off = [hop for hop in hops if hop.active_before and not hop.active_after]
+    yield len(off) == 2 and off[0].capture == 'sent', 'not disabled at a hop with its capture sent'
+    yield any(hop.active_after and not hop.active_before and not hop.late for hop in hops), \
+        'no hop on time after enabling'
+    yield len(off) == 2 and off[1].capture == 'overrun', 'not disabled with a capture waiting'
+    yield hops[-1].late and hops[-1].active_after and not hops[-1].active_before, 'no late first hop after enabling'
 
 
 def check_context_errors(block):
@@ -442,15 +429,17 @@ def check_short_dwells(block):
 
 
 def check_gain_step(block):
-    gains = [hop.gain for hop in block.all_hops if hop.gain is not None]
-    yield gains == [1, 1, 2, 2, 0, 0], f'gain steps {gains}'
+    steps = [hop for hop in block.all_hops if hop.gain is not None]
+    gains = [hop.gain for hop in steps]
+    yield gains == [1, 2, 1, 0], f'gain steps {gains}'
+    yield all(hop.lane == 0 for hop in steps), 'a gain step at a hop on lane 1'
     trims = [hop.estimate[1] for hop in captures(block) if isinstance(hop.estimate, tuple)]
-    yield not any(trims), 'a trim at a gain step'
+    yield len(trims) == 10 and not any(trims), f'trims {trims}'
 
 
 def check_overrun(block):
-    for channel in (0, 1):
-        yield any(hop.capture == 'overrun' for hop in captures(block, channel)), f'no overrun on channel {channel}'
+    outcomes = [hop.capture for hop in captures(block)]
+    yield outcomes.count('overrun') == 3, f'captures {outcomes}'
 
 
 def check_detector_offsets(block):
