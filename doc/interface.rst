@@ -141,7 +141,8 @@ Resets
   access that the core had not executed when the reset came is executed once
   after the reset ends. One that it had executed has its effect on registers
   that the reset then clears, so it counts as not done. Either way the master
-  gets its acknowledge.
+  gets its acknowledge. A read that the reset cuts between its execution and
+  its acknowledge returns 0.
 * ``reg_rst_n`` alone aborts the access in flight on the register side. The
   access has taken effect exactly once (if the core had already executed it) or
   not at all, and no acknowledge is given for it. The master must drop

@@ -291,8 +291,9 @@ Channel enable
 Software sets ``CONTROL.enable[ch]``. A channel becomes active or inactive only
 at its own hops: at each hop the channel's active state takes the value of its
 enable bit. An inactive channel with its enable bit clear consumes no entries
-and gives no strobes. The channel's clock gate is open while the enable bit is
-set, while the channel is active, and for 64 cycles after a hop that makes it
+and gives no strobes. The channel's clock gate is open during reset, so that
+the channel's flops see it, while the enable bit is set, while the channel is
+active, and for 64 cycles after a hop that makes it
 inactive, so that the hop's flush reaches the decimator's output and the last
 capture is handed over. A due hop of a channel whose gate has been open for
 fewer than 4 cycles waits, then fires (late if *d* < 0 by then). A capture

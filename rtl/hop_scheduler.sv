@@ -361,12 +361,16 @@ module hop_scheduler #(
     // gate held 64 cycles after a disabling hop
     assign hold_next = (fire[c] & ~channel_enable[c]) ? 7'd64 : (hold_q - 7'(hold_q != 7'd0));
 
+    // The gate is open during reset, so that the channel's flops also reset
+    // when the reset was already low as the clock started. Without a falling
+    // edge they would otherwise keep their power-up values behind the closed
+    // gate in simulation, and the detector could trim the epoch from there.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         active_q <= 1'b0;
         spacing_q <= '0;
         hold_q <= '0;
-        gate_enable_q <= 1'b0;
+        gate_enable_q <= 1'b1;
         gate_open_q <= '0;
       end else begin
         active_q <= active_next[c];

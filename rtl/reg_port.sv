@@ -160,8 +160,12 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (access_done) begin
+  // A read that a core reset cuts between its execution and access_done is
+  // still acknowledged after the reset, with this value, so it is reset too.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_data <= 32'd0;
+    end else if (access_done) begin
       read_data <= access_rdata;
     end
   end
