@@ -1,0 +1,29 @@
+# Team tools and how the flow calls them
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesis (tools/synth.tcl OUT_DIR SDC RTL_FILES..)
+SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# One layout script in a session of its own
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash
+
+# OpenROAD-flow-scripts with the layout tool in place of openroad
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL))
+
+# Simulation and equivalence, as the benches and proofs call them
+SIMULATE = $(SIMULATOR_TOOL) sim
+PROVE_EQUAL = $(EQUIVALENCE_TOOL) --config
+
+# Every tool that the build and CI call must be on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIVALENCE_TOOL) signoff verilator openroad yosys klayout; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
