@@ -1,0 +1,123 @@
+# Layout flow from synthesis through placement
+
+FLOW_BUILD := build/flow
+SYNTH_BUILD := build/synth
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/yapok_fht/base
+SYNTH_NETLIST := $(SYNTH_BUILD)/yapok_fht.v
+
+include tools/tools.mk
+
+# RTL as design.json lists it
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp is rewritten only when the hash of its inputs differs.
+define content_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@sha256sum $(1) > $@.files
+	@sha256sum < $@.files > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place place-timing flow-ci check-floorplan early placed-image power-sources FORCE
+FORCE:
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(FLOW_STAMPS)/synth.sum: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/func.sdc)
+
+$(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum
+	$(SYNTHESIZE) $(SYNTH_BUILD) constraints/flow.sdc $(RTL_FILES) > $(SYNTH_BUILD).log 2>&1 || { tail -20 $(SYNTH_BUILD).log; exit 1; }
+
+# Netlist into the flow, and the outline that it sizes
+$(FLOW_STAMPS)/1_synth.sum: FORCE | $(SYNTH_NETLIST)
+	$(call content_stamp,$(SYNTH_NETLIST) constraints/flow.sdc constraints/func.sdc flow/config.mk)
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/1_synth.sum
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) do-1_synth
+
+$(FLOW_STAMPS)/size.sum: FORCE | $(FLOW_RESULTS)/1_synth.odb
+	$(call content_stamp,$(FLOW_RESULTS)/1_synth.odb flow/floorplan_size.tcl)
+
+$(FLOW_BUILD)/size.mk: $(FLOW_STAMPS)/size.sum
+	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb SIZE_MK=$@ $(LAYOUT_RUN) flow/floorplan_size.tcl
+
+# One step of the stock flow ($(1) step, $(2) the results it starts from, $(3) its own inputs)
+define flow_step
+$(FLOW_STAMPS)/$(1).sum: FORCE | $(2)
+	$$(call content_stamp,$(2) $(3) flow/config.mk)
+
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_STAMPS)/$(1).sum
+	$$(ORFS_MAKE) do-$(1)
+endef
+
+FLOORPLAN_SETTINGS := flow/floorplan.mk $(FLOW_BUILD)/size.mk
+PLACE_SETTINGS := flow/place.mk
+
+$(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_BUILD)/size.mk,$(FLOORPLAN_SETTINGS) flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl))
+$(eval $(call flow_step,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS) flow/macros.tcl))
+$(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS)))
+$(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS) flow/pdn.tcl))
+$(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/scan_stitch.tcl))
+$(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/pins.tcl))
+$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS)))
+$(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/place_repair.tcl))
+$(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS)))
+
+# Results that a step writes beside its database
+$(FLOW_RESULTS)/1_synth.sdc: $(FLOW_RESULTS)/1_synth.odb
+$(FLOW_RESULTS)/2_1_floorplan.sdc: $(FLOW_RESULTS)/2_1_floorplan.odb
+$(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_floorplan.odb
+
+# Floorplan
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS_MAKE) do-2_floorplan do-2_floorplan.sdc
+
+# Supply feed points for the sign-off configuration
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	@SOURCES_ODB=$< $(LAYOUT_RUN) flow/power_sources.tcl | sed -n '/^\[power\]/,$$p'
+
+# Placement
+place: $(FLOW_RESULTS)/3_place.def place-timing placed-image
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
+	$(ORFS_MAKE) do-3_place do-3_place.sdc
+
+%.def: %.odb
+	DEF_ODB=$< DEF_OUT=$@ $(LAYOUT_RUN) flow/write_def.tcl
+
+place-timing: $(FLOW_BUILD)/3_place_timing.txt
+
+$(FLOW_BUILD)/3_place_timing.txt: $(FLOW_RESULTS)/3_place.odb flow/report_timing.tcl
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) TIMING_STAGE=3_place > $@.log 2>&1
+	sed -n '/^corner slow/,$$p' $@.log > $@
+	head -20 $@
+
+placed-image: $(FLOW_BUILD)/placed.png
+
+$(FLOW_BUILD)/placed.png: $(FLOW_RESULTS)/3_place.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+
+# Synthesis through global placement for CI, and the checks on that placement
+flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$< CHECK_SDC=constraints/flow.sdc CHECK_ENDPOINTS=1 $(LAYOUT_RUN) flow/ci_check.tcl
+	CHECK_ODB=$< CHECK_SDC=constraints/func.sdc CHECK_ENDPOINTS=0 $(LAYOUT_RUN) flow/ci_check.tcl
+	CHECK_ODB=$< CHECK_SDC=constraints/shift.sdc CHECK_ENDPOINTS=0 $(LAYOUT_RUN) flow/ci_check.tcl
+
+# Floorplan and scan plan on the placed layout
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	CHECK_DEF=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+# Constraints and taps on the placed layout
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/yapok_fht.toml --early $< --out build/signoff-early

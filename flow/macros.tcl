@@ -1,0 +1,118 @@
+# SRAM placement and keep-outs
+
+# The flow sources this file inside a procedure, so the values that the
+# procedures below share are global.
+set ::block [ord::get_db_block]
+set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::site_width 0.48
+set ::row_height 3.78
+
+set ::core [$::block getCoreArea]
+set ::core_west [expr {double([$::core xMin]) / $::dbu}]
+set ::core_south [expr {double([$::core yMin]) / $::dbu}]
+set ::core_east [expr {double([$::core xMax]) / $::dbu}]
+set ::core_north [expr {double([$::core yMax]) / $::dbu}]
+
+# Macros by master, then by name
+set hop_table {}
+set banks {}
+set fifo {}
+foreach inst [$::block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  switch -glob -- $master {
+    RM_IHPSG13_1P_256x64_* {
+      lappend hop_table $inst
+    }
+    RM_IHPSG13_1P_256x32_* {
+      if {![regexp {u_bank_(\d)} $name -> bank]} {
+        error "pre-trigger bank $name does not name its bank"
+      }
+      dict set banks $bank $inst
+    }
+    RM_IHPSG13_2P_256x32_* {
+      if {![regexp {u_fifo_(high|low)} $name -> half]} {
+        error "FIFO half $name is neither high nor low"
+      }
+      dict set fifo $half $inst
+    }
+  }
+}
+if {[llength $hop_table] != 1 || [dict size $fifo] != 2 || [lsort [dict keys $banks]] ne {0 1}} {
+  error "expected one hop table, two FIFO halves and one pre-trigger pair"
+}
+
+proc size_of {inst} {
+  global dbu
+  set master [$inst getMaster]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Lower-left corner in um, snapped down onto the site and row grid
+proc place_at {inst x y orient} {
+  global dbu core_west core_south site_width row_height
+  set x [expr {$core_west + floor(($x - $core_west) / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_south + floor(($y - $core_south) / $row_height + 1e-6) * $row_height}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "macro %-40s %-3s at %9.2f %9.2f" [$inst getName] $orient $x $y]
+  return $x
+}
+
+# One edge band
+# The FIFO half sits flush with the east end, and the pre-trigger bank starts
+# 450 um from the west edge, which leaves room for the register port or the
+# test pins. Where that would leave the bank and the FIFO less than 40 um
+# apart, the bank moves east to abut the FIFO. Pins face the core, so macros
+# on the north edge are R0 and those on the south edge MX. No macro is turned, so that the Metal4 supply
+# pins stay upright under the Metal5 straps.
+proc place_edge {fifo_half bank edge} {
+  global core_west core_east core_south core_north
+  lassign [size_of $fifo_half] fifo_width fifo_height
+  lassign [size_of $bank] bank_width bank_height
+  if {$edge eq "north"} {
+    set orient R0
+    set fifo_y [expr {$core_north - $fifo_height}]
+    set bank_y [expr {$core_north - $bank_height}]
+  } else {
+    set orient MX
+    set fifo_y $core_south
+    set bank_y $core_south
+  }
+  set fifo_x [place_at $fifo_half [expr {$core_east - $fifo_width}] $fifo_y $orient]
+  set bank_x [expr {$core_west + 450.0}]
+  if {$fifo_x - ($bank_x + $bank_width) < 40.0} {
+    set bank_x [expr {$fifo_x - $bank_width}]
+  }
+  place_at $bank $bank_x $bank_y $orient
+}
+
+# The banks of the one pair on opposite edges
+place_edge [dict get $fifo high] [dict get $banks 1] north
+place_edge [dict get $fifo low] [dict get $banks 0] south
+
+# Hop table flush with the east edge, between the FIFO halves
+lassign [size_of $hop_table] table_width table_height
+place_at $hop_table \
+  [expr {$::core_east - $table_width}] \
+  [expr {($::core_south + $::core_north - $table_height) / 2}] R0
+
+# Keep-outs
+# Every macro keeps 10 um clear around it for access to its pins, and the
+# strip between an edge macro and the core edge, narrower than a row or a
+# site, is closed as well.
+proc keep_out {inst halo} {
+  global block core
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu $halo]
+  set x1 [expr {max([$box xMin] - $margin, [$core xMin])}]
+  set y1 [expr {max([$box yMin] - $margin, [$core yMin])}]
+  set x2 [expr {min([$box xMax] + $margin, [$core xMax])}]
+  set y2 [expr {min([$box yMax] + $margin, [$core yMax])}]
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+}
+
+foreach inst [concat $hop_table [dict values $fifo] [dict values $banks]] {
+  keep_out $inst 10.0
+}

@@ -1,0 +1,36 @@
+# Pins by interface
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set free_end [expr {$core_west + 450.0}]
+
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_name $port }
+}
+
+# The east edge is free only between the hop table and the FIFO halves. The
+# context stream takes the stretch above the table, and the packet stream the
+# stretch below it.
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch -glob -- [[$inst getMaster] getName] {
+    RM_IHPSG13_1P_256x64_* {
+      set table_south [ord::dbu_to_microns [$box yMin]]
+      set table_north [ord::dbu_to_microns [$box yMax]]
+    }
+    RM_IHPSG13_2P_256x32_* {
+      if {[string match *u_fifo_high* [$inst getName]]} {
+        set fifo_south [ord::dbu_to_microns [$box yMin]]
+      } else {
+        set fifo_north [ord::dbu_to_microns [$box yMax]]
+      }
+    }
+  }
+}
+
+set_io_pin_constraint -region left:* -pin_names [port_names {fe_* core_clk core_rst_n}]
+set_io_pin_constraint -region right:$table_north-$fifo_south -pin_names [port_names ctx_*]
+set_io_pin_constraint -region right:$fifo_north-$table_south -pin_names [port_names pkt_*]
+set_io_pin_constraint -region top:$core_west-$free_end -pin_names [port_names reg_*]
+set_io_pin_constraint -region bottom:$core_west-$free_end -pin_names [port_names {scan_* test_mode}]

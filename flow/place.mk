@@ -1,0 +1,8 @@
+# Placement settings
+
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SETTINGS)place_repair.tcl

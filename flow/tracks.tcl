@@ -1,0 +1,7 @@
+# Routing tracks on the cell grid
+# The kit's own tracks miss the cells' pins. Sites are 0.48 um wide and rows
+# nine 0.42 um tracks tall, and the core origin lies on both grids.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28

@@ -1,0 +1,372 @@
+# Floorplan and scan check of a placed DEF (CHECK_DEF)
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_lef $sram/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+}
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_west [um [$core xMin]]
+set core_south [um [$core yMin]]
+set core_east [um [$core xMax]]
+set core_north [um [$core yMax]]
+set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
+set row_height 3.78
+set site_width 0.48
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Utilization
+# Standard cells without fill, decap and tap, plus macros, over the core. The
+# plan lands 53% on the routed layout, so a placement must stay under it,
+# with room left for the clock tree and repair.
+set counted 0.0
+foreach inst [concat $cells $macros] {
+  set master [$inst getMaster]
+  if {[regexp {fill|decap|tap} [$master getName]]} continue
+  set counted [expr {$counted + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $counted / $core_area}]
+set lowest [expr {[info exists ::env(CHECK_UTIL_MIN)] ? $::env(CHECK_UTIL_MIN) : 44.0}]
+set highest [expr {[info exists ::env(CHECK_UTIL_MAX)] ? $::env(CHECK_UTIL_MAX) : 53.0}]
+if {$utilization < $lowest || $utilization > $highest} {
+  fail [format "utilization %.1f%% lies outside %.1f to %.1f%%" $utilization $lowest $highest]
+}
+
+# Macro place, orientation, edge and spacing
+proc box_um {inst} {
+  set box [$inst getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+set expected {}
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match RM_IHPSG13_1P_256x64_* $master]} {
+    dict set expected $inst {east R0}
+    set hop_table $inst
+  } elseif {[string match *u_bank_1* $name] || [string match *u_fifo_high* $name]} {
+    dict set expected $inst {north R0}
+  } elseif {[string match *u_bank_0* $name] || [string match *u_fifo_low* $name]} {
+    dict set expected $inst {south MX}
+  } else {
+    fail "macro $name ($master) has no place in the plan"
+  }
+}
+if {[dict size $expected] != 5} {
+  fail "[dict size $expected] of the 5 SRAMs were found"
+}
+
+dict for {inst plan} $expected {
+  lassign $plan edge orient
+  set name [$inst getName]
+  lassign [box_um $inst] x1 y1 x2 y2
+  if {[$inst getOrient] ne $orient} {
+    fail "macro $name is [$inst getOrient], not $orient"
+  }
+  if {$x1 < $core_west || $y1 < $core_south || $x2 > $core_east || $y2 > $core_north} {
+    fail "macro $name leaves the core"
+  }
+  set grid_x [expr {($x1 - $core_west) / $site_width}]
+  if {abs($grid_x - round($grid_x)) > 1e-3} {
+    fail "macro $name is off the site grid"
+  }
+  switch $edge {
+    north { set gap [expr {$core_north - $y2}] }
+    south { set gap [expr {$y1 - $core_south}] }
+    east { set gap 0.0 }
+  }
+  if {$gap >= $row_height} {
+    fail [format "macro %s stands %.2f um off the %s core edge" $name $gap $edge]
+  }
+  if {([string match *u_fifo_* $name] || $edge eq "east") && $core_east - $x2 >= $site_width} {
+    fail [format "macro %s stands %.2f um off the east core edge" $name [expr {$core_east - $x2}]]
+  }
+  if {[string match *u_bank_* $name] && ($x1 - $core_west < 400.0)} {
+    fail [format "pre-trigger bank %s starts %.1f um from the west core edge, inside the free 450 um" $name [expr {$x1 - $core_west}]]
+  }
+}
+
+# Macros abut or stand at least 40 um apart.
+foreach inst $macros {
+  lassign [box_um $inst] ax1 ay1 ax2 ay2
+  foreach other $macros {
+    if {[$other getName] <= [$inst getName]} continue
+    lassign [box_um $other] bx1 by1 bx2 by2
+    set dx [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+    set dy [expr {max($by1 - $ay2, $ay1 - $by2)}]
+    set gap [expr {max($dx, $dy)}]
+    if {$gap < -1e-3} {
+      fail "macros [$inst getName] and [$other getName] overlap"
+    } elseif {$gap > 1e-3 && $gap < 40.0 && min($dx, $dy) < 0} {
+      fail [format "macros %s and %s stand %.2f um apart" [$inst getName] [$other getName] $gap]
+    }
+  }
+}
+
+# Keep-outs
+# No cell lies within 10 um of a macro.
+dict for {inst plan} $expected {
+  lassign [box_um $inst] x1 y1 x2 y2
+  lassign [list [expr {$x1 - 10}] [expr {$y1 - 10}] [expr {$x2 + 10}] [expr {$y2 + 10}]] zx1 zy1 zx2 zy2
+  set intruders 0
+  foreach cell $cells {
+    lassign [box_um $cell] cx1 cy1 cx2 cy2
+    if {$cx1 < $zx2 - 1e-3 && $zx1 < $cx2 - 1e-3 && $cy1 < $zy2 - 1e-3 && $zy1 < $cy2 - 1e-3} {
+      incr intruders
+    }
+  }
+  if {$intruders} {
+    fail "$intruders cells lie in the keep-out of [$inst getName]"
+  }
+}
+
+# Pin sides
+# The streams share the east edge. Context pins lie between the hop table and
+# the FIFO's high half, packet pins between the low half and the hop table.
+set free_end [expr {$core_west + 450.0}]
+set stretch {}
+foreach inst $macros {
+  lassign [box_um $inst] x1 y1 x2 y2
+  if {$inst eq $hop_table} {
+    dict set stretch ctx_lower $y2
+    dict set stretch pkt_upper $y1
+  } elseif {[string match *u_fifo_high* [$inst getName]]} {
+    dict set stretch ctx_upper $y1
+  } elseif {[string match *u_fifo_low* [$inst getName]]} {
+    dict set stretch pkt_lower $y2
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    fail "pin $name is not placed"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set side [expr {
+    [$box xMin] <= [$die xMin] ? "west" :
+    [$box xMax] >= [$die xMax] ? "east" :
+    [$box yMax] >= [$die yMax] ? "north" :
+    [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+  switch -glob -- $name {
+    fe_* - core_clk - core_rst_n { set want west }
+    ctx_* - pkt_* { set want east }
+    reg_* { set want north }
+    scan_* - test_mode { set want south }
+    default { set want none }
+  }
+  if {$side ne $want} {
+    fail "pin $name is on the $side edge, not $want"
+  } elseif {$want in {north south} && $x > $free_end} {
+    fail [format "pin %s lies %.1f um east of the west 450 um" $name [expr {$x - $free_end}]]
+  } elseif {$want eq "east"} {
+    set stream [string range $name 0 2]
+    if {$y < [dict get $stretch ${stream}_lower] || $y > [dict get $stretch ${stream}_upper]} {
+      fail [format "pin %s at y %.1f um lies outside the %s stretch of the east edge" $name $y $stream]
+    }
+  }
+}
+
+# Scan chains
+# Each chain is traced from scan_in[i] through the SCD pins to an AND gate
+# that drives scan_out[i] with scan_en. Buffers, delay cells and the inverter
+# pairs that repair adds on the way are followed.
+proc loads_through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind]} {
+      set output [expr {$kind eq "inv" ? "Y" : "X"}]
+      lappend found {*}[loads_through_buffers [[$inst findITerm $output] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc driver_through_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      return [driver_through_buffers [[$inst findITerm A] getNet]]
+    }
+    return $iterm
+  }
+  foreach bterm [$net getBTerms] {
+    return $bterm
+  }
+  return ""
+}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [driver_through_buffers $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set scan_flops {}
+foreach inst $cells {
+  if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set plain_flops [llength [lmap inst $cells {
+  if {![regexp {^sg13g2_df} [[$inst getMaster] getName]]} continue
+  set inst
+}]]
+if {$plain_flops} {
+  fail "$plain_flops flops have no scan twin"
+}
+
+set enable_source [driver_through_buffers [[$block findBTerm scan_en] getNet]]
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  # End gate, the AND that drives scan_out[i] with scan_en on one input
+  set gate ""
+  set chain_end ""
+  set out_driver [driver_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$out_driver ne "" && ![string match *dbBTerm* $out_driver]} {
+    set gate [$out_driver getInst]
+    set inputs [lmap iterm [$gate getITerms] {
+      if {![$iterm isInputSignal]} continue
+      driver_through_buffers [$iterm getNet]
+    }]
+    set others [lsearch -all -inline -not -exact $inputs $enable_source]
+    if {![regexp {^sg13g2_and2_} [[$gate getMaster] getName]] || [llength $inputs] != 2 || [llength $others] != 1} {
+      fail "scan_out\[$chain\] is not the chain's end gated by scan_en"
+      set gate ""
+    } else {
+      set chain_end [lindex $others 0]
+    }
+  }
+
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set loads [loads_through_buffers [$port getNet]]
+  set length 0
+  set last ""
+  set clocks {}
+  while {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "SCD"} {
+    set flop [[lindex $loads 0] getInst]
+    set name [$flop getName]
+    if {[dict get $scan_flops $name]} {
+      fail "flop $name is in two chains"
+      break
+    }
+    dict set scan_flops $name 1
+    dict set clocks [clock_port $flop] 1
+    incr length
+    set last $flop
+    set loads [lmap iterm [loads_through_buffers [[$flop findITerm Q] getNet]] {
+      if {[[$iterm getMTerm] getName] ne "SCD"} continue
+      set iterm
+    }]
+  }
+  lappend lengths $length
+  if {$length == 0} {
+    fail "chain $chain holds no flop"
+    continue
+  }
+  if {[llength $loads]} {
+    fail "chain $chain forks after [$last getName]"
+  }
+  if {$gate eq "" || $chain_end ne [$last findITerm Q]} {
+    fail "chain $chain does not end at scan_out\[$chain\] through the scan_en gate"
+  }
+  if {[string match *meta_q* [$last getName]]} {
+    fail "chain $chain ends on the first synchronizer stage [$last getName]"
+  }
+  set want [expr {$chain == 7 ? "reg_clk" : "core_clk"}]
+  if {[dict keys $clocks] ne $want} {
+    fail "chain $chain is clocked by {[dict keys $clocks]}, not $want alone"
+  }
+}
+set unchained [llength [lmap {name seen} $scan_flops { if {$seen} continue; set name }]]
+if {$unchained} {
+  fail "$unchained scan flops are in no chain"
+}
+
+# Routing layers and the grid
+set config [read [open flow/config.mk]]
+foreach {variable want} {MIN_ROUTING_LAYER Metal1 MAX_ROUTING_LAYER Metal5} {
+  if {![regexp "export $variable = (\\S+)" $config -> value] || $value ne $want} {
+    fail "$variable is not $want"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$wire getTechLayer]
+      }
+      if {[$layer getName] eq "TopMetal2"} {
+        fail "the grid of [$net getName] uses TopMetal2"
+        break
+      }
+    }
+  }
+}
+
+puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, %d macros, chains %s" \
+  [expr {$core_east - $core_west}] [expr {$core_north - $core_south}] $utilization [llength $macros] $lengths]
+foreach failure [lrange $failures 0 39] {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "floorplan check: [llength $failures] failures"
+  exit 1
+}
+puts "floorplan check: passed"
