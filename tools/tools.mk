@@ -27,3 +27,6 @@ tools-check:
 	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIVALENCE_TOOL) signoff verilator openroad yosys klayout; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Equivalence of a layout netlist with the RTL: $(call prove_equal,NETLIST,WORK)
+prove_equal = bash tools/equivalence.sh $(1) $(2)
