@@ -91,7 +91,9 @@ module reg_file #(
   logic                      write_strobe;
   logic                      read_strobe;
   logic                      debug_write;
+  logic                      debug_pending;
   logic                      debug_capture;
+  logic [63:0]               debug_pins;
   logic [31:0]               read_value;
 
   logic [CHANNELS-1:0][15:0] epoch_high;
@@ -222,12 +224,19 @@ module reg_file #(
   end
 
   // Hop table debug read
-  // The row appears on debug_data in the cycle after the grant.
+  // The row appears on debug_data in the cycle after the grant. The macro's
+  // output goes straight into debug_pins, with no enable in front, because
+  // its read is the slowest path of the block; the row is kept a cycle later.
   assign debug_row = debug_address;
+
+  always_ff @(posedge clk) begin
+    debug_pins <= debug_data;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       debug_read <= 1'b0;
+      debug_pending <= 1'b0;
       debug_capture <= 1'b0;
       debug_row_data <= 64'd0;
     end else begin
@@ -236,9 +245,10 @@ module reg_file #(
       end else if (debug_grant) begin
         debug_read <= 1'b0;
       end
-      debug_capture <= debug_read && debug_grant;
+      debug_pending <= debug_read && debug_grant;
+      debug_capture <= debug_pending;
       if (debug_capture) begin
-        debug_row_data <= debug_data;
+        debug_row_data <= debug_pins;
       end
     end
   end
