@@ -38,3 +38,13 @@ tree.
      - not run
      - 1,417,596 (50.3%)
      - ``synth-1.rst``
+   * - place-2
+     - 3595b48 (RTL), ef26a90 (flow)
+     - detailed placement, one channel
+     - +0.686
+     - 0.000
+     - −0.517
+     - not run
+     - not run
+     - 1,294,000 (50.7%)
+     - ``place-2.rst``
