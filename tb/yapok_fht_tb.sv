@@ -851,11 +851,27 @@ module yapok_fht_tb;
     master_busy = 1'b0;
   endtask
 
+  // Waits for a reg_clk edge in the first or the second half of a core_clk cycle
+  task automatic reg_edge_in_core_half(input int second_half);
+    do
+      @(posedge reg_clk);
+    while (($realtime - edge_time >= core_period_ns * 0.5ns) != (second_half == 1));
+  endtask
+
+  // The master is reset with the port. It drops reg_req and drives new values on the other three at
+  // once, so an access that the core still executes must take the ones held from its request.
+  function automatic void master_reset();
+    reg_req = 1'b0;
+    reg_we = ~reg_we;
+    reg_addr = ~reg_addr;
+    reg_wdata = ~reg_wdata;
+  endfunction
+
   // Holds reg_rst_n low for the given number of sampling edges, from the current reg_clk edge
   task automatic register_reset(input int low_edges);
     settle();
     reg_rst_n = 1'b0;
-    reg_req = 1'b0;
+    master_reset();
     repeat (low_edges) @(posedge reg_clk);
     settle();
     reg_rst_n = 1'b1;
@@ -1080,6 +1096,7 @@ module yapok_fht_tb;
     int strobes_before;
     int packets_before;
     int traffic_beats;
+    int half;
 
     wait_core_running();
     @(posedge reg_clk);
@@ -1172,7 +1189,7 @@ module yapok_fht_tb;
         #(10ns);
         core_reset_request = 4;
         reg_rst_n = 1'b0;
-        reg_req = 1'b0;
+        master_reset();
         access_abort = 1'b1;
         repeat (4) @(posedge reg_clk);
         settle();
@@ -1190,12 +1207,15 @@ module yapok_fht_tb;
     expect_register(ADDR_CTX_DROP_COUNT, 32'hFFFF_FFFF, 32'd0, "after both resets");
     phase_count++;
 
-    // Register port reset in each reg_clk cycle of a trim write
+    // Register port reset in each reg_clk cycle of a trim write, early and late in the cycle, with the
+    // write started in either half of a core_clk cycle
     for (int cycle = 0; cycle <= normal_cycles + 1; cycle++) begin
-      for (int half = 0; half < 2; half++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        half = variant % 2;
         @(posedge reg_clk);
         edge_before = edge_number;
         read_epoch(CHANNEL_BASE, epoch_before);
+        reg_edge_in_core_half(variant / 2);
         cut_access(1'b1, CHANNEL_BASE + OFFSET_EPOCH_TRIM, TRIM_STEP, cycle, half == 1 ? 17ns : 5ns, outcome);
         read_epoch(CHANNEL_BASE, epoch_after);
         trims = trim_count(epoch_before, epoch_after, edge_number - edge_before,
@@ -1206,8 +1226,8 @@ module yapok_fht_tb;
         else if (trims > 1)
           fail($sformatf("trim write cut by a register port reset in cycle %0d applied %0d times", cycle, trims));
         verdict = outcome == ACKED ? "acknowledged" : "aborted";
-        $display("resets: register port reset %0d ns into cycle %0d of a trim write: %s, applied %0d times",
-                 half == 1 ? 17 : 5, cycle, verdict, trims);
+        $display("resets: register port reset %0d ns into cycle %0d of a trim write started in core_clk half %0d: %s, applied %0d times",
+                 half == 1 ? 17 : 5, cycle, variant / 2, verdict, trims);
       end
     end
     phase_count++;
@@ -1279,7 +1299,7 @@ module yapok_fht_tb;
         repeat (cycle) @(posedge reg_clk);
         #(offset);
         reg_rst_n = 1'b0;
-        reg_req = 1'b0;
+        master_reset();
         if (master_busy)
           access_abort = 1'b1;
         repeat (4) @(posedge reg_clk);

@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT))
 from model import regmap  # noqa: E402
 from model.block import Block, ModelError  # noqa: E402
 from model.context import Entry, beats, packet_words  # noqa: E402
-from model.run import Run, write_files  # noqa: E402
+from model.run import ACCESS_SPACING, Run, write_files  # noqa: E402
 from model.transmitter import Transmitter, TxHop  # noqa: E402
 
 MASK32 = 0xFFFF_FFFF
@@ -98,9 +98,11 @@ def workload():
     offsets = [0, 4, 4, 0, -4, -4, 0, 4, 0, -4, 0]
     entries = plan.run_of(1208, [4096] * 11, offsets)
     run.write(20, regmap.CONTROL, 0x1)
+
+    # Packets of three, four and four entries, an odd number of edges apart
     edge = 100
-    for first, last in ((0, 4), (4, 8), (8, 11)):
-        edge = publish(run, edge, entries[first:last], first // 4) + 5000
+    for count, (first, last) in enumerate(((0, 3), (3, 7), (7, 11))):
+        edge = publish(run, edge, entries[first:last], count) + 4_999
     edge = reads(run, 21_800, COUNTERS)
     reads(run, edge, [regmap.CTX_ACCEPT_COUNT, regmap.CTX_DROP_COUNT])
     run.transmitters.append(Transmitter([plan.tx], noise=2, seed=11))
@@ -134,9 +136,11 @@ def epoch_edges():
 
     # An odd trim between the first hops, then a transmitter that runs 12
     # samples early ahead of a 100-sample dwell, so that the detector's trim of
-    # +12 carries the counter past the next hop time.
+    # +12 carries the counter past the next hop time. The hop times are even,
+    # so after the odd trim the estimating hop is on lane 1, and its trim must
+    # still land on pair 48 after it.
     first = plan.run_of(base + 1000, [1000, 1000, 1000])
-    jump = plan.run_of(base + 4003, [4096, 100, 1000], [0, -12, -12])
+    jump = plan.run_of(base + 4004, [4096, 100, 1000], [0, -12, -12])
     publish(run, 200, first + jump)
     run.write(1_200, register(regmap.EPOCH_TRIM), 3)
     reads(run, 1_300, [register(regmap.EPOCH_LO), register(regmap.EPOCH_HI), register(regmap.EPOCH_TRIM)])
@@ -155,7 +159,7 @@ def epoch_edges():
 def channel_enable():
     """Disable and re-enable before a hop, disable with a capture waiting, then a late first hop."""
     rng = np.random.default_rng(404)
-    run = Run('channel_enable', 13_600)
+    run = Run('channel_enable', 14_000)
     plan = Plan(rng, 700)
     run.write(20, regmap.CONTROL, 0x1)
 
@@ -180,8 +184,22 @@ def channel_enable():
     run.write(10_500, regmap.CONTROL, 0x1)
     late = plan.hop(19_000, 4096, 0)
     publish(run, 10_700, [late])
-    reads(run, 12_000, [regmap.STATUS, register(regmap.HOP_COUNT), register(regmap.LATE_COUNT),
-                        register(regmap.PACKET_COUNT), register(regmap.STARVED_COUNT)])
+    edge = reads(run, 12_000, [regmap.STATUS, register(regmap.HOP_COUNT), register(regmap.LATE_COUNT),
+                               register(regmap.PACKET_COUNT), register(regmap.STARVED_COUNT)])
+
+    # Every channel counter is now above zero. Writes to the global registers
+    # and to the unused block that share a counter's offset leave the counters
+    # alone, and then each counter is cleared through its own address.
+    aliases = list(regmap.CHANNEL_COUNTERS)
+    aliases += [register(offset, regmap.CHANNELS) for offset in regmap.CHANNEL_COUNTERS]
+    for address in aliases:
+        run.write(edge, address, MASK32)
+        edge += ACCESS_SPACING
+    edge = reads(run, edge, COUNTERS)
+    for address in COUNTERS:
+        run.write(edge, address, 0)
+        run.read(edge + ACCESS_SPACING, address)
+        edge += 2 * ACCESS_SPACING
     run.transmitters.append(Transmitter([plan.tx], noise=2, seed=14))
     return run
 
@@ -208,23 +226,29 @@ def context_errors():
     free = regmap.LIST_SIZE - len(good)
     crowd = [stray.hop(50_000 + 400 * i, 400, transmit=False, publish=False) for i in range(free + 1)]
     edge = run.send(edge, packet_words(stream, crowd)) + 4
+    # The truncated packet stops after its third row. The odd count moves the
+    # phase rows of the next packets to the places in the parser's four-row
+    # buffer that the {frequency, dwell} rows would otherwise take.
     words = packet_words(stream, bad[:2])
-    edge = run.send(edge, words[:6] + [0]) + 4
+    edge = run.send(edge, words[:9]) + 4
     edge = run.send(edge, packet_words(stream, bad[:1]) + [0, 0]) + 4
     edge = run.send(edge, words[:2]) + 4
     reads(run, 1_000, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(regmap.LIST_STATUS)])
 
-    # A second good packet, then a core reset after the first three beats of a third.
+    # A second good packet, then a core reset after the first five beats of a
+    # third, while the parser still holds a row for the table. The first entry's
+    # start phase has bit 6 set, and its dwell is sent.
     more = plan.run_of(2000 + 4 * 1024, [1024] * 2)
+    more[0].phase |= 0x40
     publish(run, 1_300, more)
     reads(run, 5_300, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(regmap.HOP_COUNT),
                        register(regmap.LATE_COUNT)])
     cut = packet_words(stream, [stray.hop(20_000 + 1024 * i, 1024, transmit=False, publish=False) for i in range(3)])
     reset_edge = 5_700
     cut_beats = beats(cut)
-    run.send_beats(reset_edge - 3, cut_beats[:3])
+    run.send_beats(reset_edge - 5, cut_beats[:5])
     run.core_reset(reset_edge, 8)
-    run.send_beats(reset_edge + 40, cut_beats[3:])
+    run.send_beats(reset_edge + 40, cut_beats[5:])
     run.transmitters.append(Transmitter([plan.tx], noise=2, seed=15))
 
     # After the reset: the resumed tail is dropped, then one good packet.
@@ -290,13 +314,21 @@ def gain_step():
 def overrun():
     """pkt_ready held low until captures overrun; the packets that go out are whole."""
     rng = np.random.default_rng(808)
-    run = Run('overrun', 11_400)
+    run = Run('overrun', 12_400)
     plan = Plan(rng, 700)
     run.write(20, regmap.CONTROL, 0x1)
-    publish(run, 100, plan.run_of(1200, [2048] * 10))
+
+    # While both banks are held, a burst of 120 short dwells overruns, and the
+    # 129 entries take the list once round. The second packet fills the list.
+    dwells = [2048] * 6 + [24] * 120 + [2048] * 3
+    entries = plan.run_of(1200, dwells)
+    publish(run, 100, entries[:66])
+    publish(run, 1_000, entries[66:])
+    reads(run, 1_300, [register(regmap.LIST_STATUS)])
     run.pkt_ready(1_800, 0)
-    run.pkt_ready(9_100, 1)
-    reads(run, 10_600, [register(regmap.OVERRUN_COUNT), register(regmap.PACKET_COUNT)])
+    run.pkt_ready(8_500, 1)
+    reads(run, 11_500, [register(regmap.OVERRUN_COUNT), register(regmap.PACKET_COUNT), register(regmap.HOP_COUNT),
+                        register(regmap.LIST_STATUS)])
     run.transmitters.append(Transmitter([plan.tx], noise=2, seed=20))
     return run
 
@@ -379,6 +411,11 @@ def registers():
         run.write(edge, address, 0xFFFF_FFFF)
         run.read(edge + 60, address)
         edge += 120
+
+    # Every setting still holds its last write after all the writes elsewhere
+    edge = reads(run, edge, [regmap.CONTROL, regmap.FE_LATENCY, regmap.GAIN_HIGH, regmap.MIN_POWER, regmap.DEBUG_ADDR,
+                             register(regmap.CTX_STREAM_ID), register(regmap.PKT_STREAM_ID),
+                             register(regmap.EPOCH_TRIM), register(regmap.DETECT_CONTROL)])
     run.end = edge + 300
     run.transmitters.append(Transmitter([plan.tx], noise=2, seed=22))
     return run
@@ -402,6 +439,7 @@ def check_epoch_edges(block):
     hops = block.all_hops
     jumped = [hop for hop in hops if hop.late and hop.previous and hop.pair == hop.previous.pair + 48]
     yield len(jumped) == 1, 'no hop made late by a detector trim'
+    yield len(jumped) == 1 and jumped[0].previous.lane == 1, 'the trim that jumps a hop comes from a lane 0 hop'
     yield sum(hop.late for hop in hops) == 2, 'there should be two late hops'
     yield any(hop.lane == 1 and hop.entry.time % 2 == 0 for hop in hops), 'no lane 1 hop after the odd trim'
     epochs = [hop.epoch for hop in hops]
@@ -416,6 +454,8 @@ def check_channel_enable(block):
         'no hop on time after enabling'
     yield len(off) == 2 and off[1].capture == 'overrun', 'not disabled with a capture waiting'
     yield hops[-1].late and hops[-1].active_after and not hops[-1].active_before, 'no late first hop after enabling'
+    counted = {item[1] for item in block.reads if item[1] in COUNTERS and item[2]}
+    yield counted == set(COUNTERS), 'a channel counter stays at zero, so the clears show nothing'
 
 
 def check_context_errors(block):
@@ -439,7 +479,8 @@ def check_gain_step(block):
 
 def check_overrun(block):
     outcomes = [hop.capture for hop in captures(block)]
-    yield outcomes.count('overrun') == 3, f'captures {outcomes}'
+    yield outcomes.count('overrun') == 121, f'{outcomes.count("overrun")} overruns'
+    yield len(block.all_hops) > regmap.LIST_SIZE, 'the list does not go round'
 
 
 def check_detector_offsets(block):
