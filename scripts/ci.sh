@@ -43,7 +43,7 @@ cases_current() {
 step cases cases_current
 step model $PYTHON model/test_model.py
 step function verdict $OUT/function.txt signoff run signoff/yapok_fht.toml \
-  --only lock,design,bench,mutants --out $OUT/signoff-function -j 8
+  --only lock,design,bench,coverage,mutants --out $OUT/signoff-function -j 8
 step flow make flow-ci
 step equivalence make equivalence-ci
 step early verdict $OUT/early.txt make early-ci
