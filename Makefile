@@ -28,10 +28,12 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage -j $(THREADS)
 
-# CI: the flow through global placement and the checks on it
-CI_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
-CI_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
-CI_NETLIST := build/ci/netlist/3_3_place_gp.v
+# CI: the flow through placement and the checks on it
+# The keep-outs hold only once the cells are legalized, so the checks read
+# the detailed placement rather than the global one.
+CI_ODB := $(FLOW_RESULTS)/3_place.odb
+CI_DEF := $(FLOW_RESULTS)/3_place.def
+CI_NETLIST := build/ci/netlist/3_place.v
 
 .PHONY: equivalence-ci early-ci check-floorplan-ci
 
