@@ -21,6 +21,9 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIMULATE = $(SIMULATOR_TOOL) sim
 PROVE_EQUAL = $(EQUIVALENCE_TOOL) --config
 
+# Gate-level benches of the own checks (tools/gate_sim.sh FILE_LIST TOP PLUSARGS..)
+SIMULATE_GATES = bash tools/gate_sim.sh
+
 # Every tool that the build and CI call must be on the path
 .PHONY: tools-check
 tools-check:
