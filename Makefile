@@ -10,6 +10,7 @@ THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # Reference model and its cases
 cases:

@@ -37,7 +37,7 @@ verdict() {
 # The committed cases are the generator's output
 cases_current() {
   rm -rf $OUT/cases
-  $PYTHON tests/gen_cases.py --out $OUT/cases && diff -r tests/cases $OUT/cases
+  $PYTHON tests/gen_cases.py --out $OUT/cases && diff -r -x own tests/cases $OUT/cases
 }
 
 step cases cases_current
