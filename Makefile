@@ -11,6 +11,7 @@ all: place
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Reference model and its cases
 cases:

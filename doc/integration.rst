@@ -1,0 +1,339 @@
+Yapok-FHT integration notes
+===========================
+
+Yapok-FHT reaches the chip as one hard block, ``yapok_fht``, in IHP SG13G2.
+It is a flat layout with one channel, five SRAMs and about 32,000 standard
+cells, and it keeps Metal1 to TopMetal1 for itself. The chip connects to its
+signal pins at the die edge, feeds its supply from TopMetal2 onto the block's
+TopMetal1 straps, and routes over it on TopMetal2 only. What the block does at
+its ports and registers is in the *Yapok-FHT interface*, and the design and
+its budgets are in the *Yapok-FHT design plan*.
+
+In the current build the die is 1,746.24 x 1,107.54 um. The outline is
+frozen at RTL freeze, and until then the abstract and the pin order file of
+each delivery are the reference for size and pin positions.
+
+Views
+-----
+
+All views of a revision are written from its final routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content and how it is made
+   * - ``yapok_fht.gds``
+     - The final GDS of the layout flow (the routed block merged with the
+       layouts of the cells and SRAMs), copied under the block's name.
+   * - ``yapok_fht.lef``
+     - Abstract from ``write_abstract_lef -bloat_occupied_layers``. It holds
+       the signal pins, the VDD and VSS straps on TopMetal1 as pins, and an
+       obstruction over the whole die on each layer that the block uses.
+   * - ``yapok_fht_CORNER.lib``
+     - Timing model of one corner from ``write_timing_model``, for
+       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+   * - ``yapok_fht.v``
+     - Netlist of the routed block, without fill cells and without supply
+       connections.
+   * - ``yapok_fht_CORNER.spef``
+     - Parasitics of each corner, with maximum RC at slow, nominal RC at
+       typical and minimum RC at fast.
+   * - ``yapok_fht_func.sdc``, ``yapok_fht_shift.sdc``
+     - The block's constraints of each mode, read on the final database and
+       written out again.
+   * - ``yapok_fht.pins``
+     - All pins with edge, order, direction, layer, centre and size, in order
+       along each edge.
+   * - ``SHA256SUMS``
+     - Checksums of the views above.
+
+Each timing model is written in a separate session with only that corner's
+cell and SRAM libraries loaded. With several corners loaded, all models would
+take the slow corner's clock-to-output times, and hold misses at the chip
+would be hidden. The session reads the functional constraints without their
+``set_driving_cell`` lines, because a model counts an input's driving cell
+into each of its arcs. It then reads the corner's SPEF, stops if a net with a
+load has no parasitics, and propagates the clocks, so the model carries the
+latency of the block's clock tree. Each arc is given twice, with late and
+with early times, so that a timer takes the late one for setup and the early
+one for hold.
+
+The models describe the functional mode. There the scan inputs are held by
+case analysis and have no arcs, and shift timing is covered by the block's
+sign-off with the shift constraints.
+
+The SPEF files come from one extraction of the final database with the
+layout platform's RC rules. Those rules are nominal only, so the slow file has
+all capacitances scaled by 1.12 and the fast file by 0.88. This is the kit's
+spread and the same scaling that the block's sign-off applies. Resistance
+stays nominal. Where the sign-off has extracted parasitics since the database
+was written, its files are delivered instead. In either case the scale is
+written into the values, and the ``C_UNIT`` line of each file reads 1 pF.
+
+The SDC files are the block's constraints as the final layout resolves them,
+at the slow corner. Port delays count from the clock pin of the register
+nearest the mean clock arrival, which the file names in ``-reference_pin``, so
+the files need the netlist to be read.
+
+The views are built by ``make handoff`` into ``build/handoff/base``. The build
+checks the abstract against the pin order taken from the database. Each
+signal pin must be there on the layer that the database gives it, both
+supplies only on TopMetal1, and nothing may be on TopMetal2. The checksums are
+written last, and only when no net of the database has the name of an
+instance, because OpenSTA reads a SPEF node of such a net as a pin of the
+instance and drops its parasitics with only a warning.
+
+Pins
+----
+
+Signal pins sit on the die edge, on Metal3 on the west and east edges and on
+Metal2 on the north and south edges. The pin order file gives the position of
+each pin. It lists the west and east edges from south to north and the north
+and south edges from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 10 12 10
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+   * - front end
+     - ``fe_sample[23:0]``, ``fe_hop_strobe[0]``, ``fe_gain_step[2:0]``
+     - west
+     - Metal3
+     - 28
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - west
+     - Metal3
+     - 2
+   * - context stream
+     - ``ctx_data[63:0]``, ``ctx_valid``, ``ctx_last``, ``ctx_ready``
+     - east
+     - Metal3
+     - 67
+   * - packet stream
+     - ``pkt_data[63:0]``, ``pkt_valid``, ``pkt_last``, ``pkt_ready``
+     - east
+     - Metal3
+     - 67
+   * - register port
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - north
+     - Metal2
+     - 85
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - Metal2
+     - 18
+
+The context stream takes the stretch of the east edge above the hop table and
+the packet stream the stretch below it. The register port and the test pins
+use the free 450 um at the west end of the north and south edges. All ports
+are registered at their pins. The block expects each input to be driven by
+the equivalent of ``sg13g2_buf_4`` and each output to see about 10 fF, so a
+longer route on the chip side needs buffering there.
+
+Supply
+------
+
+The block has one supply, VDD and VSS at 1.2 V nominal. Its supply pins are
+TopMetal1 straps that run north to south over the full height of the die.
+They are 2.2 um wide, with VSS at x = 33.76 um and VDD at x = 71.56 um, and
+then each net again at a pitch of 75.6 um (23 VSS and 22 VDD straps). The
+TopMetal1 sides of the block's ring (5 um wide, at the west and east edges)
+are part of the same pins. The SRAMs' ``VDDARRAY!`` is joined to VDD inside
+the block.
+
+The chip's TopMetal2 straps must run east to west and cross the block's
+straps of the same net, where a TopVia2 array joins them. Our static IR drop
+analysis feeds the block at these crossings and nowhere else, with VDD and
+VSS in turn and one pair every 302.4 um (four strap pitches):
+
+======  ======================================================
+Net     TopMetal2 strap centres, y from the die's south edge
+======  ======================================================
+VDD     94.5, 396.9, 699.3 and 1,001.7 um
+VSS     245.7, 548.1 and 850.5 um
+======  ======================================================
+
+A chip grid that feeds the block less densely than this, or at other rows,
+will see more drop than the block's figure. The block's limit is 3% of
+1.08 V (32 mV) per rail at the slow corner, and the drop of the chip's grid
+above the block's pins comes on top of it. The rows move with the outline
+until it is frozen.
+
+Clocks and port budgets
+-----------------------
+
+==============  ======================  ===========  ===========================
+Clock           Functional period       Shift        Notes
+==============  ======================  ===========  ===========================
+``core_clk``    7.143 ns (140 MHz),     40 ns        from the ADC receiver,
+                6.868 ns (145.6 MHz)                 west edge
+                in the ECO revision
+``reg_clk``     25 ns (40 MHz)          40 ns        asynchronous to
+                                                     ``core_clk``, north edge
+==============  ======================  ===========  ===========================
+
+Setup uncertainty is 0.214 ns on ``core_clk`` in both revisions (3% of the
+base period, kept absolute in the ECO) and 0.75 ns on ``reg_clk``. Hold
+uncertainty is 50 ps. The two clocks have no phase relation. The only paths
+between them are the register port's handshake and the reset synchronizers,
+and inside the block these are bounded to 6.8 ns without a hold check.
+
+The chip's share of each port path is given below as the outside budget, and
+the block keeps the rest less the setup uncertainty. Both count from the mean
+clock arrival at the block's registers, not from the clock pin. The chip
+must therefore launch and capture at the block's ports with its clock
+balanced to that point, and the timing models give the latency from the
+block's clock pin to it. Inputs may change from 0 ns after the edge on, and
+outputs change no earlier than that, both measured at the same point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Outside, 140 MHz
+     - Inside, 140 MHz
+     - Outside, 145.6 MHz
+     - Inside, 145.6 MHz
+   * - ``fe_*`` (65%)
+     - 4.643 ns
+     - 2.286 ns
+     - 4.464 ns
+     - 2.190 ns
+   * - ``ctx_*`` and ``pkt_*`` (45%)
+     - 3.214 ns
+     - 3.714 ns
+     - 3.091 ns
+     - 3.563 ns
+   * - ``reg_*`` (40% of ``reg_clk``)
+     - 10.0 ns
+     - 14.25 ns
+     - 10.0 ns
+     - 14.25 ns
+   * - scan ports in shift (50% of 40 ns)
+     - 20.0 ns
+     - 18.8 ns
+     - 20.0 ns
+     - 18.8 ns
+
+These are the block's budgets from the *Yapok-FHT design plan*, section
+*Timing budgets*. For example, at 140 MHz a ``fe_sample`` bit may arrive up to
+4.643 ns after the ``core_clk`` edge at the block's registers, and the block
+then has 2.286 ns to capture it in the flop at its pin.
+
+Resets
+------
+
+==============  ==========  ===================  ==============================
+Reset           Domain      Minimum length       Release
+==============  ==========  ===================  ==============================
+``core_rst_n``  core_clk    4 ``core_clk``       two-stage synchronizer in
+                            cycles               ``core_clk``
+``reg_rst_n``   reg_clk     4 ``reg_clk``        two-stage synchronizer in
+                            cycles               ``reg_clk``
+==============  ==========  ===================  ==============================
+
+Both resets are active low and asserted asynchronously, and both clocks must
+run while either is low. The chip may release them at any time, since each is
+synchronized inside the block, and the path from each pin to its synchronizer
+is bounded to 6.8 ns. While the core is in reset ``ctx_ready`` and
+``pkt_valid`` are low and ``reg_ack`` does not rise. What a reset of one
+domain alone does to an access in flight is given in the *Yapok-FHT
+interface*, section *Resets*.
+
+Test mode and scan
+------------------
+
+In functional use the chip must tie ``test_mode`` and ``scan_en`` to 0. The
+scan inputs are then ignored and all ``scan_out`` bits are 0.
+
+All flops are scan flops, in eight chains from ``scan_in[i]`` to
+``scan_out[i]``. For shift and capture the tester drives ``core_clk`` and
+``reg_clk`` at 25 MHz, holds ``test_mode`` at 1 and both reset pins at 1, and
+drives ``scan_en`` as a timed input. In test mode the clock gates pass the
+clock and each reset comes straight from its pin.
+
+=========  ===========  =====================================================
+Chains     Clock        Flops in the current build
+=========  ===========  =====================================================
+0 to 6     core_clk     641 or 642 each
+7          reg_clk      92 (the register port's ``reg_clk`` side alone)
+=========  ===========  =====================================================
+
+Chains are stitched by location after the first global placement, so their
+lengths follow the netlist of each synthesis. No chain mixes clocks, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use in the block
+   * - Metal1
+     - standard-cell rails and signal routing
+   * - Metal2 to Metal4
+     - signal routing, the signal pins (Metal2 north and south, Metal3 west
+       and east), and the supply pins of the SRAMs on Metal4
+   * - Metal5
+     - signal routing, the supply ring and the straps over the SRAMs
+   * - TopMetal1
+     - supply straps and ring, which are the block's supply pins
+   * - TopMetal2
+     - not used, left to the chip
+
+The abstract blocks Metal1 to TopMetal1 over the whole die, so the chip
+routes over the block only on TopMetal2.
+
+Revisions
+---------
+
+Two revisions are delivered, each with a separate set of views.
+
+==========  ==========  ======================================================
+Revision    core_clk    State
+==========  ==========  ======================================================
+base        140 MHz     the first stepping, built from the routed base
+                        database into ``build/handoff/base``
+ECO         145.6 MHz   the second stepping, a timing ECO on the base database
+                        that resizes, buffers and moves standard cells only
+==========  ==========  ======================================================
+
+The ECO keeps the RTL, the netlist function, the floorplan, the pins, the
+SRAM placement, the power grid and the clock tree of the base. Its abstract
+and pin order must therefore match those of the base, while its GDS, netlist,
+SPEF, timing models and functional constraints are new. The ECO's views are
+built the same way from its database once that exists, by ``make handoff
+HANDOFF_VARIANT=eco`` with ``HANDOFF_SDC_func`` naming the ECO's functional
+constraints, into ``build/handoff/eco``.
+
+Not measured yet
+----------------
+
+The following figures are not measured yet, and no view of either revision
+is signed off:
+
+* setup and hold slack of the routed block at each corner, in both modes,
+  and in either revision,
+* the static IR drop with the feed points above,
+* DRC and LVS of the GDS.
+
+The clock latency that the chip must allow for is carried by the timing
+models and is not repeated here, since it changes with each layout run until
+sign-off. The ECO revision's views do not exist yet, because its database
+does not.

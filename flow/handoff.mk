@@ -1,0 +1,93 @@
+# Hand-off views for chip integration
+
+# Revision and its database
+# The ECO revision is built the same way from its own results, with
+# HANDOFF_VARIANT naming them, HANDOFF_SDC_func its functional constraints and
+# HANDOFF_SIGNOFF its sign-off folder.
+HANDOFF_VARIANT ?= base
+HANDOFF_RESULTS ?= build/flow/results/ihp-sg13g2/yapok_fht/$(HANDOFF_VARIANT)
+HANDOFF_STAGE ?= 6_final
+HANDOFF_ODB := $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb
+HANDOFF_DIR ?= build/handoff/$(HANDOFF_VARIANT)
+HANDOFF_SDC_func ?= constraints/func.sdc
+HANDOFF_SDC_shift ?= constraints/shift.sdc
+HANDOFF_SIGNOFF ?= build/signoff/yapok_fht
+HANDOFF_THREADS ?= 2
+
+# A placed database, for trials only, has no clock tree and no wires:
+# HANDOFF_CLOCK_TREE=0 HANDOFF_EXTRACT_OPTIONS=-allow_connection_faults
+HANDOFF_CLOCK_TREE ?= 1
+HANDOFF_EXTRACT_OPTIONS ?=
+
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_NAME := $(HANDOFF_DIR)/yapok_fht
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef)
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME).pins \
+	$(HANDOFF_NAME)_func.sdc $(HANDOFF_NAME)_shift.sdc $(HANDOFF_SPEF) $(HANDOFF_LIBERTY)
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/model_func.sdc
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+
+HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE)
+
+# One layout session with its log kept: $(call handoff_session,SCRIPT,LOG)
+handoff_session = $(LAYOUT_RUN) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+
+.PHONY: handoff handoff-layout
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+# Every view but the GDS, which a placed database doesn't have
+handoff-layout: $(HANDOFF_LAYOUT_VIEWS)
+
+# Checksums, written only once no net has the name of an instance
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_NAME).gds $(HANDOFF_LAYOUT_VIEWS) flow/handoff_check_names.tcl
+	$(HANDOFF_ENV) $(call handoff_session,flow/handoff_check_names.tcl,names)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(filter-out %.tcl,$^)) > $(notdir $@)
+
+$(HANDOFF_LOGS):
+	mkdir -p $@
+
+# GDS
+$(HANDOFF_NAME).gds: $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Abstract, checked against the pin order
+$(HANDOFF_NAME).lef: $(HANDOFF_ODB) $(HANDOFF_NAME).pins flow/handoff_lef.tcl flow/handoff_check_lef.tcl | $(HANDOFF_LOGS)
+	HANDOFF_OUT=$@.new $(HANDOFF_ENV) $(call handoff_session,flow/handoff_lef.tcl,lef)
+	tclsh flow/handoff_check_lef.tcl $@.new $(HANDOFF_NAME).pins
+	mv $@.new $@
+
+# Netlist without fill cells
+$(HANDOFF_NAME).v: $(HANDOFF_ODB) flow/write_netlist.tcl | $(HANDOFF_LOGS)
+	NETLIST_ODB=$(HANDOFF_ODB) NETLIST_OUT=$@ $(call handoff_session,flow/write_netlist.tcl,netlist)
+
+# Pin order
+$(HANDOFF_NAME).pins: $(HANDOFF_ODB) flow/handoff_pins.tcl | $(HANDOFF_LOGS)
+	HANDOFF_OUT=$@ $(HANDOFF_ENV) $(call handoff_session,flow/handoff_pins.tcl,pins)
+
+# Parasitics of every corner from one extraction, or from the sign-off's
+$(HANDOFF_SPEF) &: $(HANDOFF_ODB) flow/handoff_spef.tcl $(wildcard $(HANDOFF_SIGNOFF)/parasitics/*.spef) | $(HANDOFF_LOGS)
+	HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_EXTRACT_OPTIONS="$(HANDOFF_EXTRACT_OPTIONS)" $(HANDOFF_ENV) \
+	  $(call handoff_session,flow/handoff_spef.tcl,spef)
+
+# Constraints of each mode as the layout resolves them
+$(HANDOFF_NAME)_func.sdc: $(HANDOFF_SDC_func)
+$(HANDOFF_NAME)_shift.sdc: $(HANDOFF_SDC_shift)
+$(HANDOFF_NAME)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_NAME)_slow_1p08V_125C.spef flow/handoff_sdc.tcl | $(HANDOFF_LOGS)
+	HANDOFF_MODE_SDC=$(HANDOFF_SDC_$*) HANDOFF_SPEF=$(HANDOFF_NAME)_slow_1p08V_125C.spef HANDOFF_OUT=$@ $(HANDOFF_ENV) \
+	  $(call handoff_session,flow/handoff_sdc.tcl,sdc_$*)
+
+# Functional constraints for the timing models, without set_driving_cell
+$(HANDOFF_MODEL_SDC): $(HANDOFF_SDC_func)
+	mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new
+	! grep -n set_driving_cell $@.new
+	mv $@.new $@
+
+# Timing model of each corner, each in a session of its own
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_NAME)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF_ODB) flow/handoff_liberty.tcl | $(HANDOFF_LOGS)
+	HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_OUT=$@ $(HANDOFF_ENV) \
+	  $(call handoff_session,flow/handoff_liberty.tcl,liberty_$*)
