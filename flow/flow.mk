@@ -1,4 +1,4 @@
-# Layout flow from synthesis through placement
+# Layout flow from synthesis to GDS
 
 FLOW_BUILD := build/flow
 SYNTH_BUILD := build/synth
@@ -22,6 +22,7 @@ define content_stamp
 endef
 
 .PHONY: synth floorplan place place-timing flow-ci check-floorplan early placed-image power-sources FORCE
+.PHONY: route route-reports routed-image check-floorplan-final signoff
 FORCE:
 
 # Synthesis
@@ -107,6 +108,96 @@ placed-image: $(FLOW_BUILD)/placed.png
 
 $(FLOW_BUILD)/placed.png: $(FLOW_RESULTS)/3_place.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+
+# Clock tree
+CTS_SETTINGS := flow/cts.mk tools/clock_tree.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl constraints/flow.sdc constraints/func.sdc
+
+$(eval $(call flow_step,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc,$(CTS_SETTINGS)))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	$(ORFS_MAKE) do-4_cts
+
+$(FLOW_RESULTS)/4_cts.sdc: $(FLOW_RESULTS)/4_1_cts.odb
+
+# Routing
+ROUTE_SETTINGS := flow/route.mk
+
+$(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc,$(ROUTE_SETTINGS) flow/global_route.tcl flow/global_reroute.tcl))
+$(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,$(ROUTE_SETTINGS)))
+$(eval $(call flow_step,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,$(ROUTE_SETTINGS)))
+
+$(FLOW_RESULTS)/5_1_grt.sdc: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS_MAKE) do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist, parasitics and GDS
+$(eval $(call flow_step,6_1_fill,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc,$(ROUTE_SETTINGS)))
+
+$(FLOW_RESULTS)/5_route.sdc: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The final report writes these beside the database, and its DEF leaves out
+# the routing obstructions, so the DEF rule above must not rewrite it.
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_final.odb
+	@test -f $@
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS_MAKE) do-gds
+
+# Routed layout and its reports
+# Each report is kept only once its check has passed, so a failed check runs
+# again on the next call.
+FINAL_REPORTS := $(FLOW_BUILD)/6_final_clocks.txt $(FLOW_BUILD)/6_final_func.txt $(FLOW_BUILD)/6_final_shift.txt \
+	$(FLOW_BUILD)/6_final_area.txt $(FLOW_BUILD)/6_final_drc.txt
+
+route: $(FLOW_RESULTS)/6_final.gds $(FINAL_REPORTS) routed-image
+
+route-reports: $(FINAL_REPORTS)
+
+$(FLOW_BUILD)/6_final_clocks.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/check_clocks.tcl flow/clock_arrival.tcl
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/check_clocks.tcl) TIMING_STAGE=6_final > $@.log 2>&1 || true
+	sed -n '/^clock  *corner/,$$p' $@.log > $@.new
+	cat $@.new
+	grep -q '^clock check: passed' $@.new
+	mv $@.new $@
+
+$(FLOW_BUILD)/6_final_%.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/report_mode.tcl constraints/%.sdc
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_mode.tcl) TIMING_STAGE=6_final MODE_SDC=$(abspath constraints/$*.sdc) > $@.log 2>&1 || true
+	grep '^mode ' $@.log > $@.new
+	cat $@.new
+	test `wc -l < $@.new` -eq 2
+	mv $@.new $@
+
+$(FLOW_BUILD)/6_final_area.txt: $(FLOW_RESULTS)/6_final.odb flow/report_area.tcl
+	AREA_ODB=$< $(LAYOUT_RUN) flow/report_area.tcl | grep '^area:' > $@.new
+	cat $@.new
+	mv $@.new $@
+
+# Violations that the router left, counted from its own report
+$(FLOW_BUILD)/6_final_drc.txt: $(FLOW_RESULTS)/6_final.odb
+	test -f $(FLOW_BUILD)/reports/ihp-sg13g2/yapok_fht/base/5_route_drc.rpt
+	echo "router: `grep -c 'violation type' $(FLOW_BUILD)/reports/ihp-sg13g2/yapok_fht/base/5_route_drc.rpt || true` violations left" > $@.new
+	cat $@.new
+	mv $@.new $@
+
+routed-image: $(FLOW_BUILD)/routed.png
+
+$(FLOW_BUILD)/routed.png: $(FLOW_RESULTS)/6_final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+
+check-floorplan-final: $(FLOW_RESULTS)/6_final.def
+	CHECK_DEF=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+# Whole sign-off of the routed layout, then the project's own checks on it.
+# Every check runs, and any failure fails the target.
+signoff: $(FLOW_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
+	exit $$status
 
 # Synthesis through global placement for CI, and the checks on that placement
 flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb

@@ -1,9 +1,179 @@
-# Timing repair behind the clock tree
+# Early taps and timing repair behind the clock tree
+source [file join [file dirname [info script]] clock_arrival.tcl]
+set ::tap_block [ord::get_db_block]
+set ::tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+set ::stage_length [ord::microns_to_dbu 400.0]
+
+# Nets of the core_clk tree, each with the slow arrival at its driver's output
+# The walk passes buffers only, so no tap lies behind a gate or an inverter.
+proc tree_nets {} {
+  set root [[$::tap_block findBTerm core_clk] getNet]
+  set found [dict create $root 0.0]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      set next [$output getNet]
+      if {$next eq "NULL" || [dict exists $found $next]} continue
+      set arrival [clock_arrival core_clk [get_pins [$inst getName]/X] slow]
+      if {$arrival eq ""} continue
+      dict set found $next $arrival
+      lappend pending $next
+    }
+  }
+  return $found
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
+
+proc group_centre {iterms} {
+  set points [lmap iterm $iterms { pin_point $iterm }]
+  set count [llength $points]
+  list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]
+}
+
+proc measured_arrival {iterms} {
+  mean_of [lmap iterm $iterms {
+    clock_arrival core_clk [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow
+  }]
+}
+
+# A chain of buffers from the tap net to the group, one stage for every
+# 400 um of the way, the first beside the tap net's nearest pin
+proc build_tap {name tap_net tap_point iterms} {
+  lassign $tap_point tap_x tap_y
+  lassign [group_centre $iterms] group_x group_y
+  set length [expr {abs($group_x - $tap_x) + abs($group_y - $tap_y)}]
+  set stages [expr {max(1, int(ceil(double($length) / $::stage_length)))}]
+  set cells {}
+  set input $tap_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set cell [odb::dbInst_create $::tap_block $::tap_master "clock_tap_${name}_$stage"]
+    $cell setLocation [expr {round($tap_x + $share * ($group_x - $tap_x))}] [expr {round($tap_y + $share * ($group_y - $tap_y))}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $input
+    set input [odb::dbNet_create $::tap_block "clock_tap_${name}_${stage}_net"]
+    $input setSigType CLOCK
+    [$cell findITerm X] connect $input
+    lappend cells $cell
+  }
+  foreach iterm $iterms {
+    $iterm connect $input
+  }
+  return $cells
+}
+
+proc remove_tap {cells iterms} {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach cell $cells {
+    set net [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+
+# Early taps
+# Each group is tried on the six tree nets whose guessed arrival lies nearest
+# the target, and keeps the one that measures nearest. A buffer stage is
+# guessed at 0.12 ns and the way to the group at 0.3 ns a millimetre.
+set flop_pins [flop_clock_pins core_clk]
+set clock_mean [mean_of [lmap pin $flop_pins { clock_arrival core_clk $pin slow }]]
+set nets [tree_nets]
+puts [format "clock: %d register clock pins, mean arrival %.3f ns at the slow corner, %d tree nets" \
+  [llength $flop_pins] $clock_mean [dict size $nets]]
+
+dict for {group_name group} $::held_groups {
+  lassign $group iterms measured advance
+  regsub -all {[^A-Za-z0-9]+} $group_name _ name
+  set reference $clock_mean
+  set macro [[lindex $measured 0] getInst]
+  if {[[$macro getMaster] isBlock]} {
+    set reference [mean_of [lmap pin [macro_neighbours $macro] { clock_arrival core_clk $pin slow }]]
+  }
+  set target [expr {$reference - $advance}]
+  lassign [group_centre $iterms] group_x group_y
+
+  set guesses {}
+  dict for {net arrival} $nets {
+    set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+    if {$loads + [llength [$net getBTerms]] >= 8} continue
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [pin_point $iterm] x y
+      set way [expr {abs($x - $group_x) + abs($y - $group_y)}]
+      if {$nearest eq "" || $way < [lindex $nearest 0]} {
+        set nearest [list $way [list $x $y]]
+      }
+    }
+    if {$nearest eq ""} continue
+    lassign $nearest way point
+    set microns [ord::dbu_to_microns $way]
+    set stages [expr {max(1, int(ceil($way / double($::stage_length))))}]
+    set guess [expr {$arrival + 0.12 * $stages + 0.3 * $microns / 1000.0}]
+    lappend guesses [list [expr {abs($guess - $target)}] $net $point]
+  }
+
+  set best ""
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 5] {
+    lassign $guess - net point
+    set cells [build_tap $name $net $point $iterms]
+    estimate_parasitics -placement
+    set arrival [measured_arrival $measured]
+    remove_tap $cells $iterms
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $arrival $net $point]
+    }
+  }
+  lassign $best arrival net point
+  set cells [build_tap $name $net $point $iterms]
+  foreach cell $cells {
+    set_dont_touch [sta::db_inst_to_sta $cell]
+  }
+  puts [format "clock: %-48s target %.3f ns, measured %.3f ns, %d buffers from %s" \
+    $group_name $target $arrival [llength $cells] [$net getName]]
+}
+
+# Scan output port buffers
+# The stitch keeps its scan output gates untouched, so the flow's port buffering
+# passes the scan outputs by. Each gets its buffer here, beside its pin.
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach bterm [$::tap_block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+  if {$driver eq "" || [[$driver getMaster] getName] eq "sg13g2_buf_4"} continue
+  set buffer [odb::dbInst_create $::tap_block $port_master "scan_out_buffer_$index"]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {max([$box yMin], [[$::tap_block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $::tap_block "scan_out_port_$index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+}
+
+global_connect
+estimate_parasitics -placement
+
+# Timing repair
 # Port budgets count from the mean clock arrival once the tree is built, so
-# the constraints are read again before the repair.
+# the constraints are read again before the repair. Register paths keep
+# 0.3 ns of setup slack for the later 4% clock rise.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) -match_cell_footprint
+repair_timing -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement

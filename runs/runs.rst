@@ -48,3 +48,53 @@ tree.
      - not run
      - 1,294,000 (50.7%)
      - ``place-2.rst``
+   * - cts-1
+     - 07a8c9b+
+     - clock tree, early taps, repair
+     - +0.731
+     - 0.000
+     - +0.100 (fast)
+     - not run
+     - not run
+     - see ``route-1.rst``
+     - ``cts-1.rst``
+   * - route-1
+     - 07a8c9b+
+     - global route, stopped on overflow
+     - not judged
+     - not judged
+     - not judged
+     - 545
+     - not run
+     - not judged
+     - ``route-1.rst``
+   * - route-2
+     - 07a8c9b+
+     - GDS
+     - +0.731
+     - 0.000
+     - +0.068 (fast)
+     - 5
+     - 0
+     - 939,342 (51.5%)
+     - ``route-1.rst``
+   * - signoff-1
+     - 07a8c9b+
+     - whole sign-off of route-2, FAIL
+     - +0.644 (func), −36.715 (shift)
+     - n/a
+     - +0.066 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 939,396 (51.5%)
+     - ``signoff-1.rst``
+   * - route-3
+     - 07a8c9b+
+     - GDS
+     - +0.778
+     - 0.000
+     - +0.068 (fast)
+     - 7
+     - 0
+     - 938,720 (51.4%)
+     - ``route-1.rst``
