@@ -50,15 +50,19 @@ set_input_delay {*}$reg_edge -max [expr {0.5 * $shift_period}] [get_ports scan_e
 set_input_delay {*}$reg_edge -min 0.0 [get_ports scan_en] -add_delay
 
 # Register port crossing, reg_clk to core_clk
-# The two tester clocks keep no phase relation at the block, and the request
-# level and the data it qualifies still cross through the synchronizers, so
-# these paths keep the functional bound and no clock relation.
-set_max_delay 6.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The request level and the data it qualifies still cross through the
+# synchronizers, so the paths between the two domains' registers keep the
+# functional bound and no clock relation. The bound names the registers, not
+# the clocks, because scan_en carries an input delay on both clocks, and its
+# 20 ns of tester time would otherwise fall under the 6.8 ns bound too.
+set core_registers [all_registers -clock core_clk]
+set reg_registers [all_registers -clock reg_clk]
+set_max_delay 6.8 -ignore_clock_latency -from $reg_registers -to $core_registers
 # Hold is not timed between the unrelated tester clocks on this crossing.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from $reg_registers -to $core_registers
 
 # Register port crossing, core_clk to reg_clk
 # The acknowledge level and the read data cross under the same bound.
-set_max_delay 6.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 6.8 -ignore_clock_latency -from $core_registers -to $reg_registers
 # Hold is not timed between the unrelated tester clocks on this crossing.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from $core_registers -to $reg_registers

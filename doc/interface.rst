@@ -40,7 +40,7 @@ Port                   Dir    Width  Clock       Use
 ``scan_en``            in     1      shift       scan enable
 ``test_mode``          in     1      static      test mode (clock gates open, resets from pins)
 ``scan_in``            in     8      shift       scan chain inputs
-``scan_out``           out    8      shift       scan chain outputs, 0 while ``scan_en`` is low
+``scan_out``           out    8      shift       scan chain outputs, 0 while ``test_mode`` is low
 =====================  =====  =====  ==========  =================================================
 
 Front end

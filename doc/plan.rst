@@ -389,7 +389,10 @@ synchronizer's first stage. In ``test_mode`` every clock gate passes the clock
 and each reset comes straight from its pin. In ``shift`` both clocks run at 25
 MHz, ``test_mode`` is 1, the reset pins are inactive, and ``scan_en`` is timed.
 In ``func`` ``scan_en`` and ``test_mode`` are 0, and each ``scan_out`` bit is
-gated by ``scan_en``.
+gated by ``test_mode``, so the scan outputs are constant in function. The gate
+takes ``test_mode`` and not ``scan_en``, because ``scan_en`` is timed in
+``shift`` and would otherwise reach ``scan_out`` with no register between two
+ports that the tester gives half the period each.
 
 Unit boundaries
 ---------------

@@ -148,7 +148,7 @@ for {set i 0} {$i < $core_chains} {incr i} {
 lappend chains [end_off_meta [u_order $reg_flops]]
 
 # Stitch
-set scan_enable [port_net scan_en]
+set test_enable [port_net test_mode]
 set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set gates {}
@@ -159,11 +159,13 @@ foreach chain $chains {
     [[lindex $chain $k] findITerm SCD] connect [q_net [lindex $chain [expr {$k - 1}]]]
   }
 
-  # scan_out is the last Q gated by scan_en, so the port stays low in function.
+  # scan_out is the last Q gated by test_mode, so the port stays low in
+  # function. Gating by scan_en would give a path from one port to another
+  # with no register, which the tester's 50% in and 50% out cannot hold.
   set last [lindex $chain end]
   set gate [odb::dbInst_create $::scan_block $and_master "scan_out_gate_$index"]
   [$gate findITerm A] connect [q_net $last]
-  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm B] connect $test_enable
   $gate setLocation {*}[$last getLocation]
   $gate setPlacementStatus PLACED
 

@@ -1,6 +1,9 @@
 # Yapok-FHT sign-off, base revision at 140 MHz
 include = "signoff/yapok_fht.limits.toml"
 design = "design.json"
+# The decks and the power run take longer than the defaults allow on a die of
+# 1.8 x 1.1 mm.
+patience = 2
 
 [files]
 synth = "build/synth/yapok_fht.v"
@@ -52,10 +55,10 @@ modes = ["func"]
 reason = "asserted asynchronously and released through the reset synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes each reset straight from its pin past the synchronizer, and the tester holds both inactive through shift and capture"
+scheme = "reset"
+from = ["u_core_reset_sync.sync_q"]
+modes = ["func"]
+reason = "the core reset holds the register port's acknowledge while the core is in reset; it enters reg_clk through a reset synchronizer of its own (u_reg_port.u_core_running_sync)"
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
 # straps, printed by flow/power_sources.tcl from the floorplan. They move with
