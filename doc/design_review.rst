@@ -8,8 +8,8 @@ second reading of the plan added cases R2-1 to R2-5. After the first synthesis
 set the channel count to one, the revised plan was reviewed again in the same
 way (R3-1 to R3-7). Each fix below is in the
 specification. The last column names the testbench run (``+test=NAME``) or the
-layout run that must show the fix holds, and it says "planned" where that run
-has not yet passed on the design.
+layout run that shows the fix holds, with its result at commit 07a8c9b of the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ has not yet passed on the design.
      - serious
      - Signed 48-bit difference d = T − E, fire when d < 2 on lane d, a late
        entry fires on lane 0 and is counted.
-     - ``epoch_edges`` (planned)
+     - ``epoch_edges``, passes
    * - DR-2
      - An extra register on the scheduler's path or a deeper sine pipeline
        makes the hop sample meet the old word, and the entry had no start
@@ -36,7 +36,7 @@ has not yet passed on the design.
      - moderate
      - The sample path to the multipliers is exactly as deep as the NCO's path
        from the decision register. The entry carries a 16-bit start phase.
-     - ``hop_lanes`` (planned)
+     - ``hop_lanes``, passes
    * - DR-3
      - A hop while the channel's gate is closed loses the NCO load and the
        flush, and a bank gate nested under the channel gate stops a bank that
@@ -45,14 +45,14 @@ has not yet passed on the design.
      - Bank gates hang on the trunk. Bank state is held as levels in the
        framer. Enable changes only at hops, with the gate open ahead of the
        hop and 64 cycles after a disabling hop.
-     - ``channel_enable`` (planned)
+     - ``channel_enable``, passes
    * - DR-4
      - ``reg_rst_n`` clears the held address and data just before the core
        captures them, so the core performs an access that was never sent.
      - serious
      - Held address, data and direction have no reset. Only the request and
        acknowledge levels are reset.
-     - ``resets`` (planned)
+     - ``resets``, passes
    * - DR-5
      - Scan flops in the reset synchronizers clear chains 0 to 6 during shift,
        and with ``scan_en`` held the capture at the shift clock is never
@@ -60,14 +60,16 @@ has not yet passed on the design.
      - moderate
      - Resets come straight from their pins in ``test_mode``. The reset pins
        are inactive in ``shift``, where ``scan_en`` is timed.
-     - scan shift simulation and sign-off mode ``shift`` (planned)
+     - scan shift simulation, passes on the placed netlist; sign-off mode
+       ``shift`` failed in run signoff-1, fixed in the constraints and scan
+       gate since
    * - DR-6
      - A packet announces 8 entries and ends after 5 rows, overwriting a live
        slot. A core reset with the upstream resuming mid-packet does the same.
      - moderate
      - Entries are staged in free slots and published at ``ctx_last`` of a
        packet that passed every check. Others are dropped and counted.
-     - ``context_errors`` (planned)
+     - ``context_errors``, passes
    * - DR-7
      - With a dwell of 128 output samples a bank holds 128 new and 128 stale
        samples, and the packet presents them all. The first edge after reset
@@ -75,13 +77,13 @@ has not yet passed on the design.
      - moderate
      - Each bank counts its valid samples since it became active and the
        packet carries only those.
-     - ``short_dwells`` (planned)
+     - ``short_dwells``, passes
    * - DR-8
      - Pre-trigger pairs at the west ends of the edges made about 172 nets
        run 0.4 to 1.2 mm across both channel bands every cycle.
      - moderate
      - The pairs sit in the middle of the north and south edges.
-     - placed congestion map and the floorplan check in CI (planned)
+     - floorplan check in CI, passes; congestion in run route-1
    * - DR-9
      - Two detectors and one gain step, with no rule for conflicting requests,
        and a gain change seen as a power step in the other channel's edge
@@ -90,13 +92,14 @@ has not yet passed on the design.
      - Largest request of the active channels, changed only with a strobe.
        Detectors normalize block powers from the sample where the change
        takes effect.
-     - ``gain_step`` (planned)
+     - ``gain_step``, passes (one channel, so the conflict between two
+       detectors is not shown)
    * - DR-10
      - The first outline left out the factor for scan, clock tree and repair
        and landed at 59% utilization.
      - moderate
      - Core = (synthesized cell area x 1.3 + macro area) / 0.53 at 1.6:1.
-     - utilization on the routed database (planned)
+     - utilization on the routed database, 51.5% in run route-3 (open)
    * - DR-11
      - SRAM read margins were quoted without the 5% derate, and the
        pre-trigger read behind its gate could fall below 0.3 ns at
@@ -104,20 +107,21 @@ has not yet passed on the design.
      - moderate
      - The 0.3 ns floor covers SRAM reads, and SRAM clock pins are tapped
        about 0.7 ns early, gates included.
-     - sign-off slack at both frequencies (planned)
+     - sign-off slack at 140 MHz, +0.644 ns (signoff-1); SRAM clock lead
+       0.62 to 0.75 ns (clock report); 145.6 MHz not run yet
    * - DR-12
      - The macros need 0.85 to 1.4 ns of hold on address and data at the slow
        corner, and a flop clocked with the macro gives about 0.42 ns.
      - moderate
      - The early SRAM clock covers most of it and hold buffers the rest.
-     - hold slack at both corners in sign-off (planned)
+     - hold slack in sign-off, at least +0.066 ns (signoff-1)
    * - DR-13
      - The unit estimates already exceed the planned 32,000 placed cells
        before scan, tree and repair.
      - moderate
      - Synthesized and placed counts are kept apart, and the first synthesis
        sets ``CHANNELS``.
-     - first synthesis record in ``runs/`` (planned)
+     - run synth-1 in ``runs/``
    * - R2-1
      - A transmitter that hops 32 samples early leaves its evidence on the
        old frequency just before the edge, which the decimator's delay and
@@ -125,7 +129,7 @@ has not yet passed on the design.
      - serious
      - The detector works on block sums of the mixer output, restarted at
        the hop sample, on both sides of the edge.
-     - ``detector_offsets`` (planned)
+     - ``detector_offsets``, passes
    * - R2-2
      - The flush fires while older samples are still in the multipliers, so
        they reach the first outputs after the hop, and an in-flight output
@@ -134,7 +138,7 @@ has not yet passed on the design.
      - A hop mark travels with the samples. Each stage flushes when the mark
        reaches it, and lane 0 is zeroed for a lane-1 hop. The capture swaps
        at the mark.
-     - ``hop_lanes``, ``short_dwells`` (planned)
+     - ``hop_lanes``, ``short_dwells``, pass
    * - R2-3
      - The strobe's output budget of 2.19 ns at 145.6 MHz has to cover the
        strobe flop's clock arrival, which a balanced tree sets at 1.4 to
@@ -143,21 +147,22 @@ has not yet passed on the design.
      - The hop decision is registered ahead of the strobe flop, and the
        front-end flops take an early clock tap near the west pin, with their
        arrival budgeted at both frequencies.
-     - port budgets in sign-off at both frequencies (planned)
+     - port budgets in sign-off at 140 MHz pass (signoff-1); 145.6 MHz not
+       run yet
    * - R2-4
      - A late first hop after an enable fires while the channel's clock is
        still stopped, so the retune and flush are lost.
      - moderate
      - A due hop of an enabling channel waits until its gate has been open
        for 4 cycles, then fires and is counted as late.
-     - ``channel_enable`` (planned)
+     - ``channel_enable``, passes
    * - R2-5
      - ``reg_rst_n`` after the core executed a counter clear, with the master
        still holding ``reg_req``, makes the port execute it again.
      - moderate
      - ``reg_rst_n`` aborts the access. A new request is taken only after
        ``reg_req`` has been sampled low, also during the reset.
-     - ``resets`` (planned)
+     - ``resets``, passes
    * - R3-1
      - With one channel the hop table, centred in the core, filled the band
        between the north and south banks, so the bank nets had to run round it
@@ -165,40 +170,40 @@ has not yet passed on the design.
      - moderate
      - The hop table sits flush on the east edge between the FIFO halves,
        50 um from the banks, with a capture register at its pins.
-     - floorplan check in CI and the placed congestion map (planned)
+     - floorplan check in CI, passes; run route-1
    * - R3-2
      - The interface still assumed two channels, so a bench written from it
        would expect the wrong ``CONFIG``, ``LIST_STATUS`` and strobe width.
      - moderate
      - The interface states one channel, ``LIST_SIZE`` 128, and that bits of
        absent channels read 0.
-     - ``registers``
+     - ``registers``, passes
    * - R3-3
      - No ``FE_LATENCY`` limit was given for one channel, and the register
        allows 255.
      - moderate
      - The limit is 59 samples for one channel (four pending changes), and
        what happens above it is stated.
-     - ``gain_step`` (planned)
+     - ``gain_step``, passes
    * - R3-4
      - The plan had no power grid for the resized die, and a Metal5 strap
        pitch above 39 um can miss an SRAM's ``VDD!`` band.
      - moderate
      - Metal5 straps are placed from each macro's own pin shapes.
-     - sign-off ``grid`` and ``ir`` (planned)
+     - sign-off ``grid`` and ``ir``, pass (signoff-1, drop 0.11%)
    * - R3-5
      - The SRAM read figures came from the sharpest clock slew, the hop table
        was missing, and the hold range was understated.
      - minor
      - Figures restated at a 0.19 ns leaf slew, hop table added, hold 0.50 to
        1.05 ns.
-     - sign-off slack (planned)
+     - sign-off slack at 140 MHz, passes (signoff-1)
    * - R3-6
      - The ECO keeps 0.214 ns of setup uncertainty where 3% of the new period
        is 0.206 ns, with no reason given.
      - minor
      - The reason is written: the limit is absolute and 0.214 ns is tighter.
-     - ECO sign-off (planned)
+     - ECO sign-off, not run yet
    * - R3-7
      - The size section did not tie one carrier and five SRAMs to the
        requirements' allowance, and its per-channel figure was rounded.

@@ -550,3 +550,17 @@ straps, and the drop is judged with the supply fed where the chip's TopMetal2
 straps will cross them. TopMetal2 stays empty. The limit is 3% of 1.08 V
 (32 mV) per rail at the slow corner's supply, and a flat block takes all of
 it, since the chip's own drop is budgeted above the block's pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 07a8c9b. The first whole sign-off of the routed
+layout (run signoff-1) called for no RTL change: its failures were in the
+shift-mode constraints, the scan output gate, one missing crossing entry and
+two layout repairs. From here on an RTL change needs a reason from a report, a
+review or a failing test. The outline that the sizing formula gives landed at
+51.5% utilization on the routed database (run route-3), under the 53% target,
+because the routed standard cells came to 1.255 times the synthesized area
+rather than 1.3. The outline is therefore not frozen yet: the next layout
+takes the factor 1.255 measured here, which gives a core of about 1,684 x
+1,052 um.
