@@ -197,13 +197,15 @@ foreach bterm [$block getBTerms] {
 
 # Scan chains
 # Each chain is traced from scan_in[i] through the SCD pins to an AND gate
-# that drives scan_out[i] with scan_en. Buffers, delay cells and the inverter
+# that drives scan_out[i] with test_mode. Buffers, delay cells and the inverter
 # pairs that repair adds on the way are followed.
 proc loads_through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    # antenna diodes that routing adds are loads of no logic
+    if {[regexp {^sg13g2_antenna} [[$inst getMaster] getName]]} continue
     if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind]} {
       set output [expr {$kind eq "inv" ? "Y" : "X"}]
       lappend found {*}[loads_through_buffers [[$inst findITerm $output] getNet]]
@@ -266,10 +268,10 @@ if {$plain_flops} {
   fail "$plain_flops flops have no scan twin"
 }
 
-set enable_source [driver_through_buffers [[$block findBTerm scan_en] getNet]]
+set enable_source [driver_through_buffers [[$block findBTerm test_mode] getNet]]
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  # End gate, the AND that drives scan_out[i] with scan_en on one input
+  # End gate, the AND that drives scan_out[i] with test_mode on one input
   set gate ""
   set chain_end ""
   set out_driver [driver_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
@@ -281,7 +283,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }]
     set others [lsearch -all -inline -not -exact $inputs $enable_source]
     if {![regexp {^sg13g2_and2_} [[$gate getMaster] getName]] || [llength $inputs] != 2 || [llength $others] != 1} {
-      fail "scan_out\[$chain\] is not the chain's end gated by scan_en"
+      fail "scan_out\[$chain\] is not the chain's end gated by test_mode"
       set gate ""
     } else {
       set chain_end [lindex $others 0]
@@ -318,7 +320,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     fail "chain $chain forks after [$last getName]"
   }
   if {$gate eq "" || $chain_end ne [$last findITerm Q]} {
-    fail "chain $chain does not end at scan_out\[$chain\] through the scan_en gate"
+    fail "chain $chain does not end at scan_out\[$chain\] through the test_mode gate"
   }
   if {[string match *meta_q* [$last getName]]} {
     fail "chain $chain ends on the first synchronizer stage [$last getName]"
