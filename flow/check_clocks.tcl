@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] clock_arrival.tcl]
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/$::env(TIMING_STAGE).spef
-if {[file exists $spef]} {
+if {[file exists $::env(RESULTS_DIR)/$::env(TIMING_STAGE)_slow.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(TIMING_STAGE)_$corner.spef
+  }
+} elseif {[file exists $spef]} {
   read_spef $spef
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing

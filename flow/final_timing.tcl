@@ -1,0 +1,27 @@
+# Setup and hold of the final layout in one mode at one corner
+# Each corner is timed in a session of its own with only its own Liberty, so
+# that the driving cells and the mean clock arrival of the port budgets are
+# resolved at that corner, as at sign-off.
+set corner $::env(FINAL_CORNER)
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Parasitics are read again after the constraints, which set the port loads.
+set spef $::env(RESULTS_DIR)/6_final_$corner.spef
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $spef
+set mode [file rootname [file tail $::env(MODE_SDC)]]
+
+puts [format "final mode %-5s corner %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $mode $corner \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+set report $::env(REPORTS_DIR)/6_final_timing_${mode}_$corner.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 > $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 >> $report
+report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 2 -fields {fanout cap slew} -digits 3 >> $report
