@@ -6,7 +6,9 @@ and who were given only the requirements and the plan. They worked concrete
 cases through it by reading and reported only faults that they could show. A
 second reading of the plan added cases R2-1 to R2-5. After the first synthesis
 set the channel count to one, the revised plan was reviewed again in the same
-way (R3-1 to R3-7). Each fix below is in the
+way (R3-1 to R3-7). The floorplan revised when the outline was frozen had one
+more such review (R4-1 to R4-5), on its text and on the placed database of
+its first layout. Each fix below is in the
 specification. The last column names the testbench run (``+test=NAME``) or the
 layout run that shows the fix holds, with its result at commit 07a8c9b of the
 RTL.
@@ -209,4 +211,46 @@ RTL.
        requirements' allowance, and its per-channel figure was rounded.
      - minor
      - Both stated.
+     - this record
+   * - R4-1
+     - The plan said that no context or packet net passes the hop table, but
+       the packet handshake drives the low half's registers below the table
+       from pins above it, and 165 nets passed the table in the first
+       placement of the floorplan (72 of the scheduler's, 25 scan).
+     - moderate
+     - The plan names the nets that pass. The table stands 40 um off the east
+       edge, and soft blockages keep logic out of that channel and of 40 um
+       west of the table.
+     - global route of run route-9
+   * - R4-2
+     - Five packet output registers (``pkt_data[6]``, ``[9]``, ``[14]``,
+       ``[43]``, ``[49]``) were placed on the far side of the table, 480 to
+       617 um from their pins.
+     - moderate
+     - None in placement. The channel carries such nets, and the stream ports
+       keep over 2 ns of setup slack at 140 MHz. The plan asks for a register
+       at each pin, with no logic between, not for the register's place.
+     - sign-off port budgets and port skew
+   * - R4-3
+     - The global-route reserves were restored on the strength of R4-1's
+       claim, but about 63 nets would rather pass the table in the 20 um ring
+       margin, which holds about 50 tracks at those reserves.
+     - moderate
+     - The channel beside the table, and no global-route capacity in the ring
+       margin on the layers that run along each edge.
+     - global route of run route-9
+   * - R4-4
+     - The outline was derived from an old synthesis area (442,421 um²) and a
+       factor of 1.255 that the quoted figures do not reproduce.
+     - minor
+     - The plan derives the core from signoff-4's routed cell area (556,297
+       um², 1.249 times the frozen netlist's 445,485 um²). The outline is the
+       same, 3,510 sites by 279 rows.
+     - utilization check on the routed layout
+   * - R4-5
+     - Several placed figures differed from the plan's text (the free east
+       edge, the table's height and y range, the north macros' gap to the
+       edge, the distance of bank 0 to the table).
+     - minor
+     - The text quotes the figures that the macro script gives.
      - this record

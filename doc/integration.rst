@@ -9,9 +9,11 @@ TopMetal1 straps, and routes over it on TopMetal2 only. What the block does at
 its ports and registers is in the *Yapok-FHT interface*, and the design and
 its budgets are in the *Yapok-FHT design plan*.
 
-In the current build the die is 1,746.24 x 1,107.54 um. The outline is
-frozen at RTL freeze, and until then the abstract and the pin order file of
-each delivery are the reference for size and pin positions.
+The die is 1,725.12 x 1,092.42 um, with the core 20.16 um in from the west
+and east edges and 18.90 um in from the north and south edges. The outline,
+the pins and the SRAM places are frozen, and both revisions share them. The
+abstract and the pin order file of each delivery give the exact pin
+positions.
 
 Views
 -----
@@ -135,8 +137,13 @@ and south edges from west to east.
      - Metal2
      - 18
 
-The context stream takes the stretch of the east edge above the hop table and
-the packet stream the stretch below it. The register port and the test pins
+The hop table stands near the middle of the east edge, and the pins of the
+two streams lie above and below it. Above it are ``pkt_data[63:32]``,
+``pkt_valid``, ``pkt_last`` and ``pkt_ready``, beside the FIFO's high half.
+Below it, from the south, are ``pkt_data[31:0]`` beside the FIFO's low half,
+then the context stream. The packet stream's pins are therefore split, and
+the chip routes its two halves to two stretches of the edge, about 330 um
+apart at their ends. The register port and the test pins
 use the free 450 um at the west end of the north and south edges. All ports
 are registered at their pins. The block expects each input to be driven by
 the equivalent of ``sg13g2_buf_4`` and each output to see about 10 fF, so a
@@ -168,8 +175,8 @@ VSS     245.7, 548.1 and 850.5 um
 A chip grid that feeds the block less densely than this, or at other rows,
 will see more drop than the block's figure. The block's limit is 3% of
 1.08 V (32 mV) per rail at the slow corner, and the drop of the chip's grid
-above the block's pins comes on top of it. The rows move with the outline
-until it is frozen.
+above the block's pins comes on top of it. These rows are fixed with the
+outline.
 
 Clocks and port budgets
 -----------------------

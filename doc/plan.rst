@@ -466,45 +466,84 @@ from the 27,400.
 Floorplan
 ---------
 
-The core is sized from synthesis as (synthesized cell area x 1.3 + macro area)
-/ 0.53 at a width of 1.6 times the height, with a 20 um ring margin on each
-side. The factor 1.3 covers scan flops, the clock tree and repair. With one
-channel the standard cells take 442,421 um² and the five macros 384,691 um²,
-which gives a core of about 1,702 x 1,064 um. Utilization is counted as
-standard cells (no fill, decap or tap) plus macros over the core area.
+The outline is frozen. The core is (routed standard-cell area + macro area) /
+0.53 at a width of 1.6 times the height, with a ring margin of about 20 um on
+each side. The clean rebuild of the frozen RTL (run signoff-4) routed 556,297
+um² of standard cells, 1.249 times the 445,485 um² that synthesis gives
+(scan flops, the clock tree, hold and timing repair), beside 384,691 um² of
+macros, so the core needs 1,775,449 um². Rounded up to whole sites and rows
+that is 3,510 sites by 279 rows, a core of 1,684.80 x 1,054.62 um (1,776,824
+um²). The ring margins are 42 sites (20.16 um) at the sides and 5 rows (18.90
+um) at the ends, the nearest to 20 um that keep the core origin on the site,
+row and track grids, so the die is 1,725.12 x 1,092.42 um (1,884,557 um²).
+Utilization is counted as standard cells (no fill, decap or tap) plus macros
+over the core area, on the routed layout, and must land within half a point
+of 53%, which is 548,142 to 565,910 um² of standard cells.
 
-=====================  ==========  ===================  ==========================
-Macro                  Size (um)   Place                Orientation
-=====================  ==========  ===================  ==========================
-pre-trigger bank 1     416.6 x     north edge, flush,   R0, pins face south
+=====================  ==========  ======================  ==========================
+Macro                  Size (um)   Place                   Orientation
+=====================  ==========  ======================  ==========================
+pre-trigger bank 1     416.6 x     north edge, flush,      R0, pins face south
                        118.8       x about 450 to 867
-pre-trigger bank 0     416.6 x     south edge, flush,   MX, pins face north
+pre-trigger bank 0     416.6 x     south edge, flush,      MX, pins face north
                        118.8       x about 450 to 867
-FIFO high half         702.8 x     north edge, east     R0
-                       137.0       end
-FIFO low half          702.8 x     south edge, east     MX
-                       137.0       end
-hop table              784.5 x     east edge, flush,    R0, pins face south
-                       118.8       centred in y,
-                                   x 917 to 1,702
-=====================  ==========  ===================  ==========================
+FIFO high half         702.8 x     north edge, east end    R0, pins face south
+                       137.0
+FIFO low half          702.8 x     south edge, east end    MX, pins face north
+                       137.0
+hop table              784.5 x     east edge, 40 um off,   R0, pins face south
+                       118.8       y about 624 to 742,
+                                   x 860 to 1,645
+=====================  ==========  ======================  ==========================
 
-Data flows from west to east. The west third holds the input stage, the
-scheduler's hop decision and strobe flops, and the NCO and mixer. The middle
-holds the decimator, the detector and the pre-trigger control, between its two
-banks. The east third holds the parser, the framer and the stream registers.
-The banks of the one pair sit on opposite edges, so each is about half the
-core height (about 450 um) from the control between them, and the band
-between them is free of macros. The hop table sits on the east edge between
-the FIFO halves, 50 um from the banks, so it blocks no path between the banks.
-Its rows are rarely read by the scheduler, which captures them in a register
-at the table's pins. The east edge carries the context pins above the hop
-table and the packet pins below it, each in about 336 um. The free 450 um at the west end of
-the north edge carries the register port pins, with the register port below
-them, and the same stretch of the south edge carries the test pins. Macros
-abut or stand at least 40 um apart (the banks stand 132 um from the FIFO
-halves), none is rotated, so their Metal4 supply pins stay vertical, and no
-signal channel runs between a macro and the core edge.
+Positions are from the west and south core edges. Data flows from west to
+east. The west third holds the input stage, the scheduler's hop decision and
+strobe flops, and the NCO and mixer. The middle holds the decimator, the
+detector and the pre-trigger control, between its two banks. The east third
+holds the parser, the framer and the stream registers. The banks of the one
+pair sit on opposite edges, so each is about half the core height (about 450
+um) from the control between them, and the band between them is free of
+macros.
+
+The hop table sits flush with the east edge between the FIFO halves. Its
+rows are rarely read by the scheduler, which captures them in a register at
+the table's pins, and its writer is the context parser. The table's pins face
+south, so the parser sits below it. The east edge is free only above and
+below the table, and each stream's pins go where its logic is:
+
+* Below the table, from the FIFO's low half upwards: the packet stream's low
+  half (``pkt_data[31:0]``) beside the low FIFO half and its output register,
+  then the context stream (``ctx_*``) beside the parser.
+* Above the table: the packet stream's high half (``pkt_data[63:32]``) and its
+  handshake (``pkt_valid``, ``pkt_last``, ``pkt_ready``) beside the FIFO's high
+  half, whose word also carries the packet header that the framer's control
+  decodes.
+
+The table splits the free east edge in proportion to the pins on each side,
+99 below and 35 above, which puts its south edge about 487 um above the FIFO's
+low half. That takes most nets off the table's path, but not all: the FIFO
+high half's write data and control, the header bits of its read data, the
+packet handshake's fan-out to the low half and the scan chain still pass it,
+about 65 nets by the data flow and 165 in the first placement of this
+floorplan. Metal1 to Metal4 are closed over the table and Metal5 runs
+across it, so these nets pass at its ends. The first layout of this floorplan
+(run route-6) had the table flush with the edge and overflowed at both ends,
+in the ring margin too, as route-1 had done with 545 tracks. The table
+therefore stands 40 um off the east edge. That channel holds about 100
+vertical tracks on Metal2 and Metal4 at the global router's reserves, and the
+placer keeps logic out of it and out of 40 um west of the table by soft
+blockages, so the nets can turn round the table's ends. It is the one signal
+channel between a macro and the core edge. The global router has no capacity
+in the ring margin along the edges, so no signal runs there.
+
+The free 450 um at the west end of the north edge carries the register port
+pins, with the register port below them, and the same stretch of the south
+edge carries the test pins. Macros abut or stand at least 40 um apart (the
+banks stand 115 um from the FIFO halves, and bank 1 stands about 190 um from
+the table), none is rotated, so their Metal4 supply pins stay vertical. Every
+macro keeps 10 um clear of cells around it for access to its pins. The macro
+script snaps each macro down onto the row grid, so the north macros stand up
+to 3.8 um below the core's north edge.
 
 Timing budgets
 --------------
@@ -537,6 +576,43 @@ and covers most of the hold. The address side has over 4 ns of setup slack to
 pay for it. Every other register-to-register path is closed at 140 MHz with at
 least 0.3 ns of setup slack, so that the 4% ECO touches few cells.
 
+Clock tree
+----------
+
+The ``core_clk`` tree is built from the west pin by the tree builder, in
+leaf clusters of at most eight sinks (the kit's fanout limit). Three kinds of
+sink are taken off the tree before it is built and hung on early taps after
+it: every SRAM clock pin (each bank gate moves beside its bank's pin and is
+tapped instead), and the 28 front-end port flops in groups of eight, which
+lead the mean by 0.25 ns so that the port budget is met from a flop at the
+pin. Each group is tried on the tree nets whose arrival lies nearest its
+target, and keeps the tap that measures nearest.
+
+The FIFO halves lie about 1.7 mm from the clock pin, and even a tap straight
+from the pin reached them only about 0.4 ns ahead of their flops (route-5).
+The tree's root therefore sits behind a chain of buffers, which holds every
+flop back until a tap from the pin to the slowest SRAM leads it by 0.7 ns and
+0.1 ns more, since routing takes some back. In route-9 that chain is five
+buffers and 0.6 ns, and the mean arrival is 2.02 ns at the slow corner.
+
+The advance of an SRAM clock pin is measured against the flops that launch
+into the macro and capture from it, and must lie between 0.55 and 0.85 ns at
+the slow corner. The lower bound keeps the read margin and covers most of the
+macros' input hold, and the upper bound keeps the address and data setup
+that pays for it. The project's clock check (``flow/check_clocks.tcl``)
+holds every SRAM clock pin, the port registers and the tree's skew to these
+figures on the routed layout.
+
+In shift the tester drives both clock pins and ``scan_en`` from one edge.
+The ``reg_clk`` tree, which is small, sits behind a chain of buffers of its
+own, built after the ``core_clk`` taps until its mean arrival matches
+``core_clk``'s, so that the edge reaches both domains together. Without it
+``scan_en``, which may change at ``reg_clk``'s arrival, missed hold at the
+``core_clk`` flops by 0.42 ns (signoff-4), and padding its tree instead took
+2,970 hold buffers once the ``core_clk`` root chain was in (route-6). In
+function the two clocks are asynchronous, and the port budgets count from
+each clock's own mean arrival, so the chain costs nothing there.
+
 Power grid
 ----------
 
@@ -558,9 +634,8 @@ The RTL is frozen at commit 07a8c9b. The first whole sign-off of the routed
 layout (run signoff-1) called for no RTL change: its failures were in the
 shift-mode constraints, the scan output gate, one missing crossing entry and
 two layout repairs. From here on an RTL change needs a reason from a report, a
-review or a failing test. The outline that the sizing formula gives landed at
-51.5% utilization on the routed database (run route-3), under the 53% target,
-because the routed standard cells came to 1.255 times the synthesized area
-rather than 1.3. The outline is therefore not frozen yet: the next layout
-takes the factor 1.255 measured here, which gives a core of about 1,684 x
-1,052 um.
+review or a failing test. The outline was frozen after the sizing
+formula's factor of 1.3 landed at 51.6% utilization on the routed layout (run
+signoff-4, a clean rebuild), because the routed standard cells came to 1.249
+times the synthesized area. The frozen outline is sized from that routed
+area, as the Floorplan section derives.

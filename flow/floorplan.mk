@@ -1,7 +1,12 @@
 # Floorplan settings
 
-# Die and core follow the synthesized area until the outline is frozen.
--include $(WORK_HOME)/size.mk
+# Outline, frozen at RTL freeze
+# The core is 3,510 sites by 279 rows (1,684.80 x 1,054.62 um), sized for 53%
+# utilization on the routed layout. The ring margins are 42 sites at the sides
+# and 5 rows at the ends, the nearest to 20 um that keep the core origin on the
+# site, row and track grids. The plan derives the size.
+export DIE_AREA = 0 0 1725.12 1092.42
+export CORE_AREA = 20.16 18.90 1704.96 1073.52
 
 export MAKE_TRACKS = $(FLOW_SETTINGS)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl

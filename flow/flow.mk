@@ -35,7 +35,7 @@ $(FLOW_STAMPS)/synth.sum: FORCE
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum
 	$(SYNTHESIZE) $(SYNTH_BUILD) constraints/flow.sdc $(RTL_FILES) > $(SYNTH_BUILD).log 2>&1 || { tail -20 $(SYNTH_BUILD).log; exit 1; }
 
-# Netlist into the flow, and the outline that it sizes
+# Netlist into the flow
 $(FLOW_STAMPS)/1_synth.sum: FORCE | $(SYNTH_NETLIST)
 	$(call content_stamp,$(SYNTH_NETLIST) constraints/flow.sdc constraints/func.sdc flow/config.mk)
 
@@ -45,25 +45,19 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/1_synth.sum
 	echo "source $(abspath constraints/flow.sdc)" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS_MAKE) do-1_synth
 
-$(FLOW_STAMPS)/size.sum: FORCE | $(FLOW_RESULTS)/1_synth.odb
-	$(call content_stamp,$(FLOW_RESULTS)/1_synth.odb flow/floorplan_size.tcl)
-
-$(FLOW_BUILD)/size.mk: $(FLOW_STAMPS)/size.sum
-	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb SIZE_MK=$@ $(LAYOUT_RUN) flow/floorplan_size.tcl
-
 # One step of the stock flow ($(1) step, $(2) the results it starts from, $(3) its own inputs)
 define flow_step
 $(FLOW_STAMPS)/$(1).sum: FORCE | $(2)
-	$$(call content_stamp,$(2) $(3) flow/config.mk)
+	$$(call content_stamp,$(2) $(3) flow/config.mk flow/layer_rc.tcl)
 
 $(FLOW_RESULTS)/$(1).odb: $(FLOW_STAMPS)/$(1).sum
 	$$(ORFS_MAKE) do-$(1)
 endef
 
-FLOORPLAN_SETTINGS := flow/floorplan.mk $(FLOW_BUILD)/size.mk
+FLOORPLAN_SETTINGS := flow/floorplan.mk
 PLACE_SETTINGS := flow/place.mk
 
-$(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_BUILD)/size.mk,$(FLOORPLAN_SETTINGS) flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl))
+$(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc,$(FLOORPLAN_SETTINGS) flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl))
 $(eval $(call flow_step,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS) flow/macros.tcl))
 $(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS)))
 $(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS) flow/pdn.tcl))
@@ -150,23 +144,34 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 # Routed layout and its reports
 # Each report is kept only once its check has passed, so a failed check runs
 # again on the next call.
-FINAL_REPORTS := $(FLOW_BUILD)/6_final_clocks.txt $(FLOW_BUILD)/6_final_func.txt $(FLOW_BUILD)/6_final_shift.txt \
+FINAL_SPEF := $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef
+FINAL_REPORTS := $(FLOW_BUILD)/6_final_clocks.txt $(FLOW_BUILD)/6_final_timing_func.txt $(FLOW_BUILD)/6_final_timing_shift.txt \
 	$(FLOW_BUILD)/6_final_area.txt $(FLOW_BUILD)/6_final_drc.txt
 
 route: $(FLOW_RESULTS)/6_final.gds $(FINAL_REPORTS) routed-image
 
 route-reports: $(FINAL_REPORTS)
 
-$(FLOW_BUILD)/6_final_clocks.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/check_clocks.tcl flow/clock_arrival.tcl
+$(FLOW_BUILD)/6_final_clocks.txt: $(FLOW_RESULTS)/6_final.odb $(FINAL_SPEF) flow/check_clocks.tcl flow/clock_arrival.tcl
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/check_clocks.tcl) TIMING_STAGE=6_final > $@.log 2>&1 || true
 	sed -n '/^clock  *corner/,$$p' $@.log > $@.new
 	cat $@.new
 	grep -q '^clock check: passed' $@.new
 	mv $@.new $@
 
-$(FLOW_BUILD)/6_final_%.txt: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef flow/report_mode.tcl constraints/%.sdc
-	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/report_mode.tcl) TIMING_STAGE=6_final MODE_SDC=$(abspath constraints/$*.sdc) > $@.log 2>&1 || true
-	grep '^mode ' $@.log > $@.new
+# Final timing as sign-off reads it
+# One extraction with the kit's via resistance, a copy of it for each corner
+# with its capacitance spread, and each mode and corner in a session of its own
+$(FINAL_SPEF) &: $(FLOW_RESULTS)/6_final.odb flow/final_extract.tcl
+	rm -f $(FINAL_SPEF)
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/final_extract.tcl) > $(FLOW_BUILD)/6_final_extract.log 2>&1
+	test -s $(FLOW_RESULTS)/6_final_slow.spef -a -s $(FLOW_RESULTS)/6_final_fast.spef || { tail -20 $(FLOW_BUILD)/6_final_extract.log; exit 1; }
+
+$(FLOW_BUILD)/6_final_timing_%.txt: $(FINAL_SPEF) flow/final_timing.tcl constraints/%.sdc
+	for corner in slow fast; do \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) FINAL_CORNER=$$corner MODE_SDC=$(abspath constraints/$*.sdc); \
+	done > $@.log 2>&1 || true
+	grep '^final ' $@.log > $@.new
 	cat $@.new
 	test `wc -l < $@.new` -eq 2
 	mv $@.new $@
@@ -189,7 +194,7 @@ $(FLOW_BUILD)/routed.png: $(FLOW_RESULTS)/6_final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
 check-floorplan-final: $(FLOW_RESULTS)/6_final.def
-	CHECK_DEF=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl
+	CHECK_DEF=$< CHECK_UTIL_MIN=52.5 CHECK_UTIL_MAX=53.5 $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 # Whole sign-off of the routed layout, then the project's own checks on it.
 # Every check runs, and any failure fails the target.

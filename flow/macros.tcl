@@ -92,11 +92,42 @@ proc place_edge {fifo_half bank edge} {
 place_edge [dict get $fifo high] [dict get $banks 1] north
 place_edge [dict get $fifo low] [dict get $banks 0] south
 
-# Hop table flush with the east edge, between the FIFO halves
+# Hop table at the east edge, between the FIFO halves
+# Each packet half has its pins beside its FIFO half, so that its read data
+# runs straight to the pins. The high half and the packet handshake take the
+# stretch above the table. The low half and the context stream, whose parser
+# writes the table from below, take the stretch below it. The table splits the
+# free east edge in proportion to the pins on each side.
+#
+# Nets still pass the table between the two stretches: the FIFO high half's
+# write data and control, the header bits of its read data and the packet
+# handshake's fan-out, about 65 by the data flow and 165 in the first
+# placement. Metal1 to Metal4 are closed over the table, so the table stands
+# 40 um off the east edge, and that channel holds about 100 tracks on Metal2
+# and Metal4 at the global router's reserves. Route-6 had the table flush and
+# overflowed at both of its ends.
+set upper_pins 0
+set lower_pins 0
+foreach bterm [$::block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^pkt_data\[(\d+)\]$} $name -> bit]} {
+    if {$bit >= 32} { incr upper_pins } else { incr lower_pins }
+  } elseif {[string match pkt_* $name]} {
+    incr upper_pins
+  } elseif {[string match ctx_* $name]} {
+    incr lower_pins
+  }
+}
+if {$upper_pins != 35 || $lower_pins != 99} {
+  error "expected 35 packet pins above the hop table and 99 stream pins below it, found $upper_pins and $lower_pins"
+}
+set fifo_low_north [expr {double([[[dict get $fifo low] getBBox] yMax]) / $::dbu}]
+set fifo_high_south [expr {double([[[dict get $fifo high] getBBox] yMin]) / $::dbu}]
 lassign [size_of $hop_table] table_width table_height
-place_at $hop_table \
-  [expr {$::core_east - $table_width}] \
-  [expr {($::core_south + $::core_north - $table_height) / 2}] R0
+set free_edge [expr {$fifo_high_south - $fifo_low_north - $table_height}]
+set table_south [expr {$fifo_low_north + $free_edge * $lower_pins / ($upper_pins + $lower_pins)}]
+set channel_width 40.0
+place_at $hop_table [expr {$::core_east - $channel_width - $table_width}] $table_south R0
 
 # Keep-outs
 # Every macro keeps 10 um clear around it for access to its pins, and the
@@ -116,3 +147,14 @@ proc keep_out {inst halo} {
 foreach inst [concat $hop_table [dict values $fifo] [dict values $banks]] {
   keep_out $inst 10.0
 }
+
+# The placer keeps logic out of the channel beside the hop table, so that its
+# tracks stay free for the nets that pass the table. The nets that pass its
+# west end turn at its corners, where route-7 overflowed by 7 tracks, so the
+# same holds for 40 um west of the table. Repair buffers may still stand in
+# both.
+set table_box [$hop_table getBBox]
+set channel_blockage [odb::dbBlockage_create $::block [$table_box xMax] [$table_box yMin] [$::core xMax] [$table_box yMax]]
+$channel_blockage setSoft
+set west_blockage [odb::dbBlockage_create $::block [expr {[$table_box xMin] - [ord::microns_to_dbu 40.0]}] [$table_box yMin] [$table_box xMin] [$table_box yMax]]
+$west_blockage setSoft

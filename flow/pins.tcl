@@ -10,8 +10,10 @@ proc port_names {patterns} {
 }
 
 # The east edge is free only between the hop table and the FIFO halves. The
-# context stream takes the stretch above the table, and the packet stream the
-# stretch below it.
+# packet stream's high half and handshake take the stretch above the table,
+# beside the FIFO's high half. Below it the low half lies next to the FIFO's
+# low half and the context stream next to the table, where its parser sits.
+# The two share the lower stretch in proportion to their pins.
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   switch -glob -- [[$inst getMaster] getName] {
@@ -29,8 +31,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+set packet_high {}
+set packet_low {}
+foreach name [port_names pkt_*] {
+  if {[regexp {^pkt_data\[(\d+)\]$} $name -> bit] && $bit < 32} {
+    lappend packet_low $name
+  } else {
+    lappend packet_high $name
+  }
+}
+set context [port_names ctx_*]
+set split [expr {$fifo_north + ($table_south - $fifo_north) * [llength $packet_low] / ([llength $packet_low] + [llength $context])}]
+
 set_io_pin_constraint -region left:* -pin_names [port_names {fe_* core_clk core_rst_n}]
-set_io_pin_constraint -region right:$table_north-$fifo_south -pin_names [port_names ctx_*]
-set_io_pin_constraint -region right:$fifo_north-$table_south -pin_names [port_names pkt_*]
+set_io_pin_constraint -region right:$table_north-$fifo_south -pin_names $packet_high
+set_io_pin_constraint -region right:$split-$table_south -pin_names $context
+set_io_pin_constraint -region right:$fifo_north-$split -pin_names $packet_low
 set_io_pin_constraint -region top:$core_west-$free_end -pin_names [port_names reg_*]
 set_io_pin_constraint -region bottom:$core_west-$free_end -pin_names [port_names {scan_* test_mode}]

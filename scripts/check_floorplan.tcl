@@ -102,8 +102,12 @@ dict for {inst plan} $expected {
   if {$gap >= $row_height} {
     fail [format "macro %s stands %.2f um off the %s core edge" $name $gap $edge]
   }
-  if {([string match *u_fifo_* $name] || $edge eq "east") && $core_east - $x2 >= $site_width} {
+  if {[string match *u_fifo_* $name] && $core_east - $x2 >= $site_width} {
     fail [format "macro %s stands %.2f um off the east core edge" $name [expr {$core_east - $x2}]]
+  }
+  # The hop table leaves a 40 um routing channel to the east edge.
+  if {$edge eq "east" && abs($core_east - $x2 - 40.0) >= $site_width} {
+    fail [format "hop table %s stands %.2f um off the east core edge, not 40 um" $name [expr {$core_east - $x2}]]
   }
   if {[string match *u_bank_* $name] && ($x1 - $core_west < 400.0)} {
     fail [format "pre-trigger bank %s starts %.1f um from the west core edge, inside the free 450 um" $name [expr {$x1 - $core_west}]]
@@ -145,19 +149,20 @@ dict for {inst plan} $expected {
 }
 
 # Pin sides
-# The streams share the east edge. Context pins lie between the hop table and
-# the FIFO's high half, packet pins between the low half and the hop table.
+# The streams share the east edge. The packet stream's high half and
+# handshake lie between the hop table and the FIFO's high half, the context
+# pins and the packet low half between the FIFO's low half and the table.
 set free_end [expr {$core_west + 450.0}]
 set stretch {}
 foreach inst $macros {
   lassign [box_um $inst] x1 y1 x2 y2
   if {$inst eq $hop_table} {
-    dict set stretch ctx_lower $y2
-    dict set stretch pkt_upper $y1
+    dict set stretch upper_lower $y2
+    dict set stretch lower_upper $y1
   } elseif {[string match *u_fifo_high* [$inst getName]]} {
-    dict set stretch ctx_upper $y1
+    dict set stretch upper_upper $y1
   } elseif {[string match *u_fifo_low* [$inst getName]]} {
-    dict set stretch pkt_lower $y2
+    dict set stretch lower_lower $y2
   }
 }
 foreach bterm [$block getBTerms] {
@@ -188,7 +193,10 @@ foreach bterm [$block getBTerms] {
   } elseif {$want in {north south} && $x > $free_end} {
     fail [format "pin %s lies %.1f um east of the west 450 um" $name [expr {$x - $free_end}]]
   } elseif {$want eq "east"} {
-    set stream [string range $name 0 2]
+    set stream upper
+    if {[string match ctx_* $name] || ([regexp {^pkt_data\[(\d+)\]$} $name -> bit] && $bit < 32)} {
+      set stream lower
+    }
     if {$y < [dict get $stretch ${stream}_lower] || $y > [dict get $stretch ${stream}_upper]} {
       fail [format "pin %s at y %.1f um lies outside the %s stretch of the east edge" $name $y $stream]
     }

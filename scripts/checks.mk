@@ -14,7 +14,7 @@ UTIL_DEF ?= $(CHECKS_BUILD)/def/$(CHECK_STAGE).def
 
 # Utilization target of the outline, judged on the routed layout
 UTIL_TARGET := 53.0
-UTIL_BAND := 1.5
+UTIL_BAND := 0.5
 
 # Kit models of the cells and SRAMs for the gate-level benches
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

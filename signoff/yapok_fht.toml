@@ -61,8 +61,8 @@ modes = ["func"]
 reason = "the core reset holds the register port's acknowledge while the core is in reset; it enters reg_clk through a reset synchronizer of its own (u_reg_port.u_core_running_sync)"
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
-# straps, printed by flow/power_sources.tcl from the floorplan. They move with
-# the outline until it is frozen.
+# straps, printed by flow/power_sources.tcl (make power-sources) from the
+# frozen floorplan.
 [power]
 workload = "test=workload"
 sources.VDD = [
