@@ -44,6 +44,11 @@ set_output_delay {*}$reg_edge -max [expr {0.5 * $shift_period}] $reg_outputs
 set_output_delay {*}$reg_edge -min 0.0 $reg_outputs
 
 # scan_en reaches the flops of both clocks
+# The tester drives both clock pins and scan_en from one edge. scan_en is
+# given that edge on each clock, so the reg_clk entry lets it change at
+# reg_clk's mean arrival, about 0.9 ns ahead of the core_clk flops' arrival.
+# That is the earliest it can change, so the core_clk flops must hold it for
+# the difference: the scan_en tree is padded to them, and the budget stays.
 set_input_delay {*}$core_edge -max [expr {0.5 * $shift_period}] [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 set_input_delay {*}$reg_edge -max [expr {0.5 * $shift_period}] [get_ports scan_en] -add_delay
@@ -58,11 +63,13 @@ set_input_delay {*}$reg_edge -min 0.0 [get_ports scan_en] -add_delay
 set core_registers [all_registers -clock core_clk]
 set reg_registers [all_registers -clock reg_clk]
 set_max_delay 6.8 -ignore_clock_latency -from $reg_registers -to $core_registers
-# Hold is not timed between the unrelated tester clocks on this crossing.
+# Hold is not timed on this crossing, as in function. Both domains are
+# clocked from one tester edge here, so a capture cycle across it must be
+# masked by the test patterns.
 set_false_path -hold -from $reg_registers -to $core_registers
 
 # Register port crossing, core_clk to reg_clk
 # The acknowledge level and the read data cross under the same bound.
 set_max_delay 6.8 -ignore_clock_latency -from $core_registers -to $reg_registers
-# Hold is not timed between the unrelated tester clocks on this crossing.
+# Hold is not timed on this crossing either, under the same masking.
 set_false_path -hold -from $core_registers -to $reg_registers

@@ -84,6 +84,78 @@ proc remove_tap {cells iterms} {
   }
 }
 
+# Root delay of the register tree
+# The FIFO halves lie about 1.7 mm from the clock pin, and a tap straight from
+# the pin reached them only 0.43 ns ahead of their flops (route-5), short of
+# the plan's 0.55 to 0.85 ns. A chain of buffers between the pin and the tree
+# holds every flop back until a tap from the pin to the slowest SRAM group
+# leads it by the planned advance and 0.1 ns more, which routing takes back.
+proc nearest_point {net iterms} {
+  lassign [group_centre $iterms] group_x group_y
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [pin_point $iterm] x y
+    set way [expr {abs($x - $group_x) + abs($y - $group_y)}]
+    if {$nearest eq "" || $way < [lindex $nearest 0]} {
+      set nearest [list $way [list $x $y]]
+    }
+  }
+  lindex $nearest 1
+}
+
+set root_net [[$::tap_block findBTerm core_clk] getNet]
+estimate_parasitics -placement
+set root_delay 0.0
+dict for {group_name group} $::held_groups {
+  lassign $group iterms measured advance
+  set macro [[lindex $measured 0] getInst]
+  if {![[$macro getMaster] isBlock]} continue
+  set reference [mean_of [lmap pin [macro_neighbours $macro] { clock_arrival core_clk $pin slow }]]
+  set cells [build_tap trial $root_net [nearest_point $root_net $iterms] $iterms]
+  estimate_parasitics -placement
+  set arrival [measured_arrival $measured]
+  remove_tap $cells $iterms
+  set root_delay [expr {max($root_delay, $arrival - ($reference - $advance) + 0.1)}]
+  puts [format "clock: %-48s from the pin %.3f ns, flops %.3f ns" $group_name $arrival $reference]
+}
+
+# A chain of buffers between a clock pin and its tree, one buffer at a time
+# until the tree's root is the given delay later
+proc delay_root {clock delay} {
+  set root_net [[$::tap_block findBTerm $clock] getNet]
+  set tree_inputs [lmap iterm [$root_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  set tree_root [lindex $tree_inputs 0]
+  set tree_root_pin [get_pins "[[$tree_root getInst] getName]/[[$tree_root getMTerm] getName]"]
+  estimate_parasitics -placement
+  set start [clock_arrival $clock $tree_root_pin slow]
+  lassign [pin_point $tree_root] root_x root_y
+  set core_west [[$::tap_block getCoreArea] xMin]
+  set driver_net $root_net
+  set stage 0
+  set added 0.0
+  while {$added < $delay} {
+    set buffer [odb::dbInst_create $::tap_block $::tap_master "${clock}_root_delay_$stage"]
+    $buffer setLocation [expr {max($core_west, $root_x - ($stage + 1) * [ord::microns_to_dbu 4.0])}] $root_y
+    $buffer setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $::tap_block "${clock}_root_delay_${stage}_net"]
+    $delay_net setSigType CLOCK
+    foreach iterm $tree_inputs {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $delay_net
+    set_dont_touch [sta::db_inst_to_sta $buffer]
+    set driver_net $delay_net
+    incr stage
+    estimate_parasitics -placement
+    set added [expr {[clock_arrival $clock $tree_root_pin slow] - $start}]
+  }
+  puts [format "clock: %s root delay %.3f ns asked, %.3f ns from %d buffers" $clock $delay $added $stage]
+}
+
+delay_root core_clk $root_delay
+
 # Early taps
 # Each group is tried on the six tree nets whose guessed arrival lies nearest
 # the target, and keeps the one that measures nearest. A buffer stage is
@@ -144,6 +216,16 @@ dict for {group_name group} $::held_groups {
   puts [format "clock: %-48s target %.3f ns, measured %.3f ns, %d buffers from %s" \
     $group_name $target $arrival [llength $cells] [$net getName]]
 }
+
+# reg_clk root delay
+# In shift the tester drives both clock pins and scan_en from one edge. The
+# reg_clk tree is held back to core_clk's mean arrival, so that the edge
+# reaches both domains' registers together and scan_en needs no padding to
+# the later tree.
+estimate_parasitics -placement
+set reg_mean [mean_of [lmap pin [flop_clock_pins reg_clk] { clock_arrival reg_clk $pin slow }]]
+set core_mean [mean_of [lmap pin [flop_clock_pins core_clk] { clock_arrival core_clk $pin slow }]]
+delay_root reg_clk [expr {$core_mean - $reg_mean}]
 
 # Scan output port buffers
 # The stitch keeps its scan output gates untouched, so the flow's port buffering
