@@ -1,9 +1,15 @@
 # Yapok-FHT functional mode
 
 # core_clk
+# The second stepping sets CORE_PERIOD to 6.868132 ns (145.6 MHz). Setup
+# uncertainty stays at 3% of the first stepping's period, which is the
+# stricter of the two.
 set core_period 7.142857
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {0.03 * 7.142857}] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # reg_clk
