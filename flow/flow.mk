@@ -116,7 +116,7 @@ $(FLOW_RESULTS)/4_cts.sdc: $(FLOW_RESULTS)/4_1_cts.odb
 # Routing
 ROUTE_SETTINGS := flow/route.mk
 
-$(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc,$(ROUTE_SETTINGS) flow/global_route.tcl flow/global_reroute.tcl))
+$(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc,$(ROUTE_SETTINGS) flow/global_route.tcl flow/ring_margin.tcl flow/global_reroute.tcl))
 $(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,$(ROUTE_SETTINGS)))
 $(eval $(call flow_step,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,$(ROUTE_SETTINGS)))
 

@@ -83,7 +83,24 @@ routed to 0.853 ns) and then 0.6 ns (route-12, every SRAM clock pin 0.62 to
 0.72 ns ahead, passed). Route-12 overflowed one Metal2 track in the same
 gcell under the strap as route-9.
 
-route-13. Metal2 keeps 0.45. This is the layout that went to sign-off.
+route-13. Metal2 keeps 0.45. Global route ended with no overflow, and the
+layout went to a whole sign-off (run record *signoff-5*). A new check of the
+routed DEF (``scripts/ring_margin.py``) then found that the global router's
+capacity cut in the ring margin had not kept wires out of it::
+
+    ring margin: FAIL scan_in[6] on Metal3 runs from (468.96, 0.84) to (989.20, 0.84) um in the margin
+    ring margin: FAIL 109 signal wires run along the margin
+
+Most were context pins whose input buffers stand up to 170 um along the
+edge, and one a scan input that passed under pre-trigger bank 0 in the
+south margin (the router's guide already ran there on Metal1). Route-5's
+routed DEF fails the same check with 330 wires.
+
+route-14. Routing obstructions now close the ring margin on the layers that
+run along each edge (Metal2 and Metal4 at the west and east, Metal1, Metal3
+and Metal5 at the north and south), set before global route. Global route
+ended with no overflow and detailed routing with no violations, and the
+check passes. Its figures are those of route-13 within 0.03 ns.
 
 Clock roots
 -----------
@@ -115,6 +132,7 @@ route-10 33,581     53.1        not run      not run      0         0        fai
 route-11 n/a        n/a         not run      not run      0         0        fails 0.853
 route-12 33,116     53.1        +0.715       +0.069       1         0        passes
 route-13 33,114     53.0        +0.692       +0.067       0         0        passes
+route-14 33,115     53.1        +0.682       +0.061       0         0        passes
 =======  =========  ==========  ===========  ===========  ========  =======  ===========
 
 Slack in ns, functional mode. Figures marked * are the flow's nominal
@@ -130,5 +148,9 @@ and +1.630 ns at the fast one, so no endpoint fails there on the flow's
 timing. The worst endpoints are the detector's trim result, the decimator's
 pair sums and the scheduler's hop decision.
 
-Not checked here: the ring margin is kept free by the global router's
-capacity only, and no script measures the routed wires there.
+The floorplan check fails route-5's routed DEF on the table's place, the
+stretches of the east pins and the utilization::
+
+    FAIL utilization 51.6% lies outside 52.5 to 53.5%
+    FAIL hop table u_hop_table.u_macro stands 0.32 um off the east core edge, not 40 um
+    FAIL pin ctx_data[0] at y 610.3 um lies outside the lower stretch of the east edge

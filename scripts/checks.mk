@@ -11,6 +11,7 @@ XCHECK_NETLIST ?= $(CHECKS_BUILD)/netlist/$(CHECK_STAGE).v
 TM2_GDS ?= $(FLOW_RESULTS)/6_final.gds
 TM2_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 UTIL_DEF ?= $(CHECKS_BUILD)/def/$(CHECK_STAGE).def
+RING_DEF ?= $(FLOW_RESULTS)/6_final.def
 
 # Utilization target of the outline, judged on the routed layout
 UTIL_TARGET := 53.0
@@ -28,13 +29,14 @@ GATE_BENCH = SIMULATE_GATES="$(SIMULATE_GATES)" GATE_MODELS="$(GATE_MODELS)"
 run_scan_sim = $(GATE_BENCH) bash scripts/scan_shift.sh $(1) $(2) $(3)
 run_xcheck = $(GATE_BENCH) bash scripts/xcheck.sh $(1) $(2)
 run_tm2_spacing = $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(1) --tech $(2)
+run_ring_margin = python3 scripts/ring_margin.py $(1)
 run_utilization = (mkdir -p $(dir $(2)); UTIL_DEF=$(1) UTIL_TARGET=$(UTIL_TARGET) UTIL_BAND=$(UTIL_BAND) \
 	$(LAYOUT_RUN) scripts/utilization.tcl > $(2) 2>&1; status=$$?; \
 	grep '^utilization: ' $(2) || tail -5 $(2); exit $$status)
 
-.PHONY: own-checks scan-sim xcheck tm2-spacing utilization own-checks-test
+.PHONY: own-checks scan-sim xcheck tm2-spacing utilization ring-margin own-checks-test
 
-own-checks: scan-sim xcheck tm2-spacing utilization
+own-checks: scan-sim xcheck tm2-spacing utilization ring-margin
 
 # Netlist and DEF of a saved stage, the netlist without fill and decap cells
 $(CHECKS_BUILD)/netlist/%.v: $(FLOW_RESULTS)/%.odb flow/write_netlist.tcl
@@ -58,6 +60,10 @@ tm2-spacing:
 
 utilization: $(filter $(CHECKS_BUILD)/%,$(UTIL_DEF))
 	@$(call run_utilization,$(UTIL_DEF),$(CHECKS_BUILD)/utilization.log)
+
+# Signal wires along the ring margin of the routed layout
+ring-margin:
+	@$(call run_ring_margin,$(RING_DEF))
 
 # Bad inputs
 # Each check must fail on the bad inputs of tests/cases/own and on faulty
@@ -88,4 +94,7 @@ own-checks-test: $(filter $(CHECKS_BUILD)/%,$(SCAN_NETLIST))
 	$(call expect,tm2-spacing without a TopMetal2 layer,fail,$(call run_tm2_spacing,$(BAD_BUILD)/tm2_pair.gds,$(OWN_CASES)/no_topmetal2.lyp))
 	$(call expect,utilization over the band,fail,$(call run_utilization,$(OWN_CASES)/util_over.def,$(BAD_BUILD)/util_over.log))
 	$(call expect,utilization within the band,pass,$(call run_utilization,$(OWN_CASES)/util_within.def,$(BAD_BUILD)/util_within.log))
+	$(call expect,ring-margin with a wire along the margin,fail,$(call run_ring_margin,$(OWN_CASES)/margin_along.def))
+	$(call expect,ring-margin with a pin's stub and a short jog,pass,$(call run_ring_margin,$(OWN_CASES)/margin_stub.def))
+	$(call expect,ring-margin without a DEF,fail,$(call run_ring_margin,$(BAD_BUILD)/missing.def))
 	@echo "own-checks-test: every check failed its bad inputs and passed the near misses"
