@@ -221,7 +221,7 @@ RTL.
      - The plan names the nets that pass. The table stands 40 um off the east
        edge, and soft blockages keep logic out of that channel and of 40 um
        west of the table.
-     - global route of run route-9
+     - global route of run route-14
    * - R4-2
      - Five packet output registers (``pkt_data[6]``, ``[9]``, ``[14]``,
        ``[43]``, ``[49]``) were placed on the far side of the table, 480 to
@@ -236,9 +236,10 @@ RTL.
        claim, but about 63 nets would rather pass the table in the 20 um ring
        margin, which holds about 50 tracks at those reserves.
      - moderate
-     - The channel beside the table, and no global-route capacity in the ring
+     - The channel beside the table, and routing obstructions in the ring
        margin on the layers that run along each edge.
-     - global route of run route-9
+     - global route of run route-14, and the ring margin check on its routed
+       layout
    * - R4-4
      - The outline was derived from an old synthesis area (442,421 um²) and a
        factor of 1.255 that the quoted figures do not reproduce.

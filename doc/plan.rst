@@ -533,8 +533,9 @@ therefore stands 40 um off the east edge. That channel holds about 100
 vertical tracks on Metal2 and Metal4 at the global router's reserves, and the
 placer keeps logic out of it and out of 40 um west of the table by soft
 blockages, so the nets can turn round the table's ends. It is the one signal
-channel between a macro and the core edge. The global router has no capacity
-in the ring margin along the edges, so no signal runs there.
+channel between a macro and the core edge. Routing obstructions close the
+ring margin on the layers that run along each edge, so no signal runs there,
+and pins reach the core straight across it.
 
 The free 450 um at the west end of the north edge carries the register port
 pins, with the register port below them, and the same stretch of the south
