@@ -23,6 +23,8 @@ PROVE_EQUAL = $(EQUIVALENCE_TOOL) --config
 
 # Gate-level benches of the own checks (tools/gate_sim.sh FILE_LIST TOP PLUSARGS..)
 SIMULATE_GATES = bash tools/gate_sim.sh
+# Unit benches of RTL outside the sign-off runs, with the same runner
+SIMULATE_UNIT = bash tools/gate_sim.sh
 
 # Every tool that the build and CI call must be on the path
 .PHONY: tools-check
@@ -33,3 +35,6 @@ tools-check:
 
 # Equivalence of a layout netlist with the RTL: $(call prove_equal,NETLIST,WORK)
 prove_equal = bash tools/equivalence.sh $(1) $(2)
+
+# Equivalence of a mutated unit with the RTL: $(call prove_mutant,PATCH,TOP,WORK[,reset])
+prove_mutant = bash tools/mutant_equivalence.sh $(1) $(2) $(3) $(4)
