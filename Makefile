@@ -30,6 +30,38 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage -j $(THREADS)
 
+# Unit bench of the event counters, outside the sign-off runs
+# The carry into bit 29 takes 2^29 events, far more than a top-level run gives.
+COUNTERS_RTL ?= rtl/reg_file.sv
+COUNTERS_BUILD ?= build/counters
+
+.PHONY: counters-bench
+
+counters-bench:
+	mkdir -p $(COUNTERS_BUILD)
+	printf '%s\n' $(abspath $(COUNTERS_RTL) tb/reg_file_counters_tb.sv) > $(COUNTERS_BUILD)/files.f
+	$(SIMULATE_UNIT) $(COUNTERS_BUILD)/files.f reg_file_counters_tb > $(COUNTERS_BUILD)/sim.log 2>&1; \
+	  status=$$?; grep -m5 'BENCH' $(COUNTERS_BUILD)/sim.log; exit $$status
+
+# Mutants that no run can catch, proved equal to the RTL
+# Each proof has a control: a near mutant of the same line, which must fail.
+MUTANT_CASES := tests/cases/mutants
+MUTANT_BUILD := build/mutant-proofs
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	$(call expect,mutant 23 equal to the RTL,pass,$(call prove_mutant,$(MUTANT_CASES)/m23_nco_mixer.patch,nco_mixer,$(MUTANT_BUILD)/m23))
+	$(call expect,control of mutant 23 differs,fail,$(call prove_mutant,$(MUTANT_CASES)/neg23_nco_mixer.patch,nco_mixer,$(MUTANT_BUILD)/neg23))
+	$(call expect,mutant 99 equal to the RTL from a reset,pass,$(call prove_mutant,$(MUTANT_CASES)/m99_dwell_tracker.patch,dwell_tracker,$(MUTANT_BUILD)/m99,reset))
+	$(call expect,control of mutant 99 differs,fail,$(call prove_mutant,$(MUTANT_CASES)/neg99_dwell_tracker.patch,dwell_tracker,$(MUTANT_BUILD)/neg99,reset))
+
+# Mutant 13 under the plan's reset rule, a property proof
+.PHONY: reset-rule-proof
+
+reset-rule-proof:
+	sby -f tb/reg_port_reset_rule.sby --prefix build/reset_rule
+
 # CI: the flow through placement and the checks on it
 # The keep-outs hold only once the cells are legalized, so the checks read
 # the detailed placement rather than the global one.

@@ -13,10 +13,11 @@ Case files
 ----------
 
 Time is counted in ``core_clk`` rising edges from the start of the run (edge
-0 is the first rising edge). The bench holds ``core_rst_n`` low for the first 8
-edges of ``core_clk``, so edge 8 is the first to sample ``core_rst_n`` high and
-pair 0 is captured at edge 10. It holds ``reg_rst_n`` low for the first 4
-edges of ``reg_clk``.
+0 is the first rising edge). In a case run the bench holds ``core_rst_n`` low
+for the first 8 edges of ``core_clk``, so edge 8 is the first to sample
+``core_rst_n`` high and pair 0 is captured at edge 10. It holds ``reg_rst_n``
+low for the first 4 edges of ``reg_clk``. The reset sequence (``+test=resets``)
+needs no case files and starts with a core reset of the minimum 4 edges.
 
 ``samples.hex``
     One line per edge from edge 0: the 24-bit ``fe_sample`` value that the
@@ -58,3 +59,83 @@ Kind    Meaning                      Argument and data
                                      arrival.
 0xFF    end of run                   the run ends at this edge.
 ======  ===========================  ==========================================
+
+Mutants
+-------
+
+The sign-off mutant check runs every bench run on each mutant that it draws.
+Six mutants of the frozen RTL survived its first full run. We applied each of
+them by hand to a copy of the RTL and either killed it with a new test or
+compared it with the original. The numbers are those of the sign-off draw.
+
+======  ======================================  ===========  =============================================
+Mutant  Change                                  Outcome      Shown by
+======  ======================================  ===========  =============================================
+2       ``reg_file.sv:216``, bit 29 of the      killed       ``make counters-bench``, outside the
+        ``CTX_ACCEPT_COUNT`` increment stuck                 sign-off runs. After 2\ :sup:`29` + 3 events
+        at 0                                                 the counter reads 0x0000_0003, not
+                                                             0x2000_0003.
+13      ``reset_sync.sv:12``, first stage of    equal under  The equivalence check finds a difference on
+        ``u_reg_port.u_core_running_sync``      the reset    ``reg_ack`` with a core reset that no
+        never reset                             rule         ``reg_clk`` edge sees. Under the plan's reset
+                                                             rule ``tb/reg_port_reset_rule.sby`` proves
+                                                             the two equal.
+22      ``context_parser.sv:204``,              killed       ``+test=resets``: ``fe_hop_strobe[0]`` rises
+        ``buffer_count_q`` never reset                       after edge 255, where no strobe is listed.
+23      ``nco_mixer.sv:154``, bit 3 of the low  proved       Equivalence check of ``nco_mixer``, from any
+        product of lane 0, Q, stuck at 0 in     equal        start state.
+        ``product_sum``
+99      ``dwell_tracker.sv:165``, enable of     proved       Equivalence check of ``dwell_tracker``, from
+        ``meta_gain`` inverted                  equal        a reset.
+102     ``hop_scheduler.sv:339``,               open         The equivalence check finds a difference on
+        ``freq_loaded_q`` set by the time row                ``next_loaded``, which no run can time.
+======  ======================================  ===========  =============================================
+
+Mutant 2 needs 2\ :sup:`29` accepted packets, and a write clears a counter, so
+no top-level run can bring one near bit 29. The unit bench
+``tb/reg_file_counters_tb.sv`` pulses every event counter of ``reg_file`` in
+each cycle for 2\ :sup:`29` + 3 cycles and reads them all through the access
+port. It takes about 25 s in the simulator, too long for a bench run, so the
+sign-off check still counts the mutant as a survivor.
+
+Mutant 22 leaves the parser's row count out of the reset. From a start of all
+ones the count (7) drains by only five rows during a core reset of the minimum
+length. The row buffer then reads two slots ahead of where it writes, and the
+rows of the next packet never reach the hop table. The reset sequence now starts
+with a core reset of 4 edges and sends a single-entry packet first, whose hop
+must come on time. A start of zeros hides the mutant, but the sign-off mutant
+runs start from all ones.
+
+Mutants 23 and 99 were proved unit by unit (``make mutant-proofs``, which
+applies the changes in ``tests/cases/mutants/`` to a copy of the RTL). The
+mutant's copy is synthesized,
+and the equivalence checker proves that netlist equal to the copy and then to
+the unchanged RTL. In mutant 23 the low 8 bits of the sum come from the low
+product alone, so clearing bit 3 never carries into bits 26:9, which are the
+ones kept. In mutant 99 blocks are emitted at most every second cycle, so
+``meta_gain`` takes the same gain a cycle earlier and still holds it when
+``power_gain`` loads it. That proof starts from a reset, because from an
+arbitrary state two blocks could be emitted back to back. Each proof has a
+control, a near change of the same line (bit 9 of the product, a wrong
+source for ``meta_gain``), which the checker must find different, and does.
+
+Mutant 13 lets ``core_running`` rise one ``reg_clk`` edge earlier after a core
+reset. ``acknowledge_taken`` reads it only while ``acknowledge_seen`` is high,
+and in that cycle ``acknowledge_seen`` still shows the level from before the
+reset only if no ``reg_clk`` edge fell inside the reset. The minimum core reset
+of 4 cycles (28.6 ns, or 27.5 ns after the clock rise), with the two stages of
+its synchronizer, always spans a ``reg_clk`` period of 25 ns, so no legal run
+shows the mutant. The equivalence checker takes resets of any length and
+cannot be given this rule. ``make reset-rule-proof`` binds a shadow
+of the mutant's synchronizer into ``reg_port`` and proves that it gives the
+same ``acknowledge_taken`` at every ``reg_clk`` edge, with both resets at their
+minimum lengths and at most 4 ``core_clk`` edges between two ``reg_clk`` edges.
+Without that last rule the proof fails. Its covers show that the shadow and
+``core_running`` do differ and that requests are acknowledged.
+
+Mutant 102 lets ``STATUS`` bit 8 (next entry loaded) rise in the cycle between
+the time row and the frequency row, one cycle early. Hops are unchanged,
+because an entry becomes eligible only a cycle later, from the compare stage.
+The interface gives no cycle for that bit, and the model runs register reads at
+a nominal cycle with a margin of 100 edges, so no test can catch the mutant
+until the interface states when the bit rises.

@@ -8,6 +8,8 @@ module yapok_fht_tb;
   localparam int RECORD_DEPTH = 1 << 18;
   localparam int FAIL_PRINT_LIMIT = 40;
   localparam int ACK_TIMEOUT_CYCLES = 400;
+  localparam int CASE_RESET_EDGES = 8;
+  localparam int MIN_RESET_EDGES = 4;
 
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -136,7 +138,7 @@ module yapok_fht_tb;
   bit core_checks_on = 1'b0;
   bit core_held = 1'b1;
   bit core_held_previous = 1'b1;
-  int core_reset_left = 8;
+  int core_reset_left = CASE_RESET_EDGES;
   int core_release_edge = -1;
   int pair0_edge = -1;
   int core_reset_request = 0;
@@ -1113,14 +1115,29 @@ module yapok_fht_tb;
     normal_cycles = access_cycles;
     $display("resets: an undisturbed read takes %0d reg_clk cycles", normal_cycles);
 
+    // First hop after the power-up reset
+    // That reset had the minimum length, so whatever the parser held at power-up must have been
+    // cleared by the reset itself and no stale row may reach the hop table after it.
+    @(posedge reg_clk);
+    write_register(ADDR_CONTROL, 32'd1);
+    @(posedge core_clk);
+    feed_channel(1);
+    edge_before = edge_number;
+    wait (strobes_seen >= 1 || edge_number > edge_before + 4000);
+    if (strobes_seen < 1)
+      fail("no hop strobe from the first context packet after the power-up reset");
+    phase_count++;
+
     // Core reset alone in mid-traffic
+    strobes_before = strobes_seen;
     start_traffic();
-    wait (strobes_seen >= 3 || edge_number > pair0_edge + 6000);
-    if (strobes_seen < 3)
-      fail($sformatf("only %0d hop strobes came from the first traffic", strobes_seen));
+    edge_before = edge_number;
+    wait (strobes_seen >= strobes_before + 3 || edge_number > edge_before + 6000);
+    if (strobes_seen < strobes_before + 3)
+      fail($sformatf("only %0d hop strobes came from the first traffic", strobes_seen - strobes_before));
     @(posedge core_clk);
     ready_mode = 1;
-    wait (pkt_valid === 1'b1 || edge_number > pair0_edge + 8000);
+    wait (pkt_valid === 1'b1 || edge_number > edge_before + 8000);
     if (pkt_valid !== 1'b1)
       fail("no data packet is waiting before the core reset");
     @(posedge core_clk);
@@ -1349,6 +1366,8 @@ module yapok_fht_tb;
       test_name = "";
     resets_run = test_name == "resets";
     workload_run = test_name == "workload";
+    if (resets_run)
+      core_reset_left = MIN_RESET_EDGES;
     $display("test %s, core_clk period %0.4f ns", test_name, core_period_ns);
     if (test_name == "") begin
       fail("no +test= given");
@@ -1365,8 +1384,9 @@ module yapok_fht_tb;
       end
     end
 
-    // Both resets low from the start. The register port reset stays low for its minimum of 4 reg_clk
-    // edges, longer than the core's 8 edges.
+    // Both resets low from the start, the core reset for 8 edges in a case run and for its minimum
+    // of 4 in the reset sequence. The register port reset stays low for its minimum of 4 reg_clk
+    // edges, which is longer.
     repeat (4) @(posedge reg_clk);
     while (edge_number < 7)
       @(posedge reg_clk);
