@@ -10,6 +10,7 @@ THREADS ?= 8
 all: place
 
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
 

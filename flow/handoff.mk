@@ -1,14 +1,25 @@
 # Hand-off views for chip integration
 
-# Revision and its database
-# The ECO revision is built the same way from its own results, with
-# HANDOFF_VARIANT naming them, HANDOFF_SDC_func its functional constraints and
-# HANDOFF_SIGNOFF its sign-off folder.
+# Revisions
+# Each revision is written into a folder of its own by a make call of its own,
+# with HANDOFF_VARIANT naming its results: the base at 140 MHz and the ECO
+# revision at 145.6 MHz, which also hands over its round records.
+HANDOFF_REVISIONS ?= base eco
 HANDOFF_VARIANT ?= base
-HANDOFF_RESULTS ?= build/flow/results/ihp-sg13g2/yapok_fht/$(HANDOFF_VARIANT)
+HANDOFF_FLOW ?= build/flow
+HANDOFF_ROOT ?= build/handoff
+
+ifeq ($(HANDOFF_VARIANT),eco)
+HANDOFF_CORE_PERIOD ?= 6.868132
+HANDOFF_SIGNOFF ?= build/signoff-eco
+HANDOFF_RECORDS ?= $(HANDOFF_FLOW)/reports/ihp-sg13g2/yapok_fht/eco
+endif
+
+# Database of the revision
+HANDOFF_RESULTS ?= $(HANDOFF_FLOW)/results/ihp-sg13g2/yapok_fht/$(HANDOFF_VARIANT)
 HANDOFF_STAGE ?= 6_final
 HANDOFF_ODB := $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb
-HANDOFF_DIR ?= build/handoff/$(HANDOFF_VARIANT)
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/$(HANDOFF_VARIANT)
 HANDOFF_SDC_func ?= constraints/func.sdc
 HANDOFF_SDC_shift ?= constraints/shift.sdc
 HANDOFF_SIGNOFF ?= build/signoff/yapok_fht
@@ -29,22 +40,38 @@ HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/model_func.sdc
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE)
+	HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) $(if $(HANDOFF_CORE_PERIOD),CORE_PERIOD=$(HANDOFF_CORE_PERIOD))
+HANDOFF_RECORD_VIEWS := $(if $(HANDOFF_RECORDS),$(HANDOFF_DIR)/records/rounds.txt)
 
 # One layout session with its log kept: $(call handoff_session,SCRIPT,LOG)
 handoff_session = $(LAYOUT_RUN) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 
-.PHONY: handoff handoff-layout
+.PHONY: handoff handoff-revision handoff-layout $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-handoff: $(HANDOFF_DIR)/SHA256SUMS
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
+	$(MAKE) --no-print-directory handoff-revision HANDOFF_VARIANT=$*
+
+handoff-revision: $(HANDOFF_DIR)/SHA256SUMS
 
 # Every view but the GDS, which a placed database doesn't have
 handoff-layout: $(HANDOFF_LAYOUT_VIEWS)
 
 # Checksums, written only once no net has the name of an instance
-$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_NAME).gds $(HANDOFF_LAYOUT_VIEWS) flow/handoff_check_names.tcl
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_NAME).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_RECORD_VIEWS) flow/handoff_check_names.tcl
 	$(HANDOFF_ENV) $(call handoff_session,flow/handoff_check_names.tcl,names)
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(filter-out %.tcl,$^)) > $(notdir $@)
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(filter $(HANDOFF_DIR)/%,$^)) \
+	  $(if $(HANDOFF_RECORDS),records/round_*.txt) > $(notdir $@)
+
+# Round records of the ECO revision, one for each round
+ifneq ($(HANDOFF_RECORDS),)
+$(HANDOFF_DIR)/records/rounds.txt: $(HANDOFF_RECORDS)/rounds.txt
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)
+	cp $(HANDOFF_RECORDS)/records/round_*.txt $(dir $@)
+	cp $< $@
+endif
 
 $(HANDOFF_LOGS):
 	mkdir -p $@

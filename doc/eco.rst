@@ -1,0 +1,177 @@
+Timing ECO for the second stepping
+==================================
+
+The first stepping ships with ``core_clk`` at 140 MHz. The second stepping
+pairs with the faster ADC and runs ``core_clk`` at 145.6 MHz (6.868132 ns), so
+we close the extra 4% by a timing ECO on the routed base database rather than
+by a new layout. The RTL, the netlist function, the floorplan, the pins, the
+SRAM placement, the power grid and the clock tree all stay as the base has
+them, and both revisions are handed to the chip team.
+
+The base is closed with at least 0.3 ns of setup slack on register paths (see
+Timing budgets in the design plan), so we expect the ECO to touch few
+cells. The SRAM read paths have the least margin, because the read time does
+not shrink with the period, and the front-end port's inside share drops from
+2.29 ns to 2.19 ns.
+
+Targets at 145.6 MHz
+--------------------
+
+Every budget keeps its share of the period, and the setup uncertainty stays
+at the base's absolute value because that is stricter than 3% of the new
+period. The ECO revision is signed off against these, with its own
+configuration and limits file.
+
+===========================  ===============  ===============
+Figure                       Base             ECO revision
+===========================  ===============  ===============
+``core_clk`` period          7.142857 ns      6.868132 ns
+setup uncertainty            0.214 ns         0.214 ns
+front-end port delay (65%)   4.643 ns         4.464 ns
+stream port delay (45%)      3.214 ns         3.091 ns
+register port (40%)          10 ns            10 ns
+crossing and reset bound     6.8 ns           6.8 ns
+scan shift period            40 ns            40 ns
+===========================  ===============  ===============
+
+The functional constraints take the new period from ``CORE_PERIOD``, which the
+ECO rounds, the ECO sign-off's functional mode and the hand-off of the ECO
+revision all set to 6.868132.
+
+What a round may change
+-----------------------
+
+A round may resize, buffer and move standard cells, and nothing else. The kit
+has one Vt, so there is no Vt swap. Pin swaps, gate cloning, rebuilt logic
+and buffer removal are turned off in the repair, so every change is a size, a
+new buffer or a new place.
+
+=====================================  =====================================
+Changed by a round                     Held by a round
+=====================================  =====================================
+size of a combinational cell           every clock net and the cells that
+                                       drive one (tree buffers, clock gates,
+                                       the early taps ``clock_tap_*``)
+new buffers and delay cells on data    registers, in size and place
+nets
+place of a new or resized cell         SRAMs, pins, the power grid
+fill and antenna diodes around the     every other cell's place
+edits
+wires of the nets that were edited     logic function, registers' names
+=====================================  =====================================
+
+Registers are held because a resized or moved flop would reroute its leaf
+clock net. The round marks the held cells and nets as don't-touch during the
+repair, checks afterwards that none of them changed, and clears the marks
+again before the database is written.
+
+One round
+---------
+
+``make eco`` runs the rounds on the base's ``6_final.odb``, each from the
+database of the one before. The stamp of the base's content starts the ECO
+again whenever the base database or the ECO settings change.
+
+#. Read the database, extract parasitics as sign-off does (the kit's nominal
+   rules with the LEF's via resistances, capacitance scaled by 1.12 at the
+   slow corner and 0.88 at the fast one) and read the functional constraints
+   at 6.868132 ns.
+#. Report setup and hold at both corners, and list every endpoint under the
+   margins with its group (SRAM read, front-end port, stream port, register
+   port, crossing or reset, register to register) and the instances on its
+   path.
+#. Take the fill out, so that the repair sees the free sites.
+#. Repair setup with the fewest cells changed, then hold where an endpoint
+   is under the hold margin, then slew, capacitance and fanout where the
+   edits broke a limit.
+#. Lock every cell that the repair did not add or resize and legalize, so
+   that only new and resized cells move.
+#. Destroy the wires of every net whose pins changed or whose cells moved,
+   route those nets incrementally, and repeat antenna repair and detailed
+   routing until no violation is left.
+#. Put the fill back. The same gaps take the same fill, so fill changes only
+   around the edits.
+#. Extract again, report the timing after the round, and write the database.
+
+The margins are 0.06 ns for setup and 0.02 ns for hold, which cover what the
+round's own timing reads better than sign-off. On the route-5 database at
+145.6 MHz, over the 93 setup endpoints under 0.8 ns, the round read between
+94 ps worse and 53 ps better than sign-off (the better ones all on the
+register port's read data, behind the crossing bound). Over the hold endpoints
+under 0.3 ns it read between 23 ps worse and 6 ps better. A round that finds
+no endpoint under the margins changes nothing.
+
+After each round the flow writes the round's netlist, proves it equal to the
+base netlist and times the scan shift mode. No setup or hold figure of the
+shift mode may be worse than the base's by more than 1 ps, since the repair
+sees only the functional mode, and a round that makes it worse stops the ECO.
+Once the last round meets timing at both corners, its database becomes
+the ``eco`` variant's ``6_1_fill.odb``, and the stock final report and GDS
+merge write ``6_final.*`` as for the base.
+
+==============================================  ==============================
+Result                                          Where
+==============================================  ==============================
+ECO revision's database, DEF, netlist, GDS      ``build/flow/results/ihp-sg13g2/yapok_fht/eco``
+round databases and netlists                    same folder, ``eco_round_N.*``
+timing, endpoints and changes of round N        ``build/flow/reports/ihp-sg13g2/yapok_fht/eco/round_N``
+record of each round                            same, ``records/round_N.txt``
+==============================================  ==============================
+
+Counting the 4%
+---------------
+
+The specification allows the ECO to touch at most 4% of the instances. We
+count from the ECO sign-off's frozen figures, which compare the final
+netlist and layout with the base's ``6_final.def``. The changed instances are
+the cells added, removed, resized and moved, added up, so a cell that was
+resized and moved counts twice. Fill and other physical cells are not
+counted. The denominator is the base's placed standard cells as its own
+sign-off counts them (``placed_cells``, 33,042 on route-5, which allows 1,321
+changes). ``make eco-changes`` prints both numbers and fails over the limit.
+
+Equivalence
+-----------
+
+Each round's netlist, written from its database without fill, is proved equal
+to the base netlist by the equivalence checker. Both are netlists of the same
+cells, so registers are paired one to one by name and no input is held, and
+scan and the test bypasses are compared along with the function. A round that
+is not proved equal stops the ECO. The sign-off then proves the final
+netlist equal to the synthesized netlist and to the RTL, as for the base.
+
+Frozen checks
+-------------
+
+The ECO sign-off's ``[frozen]`` table starts from the base's routed DEF and
+keeps logic, ports, pins, pin order, outline and clock tree. Logic allows only
+sizes, buffers, inverter pairs, clones and swaps of like pins, and the clock
+tree covers its cells, their places and the sinks.
+
+Two things are outside what ``[frozen]`` can express, so ``make eco-frozen``
+compares them with the base database:
+
+* SRAM placement: every macro's place, orientation and status.
+* The power grid: every shape and via of the supply nets, with its layer and
+  shape type, and the supply pins.
+
+A moved SRAM or any change to a strap, rail or via fails the check and names
+the lines that differ.
+
+Running it
+----------
+
+==========================  ===================================================
+Target                      What it does
+==========================  ===================================================
+``make eco``                rounds, proofs, shift check and the ECO revision's
+                            GDS
+``make eco-frozen``         SRAM placement and power grid against the base
+``make eco-changes``        changed instances against the base, from the two
+                            sign-off reports
+``make handoff``            views of both revisions, each in its own folder
+==========================  ===================================================
+
+``ECO_ROUNDS`` (2), ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` set the rounds
+and margins. ``ECO_BASE_RESULTS`` and ``ECO_FLOW_BUILD`` point the ECO at
+another base or work folder, for trials on a copy.
