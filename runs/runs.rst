@@ -148,3 +148,113 @@ tree.
      - 0 (router and KLayout)
      - 940,988 (51.6%)
      - ``signoff-4.rst``
+   * - timing-1
+     - 3df0c07
+     - flow timing against sign-off on route-5's database
+     - +0.316 (flow) against +0.281
+     - n/a
+     - +0.063 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - ``timing-1.rst``
+   * - route-6
+     - working tree
+     - GDS, frozen outline, table flush
+     - +0.590 (flow, nominal)
+     - 0.000
+     - +0.070 (fast)
+     - 25
+     - 0
+     - 984,533 (55.4%)
+     - ``route-6.rst``
+   * - route-7
+     - working tree
+     - GDS, 40 um table channel, reg_clk root chain
+     - +0.553 (flow, nominal)
+     - 0.000
+     - +0.080 (fast)
+     - 7
+     - 0
+     - 936,778 (52.7%)
+     - ``route-6.rst``
+   * - route-8
+     - working tree
+     - GDS, soft blockage west of the table
+     - +0.602 (flow, nominal)
+     - 0.000
+     - +0.049 (fast)
+     - 1
+     - 0
+     - 938,595 (52.8%)
+     - ``route-6.rst``
+   * - route-9
+     - working tree
+     - GDS, wire values fitted to sign-off
+     - +0.517 (flow)
+     - 0.000
+     - +0.073 (fast)
+     - 1
+     - 0
+     - 943,054 (53.1%)
+     - ``route-6.rst``
+   * - route-10
+     - working tree
+     - GDS, clock check FAIL (0.851)
+     - not run
+     - n/a
+     - not run
+     - 0
+     - 0
+     - 943,054 (53.1%)
+     - ``route-6.rst``
+   * - route-11
+     - working tree
+     - GDS, clock check FAIL (0.853)
+     - not run
+     - n/a
+     - not run
+     - 0
+     - 0
+     - not kept
+     - ``route-6.rst``
+   * - route-12
+     - working tree
+     - GDS, SRAM taps aimed at 0.6 ns
+     - +0.715 (flow)
+     - 0.000
+     - +0.069 (fast)
+     - 1
+     - 0
+     - 943,118 (53.1%)
+     - ``route-6.rst``
+   * - route-13
+     - working tree
+     - GDS
+     - +0.692 (flow)
+     - 0.000
+     - +0.067 (fast)
+     - 0
+     - 0
+     - 942,514 (53.0%)
+     - ``route-6.rst``
+   * - signoff-5
+     - working tree
+     - whole sign-off of route-13, FAIL (record only)
+     - +0.775 (func), +1.026 (shift)
+     - n/a
+     - +0.065 (fast), +0.160 (shift, slow)
+     - n/a
+     - 0 (router and KLayout)
+     - 942,590 (53.1%)
+     - ``signoff-5.rst``
+   * - route-14
+     - 310bfe1
+     - GDS, ring margin closed
+     - +0.682 (flow)
+     - 0.000
+     - +0.061 (fast)
+     - 0
+     - 0
+     - 943,069 (53.1%)
+     - ``route-6.rst``
