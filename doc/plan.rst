@@ -429,6 +429,12 @@ pair in the input register.
   reads no published row earlier.
 * ``hop_table``: a scheduler read in cycle *c* returns its row in cycle *c* + 1.
   A parser write or debug read is done in the cycle in which it is granted.
+* ``hop_scheduler`` to ``reg_file``: ``next_loaded`` is 1 exactly while both
+  rows of the channel's next entry are held in the scheduler. A row read in
+  cycle *c* is captured at the end of cycle *c* + 2, so the bit rises in cycle
+  *c* + 3 of the later of the two reads. It stays 1 until the entry's hop
+  fires and is 0 in the cycle in which ``hop_fire`` is high. Rows read before
+  that cycle belong to the entry that fired.
 * ``reg_port`` to ``reg_file``: ``access_valid`` is a one-cycle pulse with the
   access, and ``access_done`` a one-cycle pulse, at least one cycle later, with
   the read data. A write to ``DEBUG_ADDR`` is done once its row is captured.

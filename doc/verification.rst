@@ -87,8 +87,10 @@ Mutant  Change                                  Outcome      Shown by
         ``product_sum``
 99      ``dwell_tracker.sv:165``, enable of     proved       Equivalence check of ``dwell_tracker``, from
         ``meta_gain`` inverted                  equal        a reset.
-102     ``hop_scheduler.sv:339``,               open         The equivalence check finds a difference on
-        ``freq_loaded_q`` set by the time row                ``next_loaded``, which no run can time.
+102     ``hop_scheduler.sv:339``,               killed       ``make loaded-proof``, a property proof of
+        ``freq_loaded_q`` set by the time row                ``hop_scheduler``. On the mutant
+                                                             ``next_loaded`` is high at step 14 with only
+                                                             the time row held.
 ======  ======================================  ===========  =============================================
 
 Mutant 2 needs 2\ :sup:`29` accepted packets, and a write clears a counter, so
@@ -136,6 +138,27 @@ Without that last rule the proof fails. Its covers show that the shadow and
 Mutant 102 lets ``STATUS`` bit 8 (next entry loaded) rise in the cycle between
 the time row and the frequency row, one cycle early. Hops are unchanged,
 because an entry becomes eligible only a cycle later, from the compare stage.
-The interface gives no cycle for that bit, and the model runs register reads at
-a nominal cycle with a margin of 100 edges, so no test can catch the mutant
-until the interface states when the bit rises.
+The register port crosses into an asynchronous clock, so the model runs
+register reads at a nominal cycle with a margin of 100 edges, and no top-level
+run can time the bit to the cycle. The plan now states when ``next_loaded`` is
+high (*Yapok-FHT design plan*, section Unit boundaries), and
+``make loaded-proof`` proves that rule on ``hop_scheduler`` alone.
+
+The checker ``tb/hop_scheduler_loaded_check.sv`` is bound into the unit and
+reads only its ports. It follows the table reads of the channel's next entry,
+counts each row as held from the third cycle after its read, and drops the
+held rows and the reads in flight in the cycle in which ``hop_fire`` is high.
+It asserts the rule in both directions. The wrapper
+``tb/hop_scheduler_loaded.sv`` builds the one-channel unit (``LIST_SIZE`` of
+128) with every input free after a reset in step 0, so the table's read data,
+the publications and the trims are all unconstrained. The engine is abc pdr,
+which gives a complete proof rather than a bounded one, and it converges in a
+few seconds. The covers reach a cycle in which only the time row is held (step
+14) and a rise of ``next_loaded`` (step 15), also after a hop (step 23).
+
+For the mutant run we copied ``rtl/`` and ``tb/`` to a scratch folder, applied
+``tests/cases/mutants/m102_hop_scheduler.patch`` there with ``patch -p1`` and
+ran the same sby file from that folder. The first assertion (``next_loaded``
+only while both rows are held) fails at step 14, in the cycle after the time
+row is captured. The sign-off mutant check runs only the bench, so its report
+still lists the mutant as a survivor.
