@@ -14,6 +14,20 @@ include flow/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
+# Whole sign-off of both revisions, then the project's own checks on each.
+# Every check runs, and any failure fails the target. SIGNOFF_FLAGS=--record
+# records the figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
+	status=0; \
+	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/yapok_fht_eco.toml --out build/signoff-eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
+	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
+	exit $$status
+
 # Reference model and its cases
 cases:
 	python3 tests/gen_cases.py
@@ -62,6 +76,14 @@ mutant-proofs:
 
 reset-rule-proof:
 	sby -f tb/reg_port_reset_rule.sby --prefix build/reset_rule
+
+# Mutant 102 under the plan's next-entry rule, a property proof
+LOADED_BUILD ?= build/loaded_proof
+
+.PHONY: loaded-proof
+
+loaded-proof:
+	sby -f -j 2 tb/hop_scheduler_loaded.sby --prefix $(LOADED_BUILD)
 
 # CI: the flow through placement and the checks on it
 # The keep-outs hold only once the cells are legalized, so the checks read

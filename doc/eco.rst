@@ -36,7 +36,12 @@ scan shift period            40 ns            40 ns
 
 The functional constraints take the new period from ``CORE_PERIOD``, which the
 ECO rounds, the ECO sign-off's functional mode and the hand-off of the ECO
-revision all set to 6.868132.
+revision all set to 6.868132. The ECO sign-off reads the design description
+with ``core_clk`` at the same period (``build/eco/design.json``, made from
+``design.json``), so that its bench and power workload run at the clock that
+it signs off. ``scripts/check_eco_limits.py``, in CI, holds the ECO's limits
+file to the base's with only that period changed, and fails on a copy with a
+loosened uncertainty.
 
 What a round may change
 -----------------------
@@ -99,13 +104,18 @@ round's own timing reads better than sign-off. On the route-5 database at
 94 ps worse and 53 ps better than sign-off (the better ones all on the
 register port's read data, behind the crossing bound). Over the hold endpoints
 under 0.3 ns it read between 23 ps worse and 6 ps better. A round that finds
-no endpoint under the margins changes nothing.
+no endpoint under the margins changes nothing, and a round counts as met
+only when no endpoint is left under them.
 
 After each round the flow writes the round's netlist, proves it equal to the
 base netlist and times the scan shift mode. No setup or hold figure of the
 shift mode may be worse than the base's by more than 1 ps, since the repair
 sees only the functional mode, and a round that makes it worse stops the ECO.
-Once the last round meets timing at both corners, its database becomes
+The worst hold endpoint is the same in both modes, so a round that must take
+hold slack from it would stop here even where the shift mode still has
+margin. That is a limit of the gate, met by no round so far. A round that
+removes a cell stops the ECO too, since a round only resizes, buffers and
+moves. Once the last round meets timing at both corners, its database becomes
 the ``eco`` variant's ``6_1_fill.odb``, and the stock final report and GDS
 merge write ``6_final.*`` as for the base.
 
@@ -127,8 +137,14 @@ netlist and layout with the base's ``6_final.def``. The changed instances are
 the cells added, removed, resized and moved, added up, so a cell that was
 resized and moved counts twice. Fill and other physical cells are not
 counted. The denominator is the base's placed standard cells as its own
-sign-off counts them (``placed_cells``, 33,042 on route-5, which allows 1,321
-changes). ``make eco-changes`` prints both numbers and fails over the limit.
+sign-off counts them (``placed_cells``). ``make eco-changes`` prints both numbers and fails over
+the limit.
+
+The utilization band binds before the 4% does. The routed base stands at
+53.08% against the band's upper end of 53.5%, which leaves about 7,400 um²,
+room for about 450 delay cells or 1,000 of the smallest buffers, where 4% is
+about 1,325 instances. The project's utilization check runs on the ECO
+revision as on the base, so a round that fills the band fails there.
 
 Equivalence
 -----------
@@ -172,6 +188,8 @@ Target                      What it does
 ``make handoff``            views of both revisions, each in its own folder
 ==========================  ===================================================
 
-``ECO_ROUNDS`` (2), ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` set the rounds
-and margins. ``ECO_BASE_RESULTS`` and ``ECO_FLOW_BUILD`` point the ECO at
+``ECO_ROUNDS`` (1), ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` set the rounds
+and margins. The sign-off reads the last round's database, so with one round
+every round is signed off. More rounds would each need a sign-off of their
+own. ``ECO_BASE_RESULTS`` and ``ECO_FLOW_BUILD`` point the ECO at
 another base or work folder, for trials on a copy.

@@ -2,7 +2,7 @@
 # included after flow/flow.mk
 
 ECO_PERIOD := 6.868132
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 ECO_SETUP_MARGIN ?= 0.06
 ECO_HOLD_MARGIN ?= 0.02
 
@@ -33,6 +33,16 @@ eco_mode = MODE_ODB=$(abspath $(1)) MODE_PARASITICS=$(abspath $(2)) MODE_SDC=$(a
 	MODE_REPORT=$(abspath $(4)) $(ECO_ENV) $(call eco_run,flow/eco_mode.tcl,$(5))
 
 .PHONY: eco eco-frozen eco-changes
+
+# The ECO's sign-off reads the design with core_clk at the new period, so
+# that its bench and power workload run at the clock that it signs off.
+ECO_DESIGN := build/eco/design.json
+
+$(ECO_DESIGN): design.json flow/eco.mk
+	mkdir -p $(dir $@)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  [clock.update(period_ns=$(ECO_PERIOD), target_ns=$(ECO_PERIOD)) for clock in design["clocks"] if clock["port"] == "core_clk"]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=1)' $@
 
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RECORDS)/rounds.txt
 

@@ -170,6 +170,11 @@ if {$under_margins == 0} {
     set name
   }]
 
+  # A round only resizes, buffers and moves, so it removes no cell.
+  if {[llength $removed]} {
+    error "eco: the repair removed [llength $removed] cells, such as [lindex $removed 0]"
+  }
+
   # The round must not have changed a held cell or net, nor moved a cell
   # that it did not change.
   foreach name [concat $removed $resized $moved] {
@@ -269,7 +274,7 @@ set antennas [check_antennas -report_file $record/antennas.rpt]
 # Timing after the round
 extract_corners $record/parasitics_after
 read_mode $::env(ECO_SDC) $record/parasitics_after
-lassign [report_endpoints $record endpoints_after $setup_margin $hold_margin] - failing
+lassign [report_endpoints $record endpoints_after $setup_margin $hold_margin] under failing
 
 foreach {object flag} $touch_flags {
   $object setDoNotTouch $flag
@@ -281,10 +286,12 @@ puts $summary "input   [file tail $::env(ECO_INPUT)]"
 puts $summary "margins setup $setup_margin ns, hold $hold_margin ns, core_clk period $::env(CORE_PERIOD) ns"
 puts $summary "changes [llength $added] added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved"
 puts $summary "routing [llength $touched] nets routed again, $violations violations and $antennas antenna violations left"
-if {$failing == 0} {
-  puts $summary "result  met at both corners, setup and hold"
+# A round is met only with every endpoint above the margins, since its own
+# timing may read some paths better than sign-off does.
+if {$under == 0} {
+  puts $summary "result  met at both corners, setup and hold, with the margins"
 } else {
-  puts $summary "result  $failing endpoints fail, counted at each corner"
+  puts $summary "result  $under endpoints under the margins, $failing of them failing, counted at each corner"
 }
 foreach {title name} {before endpoints_before after endpoints_after} {
   set in [open $record/$name.txt r]

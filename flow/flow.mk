@@ -196,20 +196,6 @@ $(FLOW_BUILD)/routed.png: $(FLOW_RESULTS)/6_final.def flow/image.tcl
 check-floorplan-final: $(FLOW_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_UTIL_MIN=52.5 CHECK_UTIL_MAX=53.5 $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
-# Whole sign-off of both revisions, then the project's own checks on each.
-# Every check runs, and any failure fails the target. SIGNOFF_FLAGS=--record
-# records the figures in runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-
-signoff: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
-	status=0; \
-	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/yapok_fht_eco.toml --out build/signoff-eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final FLOW_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
-	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
-	exit $$status
-
 # Synthesis through global placement for CI, and the checks on that placement
 flow-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
 	CHECK_ODB=$< CHECK_SDC=constraints/flow.sdc CHECK_ENDPOINTS=1 $(LAYOUT_RUN) flow/ci_check.tcl

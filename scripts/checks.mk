@@ -1,6 +1,8 @@
 # Own checks beside the sign-off, included after flow/flow.mk
 
 CHECKS_BUILD := build/checks
+# Results folder of the revision that the checks read
+CHECK_RESULTS ?= $(FLOW_RESULTS)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Layout stage that the checks read: 3_place until the final layout exists
@@ -8,10 +10,10 @@ CHECK_STAGE ?= 3_place
 SCAN_NETLIST ?= $(CHECKS_BUILD)/netlist/$(CHECK_STAGE).v
 SCAN_CHAINS ?= $(FLOW_BUILD)/reports/ihp-sg13g2/yapok_fht/base/scan_chains.txt
 XCHECK_NETLIST ?= $(CHECKS_BUILD)/netlist/$(CHECK_STAGE).v
-TM2_GDS ?= $(FLOW_RESULTS)/6_final.gds
+TM2_GDS ?= $(CHECK_RESULTS)/6_final.gds
 TM2_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 UTIL_DEF ?= $(CHECKS_BUILD)/def/$(CHECK_STAGE).def
-RING_DEF ?= $(FLOW_RESULTS)/6_final.def
+RING_DEF ?= $(CHECK_RESULTS)/6_final.def
 
 # Utilization target of the outline, judged on the routed layout
 UTIL_TARGET := 53.0
@@ -39,11 +41,11 @@ run_utilization = (mkdir -p $(dir $(2)); UTIL_DEF=$(1) UTIL_TARGET=$(UTIL_TARGET
 own-checks: scan-sim xcheck tm2-spacing utilization ring-margin
 
 # Netlist and DEF of a saved stage, the netlist without fill and decap cells
-$(CHECKS_BUILD)/netlist/%.v: $(FLOW_RESULTS)/%.odb flow/write_netlist.tcl
+$(CHECKS_BUILD)/netlist/%.v: $(CHECK_RESULTS)/%.odb flow/write_netlist.tcl
 	mkdir -p $(dir $@)
 	NETLIST_ODB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
-$(CHECKS_BUILD)/def/%.def: $(FLOW_RESULTS)/%.odb flow/write_def.tcl
+$(CHECKS_BUILD)/def/%.def: $(CHECK_RESULTS)/%.odb flow/write_def.tcl
 	mkdir -p $(dir $@)
 	DEF_ODB=$< DEF_OUT=$@ $(LAYOUT_RUN) flow/write_def.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 

@@ -34,14 +34,23 @@ verdict() {
   [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' $log
 }
 
-# The committed cases are the generator's output
+# The committed cases are the generator's output. The own checks' inputs and
+# the mutant patches are written by hand.
 cases_current() {
   rm -rf $OUT/cases
-  $PYTHON tests/gen_cases.py --out $OUT/cases && diff -r -x own tests/cases $OUT/cases
+  $PYTHON tests/gen_cases.py --out $OUT/cases && diff -r -x own -x mutants tests/cases $OUT/cases
+}
+
+# The ECO's limits are the base's with the new period, and a loosened copy fails
+eco_limits() {
+  $PYTHON scripts/check_eco_limits.py signoff/yapok_fht.limits.toml signoff/yapok_fht_eco.limits.toml || return 1
+  sed 's/uncertainty_ns = \[0.05, 0.21428\]/uncertainty_ns = [0.05, 0.20]/' signoff/yapok_fht_eco.limits.toml > $OUT/loosened.limits.toml
+  ! $PYTHON scripts/check_eco_limits.py signoff/yapok_fht.limits.toml $OUT/loosened.limits.toml
 }
 
 step cases cases_current
 step model $PYTHON model/test_model.py
+step eco-limits eco_limits
 step function verdict $OUT/function.txt signoff run signoff/yapok_fht.toml \
   --only lock,design,bench,coverage,mutants --out $OUT/signoff-function -j 8
 step flow make flow-ci

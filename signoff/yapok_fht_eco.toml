@@ -1,6 +1,8 @@
 # Yapok-FHT sign-off, ECO revision at 145.6 MHz
 include = "signoff/yapok_fht_eco.limits.toml"
-design = "design.json"
+# The design as design.json gives it, with core_clk at 6.868132 ns
+# (make build/eco/design.json)
+design = "build/eco/design.json"
 # The decks and the power run take longer than the defaults allow on a die of
 # 1.8 x 1.1 mm.
 patience = 2
