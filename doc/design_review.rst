@@ -8,7 +8,9 @@ second reading of the plan added cases R2-1 to R2-5. After the first synthesis
 set the channel count to one, the revised plan was reviewed again in the same
 way (R3-1 to R3-7). The floorplan revised when the outline was frozen had one
 more such review (R4-1 to R4-5), on its text and on the placed database of
-its first layout. Each fix below is in the
+its first layout. The plan of the 145.6 MHz timing ECO (*Timing ECO for the second
+stepping*) had one review of its own (E-1 to E-9), on the plan and the scripts
+that carry it out. Each fix below is in the
 specification. The last column names the testbench run (``+test=NAME``) or the
 layout run that shows the fix holds, with its result at commit 07a8c9b of the
 RTL.
@@ -255,3 +257,69 @@ RTL.
      - minor
      - The text quotes the figures that the macro script gives.
      - this record
+   * - E-1
+     - ``make signoff`` ran the ECO revision's own checks with the flow's
+       results folder pointed at the ECO, which redefined the base flow's
+       rules on that folder, so the checks could never run and a rebuild
+       could delete the ECO revision.
+     - serious
+     - The checks read a results folder of their own (``CHECK_RESULTS``), and
+       the sign-off target stands after every include.
+     - ``make signoff`` from a clean checkout (signoff-6)
+   * - E-2
+     - The ECO sign-off ran its power workload at the base's 7.142857 ns
+       (from the design description) while it signs off at 6.868132 ns, 4%
+       apart where 1% is allowed.
+     - serious
+     - The ECO sign-off reads the design description with ``core_clk`` at
+       6.868132 ns, made by the build from ``design.json``.
+     - ECO sign-off's power check (signoff-6)
+   * - E-3
+     - The utilization band (53.08% against 53.5%) leaves room for about 450
+       delay cells, fewer than the 1,325 changes that 4% allows, and no round
+       watched it.
+     - moderate
+     - The plan states the headroom, and the utilization check runs on the
+       ECO revision.
+     - own checks on the ECO revision
+   * - E-4
+     - The worst hold endpoint is the same in both modes, so the shift gate
+       (no shift figure worse than the base's) stops a round that must take
+       hold slack from it, even with shift margin left.
+     - moderate
+     - None. The plan states it as a limit of the gate. No round has needed
+       hold repair.
+     - round records (eco-1)
+   * - E-5
+     - The requirements sign off each round again, but only the last round's
+       database was signed off.
+     - moderate
+     - One round is run, so every round is signed off. More rounds would each
+       need their own sign-off.
+     - ECO sign-off (signoff-6)
+   * - E-6
+     - A round could remove cells (merged tie cells) without being stopped,
+       though a round may only resize, buffer and move.
+     - minor
+     - A round that removes a cell stops the ECO.
+     - round records (eco-1)
+   * - E-7
+     - The ECO's limits file is not in the locked limits, so it could drift
+       from the base's.
+     - minor
+     - A CI check holds it to the locked base file with only the period
+       changed, and fails on a copy with a loosened uncertainty.
+     - CI step ``eco-limits``
+   * - E-8
+     - The 4% denominator and the round margins came from route-5, not from
+       the current base.
+     - minor
+     - The denominator is taken from the current sign-off. The margins are
+       still those measured on route-5, and the plan says so.
+     - ``make eco-changes`` on signoff-6
+   * - E-9
+     - A round counted as met at slack 0, while its own timing reads some
+       register port paths up to 53 ps better than sign-off.
+     - minor
+     - A round is met only with every endpoint above the margins.
+     - round records (eco-1)

@@ -79,8 +79,9 @@ at the slow corner. Port delays count from the clock pin of the register
 nearest the mean clock arrival, which the file names in ``-reference_pin``, so
 the files need the netlist to be read.
 
-The views are built by ``make handoff`` into ``build/handoff/base``. The build
-checks the abstract against the pin order taken from the database. Each
+The views are built by ``make handoff`` into ``build/handoff/base`` and
+``build/handoff/eco``. The build checks the abstract against the pin order
+taken from the database. Each
 signal pin must be there on the layer that the database gives it, both
 supplies only on TopMetal1, and nothing may be on TopMetal2. The checksums are
 written last, and only when no net of the database has the name of an
@@ -283,6 +284,14 @@ Chains are stitched by location after the first global placement, so their
 lengths follow the netlist of each synthesis. No chain mixes clocks, so no
 lockup latch is needed, and no chain ends on a synchronizer's first stage.
 
+The tester must drive both clock pins from one edge. The block's ``reg_clk``
+tree is held back to the mean arrival of the ``core_clk`` tree, so that one
+edge reaches both domains' registers together, and ``scan_en`` is timed
+against both. A capture cycle across the register port's crossing (from the
+held address, data and direction into ``core_clk``, or from the read data
+back) has no hold check, as in function, so the test patterns must mask such
+captures.
+
 Layers
 ------
 
@@ -310,37 +319,34 @@ routes over the block only on TopMetal2.
 Revisions
 ---------
 
-Two revisions are delivered, each with a separate set of views.
+Two revisions are delivered, each with its own set of views, built by ``make
+handoff`` into ``build/handoff/base`` and ``build/handoff/eco``.
 
 ==========  ==========  ======================================================
-Revision    core_clk    State
+Revision    core_clk    What it is
 ==========  ==========  ======================================================
-base        140 MHz     the first stepping, built from the routed base
-                        database into ``build/handoff/base``
+base        140 MHz     the first stepping, the routed base database
 ECO         145.6 MHz   the second stepping, a timing ECO on the base database
-                        that resizes, buffers and moves standard cells only
+                        that may resize, buffer and move standard cells only
 ==========  ==========  ======================================================
 
 The ECO keeps the RTL, the netlist function, the floorplan, the pins, the
-SRAM placement, the power grid and the clock tree of the base. Its abstract
-and pin order must therefore match those of the base, while its GDS, netlist,
-SPEF, timing models and functional constraints are new. The ECO's views are
-built the same way from its database once that exists, by ``make handoff
-HANDOFF_VARIANT=eco`` with ``HANDOFF_SDC_func`` naming the ECO's functional
-constraints, into ``build/handoff/eco``.
+SRAM placement, the power grid and the clock tree of the base (*Timing ECO
+for the second stepping*). Its abstract and pin order therefore match the
+base's. What differs is the clock and what follows from it:
 
-Not measured yet
-----------------
+* ``core_clk`` runs at 6.868132 ns, and the functional constraints
+  (``yapok_fht_func.sdc``) carry the port budgets at the same shares of the new
+  period: 4.464 ns outside on the front end and 3.091 ns on the streams.
+  The register port and the shift mode are unchanged.
+* The timing models are written under those constraints.
+* The changed instances, if any, are listed in the ECO's round records
+  (``records/``), which also give the timing before and after each round and
+  its equivalence proof against the base netlist.
 
-The following figures are not measured yet, and no view of either revision
-is signed off:
-
-* setup and hold slack of the routed block at each corner, in both modes,
-  and in either revision,
-* the static IR drop with the feed points above,
-* DRC and LVS of the GDS.
-
-The clock latency that the chip must allow for is carried by the timing
-models and is not repeated here, since it changes with each layout run until
-sign-off. The ECO revision's views do not exist yet, because its database
-does not.
+On the current base the ECO's round found no endpoint under its margins at
+145.6 MHz, so it changed no instance (run record *eco-1*). The ECO revision's
+GDS, netlist, SPEF and abstract are then those of the base, and only its
+constraints and timing models differ. The chip team uses each revision's
+views with that revision's own SDC, and must deliver ``core_clk`` at the
+revision's period.

@@ -175,6 +175,20 @@ proc report_endpoints {folder name setup_margin hold_margin} {
   dict for {group number} $groups {
     puts $summary [format "  %-36s %4d" $group $number]
   }
+
+  # Worst setup endpoint of each group at the slow corner, among those under
+  # 1.5 ns, so that a round shows how near each kind of path stands
+  set worst {}
+  foreach end [ends_below setup 1.5 -corner slow] {
+    set group [path_group $end]
+    if {![dict exists $worst $group]} {
+      dict set worst $group [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  puts $summary "worst setup at the slow corner, by group (under 1.5 ns):"
+  dict for {group entry} $worst {
+    puts $summary [format "  %-24s %7.3f  %s" $group {*}$entry]
+  }
   close $summary
   list $count $failing
 }
