@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
 set ::tap_block [ord::get_db_block]
 set ::tap_master [[ord::get_db] findMaster sg13g2_buf_4]
+# The last stage of a tap drives its whole group, up to eight front-end flops
+# spread over about 280 um of the west edge, where a buf_4 left 152 ps of
+# clock slew at the typical corner (route-14, limit 150 ps).
+set ::tap_driver [[ord::get_db] findMaster sg13g2_buf_8]
 set ::stage_length [ord::microns_to_dbu 400.0]
 
 # Nets of the core_clk tree, each with the slow arrival at its driver's output
@@ -47,6 +51,18 @@ proc measured_arrival {iterms} {
   }]
 }
 
+# Arrival of a tap as routing will give it
+# The placement estimate prices clock wires as heavy as signal wires, so a
+# tap's arrival reads slow by about 0.075 ns for each millimetre from the tap
+# net to the group (route-15: 0.13 ns on the FIFO taps, 0.03 to 0.04 ns on the
+# bank taps).
+proc routed_arrival {arrival tap_point iterms} {
+  lassign $tap_point tap_x tap_y
+  lassign [group_centre $iterms] group_x group_y
+  set millimetres [expr {[ord::dbu_to_microns [expr {abs($group_x - $tap_x) + abs($group_y - $tap_y)}]] / 1000.0}]
+  expr {$arrival - 0.075 * $millimetres}
+}
+
 # A chain of buffers from the tap net to the group, one stage for every
 # 400 um of the way, the first beside the tap net's nearest pin
 proc build_tap {name tap_net tap_point iterms} {
@@ -58,7 +74,8 @@ proc build_tap {name tap_net tap_point iterms} {
   set input $tap_net
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {double($stage) / $stages}]
-    set cell [odb::dbInst_create $::tap_block $::tap_master "clock_tap_${name}_$stage"]
+    set master [expr {$stage == $stages - 1 ? $::tap_driver : $::tap_master}]
+    set cell [odb::dbInst_create $::tap_block $master "clock_tap_${name}_$stage"]
     $cell setLocation [expr {round($tap_x + $share * ($group_x - $tap_x))}] [expr {round($tap_y + $share * ($group_y - $tap_y))}]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $input
@@ -111,9 +128,10 @@ dict for {group_name group} $::held_groups {
   set macro [[lindex $measured 0] getInst]
   if {![[$macro getMaster] isBlock]} continue
   set reference [mean_of [lmap pin [macro_neighbours $macro] { clock_arrival core_clk $pin slow }]]
-  set cells [build_tap trial $root_net [nearest_point $root_net $iterms] $iterms]
+  set point [nearest_point $root_net $iterms]
+  set cells [build_tap trial $root_net $point $iterms]
   estimate_parasitics -placement
-  set arrival [measured_arrival $measured]
+  set arrival [routed_arrival [measured_arrival $measured] $point $iterms]
   remove_tap $cells $iterms
   set root_delay [expr {max($root_delay, $arrival - ($reference - $advance) + 0.1)}]
   puts [format "clock: %-48s from the pin %.3f ns, flops %.3f ns" $group_name $arrival $reference]
@@ -157,8 +175,9 @@ proc delay_root {clock delay} {
 delay_root core_clk $root_delay
 
 # Early taps
-# Each group is tried on the six tree nets whose guessed arrival lies nearest
-# the target, and keeps the one that measures nearest. A buffer stage is
+# Each group is tried on the twelve tree nets whose guessed arrival lies
+# nearest the target, and keeps the one that measures nearest once the
+# estimate's bias on the tap's wire is taken off. A buffer stage is
 # guessed at 0.12 ns and the way to the group at 0.3 ns a millimetre.
 set flop_pins [flop_clock_pins core_clk]
 set clock_mean [mean_of [lmap pin $flop_pins { clock_arrival core_clk $pin slow }]]
@@ -198,11 +217,11 @@ dict for {group_name group} $::held_groups {
   }
 
   set best ""
-  foreach guess [lrange [lsort -real -index 0 $guesses] 0 5] {
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 11] {
     lassign $guess - net point
     set cells [build_tap $name $net $point $iterms]
     estimate_parasitics -placement
-    set arrival [measured_arrival $measured]
+    set arrival [routed_arrival [measured_arrival $measured] $point $iterms]
     remove_tap $cells $iterms
     if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
       set best [list $arrival $net $point]
@@ -213,7 +232,7 @@ dict for {group_name group} $::held_groups {
   foreach cell $cells {
     set_dont_touch [sta::db_inst_to_sta $cell]
   }
-  puts [format "clock: %-48s target %.3f ns, measured %.3f ns, %d buffers from %s" \
+  puts [format "clock: %-48s target %.3f ns, measured %.3f ns as routed, %d buffers from %s" \
     $group_name $target $arrival [llength $cells] [$net getName]]
 }
 

@@ -19,12 +19,8 @@ proc hold_off {name iterm measured advance} {
 # SRAMs and bank gates
 # Each SRAM clock pin is a group of its own. A bank gate drives only its bank,
 # so it moves beside the bank's clock pin, outside the 10 um keep-out, and the
-# advance is measured at the bank. The taps aim at 0.6 ns rather than the
-# plan's 0.7, because the placement estimate reads the long taps slow: on
-# route-10 and route-11 the FIFO taps came out up to 0.15 ns further ahead
-# once routed, and the shorter ones 0.03 to 0.04 ns, while the nearest taps
-# that the tree offers lie about 0.12 ns apart.
-set sram_advance 0.6
+# advance is measured at the bank.
+set sram_advance 0.7
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
