@@ -258,3 +258,33 @@ tree.
      - 0
      - 943,069 (53.1%)
      - ``route-6.rst``
+   * - signoff-6
+     - 53fc3ea
+     - whole sign-off of route-14 from a clean checkout, FAIL (clock slew 152 ps)
+     - +0.767 (func), +1.206 (shift)
+     - n/a
+     - +0.059 (fast), +0.140 (shift, slow)
+     - n/a
+     - 0 (router and KLayout)
+     - 943,183 (53.1%)
+     - ``signoff-6.rst``
+   * - route-15
+     - working tree
+     - GDS, clock check FAIL (hop table 0.547)
+     - not run
+     - n/a
+     - not run
+     - 0
+     - 0
+     - not kept
+     - ``signoff-6.rst``
+   * - route-16
+     - d43cd54
+     - GDS
+     - +0.669 (sign-off, partial)
+     - 0.000
+     - +0.049 (fast)
+     - 0
+     - 0
+     - 941,236 (53.0%)
+     - ``signoff-6.rst``
