@@ -592,15 +592,22 @@ sink are taken off the tree before it is built and hung on early taps after
 it: every SRAM clock pin (each bank gate moves beside its bank's pin and is
 tapped instead), and the 28 front-end port flops in groups of eight, which
 lead the mean by 0.25 ns so that the port budget is met from a flop at the
-pin. Each group is tried on the tree nets whose arrival lies nearest its
-target, and keeps the tap that measures nearest.
+pin. Each group is tried on the twelve tree nets whose arrival lies nearest
+its target, and keeps the tap that measures nearest. The placement estimate
+prices clock wires as heavy as signal wires, so a tap reads slow by about
+0.075 ns a millimetre of its way (route-15), and that is taken off before
+the taps are compared. The last stage of each tap is a ``sg13g2_buf_8``,
+since it drives up to eight flops spread along 280 um of the west edge, where
+a ``sg13g2_buf_4`` gave 152 ps of clock slew against the limit of 150 ps
+(signoff-6).
 
 The FIFO halves lie about 1.7 mm from the clock pin, and even a tap straight
 from the pin reached them only about 0.4 ns ahead of their flops (route-5).
 The tree's root therefore sits behind a chain of buffers, which holds every
 flop back until a tap from the pin to the slowest SRAM leads it by 0.7 ns and
-0.1 ns more, since routing takes some back. In route-9 that chain is five
-buffers and 0.6 ns, and the mean arrival is 2.02 ns at the slow corner.
+0.1 ns more, since routing takes some back. In route-16 that chain is four
+buffers and 0.49 ns, and the flops' mean arrival is 1.89 ns at the slow
+corner, with every SRAM clock pin 0.62 to 0.66 ns ahead of its flops.
 
 The advance of an SRAM clock pin is measured against the flops that launch
 into the macro and capture from it, and must lie between 0.55 and 0.85 ns at
