@@ -1,16 +1,16 @@
 name,figure,value
 yapok_fht,bench_cycles_per_sample,8
 yapok_fht,bench_hop_latency_cycles,2
-yapok_fht,cell_area_um2,556297
-yapok_fht,core_area_um2,1.82489e+06
-yapok_fht,die_area_um2,1.93403e+06
+yapok_fht,cell_area_um2,556671
+yapok_fht,core_area_um2,1.77682e+06
+yapok_fht,die_area_um2,1.88456e+06
 yapok_fht,excepted_endpoints,1098
 yapok_fht,exceptions,14
-yapok_fht,hold_slack_ns,-0.421161
+yapok_fht,hold_slack_ns,0.049396
 yapok_fht,max_delays_ns,6.8
 yapok_fht,period_ns,7.14286
-yapok_fht,power_mw,52.2461
-yapok_fht,setup_slack_ns,0.280507
+yapok_fht,power_mw,52.6004
+yapok_fht,setup_slack_ns,0.668572
 yapok_fht,synth_cells,28200
 yapok_fht,timed_endpoints,24811
-yapok_fht,wire_length_um,1.96735e+06
+yapok_fht,wire_length_um,1.81042e+06
