@@ -145,4 +145,5 @@ ECO_SIGNOFF ?= build/signoff-eco
 ECO_BASE_SIGNOFF ?= build/signoff-full
 
 eco-changes:
-	python3 scripts/eco_changes.py $(ECO_SIGNOFF)/report.json $(ECO_BASE_SIGNOFF)/report.json
+	python3 scripts/eco_changes.py $(ECO_SIGNOFF)/report.json $(ECO_BASE_SIGNOFF)/report.json \
+	  $(ECO_BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
