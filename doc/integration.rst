@@ -350,3 +350,9 @@ GDS, netlist, SPEF and abstract are then those of the base, and only its
 constraints and timing models differ. The chip team uses each revision's
 views with that revision's own SDC, and must deliver ``core_clk`` at the
 revision's period.
+
+The base revision is signed off (runs signoff-7 and release-1). The ECO
+revision passes every sign-off check at 145.6 MHz but the frozen check,
+which the sign-off command cannot run on a layout that equals its start;
+the project's checksum comparison and SRAM and grid check stand in for it
+(run record *signoff-7*).

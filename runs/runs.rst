@@ -288,3 +288,43 @@ tree.
      - 0
      - 941,236 (53.0%)
      - ``signoff-6.rst``
+   * - signoff-7
+     - d43cd54
+     - whole sign-off of route-16 from a clean checkout, base PASS
+     - +0.669 (func), +1.254 (shift)
+     - n/a
+     - +0.049 (fast), +0.128 (shift, slow)
+     - n/a
+     - 0 (router and KLayout)
+     - 941,362 (52.98%)
+     - ``signoff-7.rst``
+   * - eco-1
+     - d43cd54
+     - ECO round on route-16 at 145.6 MHz, no change
+     - +0.313 (round)
+     - 0.000
+     - +0.052 (fast)
+     - n/a
+     - 0
+     - 941,362 (52.98%)
+     - ``eco-1.rst``
+   * - signoff-7 ECO
+     - d43cd54
+     - whole sign-off of the ECO revision, FAIL (frozen, tool)
+     - +0.394 (func at 6.868 ns)
+     - n/a
+     - +0.049 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 941,362 (52.98%)
+     - ``signoff-7.rst``
+   * - release-1
+     - 75d968e
+     - release run of the base, PASS
+     - +0.669 (func)
+     - n/a
+     - +0.049 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 941,362 (52.98%)
+     - ``signoff-7.rst``

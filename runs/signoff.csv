@@ -14,3 +14,18 @@ yapok_fht,setup_slack_ns,0.668572
 yapok_fht,synth_cells,28200
 yapok_fht,timed_endpoints,24811
 yapok_fht,wire_length_um,1.81042e+06
+yapok_fht_eco,bench_cycles_per_sample,8
+yapok_fht_eco,bench_hop_latency_cycles,2
+yapok_fht_eco,cell_area_um2,556671
+yapok_fht_eco,core_area_um2,1.77682e+06
+yapok_fht_eco,die_area_um2,1.88456e+06
+yapok_fht_eco,excepted_endpoints,1098
+yapok_fht_eco,exceptions,14
+yapok_fht_eco,hold_slack_ns,0.049396
+yapok_fht_eco,max_delays_ns,6.8
+yapok_fht_eco,period_ns,6.86813
+yapok_fht_eco,power_mw,54.6896
+yapok_fht_eco,setup_slack_ns,0.393847
+yapok_fht_eco,synth_cells,28200
+yapok_fht_eco,timed_endpoints,24811
+yapok_fht_eco,wire_length_um,1.81042e+06
