@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
-# Proves a netlist of the layout equal to the RTL: tools/equivalence.sh NETLIST WORK
+# Proves a netlist of the layout equal to the RTL:
+# tools/equivalence.sh NETLIST WORK [TOP DESIGN_JSON]
 # Scan is compared in functional mode: scan_en and test_mode are held at 0 and
 # the scan outputs, which the RTL ties low, are left out on both sides.
 set -euo pipefail
 netlist=$1
 work=$2
+top=${3:-yapok_fht}
+design=${4:-design.json}
 
 # eqcheck refuses paths through a symbolic link and inputs in its own folder
 mkdir -p "$work/in"
@@ -12,7 +15,7 @@ work=$(realpath "$work")
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 macros="RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 lib_flags="--lib $libs"
@@ -24,7 +27,7 @@ for macro in $macros; do
 done
 
 # Reference from the RTL, macros as black boxes
-gatesyn ref --top yapok_fht $lib_flags $box_flags --remove-port scan_out \
+gatesyn ref --top $top $lib_flags $box_flags --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl
 
 # The netlist without its scan outputs
@@ -43,8 +46,8 @@ cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'yapok_fht'
-verilog_design2_top: 'yapok_fht'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
 mode: replace
 golden_x: free

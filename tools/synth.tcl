@@ -1,8 +1,8 @@
-# Synthesis of yapok_fht for gatesyn
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
+# Synthesis for gatesyn
+# gatesyn tools/synth.tcl OUT_DIR TOP SDC RTL_FILES..
 
-lassign $argv out_dir sdc_file
-set rtl_files [lrange $argv 2 end]
+lassign $argv out_dir top sdc_file
+set rtl_files [lrange $argv 3 end]
 file mkdir $out_dir
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -37,7 +37,7 @@ set_design_rules -same_polarity
 
 set_thread_count 8
 
-read_rtl -top yapok_fht {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates
@@ -55,4 +55,4 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_memories > $out_dir/memories.txt
-write_netlist $out_dir/yapok_fht.v
+write_netlist $out_dir/$top.v

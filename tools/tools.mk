@@ -5,7 +5,7 @@ LAYOUT_TOOL := laypnr
 SIMULATOR_TOOL := poppy
 EQUIVALENCE_TOOL := eqcheck
 
-# Synthesis (tools/synth.tcl OUT_DIR SDC RTL_FILES..)
+# Synthesis (tools/synth.tcl OUT_DIR TOP SDC RTL_FILES..)
 SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
 
 # One layout script in a session of its own
@@ -33,8 +33,8 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-# Equivalence of a layout netlist with the RTL: $(call prove_equal,NETLIST,WORK)
-prove_equal = bash tools/equivalence.sh $(1) $(2)
+# Equivalence of a layout netlist with the RTL of the level: $(call prove_equal,NETLIST,WORK)
+prove_equal = bash tools/equivalence.sh $(1) $(2) $(LEVEL) $(DESIGN_JSON)
 
 # Equivalence of a mutated unit with the RTL: $(call prove_mutant,PATCH,TOP,WORK[,reset])
 prove_mutant = bash tools/mutant_equivalence.sh $(1) $(2) $(3) $(4)
