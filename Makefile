@@ -1,7 +1,9 @@
 # Yapok-FHT build: model cases, sign-off runs and the layout flow
 
 SHELL := /bin/bash
-CONFIG := signoff/yapok_fht.toml
+# yapok_fht, the released block, or yapok_fht_dual, the two-carrier derivative
+LEVEL ?= yapok_fht
+CONFIG := signoff/$(LEVEL).toml
 SIGNOFF := signoff run $(CONFIG)
 THREADS ?= 8
 
@@ -37,13 +39,13 @@ model-test:
 
 # Sign-off runs while working, each into its own folder
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench -j $(THREADS)
+	$(SIGNOFF) --only lock,design,bench --out $(LEVEL_BUILD)/signoff-bench -j $(THREADS)
 
 mutants:
-	$(SIGNOFF) --only mutants --out build/signoff-mutants -j $(THREADS)
+	$(SIGNOFF) --only mutants --out $(LEVEL_BUILD)/signoff-mutants -j $(THREADS)
 
 coverage:
-	$(SIGNOFF) --only coverage --out build/signoff-coverage -j $(THREADS)
+	$(SIGNOFF) --only coverage --out $(LEVEL_BUILD)/signoff-coverage -j $(THREADS)
 
 # Unit bench of the event counters, outside the sign-off runs
 # The carry into bit 29 takes 2^29 events, far more than a top-level run gives.
@@ -90,7 +92,7 @@ loaded-proof:
 # the detailed placement rather than the global one.
 CI_ODB := $(FLOW_RESULTS)/3_place.odb
 CI_DEF := $(FLOW_RESULTS)/3_place.def
-CI_NETLIST := build/ci/netlist/3_place.v
+CI_NETLIST := $(LEVEL_BUILD)/ci/netlist/3_place.v
 
 .PHONY: equivalence-ci early-ci check-floorplan-ci
 
@@ -99,10 +101,10 @@ $(CI_NETLIST): $(CI_ODB) flow/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) flow/write_netlist.tcl
 
 equivalence-ci: $(CI_NETLIST)
-	$(call prove_equal,$<,build/ci/equivalence)
+	$(call prove_equal,$<,$(LEVEL_BUILD)/ci/equivalence)
 
 early-ci: $(CI_DEF)
-	signoff run $(CONFIG) --early $< --out build/ci/signoff-early
+	signoff run $(CONFIG) --early $< --out $(LEVEL_BUILD)/ci/signoff-early
 
 check-floorplan-ci: $(CI_DEF)
 	CHECK_DEF=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl

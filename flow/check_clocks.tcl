@@ -40,12 +40,13 @@ proc fail {message} {
 # Front-end port flops
 set front_end {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_fe_input\.(sample_q|fe_hop_strobe|fe_gain_step)(\\\[\d+\\\])?\$} [$inst getName]]} continue
+  if {![regexp {^(?:u_core\.)?u_fe_input\.(sample_q|fe_hop_strobe|fe_gain_step)(\\\[\d+\\\])?\$} [$inst getName]]} continue
   if {[$inst findITerm CLK] eq "NULL"} continue
   lappend front_end [get_full_name [get_pins [$inst getName]/CLK]]
 }
-if {[llength $front_end] != 28} {
-  fail "expected 28 front-end port flops, found [llength $front_end]"
+set front_end_ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^fe_(sample|hop_strobe|gain_step)\[}]]
+if {[llength $front_end] != $front_end_ports} {
+  fail "expected $front_end_ports front-end port flops, found [llength $front_end]"
 }
 
 # Insertion delay and skew per clock

@@ -1,7 +1,9 @@
 # Yapok-FHT layout settings for OpenROAD-flow-scripts
 
-export DESIGN_NAME = yapok_fht
-export DESIGN_NICKNAME = yapok_fht
+# The released block or the two-carrier derivative, as the build's LEVEL names
+LEVEL ?= yapok_fht
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM = ihp-sg13g2
 
 FLOW_SETTINGS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))

@@ -1,12 +1,20 @@
 # Floorplan settings
 
-# Outline, frozen at RTL freeze
-# The core is 3,510 sites by 279 rows (1,684.80 x 1,054.62 um), sized for 53%
-# utilization on the routed layout. The ring margins are 42 sites at the sides
-# and 5 rows at the ends, the nearest to 20 um that keep the core origin on the
-# site, row and track grids. The plan derives the size.
+# Outlines
+# Each core is sized for 53% utilization on the routed layout, and the plan
+# derives the sizes. The ring margins are 42 sites at the sides and 5 rows at
+# the ends, the nearest to 20 um that keep the core origin on the site, row
+# and track grids.
+ifeq ($(LEVEL),yapok_fht_dual)
+# First estimate from the two-channel synthesis: 4,386 sites by 348 rows
+# (2,105.28 x 1,315.44 um)
+export DIE_AREA = 0 0 2145.60 1353.24
+export CORE_AREA = 20.16 18.90 2125.44 1334.34
+else
+# Frozen at RTL freeze: 3,510 sites by 279 rows (1,684.80 x 1,054.62 um)
 export DIE_AREA = 0 0 1725.12 1092.42
 export CORE_AREA = 20.16 18.90 1704.96 1073.52
+endif
 
 export MAKE_TRACKS = $(FLOW_SETTINGS)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl

@@ -1,15 +1,33 @@
 # Layout flow from synthesis to GDS
 
-FLOW_BUILD := build/flow
-SYNTH_BUILD := build/synth
+# Level
+# The released block yapok_fht builds in build/, and the two-carrier
+# derivative yapok_fht_dual in a folder of its own. One set of scripts serves
+# both, and they read the channel count from the design.
+LEVEL ?= yapok_fht
+export LEVEL
+
+ifeq ($(LEVEL),yapok_fht)
+LEVEL_BUILD := build
+DESIGN_JSON := design.json
+else ifeq ($(LEVEL),yapok_fht_dual)
+LEVEL_BUILD := build/yapok_fht_dual
+DESIGN_JSON := design_dual.json
+else
+$(error LEVEL is yapok_fht or yapok_fht_dual, not $(LEVEL))
+endif
+
+FLOW_BUILD := $(LEVEL_BUILD)/flow
+SYNTH_BUILD := $(LEVEL_BUILD)/synth
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
-FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/yapok_fht/base
-SYNTH_NETLIST := $(SYNTH_BUILD)/yapok_fht.v
+FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/$(LEVEL)/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/$(LEVEL)/base
+SYNTH_NETLIST := $(SYNTH_BUILD)/$(LEVEL).v
 
 include tools/tools.mk
 
-# RTL as design.json lists it
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL as the level's design file lists it
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -29,11 +47,11 @@ FORCE:
 synth: $(SYNTH_NETLIST)
 
 $(FLOW_STAMPS)/synth.sum: FORCE
-	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) lists none"; exit 1; }
 	$(call content_stamp,$(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/func.sdc)
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum
-	$(SYNTHESIZE) $(SYNTH_BUILD) constraints/flow.sdc $(RTL_FILES) > $(SYNTH_BUILD).log 2>&1 || { tail -20 $(SYNTH_BUILD).log; exit 1; }
+	$(SYNTHESIZE) $(SYNTH_BUILD) $(LEVEL) constraints/flow.sdc $(RTL_FILES) > $(SYNTH_BUILD).log 2>&1 || { tail -20 $(SYNTH_BUILD).log; exit 1; }
 
 # Netlist into the flow
 $(FLOW_STAMPS)/1_synth.sum: FORCE | $(SYNTH_NETLIST)
@@ -183,8 +201,8 @@ $(FLOW_BUILD)/6_final_area.txt: $(FLOW_RESULTS)/6_final.odb flow/report_area.tcl
 
 # Violations that the router left, counted from its own report
 $(FLOW_BUILD)/6_final_drc.txt: $(FLOW_RESULTS)/6_final.odb
-	test -f $(FLOW_BUILD)/reports/ihp-sg13g2/yapok_fht/base/5_route_drc.rpt
-	echo "router: `grep -c 'violation type' $(FLOW_BUILD)/reports/ihp-sg13g2/yapok_fht/base/5_route_drc.rpt || true` violations left" > $@.new
+	test -f $(FLOW_REPORTS)/5_route_drc.rpt
+	echo "router: `grep -c 'violation type' $(FLOW_REPORTS)/5_route_drc.rpt || true` violations left" > $@.new
 	cat $@.new
 	mv $@.new $@
 
@@ -208,4 +226,4 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 
 # Constraints and taps on the placed layout
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/yapok_fht.toml --early $< --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $< --out $(LEVEL_BUILD)/signoff-early

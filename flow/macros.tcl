@@ -16,6 +16,7 @@ set ::core_north [expr {double([$::core yMax]) / $::dbu}]
 # Macros by master, then by name
 set hop_table {}
 set banks {}
+set bank_insts {}
 set fifo {}
 foreach inst [$::block getInsts] {
   set master [[$inst getMaster] getName]
@@ -25,10 +26,11 @@ foreach inst [$::block getInsts] {
       lappend hop_table $inst
     }
     RM_IHPSG13_1P_256x32_* {
-      if {![regexp {u_bank_(\d)} $name -> bank]} {
-        error "pre-trigger bank $name does not name its bank"
+      if {![regexp {g_channel\\?\[(\d+)\\?\]\..*u_bank_(\d)} $name -> channel bank]} {
+        error "pre-trigger bank $name does not name its channel and bank"
       }
-      dict set banks $bank $inst
+      dict set banks $channel $bank $inst
+      lappend bank_insts $inst
     }
     RM_IHPSG13_2P_256x32_* {
       if {![regexp {u_fifo_(high|low)} $name -> half]} {
@@ -38,8 +40,14 @@ foreach inst [$::block getInsts] {
     }
   }
 }
-if {[llength $hop_table] != 1 || [dict size $fifo] != 2 || [lsort [dict keys $banks]] ne {0 1}} {
-  error "expected one hop table, two FIFO halves and one pre-trigger pair"
+set channels [dict size $banks]
+if {[llength $hop_table] != 1 || [dict size $fifo] != 2 || $channels ni {1 2}} {
+  error "expected one hop table, two FIFO halves and one or two pre-trigger pairs"
+}
+dict for {channel pair} $banks {
+  if {[lsort [dict keys $pair]] ne {0 1}} {
+    error "the pre-trigger pair of channel $channel is not banks 0 and 1"
+  }
 }
 
 proc size_of {inst} {
@@ -61,16 +69,21 @@ proc place_at {inst x y orient} {
 }
 
 # One edge band
-# The FIFO half sits flush with the east end, and the pre-trigger bank starts
-# 450 um from the west edge, which leaves room for the register port or the
-# test pins. Where that would leave the bank and the FIFO less than 40 um
-# apart, the bank moves east to abut the FIFO. Pins face the core, so macros
-# on the north edge are R0 and those on the south edge MX. No macro is turned, so that the Metal4 supply
-# pins stay upright under the Metal5 straps.
-proc place_edge {fifo_half bank edge} {
+# The FIFO half sits flush with the east end, and the pre-trigger banks of the
+# band start 450 um from the west edge, abutted from west to east, which
+# leaves room for the register port or the test pins. Where that would leave
+# the banks and the FIFO less than 40 um apart, the banks move east to abut
+# the FIFO. Pins face the core, so macros on the north edge are R0 and those
+# on the south edge MX. No macro is turned, so that the Metal4 supply pins
+# stay upright under the Metal5 straps.
+proc place_edge {fifo_half bank_list edge} {
   global core_west core_east core_south core_north
   lassign [size_of $fifo_half] fifo_width fifo_height
-  lassign [size_of $bank] bank_width bank_height
+  set banks_width 0.0
+  foreach bank $bank_list {
+    set banks_width [expr {$banks_width + [lindex [size_of $bank] 0]}]
+  }
+  set bank_height [lindex [size_of [lindex $bank_list 0]] 1]
   if {$edge eq "north"} {
     set orient R0
     set fifo_y [expr {$core_north - $fifo_height}]
@@ -82,15 +95,27 @@ proc place_edge {fifo_half bank edge} {
   }
   set fifo_x [place_at $fifo_half [expr {$core_east - $fifo_width}] $fifo_y $orient]
   set bank_x [expr {$core_west + 450.0}]
-  if {$fifo_x - ($bank_x + $bank_width) < 40.0} {
-    set bank_x [expr {$fifo_x - $bank_width}]
+  if {$fifo_x - ($bank_x + $banks_width) < 40.0} {
+    set bank_x [expr {$fifo_x - $banks_width}]
   }
-  place_at $bank $bank_x $bank_y $orient
+  foreach bank $bank_list {
+    set bank_x [expr {[place_at $bank $bank_x $bank_y $orient] + [lindex [size_of $bank] 0]}]
+  }
 }
 
-# The banks of the one pair on opposite edges
-place_edge [dict get $fifo high] [dict get $banks 1] north
-place_edge [dict get $fifo low] [dict get $banks 0] south
+# Pre-trigger banks by edge
+# With one channel the banks of its pair sit on opposite edges, with the
+# pre-trigger control between them. With two, each channel's pair lies along
+# one edge beside its own decimator, channel 1 north and channel 0 south.
+if {$channels == 1} {
+  set north_banks [list [dict get $banks 0 1]]
+  set south_banks [list [dict get $banks 0 0]]
+} else {
+  set north_banks [list [dict get $banks 1 0] [dict get $banks 1 1]]
+  set south_banks [list [dict get $banks 0 0] [dict get $banks 0 1]]
+}
+place_edge [dict get $fifo high] $north_banks north
+place_edge [dict get $fifo low] $south_banks south
 
 # Hop table at the east edge, between the FIFO halves
 # Each packet half has its pins beside its FIFO half, so that its read data
@@ -144,7 +169,7 @@ proc keep_out {inst halo} {
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
 
-foreach inst [concat $hop_table [dict values $fifo] [dict values $banks]] {
+foreach inst [concat $hop_table [dict values $fifo] $bank_insts] {
   keep_out $inst 10.0
 }
 

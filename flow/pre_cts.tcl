@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 # in groups of eight by pin order, the strobe and gain-step flops as one.
 set front_end {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_fe_input\.(sample_q|fe_hop_strobe|fe_gain_step)(\\\[(\d+)\\\])?\$} [$inst getName] -> register - bit]} continue
+  if {![regexp {^(?:u_core\.)?u_fe_input\.(sample_q|fe_hop_strobe|fe_gain_step)(\\\[(\d+)\\\])?\$} [$inst getName] -> register - bit]} continue
   if {[$inst findITerm CLK] eq "NULL"} continue
   switch -- $register {
     sample_q { set port "fe_sample\[$bit\]" }
@@ -71,8 +71,9 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {[$core xMin] + [ord::microns_to_dbu 2.0]}] [expr {max([$core yMin], $pin_y - $row_height / 2)}]
   lappend front_end [list $inst $pin_y [expr {$register eq "sample_q" ? "sample" : "strobe"}]]
 }
-if {[llength $front_end] != 28} {
-  error "expected 28 front-end port flops, found [llength $front_end]"
+set front_end_ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^fe_(sample|hop_strobe|gain_step)\[}]]
+if {[llength $front_end] != $front_end_ports} {
+  error "expected $front_end_ports front-end port flops, found [llength $front_end]"
 }
 
 foreach kind {sample strobe} {

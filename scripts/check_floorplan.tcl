@@ -61,23 +61,33 @@ proc box_um {inst} {
   list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
+# Channels by their hop strobe pins
+# With one channel its pair splits over the two edges, bank 1 north. With two,
+# channel 1's pair lies north and channel 0's south.
+set channels [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {fe_hop_strobe*}]]
+set sram_count [expr {3 + 2 * $channels}]
+
 set expected {}
 foreach inst $macros {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  set north_bank 0
+  if {[regexp {g_channel\\?\[(\d+)\\?\]\..*u_bank_(\d)} $name -> channel bank]} {
+    set north_bank [expr {$channels == 1 ? $bank == 1 : $channel == 1}]
+  }
   if {[string match RM_IHPSG13_1P_256x64_* $master]} {
     dict set expected $inst {east R0}
     set hop_table $inst
-  } elseif {[string match *u_bank_1* $name] || [string match *u_fifo_high* $name]} {
+  } elseif {([string match *u_bank_* $name] && $north_bank) || [string match *u_fifo_high* $name]} {
     dict set expected $inst {north R0}
-  } elseif {[string match *u_bank_0* $name] || [string match *u_fifo_low* $name]} {
+  } elseif {[string match *u_bank_* $name] || [string match *u_fifo_low* $name]} {
     dict set expected $inst {south MX}
   } else {
     fail "macro $name ($master) has no place in the plan"
   }
 }
-if {[dict size $expected] != 5} {
-  fail "[dict size $expected] of the 5 SRAMs were found"
+if {[dict size $expected] != $sram_count} {
+  fail "[dict size $expected] of the $sram_count SRAMs were found"
 }
 
 dict for {inst plan} $expected {
@@ -370,8 +380,8 @@ foreach net [$block getNets] {
   }
 }
 
-puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, %d macros, chains %s" \
-  [expr {$core_east - $core_west}] [expr {$core_north - $core_south}] $utilization [llength $macros] $lengths]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, %d channels, %d macros, chains %s" \
+  [expr {$core_east - $core_west}] [expr {$core_north - $core_south}] $utilization $channels [llength $macros] $lengths]
 foreach failure [lrange $failures 0 39] {
   puts "FAIL $failure"
 }
