@@ -3,9 +3,10 @@ Yapok-FHT interface
 
 This document gives what is seen at the block's ports and registers, fully
 enough to build a testbench from. The arithmetic and the timing rules that it
-names are in the *Yapok-FHT design plan*. ``CHANNELS`` is 1 and ``LIST_SIZE``
-is 128. Register bits and blocks of channels at or above ``CHANNELS`` read 0
-and ignore writes.
+names are in the *Yapok-FHT design plan*. In the released block
+``yapok_fht`` ``CHANNELS`` is 1 and ``LIST_SIZE`` is 128, and in the
+two-carrier derivative ``yapok_fht_dual`` they are 2 and 64. Register bits and
+blocks of channels at or above ``CHANNELS`` read 0 and ignore writes.
 
 Ports
 -----
@@ -119,7 +120,14 @@ epoch bits 47:32) and word 3 carries epoch bits 31:0. The *K* samples (1 to
 is 4 bits per channel, 0 for the first packet after reset. When 4 + *K* is
 odd the low half of the last beat is 0. ``pkt_last`` marks the last beat.
 Packets from different channels never interleave. Full banks are taken in
-round-robin order, starting after the channel of the previous packet.
+round-robin order, starting after the channel of the previous packet, and
+after a core reset the order starts at channel 0. With two channels, two
+captures that complete in the same cycle, or a second one that completes
+while the first is being sent, therefore go out one after the other,
+starting with the channel that did not send the previous packet (channel 0
+for the first packet after reset). A capture waits in its bank for its turn,
+and only a capture whose channel's other bank is still held is dropped, as
+described in the plan.
 
 Register port
 -------------
@@ -184,7 +192,7 @@ Address    Name                    Access  Reset        Content
 0x0004     ``CONFIG``              RO      see content  bits 3:0 ``CHANNELS``, bits 15:8 ``LIST_SIZE``
 0x0008     ``CONTROL``             RW      0            bit *ch*: enable of channel *ch*
 0x000C     ``STATUS``              RO      0            bit *ch*: channel *ch* active; bit 8 + *ch*: next entry loaded
-0x0010     ``FE_LATENCY``          RW      16           bits 7:0: front-end latency of a gain change, samples (at most 59)
+0x0010     ``FE_LATENCY``          RW      16           bits 7:0: front-end latency of a gain change, samples (at most 59, 27 with two channels)
 0x0014     ``GAIN_HIGH``           RW      0x1000_0000  highest normalized power wanted at the ADC
 0x0018     ``MIN_POWER``           RW      0x0001_0000  least reference power for an estimate
 0x001C     ``GAIN_STEP``           RO      0            bits 2:0: value on ``fe_gain_step``

@@ -279,11 +279,32 @@ are ignored. The new attenuation applies at the ADC to samples *n* ≥ 2
 *p*\ :sub:`s` + ``FE_LATENCY``, where *p*\ :sub:`s` is the pair of the strobe's
 hop. Each detector uses that point to normalize its block powers, so a gain
 step is not taken for a hop edge. A detector keeps up to four changes that
-have not yet taken effect. Changes come only with hops, at least 8 pairs apart
+have not yet taken effect, in a gain tracker that runs on the ungated clock,
+so that it also follows the changes that another channel makes while its own
+gate is closed. Changes come only with hops, at least 8 pairs apart
 per channel, so ``FE_LATENCY`` must stay at or below 59 samples with one
 channel (27 with two, 11 with three) to cover every hop pattern. Above that a
 detector can lose a change and normalize some blocks with the wrong
 attenuation. The front end itself is not affected.
+
+With two or more channels two more rules hold, so that one channel's gain
+changes cannot disturb the other:
+
+* A channel's request counts only once the channel has made an estimate since
+  it last became active. Until then it counts as 0, so a request left from an
+  earlier carrier does not set the attenuation for the other channel. An
+  estimate in the same cycle as the hop counts.
+* Another channel's hop can change the attenuation in the middle of one of this
+  channel's blocks, and a block is normalized with the attenuation of its
+  first sample. A detector therefore marks every block whose samples did not
+  all have the same attenuation, and an edge whose 32 blocks (16 before the
+  hop sample and 16 from it) hold a marked block gives no estimate: no trim
+  and no new request. The channel's own change marks a block too, when
+  ``FE_LATENCY`` does not put it on a block boundary (for example on every
+  lane-1 hop with the reset value of 16).
+
+With one channel the request always counts and no block is marked, as in the
+released block.
 
 Channel enable
 ~~~~~~~~~~~~~~
@@ -653,3 +674,126 @@ formula's factor of 1.3 landed at 51.6% utilization on the routed layout (run
 signoff-4, a clean rebuild), because the routed standard cells came to 1.249
 times the synthesized area. The frozen outline is sized from that routed
 area, as the Floorplan section derives.
+
+Two-carrier derivative
+----------------------
+
+The derivative ``yapok_fht_dual`` is the same RTL at ``CHANNELS`` = 2, for a
+digitizer that must follow two hopped carriers. Its top
+(``rtl/yapok_fht_dual.sv``) only instantiates ``yapok_fht`` with two channels
+as ``u_core``, so every instance name in its netlist starts with ``u_core.``.
+``LIST_SIZE`` is 64 and the block has seven SRAMs: the hop table, two
+pre-trigger pairs and the two FIFO halves. Everything in the sections above
+holds for it, except where this section says otherwise. It has its own
+outline, floorplan, clock tree and grid, built by the same scripts, which read
+the channel count from the design. The released block stays as it is.
+
+What only two channels use is the framer's round robin between two channels'
+captures, the shared gain step when both detectors ask for a change, both
+channels' lists in the shared hop table, and two channel gates and two
+pre-trigger pairs. The review of this section found that one channel's gain
+changes could disturb the other's detector, and the two rules for a shared
+gain in the section Gain step were added for it. They are switched on by the
+channel count, so the released block's logic is unchanged.
+
+Size
+~~~~
+
+The first synthesis of the derivative (run *dual-synth-1*) gave 51,560 cells,
+7,719 of them flops, and 787,644 um² of standard cells beside 483,668 um² of
+macros. The released block synthesizes to 28,205 cells and 445,484 um². The
+second channel adds 23,355 cells, most of them in the channel itself (the
+decimator's 1,097 flops and the detector's 795), and the scheduler, the
+parser, the framer and the register file grow by their per-channel state.
+The unit counts of the synthesized and the placed netlist are in the run
+records.
+
+Ports
+~~~~~
+
+The derivative adds one port bit, ``fe_hop_strobe[1]``, on the west edge with
+the other front-end pins, so the west edge carries 31 pins. Every other port is
+as in the released block. The register map has the channel block of channel 1
+at 0x0140, and ``CONFIG`` reads 2 channels and a list size of 64.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the released block's rule: (routed standard-cell area +
+macro area) / 0.53, at a width of 1.6 times the height, with the same ring
+margins. The first pass takes the released block's ratio of routed to
+synthesized standard-cell area, 1.249, so it plans 983,767 um² of routed
+cells and a core of 2,768,746 um². That is 4,386 sites by 348 rows, a core of
+2,105.28 x 1,315.44 um and a die of 2,145.60 x 1,353.24 um. The outline is
+sized again once from the first routed layout of the derivative and then
+frozen, and the utilization must then land within half a point of 53%.
+
+Data flows from west to east as in the released block, with one channel band
+on each half of the core. The west third holds the input stage, the
+scheduler's hop decision and strobe flops, and both NCO and mixer blocks
+(channel 1 north, channel 0 south). The middle holds each channel's decimator,
+detector and pre-trigger control beside its pair of banks. The east third
+holds the parser, the framer and the stream registers.
+
+=====================  ==========  ======================  ==========================
+Macro                  Size (um)   Place                   Orientation
+=====================  ==========  ======================  ==========================
+channel 1 banks 0, 1   2 x 416.6   north edge, flush,      R0, pins face south
+                       x 118.8     abutted, x 450 to 1,283
+channel 0 banks 0, 1   2 x 416.6   south edge, flush,      MX, pins face north
+                       x 118.8     abutted, x 450 to 1,283
+FIFO high half         702.8 x     north edge, east end,   R0, pins face south
+                       137.0       x 1,402 to 2,105
+FIFO low half          702.8 x     south edge, east end,   MX, pins face north
+                       137.0       x 1,402 to 2,105
+hop table              784.5 x     east edge, 40 um off,   R0, pins face south
+                       118.8       x 1,280 to 2,065
+=====================  ==========  ======================  ==========================
+
+The banks of a pair abut, since both are written by the same pre-trigger
+control and read by the framer through the same multiplexer, and each pair
+stands 119 um from its FIFO half. The hop table keeps the released block's
+place and rule: 40 um off the east edge, between the FIFO halves, with the
+free east edge split in proportion to the stream pins above and below it (35
+and 99), which puts its south edge about 818 um above the core's south edge.
+The channel east of the table and 40 um west of it are kept free of logic by
+soft blockages, the ring margin is closed to signal wires, and the register
+port and test pins take the free 450 um at the west ends of the north and
+south edges, as in the released block.
+
+Clock tree, gates and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has six clock gates: one per channel and one per bank. Nine
+SRAM clock pins or bank gates hang on early taps (four bank gates, the hop
+table and both ports of each FIFO half), and the 29 front-end port flops are
+tapped in groups of eight, as in the released block. The root delay chain is
+sized again from the derivative's own trial taps, since its FIFO halves lie
+about 2.1 mm from the clock pin.
+
+There are eight scan chains, as in the released block. Chains 0 to 6 split
+the ``core_clk`` flops into stripes of equal length, about 1,100 flops each,
+and chain 7 holds the ``reg_clk`` domain alone.
+
+Timing risks
+~~~~~~~~~~~~
+
+* Front end: the 24 sample bits are registered at the west pins and copied
+  into one register per channel, so within the 35% of the cycle left inside,
+  each bit reaches two copy flops, one at each channel's mixer. The eight
+  multipliers (four per channel) are fed from those copies in the next cycle.
+* Hop strobe: each strobe flop at the west pins is fed from its own channel's
+  compare in the scheduler, and the gain-step flops from the scheduler's
+  gain register, which holds the largest counted request of the channels that
+  are active after the hop (section Gain step).
+* SRAM reads: four bank strips and two FIFO halves close Metal1 to Metal4, and
+  the framer's read multiplexer now draws from four banks. The early taps
+  and the capture flop at each macro's pins keep the reads as in the released
+  block.
+
+Power
+~~~~~
+
+The grid is the released block's, laid over the derivative's outline, and the
+feed points are taken from its own TopMetal1 straps where the chip's TopMetal2
+straps will cross them. Static drop must stay within 3% per rail.

@@ -1,6 +1,8 @@
 // One tracked channel: NCO and mixer, decimator and detector behind the
 // channel clock gate, with the gain-step tracking on the ungated clock.
-module channel (
+module channel #(
+  parameter bit SHARED_GAIN = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -96,7 +98,9 @@ module channel (
     .edge_active  (edge_active)
   );
 
-  dwell_tracker u_dwell_tracker (
+  dwell_tracker #(
+    .SHARED_GAIN (SHARED_GAIN)
+  ) u_dwell_tracker (
     .clk            (gated_clk),
     .rst_n          (rst_n),
     .mix_i          (mix_i),

@@ -4,7 +4,10 @@
 // history of the last 16 blocks. As the first 16 blocks after a hop push the
 // 16 before it out, the references and the low-block counts of both sides are
 // gathered, and the trim and gain request follow 46 cycles after hop_fire.
-module dwell_tracker (
+module dwell_tracker #(
+  // set where other channels also change the front end's gain
+  parameter bit SHARED_GAIN = 1'b0
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -265,6 +268,54 @@ module dwell_tracker (
     end
   end
 
+  // Mixed blocks
+  // Another channel's hop can change the attenuation inside one of this
+  // channel's blocks, and such a block is scaled by the gain of its first
+  // sample only. With a shared gain each block carries a flag when any of its
+  // samples saw another attenuation than its first, and an edge whose window
+  // holds a flagged block gives no estimate.
+  logic window_mixed;
+
+  if (SHARED_GAIN) begin : g_mixed
+    logic        partial_mixed;
+    logic [2:0]  first_gain;
+    logic        total_mixed;
+    logic        sum_mixed;
+    logic        meta_mixed;
+    logic        power_mixed;
+    logic [15:0] mixed_history;
+    logic        pre_mixed;
+
+    assign first_gain = add_partial ? block_gain : gain_lane0;
+    assign total_mixed = (add_partial && partial_mixed) || (gain_lane0 != first_gain)
+                         || (add_lane1 && (gain_lane1 != first_gain));
+
+    always_ff @(posedge clk) begin
+      partial_mixed <= !keep_lane1 && total_mixed;
+      if (emit) begin
+        sum_mixed <= total_mixed;
+      end
+      if (square_second) begin
+        meta_mixed <= sum_mixed;
+      end
+      if (stage_second) begin
+        power_mixed <= meta_mixed;
+      end
+      if (power_valid) begin
+        mixed_history <= {mixed_history[14:0], power_mixed};
+      end
+      if (power_valid && power_first) begin
+        pre_mixed <= mixed_history[15];
+      end else if (power_valid && !block_count[4]) begin
+        pre_mixed <= pre_mixed || mixed_history[15];
+      end
+    end
+
+    assign window_mixed = pre_mixed || (|mixed_history);
+  end else begin : g_unmixed
+    assign window_mixed = 1'b0;
+  end
+
   // finish: l, the power checks, the trim and the gain request, one cycle
   // after the last post-edge block entered the history
   logic [7:0]       post_low;
@@ -322,7 +373,7 @@ module dwell_tracker (
         wait_count <= wait_count - 3'd1;
       end
       if (finishing) begin
-        result_ok <= powers_ok;
+        result_ok <= powers_ok && !window_mixed;
       end
       estimate_valid <= result_ok && (wait_count == 3'd1);
       if (result_ok && (wait_count == 3'd1)) begin

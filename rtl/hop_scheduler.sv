@@ -440,6 +440,28 @@ module hop_scheduler #(
     assign starved_count_pulse[c] = starved_pulse_q;
   end
 
+  // Requests in use
+  // With two or more channels a request counts only from the channel's first
+  // estimate after it became active, so that one left from an earlier carrier
+  // does not attenuate the other channel's. With one channel it always counts.
+  logic [CHANNELS-1:0] request_live;
+
+  if (CHANNELS > 1) begin : g_request_live
+    logic [CHANNELS-1:0] request_live_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_live_q <= '0;
+      end else begin
+        request_live_q <= active_next & (request_live_q | estimate_valid);
+      end
+    end
+
+    assign request_live = request_live_q | estimate_valid;
+  end else begin : g_request_kept
+    assign request_live = '1;
+  end
+
   // common gain step
   logic [2:0] gain_largest;
   logic       gain_change_q;
@@ -448,7 +470,7 @@ module hop_scheduler #(
   always_comb begin
     gain_largest = 3'd0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (active_next[c] && gain_request[c] > gain_largest) begin
+      if (active_next[c] && request_live[c] && gain_request[c] > gain_largest) begin
         gain_largest = gain_request[c];
       end
     end

@@ -241,7 +241,9 @@ module yapok_fht #(
 
   // Channels and their pre-trigger banks
   for (genvar CH = 0; CH < CHANNELS; CH++) begin : g_channel
-    channel u_channel (
+    channel #(
+      .SHARED_GAIN (CHANNELS > 1)
+    ) u_channel (
       .clk            (core_clk),
       .rst_n          (core_reset_n),
       .test_mode      (test_mode),
