@@ -16,18 +16,34 @@ include flow/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
-# Whole sign-off of both revisions, then the project's own checks on each.
+# Whole sign-off of every level: both revisions of the released block, then
+# the two-carrier derivative, each followed by the project's own checks.
 # Every check runs, and any failure fails the target. SIGNOFF_FLAGS=--record
 # records the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
+.PHONY: signoff-revisions signoff-derivative
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revisions LEVEL=yapok_fht || status=1; \
+	$(MAKE) --no-print-directory signoff-derivative LEVEL=yapok_fht_dual || status=1; \
+	exit $$status
+
+signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
 	status=0; \
 	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/yapok_fht_eco.toml --out build/signoff-eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
+	exit $$status
+
+# The derivative is also timed at 145.6 MHz, as a measurement with no floor.
+signoff-derivative: $(FLOW_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks timing-145 CHECK_STAGE=6_final || status=1; \
 	exit $$status
 
 # Reference model and its cases

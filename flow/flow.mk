@@ -206,6 +206,17 @@ $(FLOW_BUILD)/6_final_drc.txt: $(FLOW_RESULTS)/6_final.odb
 	cat $@.new
 	mv $@.new $@
 
+# Final layout timed at 145.6 MHz, a measurement with no floor
+.PHONY: timing-145
+timing-145: $(FLOW_BUILD)/6_final_timing_145.txt
+
+$(FLOW_BUILD)/6_final_timing_145.txt: $(FINAL_SPEF) flow/timing_145.tcl flow/eco_timing.tcl constraints/func.sdc
+	CORE_PERIOD=6.868132 MODE_SDC=$(abspath constraints/func.sdc) \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/timing_145.tcl) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -q '^timing at core_clk 6.868' $@.log
+	cp $(FLOW_REPORTS)/timing_145/func.txt $@
+	cat $@
+
 routed-image: $(FLOW_BUILD)/routed.png
 
 $(FLOW_BUILD)/routed.png: $(FLOW_RESULTS)/6_final.def flow/image.tcl

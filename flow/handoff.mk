@@ -4,19 +4,24 @@
 # Each revision is written into a folder of its own by a make call of its own,
 # with HANDOFF_VARIANT naming its results: the base at 140 MHz and the ECO
 # revision at 145.6 MHz, which also hands over its round records.
-HANDOFF_REVISIONS ?= base eco
+# The two-carrier derivative's views go into a folder named after its cell.
+HANDOFF_REVISIONS ?= base eco dual
 HANDOFF_VARIANT ?= base
-HANDOFF_FLOW ?= build/flow
+HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_ROOT ?= build/handoff
 
 ifeq ($(HANDOFF_VARIANT),eco)
 HANDOFF_CORE_PERIOD ?= 6.868132
 HANDOFF_SIGNOFF ?= build/signoff-eco
-HANDOFF_RECORDS ?= $(HANDOFF_FLOW)/reports/ihp-sg13g2/yapok_fht/eco
+HANDOFF_RECORDS ?= $(HANDOFF_FLOW)/reports/ihp-sg13g2/$(LEVEL)/eco
+endif
+ifeq ($(LEVEL),yapok_fht_dual)
+HANDOFF_SIGNOFF ?= $(LEVEL_BUILD)/signoff-full
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/$(LEVEL)
 endif
 
 # Database of the revision
-HANDOFF_RESULTS ?= $(HANDOFF_FLOW)/results/ihp-sg13g2/yapok_fht/$(HANDOFF_VARIANT)
+HANDOFF_RESULTS ?= $(HANDOFF_FLOW)/results/ihp-sg13g2/$(LEVEL)/$(HANDOFF_VARIANT)
 HANDOFF_STAGE ?= 6_final
 HANDOFF_ODB := $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/$(HANDOFF_VARIANT)
@@ -31,7 +36,7 @@ HANDOFF_CLOCK_TREE ?= 1
 HANDOFF_EXTRACT_OPTIONS ?=
 
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_NAME := $(HANDOFF_DIR)/yapok_fht
+HANDOFF_NAME := $(HANDOFF_DIR)/$(LEVEL)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME).pins \
@@ -50,8 +55,11 @@ handoff_session = $(LAYOUT_RUN) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
+handoff-base handoff-eco: handoff-%:
 	$(MAKE) --no-print-directory handoff-revision HANDOFF_VARIANT=$*
+
+handoff-dual:
+	$(MAKE) --no-print-directory handoff-revision LEVEL=yapok_fht_dual HANDOFF_VARIANT=base
 
 handoff-revision: $(HANDOFF_DIR)/SHA256SUMS
 

@@ -61,4 +61,5 @@ if {[llength $missing]} {
   error "[llength $missing] loaded drivers have no parasitics in $::env(HANDOFF_SPEF), such as [lrange $missing 0 4]"
 }
 
-write_timing_model -library_name yapok_fht_$corner -cell_name yapok_fht $::env(HANDOFF_OUT)
+set cell [[ord::get_db_block] getName]
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(HANDOFF_OUT)

@@ -40,7 +40,7 @@ foreach bterm [$block getBTerms] {
 # West and east edges run south to north, north and south edges west to east,
 # and the straps on the face west to east.
 set out [open $::env(HANDOFF_OUT) w]
-puts $out "# yapok_fht pin order from [file tail $::env(HANDOFF_ODB)], die [microns [$die dx]] x [microns [$die dy]] um"
+puts $out "# [$block getName] pin order from [file tail $::env(HANDOFF_ODB)], die [microns [$die dx]] x [microns [$die dy]] um"
 puts $out "# Positions are pin centres in um from the die's lower left corner."
 puts $out [format "%-6s %5s  %-18s %-9s %-10s %10s %10s %9s %9s" edge order pin direction layer x y width height]
 foreach {edge along} {west 4 north 3 east 4 south 3 face 3} {

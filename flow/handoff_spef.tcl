@@ -55,7 +55,7 @@ set nominal ""
 # The sign-off's files are taken when they were extracted from this database,
 # that is, after it was written.
 foreach {corner spread} $spreads {
-  set target $out_dir/yapok_fht_$corner.spef
+  set target $out_dir/[[ord::get_db_block] getName]_$corner.spef
   set signoff_spef $::env(HANDOFF_SIGNOFF)/parasitics/$corner.spef
   if {[file exists $signoff_spef] && [file mtime $signoff_spef] > [file mtime $::env(HANDOFF_ODB)]} {
     puts "parasitics $corner: sign-off extraction $signoff_spef"

@@ -1,6 +1,6 @@
 # Own checks beside the sign-off, included after flow/flow.mk
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := $(LEVEL_BUILD)/checks
 # Results folder of the revision that the checks read
 CHECK_RESULTS ?= $(FLOW_RESULTS)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -8,7 +8,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Layout stage that the checks read: 3_place until the final layout exists
 CHECK_STAGE ?= 3_place
 SCAN_NETLIST ?= $(CHECKS_BUILD)/netlist/$(CHECK_STAGE).v
-SCAN_CHAINS ?= $(FLOW_BUILD)/reports/ihp-sg13g2/yapok_fht/base/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
 XCHECK_NETLIST ?= $(CHECKS_BUILD)/netlist/$(CHECK_STAGE).v
 TM2_GDS ?= $(CHECK_RESULTS)/6_final.gds
 TM2_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp

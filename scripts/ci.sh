@@ -58,6 +58,14 @@ step equivalence make equivalence-ci
 step early verdict $OUT/early.txt make early-ci
 step floorplan make check-floorplan-ci
 
+# The two-carrier derivative, the same checks on its own level
+step function-dual verdict $OUT/function-dual.txt signoff run signoff/yapok_fht_dual.toml \
+  --only lock,design,bench,coverage,mutants --out $OUT/signoff-function-dual -j 8
+step flow-dual make flow-ci LEVEL=yapok_fht_dual
+step equivalence-dual make equivalence-ci LEVEL=yapok_fht_dual
+step early-dual verdict $OUT/early-dual.txt make early-ci LEVEL=yapok_fht_dual
+step floorplan-dual make check-floorplan-ci LEVEL=yapok_fht_dual
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -23,8 +23,14 @@ found=$(grep -c '^ sg13g2_sdf' "$netlist")
 [ "$listed" -eq "$found" ] || fail "$chains chains $listed flops, the netlist holds $found scan flops"
 lengths=$(awk '$1 == "chain" {printf "+length%d=%d ", $2, $3}' "$chains")
 
+# The netlist's top and its hop strobe width, for the bench
+top=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$netlist" | head -1)
+channels=$(sed -n 's/^ *output \[\([0-9]*\):0\] fe_hop_strobe;.*/\1/p' "$netlist" | head -1)
+[ -n "$top" ] && [ -n "$channels" ] || fail "$netlist has no top module with an fe_hop_strobe output"
+printf '`define DUT_TOP %s\n`define DUT_CHANNELS %d\n' "$top" $((channels + 1)) > "$work/dut.svh"
+
 # Bench
-printf '%s\n' $GATE_MODELS "$(realpath "$netlist")" "$(realpath scripts/scan_shift_tb.sv)" > "$work/files.f"
+printf '%s\n' $GATE_MODELS "$(realpath "$netlist")" "$(realpath "$work/dut.svh")" "$(realpath scripts/scan_shift_tb.sv)" > "$work/files.f"
 $SIMULATE_GATES "$work/files.f" scan_shift_tb $lengths > "$work/sim.log" 2>&1
 status=$?
 

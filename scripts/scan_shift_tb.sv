@@ -1,5 +1,9 @@
 // Scan shift through every chain of the stitched netlist
 `timescale 1ns/1ps
+`ifndef DUT_TOP
+`define DUT_TOP yapok_fht
+`define DUT_CHANNELS 1
+`endif
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -14,7 +18,7 @@ module scan_shift_tb;
   wire [CHAINS-1:0] scan_out;
 
   // Shift mode, resets inactive, the tester's 25 MHz on both clocks
-  yapok_fht dut (
+  `DUT_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (1'b1),
     .fe_sample  (24'h0),

@@ -13,7 +13,13 @@ fail() {
 [ -n "${SIMULATE_GATES:-}" ] && [ -n "${GATE_MODELS:-}" ] || fail "SIMULATE_GATES and GATE_MODELS must be set"
 mkdir -p "$work"
 
-printf '%s\n' $GATE_MODELS "$(realpath "$netlist")" "$(realpath scripts/xcheck_tb.sv)" > "$work/files.f"
+# The netlist's top and its hop strobe width, for the bench
+top=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$netlist" | head -1)
+channels=$(sed -n 's/^ *output \[\([0-9]*\):0\] fe_hop_strobe;.*/\1/p' "$netlist" | head -1)
+[ -n "$top" ] && [ -n "$channels" ] || fail "$netlist has no top module with an fe_hop_strobe output"
+printf '`define DUT_TOP %s\n`define DUT_CHANNELS %d\n' "$top" $((channels + 1)) > "$work/dut.svh"
+
+printf '%s\n' $GATE_MODELS "$(realpath "$netlist")" "$(realpath "$work/dut.svh")" "$(realpath scripts/xcheck_tb.sv)" > "$work/files.f"
 $SIMULATE_GATES "$work/files.f" xcheck_tb > "$work/sim.log" 2>&1
 status=$?
 

@@ -1,5 +1,9 @@
 // Control outputs of the netlist stay known from reset on, in four states
 `timescale 1ns/1ps
+`ifndef DUT_TOP
+`define DUT_TOP yapok_fht
+`define DUT_CHANNELS 1
+`endif
 module xcheck_tb;
 
   localparam realtime CORE_HALF = 3.5714ns;
@@ -17,7 +21,7 @@ module xcheck_tb;
   logic [23:0] fe_sample = 24'h0;
   logic reg_req = 1'b0;
 
-  wire [0:0] fe_hop_strobe;
+  wire [`DUT_CHANNELS-1:0] fe_hop_strobe;
   wire [2:0] fe_gain_step;
   wire ctx_ready;
   wire [63:0] pkt_data;
@@ -28,7 +32,7 @@ module xcheck_tb;
   wire [7:0] scan_out;
 
   // Functional mode, streams idle, packets always taken
-  yapok_fht dut (
+  `DUT_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fe_sample     (fe_sample),
