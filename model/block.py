@@ -18,9 +18,6 @@ from .run import (EXEC_DELAY, ACCESS_SPACING, KIND_CONTEXT, KIND_WRITE, KIND_REA
                   KIND_CORE_RESET, KIND_STROBE, KIND_GAIN, KIND_PACKET, KIND_END, record)
 from .transmitter import adc_sample
 
-CHANNELS = regmap.CHANNELS
-LIST_SIZE = regmap.LIST_SIZE
-
 ELIGIBLE_AFTER_PUBLISH = 16
 ELIGIBLE_AFTER_HOP = 8
 GATE_CYCLES = 4
@@ -67,6 +64,7 @@ class Hop:
     entry: Entry
     previous: object = None
     blocks: list = field(default_factory=list)
+    mixed: list = field(default_factory=list)
     estimate: object = None
     ended: int = 0
     total: int = 0
@@ -86,6 +84,12 @@ class Packet:
     words: list = field(default_factory=list)
     start_edge: int = None
     done_edge: int = None
+    rank: int = 0
+    ordered: bool = False
+    free_before: int = None
+    segment: int = 0
+    known: bool = False
+    positions: range = range(0)
 
 
 class Channel:
@@ -114,6 +118,7 @@ class Channel:
         self.cic = {}
         self.estimates_due = {}
         self.request = 0
+        self.request_counts = False
         self.last_trim = 0
         self.bank = 0
         self.held = [False, False]
@@ -129,6 +134,9 @@ class Channel:
 class Block:
     def __init__(self, run):
         self.run = run
+        self.count = run.channels
+        self.list_size = regmap.LIST_SIZES[run.channels]
+        self.write_mask = regmap.write_mask(run.channels)
         self.records = []
         self.order = 0
         self.touches = {}
@@ -138,6 +146,7 @@ class Block:
         self.margins = []
         self.request_changes = []
         self.packets = []
+        self.picks = 0
         self.all_hops = []
         self.segment_states = []
 
@@ -160,7 +169,7 @@ class Block:
 
     def reset_state(self, e0, transmitter, length):
         self.e0 = e0
-        self.channels = [Channel(i) for i in range(CHANNELS)]
+        self.channels = [Channel(i) for i in range(self.count)]
         self.registers = dict(regmap.GLOBAL_RESET)
         self.accepted = 0
         self.dropped = 0
@@ -173,24 +182,25 @@ class Block:
         self.debug_row = 0
         self.debug_value = 0
         self.offers = deque()
-        self.waiting = [deque() for _ in range(CHANNELS)]
+        self.waiting = [deque() for _ in range(self.count)]
         self.current = None
         self.word = 0
         self.fifo = deque()
-        self.last_channel = CHANNELS - 1
+        self.last_channel = self.count - 1
+        self.free_edge = None
         self.pending_margins = []
         self.transmitter = transmitter
         self.raw = []
         if transmitter is not None:
-            if any(transmitter.channels[CHANNELS:]):
-                raise ModelError(f'transmitter hops for {len(transmitter.channels)} channels, the block has {CHANNELS}')
+            if any(transmitter.channels[self.count:]):
+                raise ModelError(f'transmitter hops for {len(transmitter.channels)} channels, the block has {self.count}')
             self.raw = transmitter.render(length, self.trim_pieces(e0, length)).tolist()
 
     def trim_pieces(self, e0, length):
         """Reference epoch pieces per channel from the EPOCH_TRIM writes of this segment."""
-        pieces = [[(0, 0)] for _ in range(CHANNELS)]
+        pieces = [[(0, 0)] for _ in range(self.count)]
         for edge, address, value in self.run.accesses:
-            channel, offset = regmap.split(address)
+            channel, offset = regmap.split(address, self.count)
             if channel is None or offset != regmap.EPOCH_TRIM or value is None:
                 continue
             pair = edge + EXEC_DELAY - e0
@@ -242,6 +252,7 @@ class Block:
 
         segments = run.segments()
         for index, (first, e0) in enumerate(segments):
+            self.segment = index
             last = segments[index + 1][0] if index + 1 < len(segments) else end + 1
             transmitter = run.transmitters[index] if index < len(run.transmitters) else None
             self.reset_state(e0, transmitter, 2 * max(0, last - e0))
@@ -250,6 +261,7 @@ class Block:
             self.close_segment(last, index + 1 == len(segments))
 
         self.emit(KIND_END, end, 0, 0)
+        self.settle_order()
         self.finish()
         self.records.sort(key=lambda r: (r[0], r[1]))
         return [r[2] for r in self.records]
@@ -302,7 +314,7 @@ class Block:
             self.packet_first = e
         self.event(e, 'ctx')
         stream_ids = [ch.registers[regmap.CTX_STREAM_ID] for ch in self.channels]
-        free = [LIST_SIZE - len(ch.entries) for ch in self.channels]
+        free = [self.list_size - len(ch.entries) for ch in self.channels]
         result = self.parser.take(data, last, stream_ids, free)
         if result is None:
             return
@@ -314,9 +326,9 @@ class Block:
             # A dropped packet may have staged rows in any free slot
             for ch in self.channels:
                 used = {item.slot for item in ch.entries}
-                for slot in range(LIST_SIZE):
+                for slot in range(self.list_size):
                     if slot not in used:
-                        entry_index = ch.index * LIST_SIZE + slot
+                        entry_index = ch.index * self.list_size + slot
                         self.table[2 * entry_index] = None
                         self.table[2 * entry_index + 1] = None
             return
@@ -326,8 +338,8 @@ class Block:
         self.touch(regmap.CTX_ACCEPT_COUNT, e)
         for entry in entries:
             slot = ch.write_slot
-            ch.write_slot = (slot + 1) % LIST_SIZE
-            entry_index = channel * LIST_SIZE + slot
+            ch.write_slot = (slot + 1) % self.list_size
+            entry_index = channel * self.list_size + slot
             self.table[2 * entry_index], self.table[2 * entry_index + 1] = entry.rows()
             ch.entries.append(Published(entry, p, slot))
         self.event(e, 'publish', channel)
@@ -345,6 +357,10 @@ class Block:
             return
         pre = previous.blocks[::-1][:16]
         post = hop.blocks[:16]
+        # With more than one channel, an edge with a block of two attenuations gives no estimate
+        if self.count > 1 and any(previous.mixed[::-1][:16] + hop.mixed[:16]):
+            hop.estimate = 'mixed'
+            return
         result = dsp.edge_estimate(pre, post, self.registers[regmap.MIN_POWER])
         if result is None:
             hop.estimate = 'none'
@@ -361,6 +377,7 @@ class Block:
             self.channel_touch(ch.index, regmap.GAIN_REQUEST, e)
             self.request_changes.append((p, ch.index, e))
         ch.request = request
+        ch.request_counts = True
 
     def decide(self, e, p, ch):
         if not ch.entries:
@@ -405,6 +422,8 @@ class Block:
                 hop.capture = 'empty'
         ch.outputs = []
         ch.cic = {}
+        if hop.active_after and not hop.active_before:
+            ch.request_counts = False
         ch.active = hop.active_after
         if not ch.active:
             ch.gate_since = None
@@ -420,7 +439,8 @@ class Block:
         return hop
 
     def update_gain(self, e, p):
-        requests = [ch.request for ch in self.channels if ch.active]
+        requests = [ch.request if ch.request_counts or self.count == 1 else 0
+                    for ch in self.channels if ch.active]
         value = max(requests) if requests else 0
         if value == self.gain:
             return
@@ -490,6 +510,7 @@ class Block:
                     block[2] += 1
                     if block[2] == 4:
                         ch.detect_hop.blocks.append(dsp.block_power(block[0], block[1], self.attenuation(block[3])))
+                        ch.detect_hop.mixed.append(self.attenuation(block[3]) != self.attenuation(n))
                         ch.block = [0, 0, 0, 0]
 
     # Captures and framer
@@ -522,10 +543,51 @@ class Block:
         words += [((i & 0xFFFF) << 16) | (q & 0xFFFF) for i, q in packet.samples]
         packet.words = words
         packet.start_edge = e
+        packet.rank = self.picks
+        packet.free_before = self.free_edge
+        packet.segment = self.segment
+        self.picks += 1
         self.event(e, 'frame', packet.channel)
+        packet.positions = range(len(self.records), len(self.records) + len(words))
         for index, word in enumerate(words):
             last = 1 if index + 1 == len(words) else 0
             self.emit(KIND_PACKET, packet.record_edge, (packet.channel << 4) | last, word)
+
+    def settle_order(self):
+        """Mark each packet whose place in the framer's order does not hang on a nominal cycle.
+
+        A pick is known when the other channel's next capture comes well
+        after it, or when both wait, far from every offer, and the round-robin
+        pointer is known from the pick before. Captures of hops on the same
+        pair and lane are offered in the same cycle. Packet records of a
+        block with more than one channel carry the rank, and a flag when it
+        and the pick before it are both known.
+        """
+        picks = sorted((packet for packet in self.packets if packet.start_edge is not None), key=lambda p: p.rank)
+        previous = None
+        for packet in picks:
+            if previous is not None and previous.segment != packet.segment:
+                previous = None
+            later = [other for other in picks if other.segment == packet.segment and other.rank > packet.rank
+                     and other.channel != packet.channel]
+            rival = later[0] if later else None
+            free = -NEVER if packet.free_before is None else packet.free_before
+            pointer = previous is None or previous.known
+            if rival is None or rival.offer_edge >= packet.start_edge + RACE_MARGIN:
+                packet.known = True
+            elif pointer and max(packet.offer_edge, rival.offer_edge) <= free - RACE_MARGIN:
+                packet.known = True
+            else:
+                same_cycle = (rival.hop.pair, rival.hop.lane) == (packet.hop.pair, packet.hop.lane)
+                packet.known = pointer and same_cycle and free <= packet.offer_edge - RACE_MARGIN
+            packet.ordered = (packet.known and previous is not None and previous.known
+                              and previous.channel != packet.channel)
+            previous = packet
+            if self.count > 1:
+                order = (packet.rank << 8) | (int(packet.ordered) << 5)
+                for position in packet.positions:
+                    edge, sequence, value = self.records[position]
+                    self.records[position] = (edge, sequence, value | (order << 64))
 
     def framer_step(self, e):
         if self.ready and self.fifo and self.fifo[0][0] < e:
@@ -539,8 +601,8 @@ class Block:
             _, hop, samples = self.offers.popleft()
             self.offer(e, hop, samples)
         if self.current is None:
-            for step in range(1, CHANNELS + 1):
-                channel = (self.last_channel + step) % CHANNELS
+            for step in range(1, self.count + 1):
+                channel = (self.last_channel + step) % self.count
                 if self.waiting[channel]:
                     self.current = self.waiting[channel].popleft()
                     self.last_channel = channel
@@ -563,6 +625,7 @@ class Block:
                         self.margins.append((e - pending[0], pending[3]))
                         self.pending_margins.remove(pending)
                 self.current = None
+                self.free_edge = e
 
     def close_segment(self, last, final):
         busy = self.offers or self.current is not None or self.fifo or any(self.waiting)
@@ -583,7 +646,7 @@ class Block:
     def register_write(self, e, p, access):
         file_edge, address, value = access
         self.writes.append((file_edge, e, address, value))
-        channel, offset = regmap.split(address)
+        channel, offset = regmap.split(address, self.count)
         if channel is None:
             if address == regmap.CONTROL:
                 for ch in self.channels:
@@ -595,7 +658,7 @@ class Block:
                             ch.gate_since = e
                         elif not enable and not ch.active:
                             ch.gate_since = None
-                self.registers[regmap.CONTROL] = value & regmap.WRITE_MASK[regmap.CONTROL]
+                self.registers[regmap.CONTROL] = value & self.write_mask[regmap.CONTROL]
             elif address == regmap.CTX_ACCEPT_COUNT:
                 self.accepted = 0
             elif address == regmap.CTX_DROP_COUNT:
@@ -604,9 +667,9 @@ class Block:
                 self.registers[address] = value & 0xFF
                 self.debug_row = value & 0xFF
                 self.debug_value = self.table.get(self.debug_row)
-                self.writes[-1] = self.writes[-1] + (self.debug_row // (2 * LIST_SIZE),)
-            elif address in regmap.WRITE_MASK:
-                self.registers[address] = value & regmap.WRITE_MASK[address]
+                self.writes[-1] = self.writes[-1] + (self.debug_row // (2 * self.list_size),)
+            elif address in self.write_mask:
+                self.registers[address] = value & self.write_mask[address]
             return
         ch = self.channels[channel]
         if offset in regmap.CHANNEL_COUNTERS:
@@ -627,13 +690,13 @@ class Block:
                 item[3] = mask
 
     def read_value(self, e, p, address, file_edge):
-        channel, offset = regmap.split(address)
+        channel, offset = regmap.split(address, self.count)
         full = MASK32
         if channel is None:
             if address == regmap.ID:
                 return regmap.ID_VALUE, full
             if address == regmap.CONFIG:
-                return regmap.CONFIG_VALUE, full
+                return regmap.config_value(self.count), full
             if address == regmap.STATUS:
                 value = 0
                 mask = 0
@@ -657,8 +720,8 @@ class Block:
                     raise ModelError(f'read at {file_edge} of hop table row {self.debug_row}, '
                                      'whose content is not known')
                 return (self.debug_value >> 32 if address == regmap.DEBUG_DATA_HI else self.debug_value) & MASK32, full
-            if address in regmap.WRITE_MASK:
-                return self.registers[address], regmap.WRITE_MASK[address]
+            if address in self.write_mask:
+                return self.registers[address], self.write_mask[address]
             return 0, full
         ch = self.channels[channel]
         if offset in regmap.CHANNEL_COUNTERS:
@@ -673,7 +736,7 @@ class Block:
             return ch.request, full
         if offset == regmap.LIST_STATUS:
             used = len(ch.entries)
-            return used | ((LIST_SIZE - used) << 8), full
+            return used | ((self.list_size - used) << 8), full
         if offset == regmap.EPOCH_TRIM:
             return ch.registers[offset], full
         if offset in regmap.CHANNEL_WRITE_MASK:
@@ -734,7 +797,7 @@ class Block:
                         raise ModelError(
                             f'{run.name}: write of 0x{address:04x} at edge {file_edge} is {edge - e} edges '
                             f'from a {kind} event of channel {event_channel}')
-            channel, offset = regmap.split(address)
+            channel, offset = regmap.split(address, self.count)
             counter = (channel is None and address in regmap.COUNTERS) or (
                 channel is not None and offset in regmap.CHANNEL_COUNTERS)
             if counter:
@@ -760,7 +823,7 @@ class Block:
                 raise ModelError(f'{run.name}: hop at edge {hop.edge} too close to the end')
 
     def write_dependencies(self, address, changed):
-        channel, offset = regmap.split(address)
+        channel, offset = regmap.split(address, self.count)
         if channel is None:
             if address == regmap.CONTROL:
                 return [('hop', c) for c in changed]

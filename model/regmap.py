@@ -1,8 +1,10 @@
 """Register addresses and reset values of the register port."""
 
-# The channel count is set here alone, and the list size follows it
+# The released block has one channel. A run may build the model with another
+# count (the two-carrier derivative has two), and the list size follows it.
 CHANNELS = 1
-LIST_SIZE = {1: 128, 2: 64, 3: 32}[CHANNELS]
+LIST_SIZES = {1: 128, 2: 64, 3: 32}
+LIST_SIZE = LIST_SIZES[CHANNELS]
 
 ID = 0x0000
 CONFIG = 0x0004
@@ -37,13 +39,17 @@ ID_VALUE = 0x5946_4854
 CONFIG_VALUE = CHANNELS | (LIST_SIZE << 8)
 
 
+def config_value(channels):
+    return channels | (LIST_SIZES[channels] << 8)
+
+
 def channel_register(channel, offset):
     return 0x0100 + 0x40 * channel + offset
 
 
-def split(address):
+def split(address, channels=CHANNELS):
     """Return (channel, offset) of a channel register, or (None, address)."""
-    if 0x0100 <= address < 0x0100 + 0x40 * CHANNELS:
+    if 0x0100 <= address < 0x0100 + 0x40 * channels:
         return (address - 0x0100) // 0x40, (address - 0x0100) % 0x40
     return None, address
 
@@ -71,6 +77,14 @@ WRITE_MASK = {
     MIN_POWER: 0xFFFF_FFFF,
     DEBUG_ADDR: 0xFF,
 }
+
+
+def write_mask(channels):
+    """Writable bits of the global registers for a channel count."""
+    mask = dict(WRITE_MASK)
+    mask[CONTROL] = (1 << channels) - 1
+    return mask
+
 
 CHANNEL_WRITE_MASK = {
     CTX_STREAM_ID: 0xFFFF_FFFF,

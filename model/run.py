@@ -1,6 +1,6 @@
 """What a test run drives into the block, and how its files are written."""
 
-from . import context
+from . import context, regmap
 from .dsp import MASK32
 
 # Edges of core_clk from an access's own edge to the edge at which the model
@@ -26,9 +26,10 @@ KIND_END = 0xFF
 class Run:
     """Stimulus of one run: beats, register accesses, pkt_ready, resets, transmitters."""
 
-    def __init__(self, name, end):
+    def __init__(self, name, end, channels=regmap.CHANNELS):
         self.name = name
         self.end = end
+        self.channels = channels
         self.beats = []
         self.accesses = []
         self.ready = [(0, 1)]

@@ -3,7 +3,15 @@
 /* verilator lint_off ZERODLY */
 module yapok_fht_tb;
 
+  // The two-carrier derivative runs its own cases
+`ifdef YAPOK_FHT_DUAL
+  localparam int CHANNELS = 2;
+  localparam string CASE_DIR = "tests/cases/dual";
+`else
   localparam int CHANNELS = 1;
+  localparam string CASE_DIR = "tests/cases";
+`endif
+  localparam logic [31:0] ALL_ENABLED = (32'd1 << CHANNELS) - 32'd1;
   localparam int SAMPLE_DEPTH = 1 << 20;
   localparam int RECORD_DEPTH = 1 << 18;
   localparam int FAIL_PRINT_LIMIT = 40;
@@ -95,7 +103,11 @@ module yapok_fht_tb;
   logic [7:0]          scan_in = '0;
   logic [7:0]          scan_out;
 
+`ifdef YAPOK_FHT_DUAL
+  yapok_fht_dual dut (
+`else
   yapok_fht dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fe_sample     (fe_sample),
@@ -182,6 +194,7 @@ module yapok_fht_tb;
   int phase_count = 0;
   longint feed_next_time = 0;
   logic [47:0] fed_stamps [$];
+  int          fed_channel [$];
   int sequence_packets_checked = 0;
 
   function automatic void fail(input string message);
@@ -220,6 +233,9 @@ module yapok_fht_tb;
   int          expect_start [$];
   int          expect_length [$];
   bit          expect_done [$];
+  bit          expect_ordered [$];
+  int          expect_rank [$];
+  int          rank_packet [int];
 
   function automatic bit load_case();
     string sample_path;
@@ -233,8 +249,8 @@ module yapok_fht_tb;
     logic [23:0] argument;
     logic [63:0] data;
 
-    sample_path = $sformatf("tests/cases/%s/samples.hex", test_name);
-    record_path = $sformatf("tests/cases/%s/events.hex", test_name);
+    sample_path = $sformatf("%s/%s/samples.hex", CASE_DIR, test_name);
+    record_path = $sformatf("%s/%s/events.hex", CASE_DIR, test_name);
     handle = $fopen(sample_path, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s", sample_path));
@@ -305,6 +321,9 @@ module yapok_fht_tb;
             expect_start.push_back(expect_word.size() - packet_open);
             expect_length.push_back(packet_open);
             expect_done.push_back(1'b0);
+            expect_ordered.push_back(argument[5]);
+            expect_rank.push_back(int'(argument[23:8]));
+            rank_packet[int'(argument[23:8])] = expect_done.size() - 1;
             packet_open = 0;
           end
         end
@@ -645,6 +664,7 @@ module yapok_fht_tb;
                        skipped, stream, expect_word[expect_start[skipped] + 2], expect_word[expect_start[skipped] + 3],
                        edge_number, packet));
       end
+    check_packet_order(packet, stream);
     expect_done[packet] = 1'b1;
     start = expect_start[packet];
     length = expect_length[packet];
@@ -663,6 +683,23 @@ module yapok_fht_tb;
     else if (length % 2 == 1 && rx_words[length] !== 32'd0)
       fail($sformatf("expected packet %0d has %08h in the unused half of its last beat", packet,
                      rx_words[length]));
+  endfunction
+
+  // Framer order across channels, where the case marks it as settled
+  function automatic void check_packet_order(input int packet, input logic [31:0] stream);
+    int earlier;
+    if (!expect_ordered[packet])
+      return;
+    if (!rank_packet.exists(expect_rank[packet] - 1)) begin
+      fail($sformatf("expected packet %0d is ordered after rank %0d, which no packet has", packet,
+                     expect_rank[packet] - 1));
+      return;
+    end
+    earlier = rank_packet[expect_rank[packet] - 1];
+    if (!expect_done[earlier])
+      fail($sformatf("packet ending at edge %0d (Stream ID %08h, timestamp %08h_%08h) came ahead of expected packet %0d (Stream ID %08h, timestamp %08h_%08h), which the framer must take first",
+                     edge_number, stream, rx_words[2], rx_words[3], earlier, expect_word[expect_start[earlier] + 1],
+                     expect_word[expect_start[earlier] + 2], expect_word[expect_start[earlier] + 3]));
   endfunction
 
   function automatic void core_reset_asserted();
@@ -684,6 +721,7 @@ module yapok_fht_tb;
           strobe_capture.delete(stale[index] * 8 + channel);
       end
       fed_stamps.delete();
+      fed_channel.delete();
       feed_next_time = 0;
     end
   endfunction
@@ -964,15 +1002,15 @@ module yapok_fht_tb;
       @(posedge core_clk);
   endtask
 
-  // Context packet for channel 0 with hop entries dwell samples apart
-  task automatic queue_context_packet(input int entries, input longint first_time, input int dwell,
-                                      input bit expect_hops);
+  // Context packet for one channel with hop entries dwell samples apart
+  task automatic queue_context_packet(input int channel, input int entries, input longint first_time,
+                                      input int dwell, input bit expect_hops);
     logic [31:0] words [$];
     longint hop_time;
     int capture_edge;
 
     words.push_back({4'b0101, 8'h00, 4'h0, 16'(3 + 4 * entries)});
-    words.push_back(CTX_STREAM_ID_BASE);
+    words.push_back(CTX_STREAM_ID_BASE + 32'(channel));
     words.push_back(32'(entries));
     for (int entry = 0; entry < entries; entry++) begin
       hop_time = first_time + longint'(entry) * dwell;
@@ -982,8 +1020,9 @@ module yapok_fht_tb;
       words.push_back(32'(hop_time));
       if (expect_hops) begin
         capture_edge = pair0_edge + int'(hop_time / 2);
-        expect_strobe(0, capture_edge + 2, capture_edge);
+        expect_strobe(channel, capture_edge + 2, capture_edge);
         fed_stamps.push_back(48'(hop_time));
+        fed_channel.push_back(channel);
       end
     end
     words.push_back(32'd0);
@@ -994,8 +1033,8 @@ module yapok_fht_tb;
     end
   endtask
 
-  // Channel 0 traffic: even hop times far enough ahead that every hop lands exactly on time
-  task automatic feed_channel(input int entries);
+  // Traffic on every channel: the same even hop times, far enough ahead that every hop lands exactly on time
+  task automatic feed_channels(input int entries);
     longint now_epoch;
     longint first_time;
     now_epoch = 2 * (longint'(edge_number) + 1 - longint'(pair0_edge));
@@ -1003,17 +1042,18 @@ module yapok_fht_tb;
     if (feed_next_time > first_time)
       first_time = feed_next_time;
     first_time = first_time & ~longint'(1);
-    queue_context_packet(entries, first_time, 400, 1'b1);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      queue_context_packet(channel, entries, first_time, 400, 1'b1);
     feed_next_time = first_time + longint'(entries) * 400;
   endtask
 
   task automatic start_traffic();
     wait_core_running();
     @(posedge reg_clk);
-    write_register(ADDR_CONTROL, 32'd1);
+    write_register(ADDR_CONTROL, ALL_ENABLED);
     write_register(ADDR_FE_LATENCY, FE_LATENCY_SCRATCH);
     @(posedge core_clk);
-    feed_channel(8);
+    feed_channels(8);
     ready_mode = 0;
   endtask
 
@@ -1029,17 +1069,23 @@ module yapok_fht_tb;
   function automatic void check_sequence_packet(input logic [31:0] stream, input logic [63:0] stamp,
                                                 input int samples, input int size);
     int entry;
+    int previous;
+    int channel;
     int expected_samples;
     logic [15:0] in_phase;
     logic [15:0] quadrature;
     entry = -1;
+    previous = -1;
+    channel = int'(stream - PKT_STREAM_ID_BASE);
+    if (stream < PKT_STREAM_ID_BASE || channel >= CHANNELS)
+      fail($sformatf("packet ending at edge %0d has Stream ID %08h, which no channel has", edge_number, stream));
     foreach (fed_stamps[index])
-      if ({16'd0, fed_stamps[index]} == stamp)
+      if ({16'd0, fed_stamps[index]} == stamp && fed_channel[index] == channel)
         entry = index;
-    if (stream !== PKT_STREAM_ID_BASE)
-      fail($sformatf("packet ending at edge %0d has Stream ID %08h, only channel 0 is running", edge_number,
-                     stream));
-    if (entry == 0) begin
+    for (int index = 0; index < entry; index++)
+      if (fed_channel[index] == channel)
+        previous = index;
+    if (entry >= 0 && previous < 0) begin
       fail($sformatf("packet ending at edge %0d is for the first hop after enable (timestamp %0d), but the channel was inactive before it",
                      edge_number, stamp));
       return;
@@ -1049,7 +1095,7 @@ module yapok_fht_tb;
                      edge_number, stamp));
       return;
     end
-    expected_samples = dwell_outputs(64'(fed_stamps[entry - 1]), 64'(fed_stamps[entry]));
+    expected_samples = dwell_outputs(64'(fed_stamps[previous]), 64'(fed_stamps[entry]));
     if (samples != expected_samples)
       fail($sformatf("packet for the hop at %0d holds %0d samples, expected %0d", fed_stamps[entry], samples,
                      expected_samples));
@@ -1088,6 +1134,7 @@ module yapok_fht_tb;
     logic [31:0] data;
     logic [47:0] epoch_before;
     logic [47:0] epoch_after;
+    logic [47:0] other_epochs [CHANNELS];
     int edge_before;
     string verdict;
     int outcome;
@@ -1107,8 +1154,9 @@ module yapok_fht_tb;
     if (int'(data[3:0]) != CHANNELS)
       fail($sformatf("CONFIG gives %0d channels, the bench is built for %0d", data[3:0], CHANNELS));
     list_size = int'(data[15:8]);
-    expect_register(CHANNEL_BASE + OFFSET_LIST_STATUS, 32'h0000_FFFF, {16'd0, 8'(list_size), 8'd0},
-                    "after the first reset");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      expect_register(CHANNEL_BASE + 16'(channel * 'h40) + OFFSET_LIST_STATUS, 32'h0000_FFFF,
+                      {16'd0, 8'(list_size), 8'd0}, "after the first reset");
 
     // Length of an undisturbed access
     access(1'b0, ADDR_ID, 32'd0, data, outcome);
@@ -1119,9 +1167,9 @@ module yapok_fht_tb;
     // That reset had the minimum length, so whatever the parser held at power-up must have been
     // cleared by the reset itself and no stale row may reach the hop table after it.
     @(posedge reg_clk);
-    write_register(ADDR_CONTROL, 32'd1);
+    write_register(ADDR_CONTROL, ALL_ENABLED);
     @(posedge core_clk);
-    feed_channel(1);
+    feed_channels(1);
     edge_before = edge_number;
     wait (strobes_seen >= 1 || edge_number > edge_before + 4000);
     if (strobes_seen < 1)
@@ -1142,7 +1190,7 @@ module yapok_fht_tb;
       fail("no data packet is waiting before the core reset");
     @(posedge core_clk);
     traffic_beats = ctx_beats_accepted;
-    queue_context_packet(8, 2 * (longint'(edge_number) - longint'(pair0_edge)) + 100000, 400, 1'b0);
+    queue_context_packet(0, 8, 2 * (longint'(edge_number) - longint'(pair0_edge)) + 100000, 400, 1'b0);
     wait (ctx_beats_accepted >= traffic_beats + 3);
     core_reset_request = 4;
     wait (core_held);
@@ -1158,11 +1206,14 @@ module yapok_fht_tb;
     @(posedge reg_clk);
     expect_register(ADDR_CTX_DROP_COUNT, 32'hFFFF_FFFF, 32'd1,
                     "context packet cut by a core reset, rest sent after it");
-    expect_register(CHANNEL_BASE + OFFSET_LIST_STATUS, 32'h0000_FFFF, {16'd0, 8'(list_size), 8'd0},
-                    "hop list after a core reset in mid-packet");
-    read_register(CHANNEL_BASE + OFFSET_EPOCH_LO, data);
-    if (data > 32'(2 * (edge_number - pair0_edge) + 16))
-      fail($sformatf("EPOCH_LO is %0d %0d cycles after a core reset", data, edge_number - pair0_edge));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      expect_register(CHANNEL_BASE + 16'(channel * 'h40) + OFFSET_LIST_STATUS, 32'h0000_FFFF,
+                      {16'd0, 8'(list_size), 8'd0}, "hop list after a core reset in mid-packet");
+      read_register(CHANNEL_BASE + 16'(channel * 'h40) + OFFSET_EPOCH_LO, data);
+      if (data > 32'(2 * (edge_number - pair0_edge) + 16))
+        fail($sformatf("channel %0d EPOCH_LO is %0d %0d cycles after a core reset", channel, data,
+                       edge_number - pair0_edge));
+    end
     phase_count++;
 
     // Register port reset alone in mid-traffic, then an access in the first cycle after it
@@ -1173,25 +1224,33 @@ module yapok_fht_tb;
     read_register(ADDR_CTX_ACCEPT_COUNT, data);
     accepted_before = int'(data);
     read_epoch(CHANNEL_BASE, epoch_before);
+    for (int channel = 1; channel < CHANNELS; channel++)
+      read_epoch(CHANNEL_BASE + 16'(channel * 'h40), other_epochs[channel]);
     @(posedge core_clk);
-    feed_channel(8);
+    feed_channels(8);
     packets_before = packets_received;
     @(posedge reg_clk);
     register_reset(4);
     @(posedge reg_clk);
     expect_register(ADDR_FE_LATENCY, 32'hFFFF_FFFF, FE_LATENCY_SCRATCH, "first access after a register port reset");
-    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'd1, "after a register port reset");
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, ALL_ENABLED, "after a register port reset");
     read_epoch(CHANNEL_BASE, epoch_after);
     if (epoch_after <= epoch_before)
       fail($sformatf("channel 0 epoch went from %0d to %0d over a register port reset", epoch_before,
                      epoch_after));
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      read_epoch(CHANNEL_BASE + 16'(channel * 'h40), epoch_after);
+      if (epoch_after <= other_epochs[channel])
+        fail($sformatf("channel %0d epoch went from %0d to %0d over a register port reset", channel,
+                       other_epochs[channel], epoch_after));
+    end
     wait_context_sent();
     wait_core_edges(40);
     @(posedge reg_clk);
     read_register(ADDR_CTX_ACCEPT_COUNT, data);
-    if (int'(data) != accepted_before + 1)
-      fail($sformatf("CTX_ACCEPT_COUNT went from %0d to %0d over a register port reset and one packet",
-                     accepted_before, data));
+    if (int'(data) != accepted_before + CHANNELS)
+      fail($sformatf("CTX_ACCEPT_COUNT went from %0d to %0d over a register port reset and %0d packets",
+                     accepted_before, data, CHANNELS));
     wait (packets_received >= packets_before + 2 || edge_number > pair0_edge + 30000);
     if (packets_received < packets_before + 2)
       fail("data packets stopped after a register port reset");
