@@ -701,12 +701,13 @@ Size
 
 The first synthesis of the derivative (run *dual-synth-1*) gave 51,560 cells,
 7,719 of them flops, and 787,644 um² of standard cells beside 483,668 um² of
-macros. The released block synthesizes to 28,205 cells and 445,484 um². The
-second channel adds 23,355 cells, most of them in the channel itself (the
-decimator's 1,097 flops and the detector's 795), and the scheduler, the
-parser, the framer and the register file grow by their per-channel state.
-The unit counts of the synthesized and the placed netlist are in the run
-records.
+macros. With the two shared-gain rules that its review added, it gives 51,640
+cells, 7,763 flops and 791,978 um². The released block synthesizes to 28,205
+cells and 445,484 um². The second channel adds about 23,400 cells, most of them
+in the channel itself (the decimator's 1,097 flops and the detector's 795), and
+the scheduler, the parser, the framer and the register file grow by their
+per-channel state. The unit counts of the synthesized and the placed netlist
+are in the run record *dual-synth-1*.
 
 Ports
 ~~~~~
@@ -721,12 +722,16 @@ Outline and floorplan
 
 The outline follows the released block's rule: (routed standard-cell area +
 macro area) / 0.53, at a width of 1.6 times the height, with the same ring
-margins. The first pass takes the released block's ratio of routed to
-synthesized standard-cell area, 1.249, so it plans 983,767 um² of routed
-cells and a core of 2,768,746 um². That is 4,386 sites by 348 rows, a core of
-2,105.28 x 1,315.44 um and a die of 2,145.60 x 1,353.24 um. The outline is
-sized again once from the first routed layout of the derivative and then
-frozen, and the utilization must then land within half a point of 53%.
+margins. The first pass took the released block's ratio of routed to
+synthesized standard-cell area, 1.249, and planned 983,767 um² of routed
+cells and a core of 4,386 sites by 348 rows (2,105.28 x 1,315.44 um). On it
+the derivative with its final RTL (run *dual-route-2*) routed 988,084 um² of
+standard cells, 1.248 times its synthesized area, so the core needs
+(988,084 + 483,668) / 0.53 = 2,776,891 um². The outline was sized once from
+that and frozen at 4,398 sites by 348 rows: a core of 2,111.04 x 1,315.44 um
+(1.60:1, 2,776,946 um²) and a die of 2,151.36 x 1,353.24 um (2,911,306 um²).
+The utilization must land within half a point of 53%, which is 974,229 to
+1,001,998 um² of standard cells.
 
 Data flows from west to east as in the released block, with one channel band
 on each half of the core. The west third holds the input stage, the
@@ -743,16 +748,16 @@ channel 1 banks 0, 1   2 x 416.6   north edge, flush,      R0, pins face south
 channel 0 banks 0, 1   2 x 416.6   south edge, flush,      MX, pins face north
                        x 118.8     abutted, x 450 to 1,283
 FIFO high half         702.8 x     north edge, east end,   R0, pins face south
-                       137.0       x 1,402 to 2,105
+                       137.0       x 1,408 to 2,111
 FIFO low half          702.8 x     south edge, east end,   MX, pins face north
-                       137.0       x 1,402 to 2,105
+                       137.0       x 1,408 to 2,111
 hop table              784.5 x     east edge, 40 um off,   R0, pins face south
-                       118.8       x 1,280 to 2,065
+                       118.8       x 1,286 to 2,071
 =====================  ==========  ======================  ==========================
 
 The banks of a pair abut, since both are written by the same pre-trigger
 control and read by the framer through the same multiplexer, and each pair
-stands 119 um from its FIFO half. The hop table keeps the released block's
+stands 125 um from its FIFO half. The hop table keeps the released block's
 place and rule: 40 um off the east edge, between the FIFO halves, with the
 free east edge split in proportion to the stream pins above and below it (35
 and 99), which puts its south edge about 818 um above the core's south edge.

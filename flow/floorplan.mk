@@ -6,10 +6,10 @@
 # the ends, the nearest to 20 um that keep the core origin on the site, row
 # and track grids.
 ifeq ($(LEVEL),yapok_fht_dual)
-# First estimate from the two-channel synthesis: 4,386 sites by 348 rows
-# (2,105.28 x 1,315.44 um)
-export DIE_AREA = 0 0 2145.60 1353.24
-export CORE_AREA = 20.16 18.90 2125.44 1334.34
+# Sized once from the routed area of its first layouts and frozen: 4,398
+# sites by 348 rows (2,111.04 x 1,315.44 um)
+export DIE_AREA = 0 0 2151.36 1353.24
+export CORE_AREA = 20.16 18.90 2131.20 1334.34
 else
 # Frozen at RTL freeze: 3,510 sites by 279 rows (1,684.80 x 1,054.62 um)
 export DIE_AREA = 0 0 1725.12 1092.42

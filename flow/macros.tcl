@@ -130,7 +130,10 @@ place_edge [dict get $fifo low] $south_banks south
 # placement. Metal1 to Metal4 are closed over the table, so the table stands
 # 40 um off the east edge, and that channel holds about 100 tracks on Metal2
 # and Metal4 at the global router's reserves. Route-6 had the table flush and
-# overflowed at both of its ends.
+# overflowed at both of its ends. With two channels the parser spreads to
+# both sides of the table and about twice as many nets pass its east end:
+# dual-route-3 left 1,042 tracks of overflow in a 40 um channel, so the
+# channel is 80 um wide there.
 set upper_pins 0
 set lower_pins 0
 foreach bterm [$::block getBTerms] {
@@ -151,7 +154,7 @@ set fifo_high_south [expr {double([[[dict get $fifo high] getBBox] yMin]) / $::d
 lassign [size_of $hop_table] table_width table_height
 set free_edge [expr {$fifo_high_south - $fifo_low_north - $table_height}]
 set table_south [expr {$fifo_low_north + $free_edge * $lower_pins / ($upper_pins + $lower_pins)}]
-set channel_width 40.0
+set channel_width [expr {$channels == 1 ? 40.0 : 80.0}]
 place_at $hop_table [expr {$::core_east - $channel_width - $table_width}] $table_south R0
 
 # Keep-outs

@@ -115,9 +115,11 @@ dict for {inst plan} $expected {
   if {[string match *u_fifo_* $name] && $core_east - $x2 >= $site_width} {
     fail [format "macro %s stands %.2f um off the east core edge" $name [expr {$core_east - $x2}]]
   }
-  # The hop table leaves a 40 um routing channel to the east edge.
-  if {$edge eq "east" && abs($core_east - $x2 - 40.0) >= $site_width} {
-    fail [format "hop table %s stands %.2f um off the east core edge, not 40 um" $name [expr {$core_east - $x2}]]
+  # The hop table leaves a routing channel to the east edge, 40 um wide with
+  # one channel and 80 um with two.
+  set table_channel [expr {$channels == 1 ? 40.0 : 80.0}]
+  if {$edge eq "east" && abs($core_east - $x2 - $table_channel) >= $site_width} {
+    fail [format "hop table %s stands %.2f um off the east core edge, not %.0f um" $name [expr {$core_east - $x2}] $table_channel]
   }
   if {[string match *u_bank_* $name] && ($x1 - $core_west < 400.0)} {
     fail [format "pre-trigger bank %s starts %.1f um from the west core edge, inside the free 450 um" $name [expr {$x1 - $core_west}]]

@@ -14,8 +14,8 @@ import collections
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s+(\w+)\s+(\\\S+|\w+)\s*\(\s*$")
-PIN = re.compile(r"\.(\w+)\((.*)\)\s*,?\s*$")
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 NET = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?")
 OUTPUTS = re.compile(r"^(X|Y|Q|Q_N|GCLK|L_HI|L_LO|[AB]_DOUT)$")
 NOT_DATA = {"CLK", "SCD", "SCE", "A_CLK", "B_CLK"}
@@ -38,25 +38,20 @@ def unit_of(name):
 
 
 def read_netlist(path):
-    cells = {}
-    instance = None
     with open(path) as netlist:
-        for line in netlist:
-            match = INSTANCE.match(line)
-            if match and match.group(1) not in ("module", "input", "output", "wire"):
-                instance = match.group(2).strip()
-                cells[instance] = {"master": match.group(1), "in": [], "out": []}
-                continue
-            if instance is None:
-                continue
-            match = PIN.search(line)
-            if match:
-                pin, expression = match.groups()
-                nets = [net for net in NET.findall(expression) if not re.match(r"^\d", net)]
-                side = "out" if OUTPUTS.match(pin) else "in"
-                cells[instance][side].extend((pin, net) for net in nets)
-            if line.strip().startswith(");"):
-                instance = None
+        text = netlist.read()
+    cells = {}
+    for statement in text.split(";"):
+        match = STATEMENT.match(statement)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+            continue
+        master, instance, body = match.groups()
+        cell = {"master": master, "in": [], "out": []}
+        for pin, expression in PIN.findall(body):
+            nets = [net for net in NET.findall(expression) if not re.match(r"^\d", net)]
+            side = "out" if OUTPUTS.match(pin) else "in"
+            cell[side].extend((pin, net) for net in nets)
+        cells[instance.strip()] = cell
     return cells
 
 
