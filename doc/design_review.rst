@@ -10,10 +10,12 @@ way (R3-1 to R3-7). The floorplan revised when the outline was frozen had one
 more such review (R4-1 to R4-5), on its text and on the placed database of
 its first layout. The plan of the 145.6 MHz timing ECO (*Timing ECO for the second
 stepping*) had one review of its own (E-1 to E-9), on the plan and the scripts
-that carry it out. Each fix below is in the
+that carry it out. The two-carrier derivative's section of the plan was
+reviewed once in the same way (D-1 to D-3), and its testbench's author found
+one more case while writing the two-channel runs (D-4). Each fix below is in the
 specification. The last column names the testbench run (``+test=NAME``) or the
 layout run that shows the fix holds, with its result at commit 07a8c9b of the
-RTL.
+RTL, and for D-1 to D-4 at commit 7621a7f.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +325,51 @@ RTL.
      - minor
      - A round is met only with every endpoint above the margins.
      - round records (eco-1)
+   * - D-1
+     - Two channels: a hop of the other channel moves ``fe_gain_step`` so that
+       the change falls inside one of this channel's reference blocks. The
+       block is scaled by the attenuation of its first sample only, so with a
+       drop of two steps on one sample of four it reads 10.6 times too high,
+       every other pre-edge block counts as low, and the trim comes out +32
+       samples where about 4 is due.
+     - moderate
+     - With two or more channels each block is marked when its samples did not
+       all have the same attenuation, and an edge with a marked block among
+       its 32 gives no estimate (plan, section Gain step). Switched off by the
+       channel count, so the released block is unchanged.
+     - ``gain_step`` at two channels, passes; it fails with the rule taken out
+   * - D-2
+     - Two channels: a channel that last tracked a strong carrier (request 5)
+       is re-enabled for a weak one. At its first hop the step becomes 5 and
+       stays so until its first estimate, a whole dwell or, if its power stays
+       under ``MIN_POWER``, for as long as it is active, attenuating the
+       other channel's carrier by 30 dB.
+     - moderate
+     - With two or more channels a request counts only from the channel's
+       first estimate since it became active (plan, section Gain step).
+     - Not yet shown: every two-channel run also passes with the rule taken
+       out. A run that re-enables a channel with a stale larger request is
+       needed.
+   * - D-3
+     - Two channels: the detector's record of pending gain changes sits
+       behind the channel gate, so a change made by the other channel while
+       the gate is closed is missed, and the first blocks after re-enabling
+       are normalized 4\ :sup:`3` too high.
+     - minor
+     - The gain tracker runs on the ungated clock, as the RTL already had it.
+       The plan now says so.
+     - ``channel_enable`` at two channels (channel 0 disabled and re-enabled
+       while channel 1 hops), passes
+   * - D-4
+     - Two channels: a detector sums 4 samples a block, which rejects the
+       other carrier only about a quarter of the sample rate away. When the
+       two transmitters hop at different samples, a detector sees the other
+       carrier enter or leave its band and can take that power step for its
+       own hop edge.
+     - moderate
+     - None in the derivative: the detector would have to work on the
+       decimated output, a change to the shared RTL. The testbench checks
+       exact estimates only in windows where the other carrier is silent,
+       and the README lists the case as open.
+     - not covered; listed as open
+

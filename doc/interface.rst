@@ -175,7 +175,30 @@ Order of requests on one resource
   that is, for a write that lands within a few cycles of a hop, is free.
 * A counter that counts in the same cycle as a write clears it: the write wins
   and the count is lost.
-* ``EPOCH_TRIM`` and a detector trim in the same cycle both apply.
+* ``EPOCH_TRIM`` and a detector trim in the same cycle both apply. Each
+  channel has its own counter, so a trim of one channel and any event of the
+  other never interact.
+
+With two channels these hold as well:
+
+* Both channels hopping in the same cycle: each strobe comes 2 cycles after
+  its own epoch match, as for one channel, and ``fe_gain_step`` changes once,
+  to the largest counted request of the channels that are active after both
+  hops. The table reads of the two channels' next entries are queued inside
+  the scheduler and are not seen at the ports.
+* A request that changes in the same cycle as the other channel's hop is
+  already taken at that hop (plan, section Gain step).
+* A ``CONTROL`` write that changes both enable bits takes effect on each
+  channel at that channel's own next hop.
+* Captures of the two channels: when both channels hop on the same pair and
+  lane, their banks fill in the same cycle and the round robin decides the
+  order. Otherwise the capture whose bank fills first is offered first, but
+  the cycle in which a bank fills is not fixed at the ports, so for captures
+  that complete within about 200 cycles of each other the order between
+  them is free. Packets never interleave either way.
+* ``PKT_STREAM_ID`` may be equal for both channels. The packets then differ
+  only in their timestamps and order. Two channels with the same
+  ``CTX_STREAM_ID`` give every matching context packet to channel 0.
 
 Registers
 ---------
@@ -198,7 +221,7 @@ Address    Name                    Access  Reset        Content
 0x001C     ``GAIN_STEP``           RO      0            bits 2:0: value on ``fe_gain_step``
 0x0020     ``CTX_ACCEPT_COUNT``    RO/W    0            accepted context packets
 0x0024     ``CTX_DROP_COUNT``      RO/W    0            dropped context packets
-0x0028     ``DEBUG_ADDR``          RW      0            bits 7:0: hop table row; a write starts a read
+0x0028     ``DEBUG_ADDR``          RW      0            bits 7:0: hop table row; a write starts a read (rows 2\ *e* and 2\ *e* + 1 hold entry *e*, and channel *ch* owns entries *ch* · ``LIST_SIZE`` on)
 0x002C     ``DEBUG_DATA_HI``       RO      0            bits 63:32 of the row read
 0x0030     ``DEBUG_DATA_LO``       RO      0            bits 31:0 of the row read
 =========  ======================  ======  ===========  ====================================================

@@ -162,3 +162,124 @@ ran the same sby file from that folder. The first assertion (``next_loaded``
 only while both rows are held) fails at step 14, in the cycle after the time
 row is captured. The sign-off mutant check runs only the bench, so its report
 still lists the mutant as a survivor.
+
+Two-carrier derivative
+----------------------
+
+The derivative ``yapok_fht_dual`` is the same RTL at ``CHANNELS`` = 2, with
+``LIST_SIZE`` 64. It uses the same testbench, built with the define
+``YAPOK_FHT_DUAL`` (the ``defines`` of its design file's bench section). With
+the define the bench instantiates ``yapok_fht_dual``, expects two strobe
+bits, and reads its cases from ``tests/cases/dual/NAME/``. Without it the
+bench is the one described above, run for run and check for check.
+
+The generator writes both sets of cases. The model takes the channel count
+from the run, so the one-channel cases come out as before, and the
+two-channel runs drive both lists, both transmitters and both register
+blocks. At two channels the model also applies the two shared-gain rules of
+the plan (section Gain step): a request counts only after the channel's first
+estimate since it became active, and an edge with a block of two attenuations
+in its 32 blocks gives no estimate. In each two-channel case the second channel's carrier sits in the
+other band whenever the channels hop together. A detector sums 4 samples per
+block, so it rejects the other carrier only near a quarter of the sample rate
+away. Where the two transmitters hop at different samples, each detector
+sees the other carrier move into the band that its own carrier leaves. We
+therefore give each channel a window of its own where an offset estimate must
+come out exactly (``detector_offsets``, ``epoch_edges``), with the other
+carrier silent there.
+
+Packet order
+~~~~~~~~~~~~
+
+In a two-channel case the packet word records (kind 0x20) also carry the
+framer's order. Argument bits 23:8 give the packet's rank, which counts the
+packets in the order in which the framer takes them. Bit 5 is set when that
+place and the one before it do not depend on the model's nominal cycles, and
+the bench then fails the packet if the packet of the rank before it has not
+arrived yet. A place counts as settled when the other channel's next capture
+is offered at least 200 edges after the framer takes this one, when both
+captures wait at least 200 edges before the framer is free and the pick
+before is settled, or when both come from hops on the same pair and lane (so
+their banks fill in the same cycle) and the framer has been idle for 200
+edges. One-channel cases carry zeros there.
+
+Runs
+~~~~
+
+=====================  ======  ==================================================================
+Run                    Edges   What it checks at two channels
+=====================  ======  ==================================================================
+``workload``           23,001  both channels hop together every 4,096 samples, with the same
+                               offsets of ±4 samples, their lists sent in alternating packets;
+                               20 captures of 256 samples. Every capture pair fills in the same
+                               cycle, and channel 0 goes first each time, after reset and after
+                               channel 1's packet
+``hop_lanes``          5,601   channel 1 joins one hop after channel 0 and then hops in the same
+                               cycle, one cycle before or after, or on the other lane of the same
+                               pair. The first capture pair of the same cycle comes after a
+                               packet of channel 0 alone, so channel 1 must go first
+``epoch_edges``        8,001   trims of −5,000 and −5,001, so channel 1 hops a sample after
+                               channel 0 across 2\ :sup:`48`, odd ``EPOCH_TRIM`` writes to both,
+                               the detector trim that makes a hop late on channel 0, late entries
+                               on both, epochs of both channels by register reads
+``channel_enable``     15,261  channel 0 is disabled, re-enabled, disabled with a capture
+                               waiting behind a low ``pkt_ready`` and started late, while
+                               channel 1 keeps hopping, sending and overrunning; counter aliases
+                               in the global block and in the unused third block, and every
+                               counter of both channels cleared
+``context_errors``     9,101   the eleven bad packets spread over both Stream IDs, a Stream ID
+                               of a third channel, *N* one above channel 1's free slots, a core
+                               reset in a packet for channel 1, and good packets of both
+                               channels before and after it
+``short_dwells``       11,701  short dwells of both channels in the same cycles, before and after
+                               a core reset; after the reset channel 0 goes first, and both
+                               channels overrun behind the full captures. Channel 0 has a dwell
+                               of 15 samples that ends one pair before its next entry is
+                               eligible (``STARVED_COUNT``), channel 1 one of 12 samples whose
+                               next entry waits for the 8 pairs after the hop
+``gain_step``          14,301  the two tones rise and fall in turn, so ``fe_gain_step`` follows
+                               the larger request (1, 2, 1, ...). Channel 1 is disabled while it
+                               asks for 2, and at that hop the step falls to channel 0's 1. With
+                               ``FE_LATENCY`` = 42 every hop that changes the step puts a block of
+                               two attenuations into both detectors' windows, and those edges
+                               give no estimate
+``overrun``            12,201  packets for the two Stream IDs alternate until both lists hold
+                               64 entries, ``pkt_ready`` is low for 7,000 edges, and both
+                               channels overrun in a burst of 56 dwells of 24 samples; 65 hops
+                               take each list once round
+``detector_offsets``   14,601  channel 0's transmitter hops 12 and 32 samples early and late in
+                               the first seven dwells, channel 1's in the last seven; the other
+                               carrier is silent in each window. ``LAST_TRIM`` of both, and
+                               trimming turned off on each in turn
+``registers``          10,449  both channel blocks, the unused third block at 0x0180, ``CONFIG``
+                               of 0x0000_4002, ``CONTROL`` bits 1:0, a context Stream ID shared
+                               by both channels (channel 0 takes the packets), then channel 1's
+                               own, and hop table rows of both lists (rows 128 and up are
+                               channel 1's)
+``resets``             bench   the reset sequence with traffic on both channels: both lists fed
+                               with the same hop times, a core reset of 4 cycles alone while a
+                               packet waits and a context packet is cut, and a register port
+                               reset of 4 cycles alone with both channels hopping, with the
+                               epochs and lists of both channels read after each
+=====================  ======  ==================================================================
+
+Results
+~~~~~~~
+
+Every run passed at two channels and at one (sign-off bench check, runs of
+20 s together for each revision). The figures come from the ``workload`` run.
+
+==========================  ===========  =============================================
+Figure                      Value        Run
+==========================  ===========  =============================================
+``hop_latency_cycles``      2            ``workload``, worst of 22 strobes, both
+                                         channels hopping in the same cycle
+``cycles_per_sample``       8.000        ``workload``, both Stream IDs (0x200, 0x201)
+==========================  ===========  =============================================
+
+Not covered at two channels: a detector trim that makes a hop of channel 1
+late (the jump in ``epoch_edges`` is on channel 0 only), a gain change that
+lands in the post-edge blocks of a channel that hops at another time, and
+framer order between captures whose banks fill a few cycles apart. The
+bench does not check the order there, because the model places those
+captures only to a nominal cycle.
