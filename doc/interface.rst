@@ -63,7 +63,11 @@ and ``last`` must stay stable while valid is high and ready is low. While the
 core is in reset ``ctx_ready`` and ``pkt_valid`` are low. ``ctx_ready`` is high
 whenever the parser can take a beat. It falls only when the table rows waiting
 to be written, with one beat that may already be on its way, could fill the
-parser's buffer of four rows.
+parser's buffer of four rows. The scheduler's table reads, which hold up the
+parser's writes, come only around hops and publications, so with a beat
+waiting ``ctx_ready`` is low only from 2 cycles before a hop strobe of any
+channel to 24 cycles after it, within 24 cycles after the edge that accepts a
+packet's ``ctx_last``, and within 24 cycles after the core reset ends.
 
 Context packets
 ~~~~~~~~~~~~~~~

@@ -18,6 +18,9 @@ module yapok_fht_tb;
   localparam int ACK_TIMEOUT_CYCLES = 400;
   localparam int CASE_RESET_EDGES = 8;
   localparam int MIN_RESET_EDGES = 4;
+  // A hop or a publication makes the scheduler read the next entry before that entry can be eligible,
+  // 16 pairs after a publication at the latest, and the parser then writes out its four rows.
+  localparam int TABLE_BUSY_EDGES = 24;
 
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -138,6 +141,7 @@ module yapok_fht_tb;
   // Run state
   string test_name = "";
   bit resets_run = 1'b0;
+  bit held_read_run = 1'b0;
   bit workload_run = 1'b0;
   bit run_over = 1'b0;
   int failures = 0;
@@ -159,6 +163,7 @@ module yapok_fht_tb;
   int worst_latency = -1;
   int strobes_seen = 0;
   int ctx_beats_accepted = 0;
+  int ctx_last_edge = -1;
   int packets_received = 0;
   int ready_mode = 0;
   bit samples_exhausted = 1'b0;
@@ -185,6 +190,7 @@ module yapok_fht_tb;
   bit reg_checks_on = 1'b0;
   bit reg_low_previous = 1'b0;
   int acks_seen = 0;
+  logic [31:0] rdata_at_ack = '0;
   bit master_busy = 1'b0;
   bit access_abort = 1'b0;
   int access_cycles = 0;
@@ -403,12 +409,17 @@ module yapok_fht_tb;
         fail($sformatf("fe_gain_step is %0d after edge %0d, expected %0d", gain_sample, edge_number - 1,
                        gain_expected));
       check_packet_stream(in_reset, pkt_valid_sample, pkt_ready_sample, pkt_data_sample, pkt_last_sample);
+      if (!in_reset && ctx_valid_sample === 1'b1 && ctx_ready_sample !== 1'b1 && !table_busy())
+        fail($sformatf("ctx_ready is %b after edge %0d with a beat waiting, but no hop or publication came in the %0d edges before",
+                       ctx_ready_sample, edge_number - 1, TABLE_BUSY_EDGES));
       if (scan_out !== 8'h00)
         fail($sformatf("scan_out is %02h with scan_en low", scan_out));
     end
 
     // Transfers at this edge
     if (ctx_valid_sample === 1'b1 && ctx_ready_sample === 1'b1 && ctx_queue_data.size() > 0) begin
+      if (ctx_queue_last[0])
+        ctx_last_edge = edge_number;
       void'(ctx_queue_data.pop_front());
       void'(ctx_queue_last.pop_front());
       void'(ctx_queue_edge.pop_front());
@@ -486,6 +497,19 @@ module yapok_fht_tb;
       core_reset_asserted();
     end
   end
+
+  // Scheduler reads of the hop table can hold the parser only after a hop decision, a publication or a
+  // core reset. A decision comes 2 edges before its strobe.
+  function automatic bit table_busy();
+    if (ctx_last_edge >= 0 && edge_number - ctx_last_edge <= TABLE_BUSY_EDGES)
+      return 1'b1;
+    if (core_release_edge >= 0 && edge_number - core_release_edge <= TABLE_BUSY_EDGES)
+      return 1'b1;
+    foreach (strobe_expect[listed])
+      if (listed >= edge_number - TABLE_BUSY_EDGES && listed <= edge_number + 2)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic void check_reset_outputs(input bit in_reset, input logic ready, input logic valid,
                                               input logic [CHANNELS-1:0] strobe, input logic [2:0] gain);
@@ -800,8 +824,10 @@ module yapok_fht_tb;
   always @(posedge reg_clk) begin
     logic ack_sample;
     logic req_sample;
+    logic [31:0] rdata_sample;
     ack_sample = reg_ack;
     req_sample = reg_req;
+    rdata_sample = reg_rdata;
     if (reg_rst_n === 1'b0)
       reg_low_edges++;
     if (reg_low_edges >= 2)
@@ -809,8 +835,13 @@ module yapok_fht_tb;
     if (reg_checks_on && !run_over && reg_rst_n === 1'b0 && reg_low_previous && ack_sample !== 1'b0)
       fail($sformatf("reg_ack is %b at %0.1f ns while the register port is in reset", ack_sample, $realtime / 1ns));
     if (reg_checks_on && !run_over && reg_rst_n === 1'b1) begin
+      if (ack_sample === 1'b1 && reg_ack_previous === 1'b1 && req_sample === 1'b1 &&
+          rdata_sample !== rdata_at_ack)
+        fail($sformatf("reg_rdata changed from %08h to %08h at %0.1f ns while reg_ack and reg_req are high",
+                       rdata_at_ack, rdata_sample, $realtime / 1ns));
       if (ack_sample === 1'b1 && reg_ack_previous !== 1'b1) begin
         acks_seen++;
+        rdata_at_ack = rdata_sample;
         // The acknowledge changed at the previous edge, so judge it by the core reset of that edge
         if (core_held_previous)
           fail($sformatf("reg_ack rose at %0.1f ns while the core is in reset (core_rst_n is %b)", $realtime / 1ns,
@@ -1354,6 +1385,11 @@ module yapok_fht_tb;
     end
     phase_count++;
 
+    if (held_read_run) begin
+      held_read_core_reset();
+      phase_count++;
+    end
+
     // Final access
     @(posedge reg_clk);
     expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "end of the reset sequence");
@@ -1362,6 +1398,53 @@ module yapok_fht_tb;
     $display("resets: %0d phases, %0d core resets, %0d hop strobes, %0d packets, %0d context beats, %0d acknowledges",
              phase_count, core_resets_applied, strobes_seen, packets_received, ctx_beats_accepted, acks_seen);
     finish_bench();
+  endtask
+
+  // A read of ID whose master keeps reg_req high through a core reset of minimum length. reg_ack and
+  // reg_rdata must hold until reg_req drops, and the monitor checks reg_rdata at every edge.
+  task automatic held_read_core_reset();
+    int waited;
+    @(posedge reg_clk);
+    master_busy = 1'b1;
+    settle();
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= ACK_TIMEOUT_CYCLES);
+    if (reg_ack !== 1'b1)
+      fail("no reg_ack for the held read of ID");
+    else if (reg_rdata !== ID_VALUE)
+      fail($sformatf("held read of ID gave %08h", reg_rdata));
+
+    repeat (3) @(posedge reg_clk);
+    @(posedge core_clk);
+    core_reset_request = MIN_RESET_EDGES;
+    wait (core_held);
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    repeat (8) @(posedge reg_clk);
+    if (reg_ack !== 1'b1)
+      fail("reg_ack fell during a core reset while reg_req was held");
+    if (reg_rdata !== ID_VALUE)
+      fail($sformatf("reg_rdata is %08h after a core reset while reg_req was held, expected %08h", reg_rdata,
+                     ID_VALUE));
+    $display("resets: read of ID held through a core reset: reg_ack %b, reg_rdata %08h", reg_ack, reg_rdata);
+
+    settle();
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited <= ACK_TIMEOUT_CYCLES);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stays high after the held read");
+    master_busy = 1'b0;
+    wait_core_running();
   endtask
 
   // Register access cut by a register port reset, asserted the given time after a reg_clk edge of the access
@@ -1424,6 +1507,7 @@ module yapok_fht_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     resets_run = test_name == "resets";
+    held_read_run = resets_run && $test$plusargs("held_read");
     workload_run = test_name == "workload";
     if (resets_run)
       core_reset_left = MIN_RESET_EDGES;

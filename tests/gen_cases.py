@@ -772,6 +772,28 @@ def dual_gain_step():
     return run
 
 
+def dual_gain_jump():
+    """Channel 0's tone jumps by 24 dB and back, so the attenuation steps between 0 and 4 on block boundaries."""
+    rng = np.random.default_rng(727)
+    run = Run('gain_jump', 9_600, channels=DUAL)
+    plan = Plan(rng, 100)
+    run.write(20, regmap.CONTROL, 0x1)
+
+    # A tone of 1,500 then needs an attenuation of 4 and one of 100 needs 0.
+    # With FE_LATENCY at its reset value every change lands on the first
+    # sample of post-edge block 4, so no block holds two attenuations and
+    # every edge gives an estimate.
+    run.write(80, regmap.GAIN_HIGH, 0x0010_0000)
+    amplitudes = [100, 100, 1500, 100, 100, 1500, 1500, 100, 100]
+    publish(run, 200, plan.run_of(1200, [2048] * len(amplitudes), amplitudes=amplitudes))
+    edge = 0
+    for index in range(1, len(amplitudes)):
+        edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
+        edge = reads(run, edge, [regmap.GAIN_STEP, register(regmap.GAIN_REQUEST), register(regmap.LAST_TRIM)])
+    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=43))
+    return run
+
+
 def dual_overrun():
     """Alternating context packets fill both lists, and pkt_ready held low overruns both channels."""
     rng = np.random.default_rng(818)
@@ -972,6 +994,15 @@ def check_dual_gain_step(block):
         'channel 1 never asks for more than channel 0'
 
 
+def check_dual_gain_jump(block):
+    steps = [hop for hop in block.all_hops if hop.gain is not None]
+    gains = [hop.gain for hop in steps]
+    yield gains == [4, 0, 4, 0], f'gain steps {gains}'
+    yield all(hop.lane == 0 for hop in steps), 'a gain step at a hop on lane 1'
+    estimates = [hop.estimate for hop in captures(block)]
+    yield all(isinstance(estimate, tuple) for estimate in estimates), f'estimates {estimates}'
+
+
 def check_dual_overrun(block):
     for channel in range(DUAL):
         outcomes = [hop.capture for hop in per_channel(block, channel)]
@@ -998,12 +1029,13 @@ DUAL_CHECKS = {
     'context_errors': check_dual_context_errors,
     'short_dwells': check_dual_short_dwells,
     'gain_step': check_dual_gain_step,
+    'gain_jump': check_dual_gain_jump,
     'overrun': check_dual_overrun,
     'detector_offsets': check_dual_detector_offsets,
 }
 
 DUAL_CASES = [dual_workload, dual_hop_lanes, dual_epoch_edges, dual_channel_enable, dual_context_errors,
-              dual_short_dwells, dual_gain_step, dual_overrun, dual_detector_offsets, dual_registers]
+              dual_short_dwells, dual_gain_step, dual_gain_jump, dual_overrun, dual_detector_offsets, dual_registers]
 
 
 def main():
