@@ -361,11 +361,13 @@ RTL, and for D-1 to D-4 at commit 7621a7f.
      - ``channel_enable`` at two channels (channel 0 disabled and re-enabled
        while channel 1 hops), passes
    * - D-4
-     - Two channels: a detector sums 4 samples a block, which rejects the
-       other carrier only about a quarter of the sample rate away. When the
-       two transmitters hop at different samples, a detector sees the other
-       carrier enter or leave its band and can take that power step for its
-       own hop edge.
+     - Two channels: a detector sums 4 samples a block on the mixer's
+       output, which rejects the other carrier only where the two lie about a
+       quarter of the sample rate apart. The other carrier's power therefore
+       enters this channel's blocks. When the two transmitters hop at
+       different samples, a detector sees the other carrier enter or leave
+       and can take that power step for its own hop edge, and a strong other
+       carrier hides the low blocks that the estimate counts.
      - moderate
      - None in the derivative: the detector would have to work on the
        decimated output, a change to the shared RTL. The testbench checks

@@ -2,8 +2,12 @@ Yapok-FHT integration notes
 ===========================
 
 Yapok-FHT reaches the chip as one hard block, ``yapok_fht``, in IHP SG13G2.
-It is a flat layout with one channel, five SRAMs and about 32,000 standard
-cells, and it keeps Metal1 to TopMetal1 for itself. The chip connects to its
+It is a flat layout with one channel and five SRAMs, and it keeps Metal1 to
+TopMetal1 for itself. Its routed layout holds 33,178 standard cells, which
+counts every placed cell but fill and the SRAMs (logic, buffers, tie cells and
+23 antenna diodes), the sign-off's placement figure of run signoff-7. A
+two-carrier derivative, ``yapok_fht_dual``, is delivered beside it as a
+block of its own (section Two-carrier derivative). The chip connects to its
 signal pins at the die edge, feeds its supply from TopMetal2 onto the block's
 TopMetal1 straps, and routes over it on TopMetal2 only. What the block does at
 its ports and registers is in the *Yapok-FHT interface*, and the design and
@@ -356,3 +360,36 @@ revision passes every sign-off check at 145.6 MHz but the frozen check,
 which the sign-off command cannot run on a layout that equals its start;
 the project's checksum comparison and SRAM and grid check stand in for it
 (run record *signoff-7*).
+
+Two-carrier derivative
+----------------------
+
+``yapok_fht_dual`` is the same design with two channels and seven SRAMs, for a
+digitizer that must follow two hopped carriers. It is signed off at 140 MHz
+only. Its views have the same kinds and names as the released block's, under
+its own cell name, and are built by ``make handoff-dual`` into
+``build/handoff/yapok_fht_dual``. Everything in the sections above holds for
+it except what follows.
+
+* The die is 2,151.36 x 1,353.24 um, with the same ring margins (20.16 um at
+  the west and east edges, 18.90 um at the north and south edges). The
+  routed layout holds about 60,000 standard cells on the same basis as the
+  released block's count (run record *dual-route-1*).
+* The front end has a second strobe, ``fe_hop_strobe[1]``, so the west edge
+  carries 31 pins. The other interfaces and their edges are unchanged.
+* The hop table stands 80 um off the east edge, about 835 to 954 um from the
+  die's south edge, and the stream pins are split around it as in the
+  released block: ``pkt_data[63:32]`` and the packet handshake above it,
+  ``pkt_data[31:0]`` and then the context stream below it.
+* There are 28 VDD and 28 VSS TopMetal1 straps at the same pitch, and the
+  feed rows of the IR analysis are VDD at 94.5, 396.9, 699.3, 1,001.7 and
+  1,304.1 um and VSS at 245.7, 548.1, 850.5 and 1,152.9 um.
+* Scan chains 0 to 6 hold 1,095 or 1,096 flops each and chain 7 the 92
+  ``reg_clk`` flops.
+* The register map has channel 1's block at 0x0140 and ``CONFIG`` reads 2
+  channels and a list size of 64 (*Yapok-FHT interface*).
+
+Timed at 145.6 MHz as a measurement, the derivative's final layout has no
+failing endpoint in the flow's own reading (run record *dual-route-1*), but
+no 145.6 MHz revision of it is signed off or delivered.
+

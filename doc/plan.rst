@@ -490,6 +490,23 @@ throughput is unchanged. The planned size stays at about 32,000 placed cells,
 which the clock tree, hold buffers and timing repair are expected to reach
 from the 27,400.
 
+Three counts of cells appear in the records, and they differ by what they
+include:
+
+* Synthesized cells: every cell of the synthesized netlist, the SRAMs
+  included (28,205 for the released block, 51,640 for the derivative).
+* The sign-off's size count: the synthesized netlist without its buffers and
+  tie cells (26,872 for the released block in run signoff-7). The sign-off
+  compares it with the limits' 64,000 and prints "the design has 26872 of the
+  64000 cells planned", since it reads that limit as the planned count and
+  allows 1.5 times it.
+* Placed cells: every standard cell of the routed layout but fill, that is
+  logic, clock tree, hold and repair buffers, tie cells and antenna diodes,
+  with the SRAMs left out (33,178 for the released block, the sign-off's
+  placement figure in run signoff-7). The planned 32,000 is of this kind, and
+  so is the derivative's figure. The flow's own area report leaves the
+  antenna diodes out as well (33,155).
+
 Floorplan
 ---------
 
