@@ -347,9 +347,9 @@ RTL, and for D-1 to D-4 at commit 7621a7f.
      - moderate
      - With two or more channels a request counts only from the channel's
        first estimate since it became active (plan, section Gain step).
-     - Not yet shown: every two-channel run also passes with the rule taken
-       out. A run that re-enables a channel with a stale larger request is
-       needed.
+     - ``gain_step`` at two channels (channel 1 re-enabled with a stale
+       request of 2 while channel 0 asks for 1), passes; it fails with the
+       rule taken out (step 2 after edge 10852, 1 expected)
    * - D-3
      - Two channels: the detector's record of pending gain changes sits
        behind the channel gate, so a change made by the other channel while

@@ -237,12 +237,15 @@ Run                    Edges   What it checks at two channels
                                of 15 samples that ends one pair before its next entry is
                                eligible (``STARVED_COUNT``), channel 1 one of 12 samples whose
                                next entry waits for the 8 pairs after the hop
-``gain_step``          14,301  the two tones rise and fall in turn, so ``fe_gain_step`` follows
+``gain_step``          15,301  the two tones rise and fall in turn, so ``fe_gain_step`` follows
                                the larger request (1, 2, 1, ...). Channel 1 is disabled while it
                                asks for 2, and at that hop the step falls to channel 0's 1. With
                                ``FE_LATENCY`` = 42 every hop that changes the step puts a block of
                                two attenuations into both detectors' windows, and those edges
-                               give no estimate
+                               give no estimate. Channel 1 then returns with a weak carrier and
+                               its stale request of 2, which must not count until its first
+                               estimate: the step stays 1, then falls to 0, and rises to
+                               channel 1's new request of 1 only at edge 13,922
 ``overrun``            12,201  packets for the two Stream IDs alternate until both lists hold
                                64 entries, ``pkt_ready`` is low for 7,000 edges, and both
                                channels overrun in a burst of 56 dwells of 24 samples; 65 hops
@@ -256,11 +259,19 @@ Run                    Edges   What it checks at two channels
                                by both channels (channel 0 takes the packets), then channel 1's
                                own, and hop table rows of both lists (rows 128 and up are
                                channel 1's)
+``gain_jump``           case    channel 0 alone, ``GAIN_HIGH`` at 0x0010_0000 and the reset
+                               ``FE_LATENCY`` of 16: the tone steps from 100 to 1,500 and back,
+                               so ``fe_gain_step`` goes 4, 0, 4, 0, and on these lane-0 hops each
+                               change lands on the first sample of a block, so every edge still
+                               gives an estimate; ``GAIN_STEP``, ``GAIN_REQUEST`` and
+                               ``LAST_TRIM`` are read after each hop
 ``resets``             bench   the reset sequence with traffic on both channels: both lists fed
                                with the same hop times, a core reset of 4 cycles alone while a
                                packet waits and a context packet is cut, and a register port
                                reset of 4 cycles alone with both channels hopping, with the
-                               epochs and lists of both channels read after each
+                               epochs and lists of both channels read after each. With
+                               ``+held_read`` a read of ``ID`` is also held past its
+                               acknowledge across a core reset
 =====================  ======  ==================================================================
 
 Results
@@ -283,3 +294,40 @@ lands in the post-edge blocks of a channel that hops at another time, and
 framer order between captures whose banks fill a few cycles apart. The
 bench does not check the order there, because the model places those
 captures only to a nominal cycle.
+
+Three checks of the bench were added for the derivative's mutants and run at
+both channel counts: ``reg_rdata`` must hold the value that it had when
+``reg_ack`` rose while ``reg_ack`` and ``reg_req`` stay high, a read held
+across a core reset must keep its data, and ``ctx_ready`` may be low with a
+beat waiting only in the windows that the interface document gives. The
+released block's run logs are unchanged by them.
+
+Mutants at two channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the twelve runs the sign-off's mutant check at two channels catches 27
+of 30 in the main draw and 15 of 20 in the control draw (``--only
+lock,design,bench,coverage,mutants``, 4 minutes 25 seconds), against bars of
+26 and 14. ``gain_jump`` kills mutants 11 and 22, the held read kills mutant 9,
+and the ``ctx_ready`` rule mutant 24. Three survive in the main draw:
+
+========  ============================================  ==================================
+Mutant    Change                                        Why no run catches it
+========  ============================================  ==================================
+3         a bank's ``A_REN`` stuck at 1                 the bank then passes written data
+                                                        to its output, which the framer
+                                                        never reads while it writes
+10        the register side's reset synchronizer's      only ``reg_ack``'s cycle after a
+          first stage loses its reset                   register port reset moves, which
+                                                        the interface leaves free
+16        a bank clock gate's test pin inverted         the bank gets a free clock while
+                                                        its ``A_MEN`` is low, so nothing
+                                                        at the ports changes
+========  ============================================  ==================================
+
+Mutants 3 and 16 are of the kinds that the sign-off sets aside by rule (a
+RAM's idle pins, a clock gate's test pin), but its analysis did not finish on
+this design. None of the three has a proof: the macros are black boxes in the
+equivalence check. The released block's proof of mutant 99 covers the
+detector with one channel only, so the derivative's mutants 96 and 98 (the
+same line) are unproved; they are in the control draw, which passes.

@@ -747,27 +747,39 @@ def dual_short_dwells():
 
 
 def dual_gain_step():
-    """The two tones rise and fall in turn, so the attenuation follows the larger request and then drops
-    when the louder channel is disabled."""
+    """The two tones rise and fall in turn, so the attenuation follows the larger request, drops when the
+    louder channel is disabled and ignores that channel's old request after it is enabled again."""
     rng = np.random.default_rng(717)
-    run = Run('gain_step', 14_300, channels=DUAL)
+    run = Run('gain_step', 15_300, channels=DUAL)
     plans = [Plan(rng, 300), Plan(rng, 300, band=1)]
     run.write(20, regmap.CONTROL, 0x3)
     run.write(80, regmap.GAIN_HIGH, 0x0100_0000)
     run.write(140, regmap.FE_LATENCY, GAIN_STEP_LATENCY)
     amplitudes = [[300, 300, 300, 900, 900, 1500, 1500, 900, 900, 900, 300, 300, 300],
-                  [300, 900, 900, 300, 300, 900, 900, 1500, 1500, 1500, 1500, 900, 300]]
+                  [300, 900, 900, 300, 300, 900, 900, 1500, 1500, 1500, 300, 300, 900]]
     entries = [plan.run_of(1200, [2048] * 13, amplitudes=levels) for plan, levels in zip(plans, amplitudes)]
+
+    # Channel 1 is disabled while it asks for 2 and enabled again at its
+    # eleventh hop, on a weak carrier. Until it has made an estimate the
+    # attenuation follows channel 0 alone (1, then 0), where the old request
+    # would hold it at 2. Its first edge after enabling holds a gain change
+    # and gives no estimate, so its new request of 1 counts from the last hop.
+    # The last hops are drawn after both lists to keep the earlier draws.
+    for plan, levels, hops in zip(plans, amplitudes, entries):
+        hops.append(plan.hop(1200 + 2048 * 13, 2048, amplitude=levels[-1]))
     edge = publish(run, 200, entries[0]) + 3
     publish(run, edge, entries[1], stream=CONTEXT_STREAM + 1)
     edge = 0
-    for index in range(12):
+    for index in range(13):
         edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
         edge = reads(run, edge, [regmap.GAIN_STEP] + both(regmap.GAIN_REQUEST))
         if index == 8:
             run.write(edge, regmap.CONTROL, 0x1)
             edge += ACCESS_SPACING
-    reads(run, 13_400, both(regmap.LAST_TRIM))
+        if index == 9:
+            run.write(edge, regmap.CONTROL, 0x3)
+            edge += ACCESS_SPACING
+    reads(run, 14_400, both(regmap.LAST_TRIM))
     run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=39))
     return run
 
@@ -992,6 +1004,17 @@ def check_dual_gain_step(block):
             requests.setdefault(hop.edge, {})[hop.channel] = hop
     yield any(len(pair) == 2 and pair[0].estimate[2] < pair[1].estimate[2] for pair in requests.values()), \
         'channel 1 never asks for more than channel 0'
+    held = {}
+    gain = 0
+    for hop in block.all_hops:
+        gain = gain if hop.gain is None else hop.gain
+        held[hop.edge] = gain
+    back = [hop for hop in block.all_hops if hop.channel == 1 and hop.active_after and not hop.active_before]
+    later = [held[edge] for edge in sorted(held) if len(back) == 2 and edge >= back[1].edge]
+    yield later == [1, 0, 0, 1], f'gain at the hops after channel 1 is enabled again {later}'
+    stale = [item[2] for item in block.reads if len(back) == 2 and item[0] > back[1].edge
+             and item[1] == register(regmap.GAIN_REQUEST, 1)]
+    yield stale[:1] == [2], f'channel 1 does not come back asking for 2 {stale}'
 
 
 def check_dual_gain_jump(block):
