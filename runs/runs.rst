@@ -328,3 +328,63 @@ tree.
      - 0 (router and KLayout)
      - 941,362 (52.98%)
      - ``signoff-7.rst``
+   * - dual-synth-1
+     - 7da6c5c, d40cd73
+     - synthesis, two channels, by unit
+     - 0.01 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,275,646 with macros
+     - ``dual-synth-1.rst``
+   * - dual-route-1
+     - 7da6c5c
+     - derivative to GDS, estimated outline
+     - +0.939
+     - 0.000
+     - +0.059 (fast)
+     - not read
+     - 0 (router)
+     - 975,623 cells (52.7%)
+     - ``dual-route-1.rst``
+   * - dual-route-2
+     - d40cd73
+     - derivative to GDS, estimated outline
+     - +0.779
+     - 0.000
+     - +0.039 (fast, shift)
+     - not read
+     - 0 (router)
+     - 988,084 cells (53.1%)
+     - ``dual-route-1.rst``
+   * - dual-route-3
+     - d40cd73
+     - derivative to GDS, frozen outline
+     - +0.514
+     - 0.000
+     - +0.069 (fast)
+     - 1,042 tracks
+     - 0 (router)
+     - 982,189 cells (52.8%)
+     - ``dual-route-1.rst``
+   * - dual-route-4
+     - 3870cc0
+     - derivative to GDS, table channel 80 um
+     - +0.843
+     - 0.000
+     - +0.049 (fast)
+     - 80 tracks
+     - 0 (router)
+     - 981,307 cells (52.8%)
+     - ``dual-route-1.rst``
+   * - dual-signoff-1
+     - 3870cc0
+     - whole sign-off of the derivative, FAIL (mutants, record)
+     - +0.889 (func)
+     - n/a
+     - +0.046 (fast)
+     - 80 tracks
+     - 0 (router and KLayout)
+     - 981,492 (52.76%)
+     - ``dual-signoff-1.rst``
