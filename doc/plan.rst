@@ -768,20 +768,25 @@ FIFO high half         702.8 x     north edge, east end,   R0, pins face south
                        137.0       x 1,408 to 2,111
 FIFO low half          702.8 x     south edge, east end,   MX, pins face north
                        137.0       x 1,408 to 2,111
-hop table              784.5 x     east edge, 40 um off,   R0, pins face south
-                       118.8       x 1,286 to 2,071
+hop table              784.5 x     east edge, 80 um off,   R0, pins face south
+                       118.8       x 1,247 to 2,031
 =====================  ==========  ======================  ==========================
 
 The banks of a pair abut, since both are written by the same pre-trigger
 control and read by the framer through the same multiplexer, and each pair
 stands 125 um from its FIFO half. The hop table keeps the released block's
-place and rule: 40 um off the east edge, between the FIFO halves, with the
-free east edge split in proportion to the stream pins above and below it (35
-and 99), which puts its south edge about 818 um above the core's south edge.
-The channel east of the table and 40 um west of it are kept free of logic by
-soft blockages, the ring margin is closed to signal wires, and the register
-port and test pins take the free 450 um at the west ends of the north and
-south edges, as in the released block.
+place between the FIFO halves, with the free east edge split in proportion
+to the stream pins above and below it (35 and 99), which puts its south edge
+about 816 um above the core's south edge. Its channel to the east edge is
+80 um wide, twice the released block's. With two channels the scheduler sits
+at the table's height west of it and draws the context parser, which writes
+the table from below, partly above the table, so about twice as many nets
+pass the table's east end. The first layout on the frozen outline with a 40
+um channel left 1,042 tracks of global-route overflow there, and 80 um left
+80 (run record *dual-route-1*). The channel and 40 um west of the table are
+kept free of logic by soft blockages, the ring margin is closed to signal
+wires, and the register port and test pins take the free 450 um at the west
+ends of the north and south edges, as in the released block.
 
 Clock tree, gates and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
