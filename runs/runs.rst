@@ -388,3 +388,33 @@ tree.
      - 0 (router and KLayout)
      - 981,492 (52.76%)
      - ``dual-signoff-1.rst``
+   * - signoff-9
+     - 7f19cac
+     - whole sign-off of the base from a clean checkout, PASS
+     - +0.669 (func)
+     - n/a
+     - +0.049 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 941,362 (52.98%)
+     - ``signoff-9.rst``
+   * - signoff-9 ECO
+     - 7f19cac
+     - whole sign-off of the ECO revision, OPEN (frozen, tool)
+     - +0.394 (func at 6.868 ns)
+     - n/a
+     - +0.049 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 941,362 (52.98%)
+     - ``signoff-9.rst``
+   * - signoff-9 dual
+     - 7f19cac
+     - whole sign-off of the derivative, PASS
+     - +0.889 (func)
+     - n/a
+     - +0.046 (fast)
+     - 80 tracks
+     - 0 (router and KLayout)
+     - 981,492 (52.76%)
+     - ``signoff-9.rst``
