@@ -26,6 +26,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory sweep || status=1; \
 	$(MAKE) --no-print-directory signoff-revisions LEVEL=yapok_fht || status=1; \
 	$(MAKE) --no-print-directory signoff-derivative LEVEL=yapok_fht_dual || status=1; \
 	exit $$status
@@ -52,6 +53,21 @@ cases:
 
 model-test:
 	python3 model/test_model.py
+
+# Offset estimates of the model over random frequency plans: 10,000 edges
+# with the cases' noise, held to 8 samples, and 2,000 at a carrier-to-noise
+# ratio of 15 dB, measured only
+SWEEP_BUILD ?= build/sweep
+
+.PHONY: sweep
+
+sweep:
+	mkdir -p $(SWEEP_BUILD)
+	status=0; \
+	python3 -m model.sweep --edges 10000 --seed 1 --limit 8 > $(SWEEP_BUILD)/nominal.txt || status=1; \
+	python3 -m model.sweep --edges 2000 --seed 1 --cnr 15 > $(SWEEP_BUILD)/cnr15.txt || status=1; \
+	cat $(SWEEP_BUILD)/nominal.txt $(SWEEP_BUILD)/cnr15.txt; \
+	exit $$status
 
 # Sign-off runs while working, each into its own folder
 bench:

@@ -221,7 +221,7 @@ Address    Name                    Access  Reset        Content
 0x000C     ``STATUS``              RO      0            bit *ch*: channel *ch* active; bit 8 + *ch*: next entry loaded
 0x0010     ``FE_LATENCY``          RW      16           bits 7:0: front-end latency of a gain change, samples (at most 59, 27 with two channels)
 0x0014     ``GAIN_HIGH``           RW      0x1000_0000  highest normalized power wanted at the ADC
-0x0018     ``MIN_POWER``           RW      0x0001_0000  least reference power for an estimate
+0x0018     ``MIN_POWER``           RW      0x0001_0000  least reference power *R* for an estimate (about 62 *A*\ :sup:`2` for a carrier of amplitude *A* LSB)
 0x001C     ``GAIN_STEP``           RO      0            bits 2:0: value on ``fe_gain_step``
 0x0020     ``CTX_ACCEPT_COUNT``    RO/W    0            accepted context packets
 0x0024     ``CTX_DROP_COUNT``      RO/W    0            dropped context packets
@@ -260,7 +260,15 @@ Offset   Name                  Access  Reset        Content
 0x2C     ``OVERRUN_COUNT``     RO/W    0            captures dropped because both banks were held
 0x30     ``STARVED_COUNT``     RO/W    0            dwells that ended with no eligible entry
 0x34     ``PACKET_COUNT``      RO/W    0            data packets sent
+0x38     ``LAST_ESTIMATE``     RO      0            bits 15:0: last offset estimate, signed samples
+                                                    (−32 … +32); bits 31:16: estimates given (wraps)
 =======  ====================  ======  ===========  ==================================================
+
+``LAST_ESTIMATE`` is new in release 1.1. It changes in the cycle in which
+``LAST_TRIM`` and ``GAIN_REQUEST`` do, 48 pairs after the hop whose edge was
+estimated, and it changes whether trimming is on or not, so software can watch
+the estimates with ``DETECT_CONTROL`` cleared. An edge that gives no estimate
+(see the plan's *Eligible edges*) leaves both fields as they were.
 
 The epoch read by ``EPOCH_LO`` is the counter of the pair in the input register
 in the cycle in which the core executes the read.

@@ -147,66 +147,182 @@ channel is active (see *Channel enable*).
 Energy detector and dwell timing
 --------------------------------
 
-The detector measures the power of short block sums of the mixer output, so
-that it sees the step on both sides of the hop edge without the decimator's
-delay. The decimator's flush would hide an early transmitter, because the
-evidence lies on the old frequency just before the edge.
+The detector finds where the transmitter left the old carrier. It mixes the
+IF down with a coarse copy of the channel's NCO that keeps the old frequency
+word for 32 pairs after each of our hops, filters that copy with a 31-tap
+triangle, and looks for the sample where the filtered power falls to a
+quarter of its level in the dwell before. Since our hop does not touch the
+copy, the old carrier stays continuous across our edge and only the
+transmitter's own hop shapes the fall.
 
-Blocks
-~~~~~~
+Frequency plan
+~~~~~~~~~~~~~~
 
-After a hop at sample *h*, block *j* holds samples *h* + 4\ *j* … *h* + 4\ *j*
-+ 3 of the mixer output. A block that the next hop cuts short is discarded.
-For each complete block the complex sum *B* = Σ *m* (I and Q apart, 20 bits) is
-shifted, *b* = *B* >>> 4 (16 bits), and its power is *P* = *b*\ :sub:`I`\ :sup:`2`
-+ *b*\ :sub:`Q`\ :sup:`2` (32 bits unsigned). One multiplier per channel
-computes both squares.
+The estimate is specified for this plan, which the cases and the model's
+sweep draw from:
 
-Powers are normalized to zero attenuation. With *a* the front-end attenuation
-in effect at the block's first sample (see *Gain step*), the detector uses
-*P*\ :sub:`n` = min(*P* · 4\ :sup:`a`, 2\ :sup:`32` − 1). A block that spans
-the gain change is scaled by the attenuation at its first sample.
+* carrier centres anywhere from 10 to 130 MHz, hop steps of 17.5 MHz or more,
+  up or down;
+* the other carrier at least 35 MHz from this channel's old and new
+  frequency, up to 10 dB stronger, hopping at samples of its own (at one
+  channel it is a carrier that the block does not track);
+* noise as in the cases (uniform, ±2 LSB at the ADC), the sum of the carriers
+  inside the ADC's range.
 
-Edge estimate
-~~~~~~~~~~~~~
+Selectivity against time resolution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At each hop edge of an active channel the detector compares the 16 complete
-blocks before the edge (pre\ :sub:`0` nearest the edge, pre\ :sub:`15` the
-oldest) with the first 16 blocks after it (post\ :sub:`0` … post\ :sub:`15`).
-It needs all 32, so both dwells must be at least 64 samples long and the
-channel must have been active before the edge. A hop that disables the channel
-still has its 16 post blocks, because the gate stays open for 64 cycles after
-it. Otherwise there is no estimate, and the counter, ``LAST_TRIM`` and the gain request stay as they
-were. The blocks use the mixer output as it is, without the decimator's mask,
-so for a hop on lane 1 the lane-0 sample of the hop pair ends the old dwell's
-last block.
+Three signals leak into a detector tuned to the old carrier: the
+transmitter's new carrier, 17.5 MHz or more away once it has hopped; the
+mixer's image of a real tone at −2\ *f* (20 MHz or more from 0 after
+aliasing); and the other carrier, 35 MHz or more away and up to 3.16 times the
+amplitude. The fall from the old level is judged at half the amplitude, so
+every leak must stay well under 0.5 of the old amplitude in a filtered
+sample, and the filter must still resolve the edge to a few samples.
 
-1. References: *R*\ :sub:`pre` = max(pre\ :sub:`8` … pre\ :sub:`15`) and
-   *R*\ :sub:`post` = max(post\ :sub:`8` … post\ :sub:`15`). If either is below
-   ``MIN_POWER`` there is no estimate.
-2. A block is low when 4 · *P*\ :sub:`n` < *R* of its side (the amplitude is
-   below half).
-3. *e* is the number of low blocks in pre\ :sub:`0`, pre\ :sub:`1`, … before
-   the first block that is not low (at most 8). *l* is the same count over
-   post\ :sub:`0`, post\ :sub:`1`, … (at most 8).
-4. The offset estimate is δ = 4 (*l* − *e*) samples. A positive δ means the
-   transmitter hopped after our edge.
-5. The trim is −δ when trimming is enabled (``DETECT_CONTROL``), else 0.
+=====================  ===========  ==========  ==========  ==========
+Filter (taps)          17.5 MHz     26 MHz      44 MHz      Fall, 90 to
+                                                            10% (samples)
+=====================  ===========  ==========  ==========  ==========
+4-sample sum           0.91         0.81        0.46        4
+16-sample sum          0            0.22        0.13        13
+16 ⊛ 16 triangle (31)  0            0.047       0.016       22
+=====================  ===========  ==========  ==========  ==========
 
-The estimate's resolution is one block (4 samples), so the loop settles within
-about 4 samples of the transmitter's epoch. The last complete pre-edge block
-can end up to 3 samples before the edge, which the 4-sample resolution
-absorbs.
+The table gives the filter's amplitude response at each offset and the width
+of the fall. The 4-sample sum of release 1.0 passes the new carrier almost
+whole, so a late transmitter leaves no low block. The 16-sample sum nulls
+17.5 MHz exactly, but the other carrier at 10 dB comes through at up to 0.41,
+so the level before the edge swings by ±41% and a threshold at half the
+amplitude trips on it. The triangle keeps every leak of the plan under 0.05
+of the old amplitude in a whole window (0.016 × 3.16 for the other carrier),
+and its fall is linear through the middle, where the slope is 1/16 of the
+amplitude per sample. The crossing at half the amplitude therefore sits 15
+samples after the transmitter's hop whatever the carriers, and the
+interpolation between two filtered samples brings it to one sample.
+
+Evaluating the triangle only every 4 samples is free of aliasing only if the
+4-sample blocks are triangular too. With plain 4-sample block sums and a
+triangle of 7 blocks, everything near 70 MHz from the old carrier folds to 0,
+and the image of the other carrier, 67 MHz away in one drawn plan, reached
+0.14 × 3.16 of the old amplitude. With each block weighted 1, 2, 3, 4, 3, 2,
+1 over 7 samples the block stage is a second 4-tap sum and the whole is the
+exact 31-tap triangle.
+
+What a filter cannot remove is a tone that starts or stops inside its span.
+Such a transient moves the crossing by up to *r* / (2 sin(π Δ\ *f* / 280 MHz))
+samples, for a tone of relative amplitude *r* at offset Δ\ *f*, whatever the
+filter: 2.6 samples for the transmitter's own new carrier at 17.5 MHz, and
+4.1 samples for each start or stop of the other carrier at 35 MHz and 10 dB.
+An edge at which the other carrier hops within a few samples of the
+transmitter can therefore come out up to 12 samples off (see *Accuracy*).
+
+Detector NCO and mixer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The detector's phase is 16 bits per lane. While it follows the channel's
+NCO it takes the upper 16 bits of that NCO's two lane phases and word. From
+the pair of each hop on, for 32 pairs, it keeps the word it had and advances
+its own phase: lane 0 by twice the word each pair, lane 1 as lane 0 plus the
+word. From the 33rd pair it follows again. The upper 6 bits of a lane's phase
+address a 64-entry table, *W*\ (*k*) = ⌊127 sin(2π(*k* + ½)/64) + ½⌋, and
+the products are *x* · *W*\ (*k* + 16) for I and −\ *x* · *W*\ (*k*) for Q
+(19 bits). The 6-bit phase puts the spurs 36 dB below the carrier, well
+under the leaks above.
+
+Each product is normalized to a reference attenuation *a*\ :sub:`ref`: it is
+shifted left by *a* − *a*\ :sub:`ref` and saturated to 19 bits, or shifted
+right (arithmetic) by *a*\ :sub:`ref` − *a*, where *a* is the front-end
+attenuation of that sample (see *Gain step*). *a*\ :sub:`ref` is taken from
+lane 0 of the first pair after each own-phase window, so it is the
+attenuation of the dwell that the next edge closes, and the fall is measured
+on one scale even when the gain changes inside the window.
+
+Filter and power
+~~~~~~~~~~~~~~~~
+
+With *u* the normalized products, the 4-sample sum is *M*\ (*n*) = *u*\ (*n*)
++ … + *u*\ (*n* − 3). Blocks lie on a fixed grid counted from pair 0: block *k*
+is samples 4\ *k* … 4\ *k* + 3, and its value is *V*\ (*k*) = *M*\ (4\ *k*) +
+… + *M*\ (4\ *k* + 3). Two block-rate 4-tap sums follow, *S*\ (*k*) = *V*\ (*k*)
++ … + *V*\ (*k* − 3) and *Y*\ (*k*) = *S*\ (*k*) + … + *S*\ (*k* − 3), so *Y*\ (*k*)
+is the 31-tap triangle at sample 4\ *k* + 3 (27 bits). The power is *P*\ (*k*)
+= *y*\ :sub:`I`\ :sup:`2` + *y*\ :sub:`Q`\ :sup:`2` with *y* = *Y* >>> 11
+saturated to 16 bits. A carrier of amplitude *A* at the ADC gives *P* ≈ 62
+*A*\ :sup:`2` at zero attenuation, within 3% of the scale of release 1.0, so
+``MIN_POWER`` and ``GAIN_HIGH`` keep their meaning. One multiplier per
+channel computes both squares, since a block takes two cycles.
+
+Reference and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reference *R* is the largest *P* of the blocks from the first block that
+starts 32 samples or more after the detector follows again (the triangle has
+then forgotten the window) up to the last block before our hop sample *h*.
+From the block that holds *h* on, *R* is held. A block is low when 4\ *P* <
+*R*, judged with *R* as it stands at that block (a block before *h* cannot
+raise *R* and be low at once). For blocks *k* − 1 and *k*, with *D* = 4\ *P*\ (*k*
+− 1) − *R* and *F* = 4\ *P*\ (*k* − 1) − 4\ *P*\ (*k*), the quarter steps to the
+crossing are *q* = the number of *m* in 1, 3, 5, 7 with 8\ *D* ≥ *m* *F* (0
+when *F* ≤ 0).
+
+With *k*\ :sub:`h` = ⌊*h*/4⌋, the detector takes the first block *k* from
+*k*\ :sub:`h` − 5 to *k*\ :sub:`h` + 12 that is low with block *k* + 1 low too.
+The pair of lows keeps a short dip, such as the other carrier's own hop,
+from ending the search. The estimate is
+
+  δ = 4 (*k* − 1 − *k*\ :sub:`h`) + *q* − (*h* mod 4) − 11,
+
+limited to −32 … +32. If block *k*\ :sub:`h` − 6 is low as well as the first
+pair, the old carrier had gone before the search began and δ = −32. If no
+pair of lows is found, δ = +32. A positive δ means the transmitter hopped
+after our edge. The trim is −δ when trimming is enabled (``DETECT_CONTROL``),
+else 0, and ``LAST_ESTIMATE`` records δ with a count of the estimates.
+
+Eligible edges
+~~~~~~~~~~~~~~
+
+An edge gives an estimate when the channel was active over the dwell before
+it, that dwell held at least 8 reference blocks (about 130 samples from the
+hop before), no later hop of the channel fires within 32 pairs of it, *R* ≥
+``MIN_POWER``, and, with two or more channels, the attenuation changes at no
+sample of blocks *k*\ :sub:`h` − 13 … *k*\ :sub:`h` + 13. Otherwise there is
+no estimate, and the counter, ``LAST_TRIM``, ``LAST_ESTIMATE`` and the gain
+request stay as they were. A hop that disables the channel still gets its
+estimate, because the gate stays open for 64 cycles after it.
+
+Accuracy
+~~~~~~~~
+
+On the plan above every estimate must lie within 8 samples (half an output
+sample) of the transmitter's true offset, for true offsets from −32 to +32
+samples, and every eligible edge must give an estimate. From an offset of the
+full range the first estimate brings the epoch within 8 samples, so the loop
+settles at the first eligible edge; a larger offset is trimmed by 32 samples
+at each edge until it is in range. The sample rate, the hop latency, the
+one-cycle phase loop, the trim's timing, ``MIN_POWER`` and the two
+shared-gain rules are those of release 1.0.
+
+The model's sweep (``make sweep``) draws random plans as above, one edge
+each. Over 10,000 edges with the cases' noise (run sweep-1), every edge gave
+an estimate and 99.98% were within 8 samples. The worst was 12, at one of two
+edges where the other carrier, 9 to 10 dB stronger, hopped 9 samples from the
+transmitter's own hop (the transient above). The method therefore misses the
+requirement at that corner of the plan. At a carrier-to-noise ratio of 15 dB
+in a 17.5 MHz band, 99.55% were within 8 samples and the worst was 19. The method of
+release 1.0 gave 43% within 8 samples on the same plans.
 
 Trim timing
-~~~~~~~~~~~~
+~~~~~~~~~~~
 
 For the hop on pair *p*\ :sub:`h`, the estimate is ready in time for pair
-*p*\ :sub:`h` + 48: the counter then steps by 2 + trim instead of 2, so
-E(*p*\ :sub:`h` + 48) = E(*p*\ :sub:`h` + 47) + 2 + trim. The gain request
-(below) is updated at the same point, and ``LAST_TRIM`` records the trim. A
-trim may be any signed amount, including odd ones and ones that carry the
-counter past the next hop time.
+*p*\ :sub:`h` + 48, as in release 1.0: the last block of the search ends 56
+samples after *k*\ :sub:`h`'s first sample, well inside the 96 samples. The
+counter then steps by 2 + trim instead of 2, so E(*p*\ :sub:`h` + 48) =
+E(*p*\ :sub:`h` + 47) + 2 + trim. The gain request (below) is updated at the
+same point, and ``LAST_TRIM`` records the trim. A trim may be any signed
+amount, including odd ones and ones that carry the counter past the next hop
+time.
 
 Hop scheduler
 -------------
@@ -271,13 +387,14 @@ Gain step
 
 There is one front end, so ``fe_gain_step`` (attenuation in 6 dB steps, 0 to
 7) serves every channel. At every estimate each detector requests the smallest
-attenuation *a* in 0 … 7 for which *R*\ :sub:`post` / 4\ :sup:`a` ≤
-``GAIN_HIGH`` (7 if none). With every hop strobe of any channel the scheduler
+attenuation *a* in 0 … 7 for which *R* / 4\ :sup:`a` ≤
+``GAIN_HIGH`` (7 if none), with *R* the reference of the dwell that the edge
+closes. With every hop strobe of any channel the scheduler
 sets ``fe_gain_step`` to the largest request of the channels that are active
 after that hop (0 when none is), and changes it at no other time. Requests of inactive channels
 are ignored. The new attenuation applies at the ADC to samples *n* ≥ 2
 *p*\ :sub:`s` + ``FE_LATENCY``, where *p*\ :sub:`s` is the pair of the strobe's
-hop. Each detector uses that point to normalize its block powers, so a gain
+hop. Each detector uses that point to normalize every product, so a gain
 step is not taken for a hop edge. A detector keeps up to four changes that
 have not yet taken effect, in a gain tracker that runs on the ungated clock,
 so that it also follows the changes that another channel makes while its own
@@ -294,17 +411,16 @@ changes cannot disturb the other:
   it last became active. Until then it counts as 0, so a request left from an
   earlier carrier does not set the attenuation for the other channel. An
   estimate in the same cycle as the hop counts.
-* Another channel's hop can change the attenuation in the middle of one of this
-  channel's blocks, and a block is normalized with the attenuation of its
-  first sample. A detector therefore marks every block whose samples did not
-  all have the same attenuation, and an edge whose 32 blocks (16 before the
-  hop sample and 16 from it) hold a marked block gives no estimate: no trim
-  and no new request. The channel's own change marks a block too, when
-  ``FE_LATENCY`` does not put it on a block boundary (for example on every
-  lane-1 hop with the reset value of 16).
+* Another channel's hop can change the attenuation at any sample. An edge
+  at which the attenuation changes anywhere in blocks *k*\ :sub:`h` − 13 …
+  *k*\ :sub:`h` + 13 (the span of the triangle over the search) gives no
+  estimate: no trim and no new request. The normalization would keep the
+  scale, but a step in the other carrier's level inside the search is a
+  transient of the kind described under *Selectivity against time
+  resolution*, and a stale request would then be renewed on it.
 
-With one channel the request always counts and no block is marked, as in the
-released block.
+With one channel the request always counts and the attenuation rule does not
+apply.
 
 Channel enable
 ~~~~~~~~~~~~~~

@@ -12,6 +12,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 from . import dsp, regmap
+from .detector import Detector, OWN_PAIRS, REFERENCE_BLOCKS, SEARCH_FIRST, SEARCH_LAST
 from .context import ContextParser, Entry
 from .dsp import MASK32, MASK48, signed_difference
 from .run import (EXEC_DELAY, ACCESS_SPACING, KIND_CONTEXT, KIND_WRITE, KIND_READ, KIND_READY,
@@ -63,8 +64,6 @@ class Hop:
     active_after: bool
     entry: Entry
     previous: object = None
-    blocks: list = field(default_factory=list)
-    mixed: list = field(default_factory=list)
     estimate: object = None
     ended: int = 0
     total: int = 0
@@ -111,9 +110,10 @@ class Channel:
         self.freq = 0
         self.mix_i = []
         self.mix_q = []
-        self.detect_hop = None
         self.detect_next = None
-        self.block = [0, 0, 0, 0]  # sum of I, sum of Q, samples, first sample
+        self.detector = Detector()
+        self.estimates = 0
+        self.last_estimate = 0
         self.outputs = []
         self.cic = {}
         self.estimates_due = {}
@@ -353,21 +353,30 @@ class Block:
         previous = hop.previous
         if previous is None or not previous.active_after:
             return
-        if len(previous.blocks) < 16 or len(hop.blocks) < 16:
+        detector = ch.detector
+        later = [other for other in ch.hops if other.pair > hop.pair]
+        if later and later[0].pair < hop.pair + OWN_PAIRS:
+            hop.estimate = 'cut'
             return
-        pre = previous.blocks[::-1][:16]
-        post = hop.blocks[:16]
-        # With more than one channel, an edge with a block of two attenuations gives no estimate
-        if self.count > 1 and any(previous.mixed[::-1][:16] + hop.mixed[:16]):
+        if detector.reference_of(hop) < REFERENCE_BLOCKS:
+            hop.estimate = 'short'
+            return
+        # With more than one channel, an attenuation change near the edge gives no estimate
+        first = 4 * ((hop.sample >> 2) + SEARCH_FIRST - 8)
+        last = 4 * ((hop.sample >> 2) + SEARCH_LAST + 1) + 3
+        if self.count > 1 and any(first <= start <= last for start in self.gain_starts):
             hop.estimate = 'mixed'
             return
-        result = dsp.edge_estimate(pre, post, self.registers[regmap.MIN_POWER])
-        if result is None:
+        reference = detector.reference_value(hop)
+        if reference < self.registers[regmap.MIN_POWER]:
             hop.estimate = 'none'
             return
-        delta, reference = result
+        delta = detector.estimate(hop.sample)
         trim = -delta if ch.registers[regmap.DETECT_CONTROL] & 1 else 0
         hop.estimate = (delta, trim, reference)
+        ch.estimates += 1
+        ch.last_estimate = delta
+        self.channel_touch(ch.index, regmap.LAST_ESTIMATE, e)
         ch.trims[p] = ch.trims.get(p, 0) + trim
         if trim != ch.last_trim:
             self.channel_touch(ch.index, regmap.LAST_TRIM, e)
@@ -483,13 +492,19 @@ class Block:
         else:
             x = (0, 0)
         self.samples[e] = ((x[1] & 0xFFF) << 12) | (x[0] & 0xFFF)
+        attenuations = (self.attenuation(n0), self.attenuation(n0 + 1))
         for ch in self.channels:
+            phases = [0, 0]
+            if ch.detect_next is not None and ch.detect_next.sample >> 1 == p:
+                ch.detector.mark(ch.detect_next)
+                ch.detect_next = None
             for lane in (0, 1):
                 n = n0 + lane
                 if ch.load is not None and ch.load[0] == n:
                     _, ch.freq, ch.phase = ch.load
                     ch.load = None
                     ch.loaded = True
+                phases[lane] = ch.phase
                 if ch.loaded:
                     i, q = dsp.mix(x[lane], ch.phase)
                     ch.phase = (ch.phase + ch.freq) & MASK32
@@ -497,21 +512,7 @@ class Block:
                     i = q = 0
                 ch.mix_i.append(i)
                 ch.mix_q.append(q)
-                if ch.detect_next is not None and ch.detect_next.sample == n:
-                    ch.detect_hop = ch.detect_next
-                    ch.detect_next = None
-                    ch.block = [0, 0, 0, 0]
-                if ch.detect_hop is not None:
-                    block = ch.block
-                    if block[2] == 0:
-                        block[3] = n
-                    block[0] += i
-                    block[1] += q
-                    block[2] += 1
-                    if block[2] == 4:
-                        ch.detect_hop.blocks.append(dsp.block_power(block[0], block[1], self.attenuation(block[3])))
-                        ch.detect_hop.mixed.append(self.attenuation(block[3]) != self.attenuation(n))
-                        ch.block = [0, 0, 0, 0]
+            ch.detector.pair(p, x, phases, ch.freq, attenuations)
 
     # Captures and framer
 
@@ -732,6 +733,8 @@ class Block:
             return None, ('epoch_hi', channel, file_edge, p)
         if offset == regmap.LAST_TRIM:
             return ch.last_trim & MASK32, full
+        if offset == regmap.LAST_ESTIMATE:
+            return ((ch.estimates & 0xFFFF) << 16) | (ch.last_estimate & 0xFFFF), full
         if offset == regmap.GAIN_REQUEST:
             return ch.request, full
         if offset == regmap.LIST_STATUS:

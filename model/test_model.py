@@ -2,6 +2,7 @@
 """Self-checks of the reference model; run with python3 model/test_model.py."""
 
 import math
+from types import SimpleNamespace
 import sys
 from fractions import Fraction
 import traceback
@@ -13,6 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import dsp, regmap  # noqa: E402
 from model.block import Block, ModelError  # noqa: E402
+from model.detector import Detector, WAVE, crossing_fraction, normalize, product  # noqa: E402
 from model.context import ContextParser, Entry, beats, packet_words  # noqa: E402
 from model.run import Run  # noqa: E402
 from model.transmitter import Transmitter, TxHop  # noqa: E402
@@ -139,37 +141,58 @@ def blocks(mix_i, mix_q, start, stop):
 
 
 def detector_delta(delta, f_old=0x2000_0000, f_new=0x6000_0000):
-    previous, edge, following = 0, 512, 1024
+    """Estimate of one edge of a clean tone with the new carrier at f_new."""
+    previous, edge, following = 64, 512, 640
     samples = [0] * following
     for n in range(following):
         freq = f_old if n < edge + delta else f_new
         samples[n] = math.floor(800 * math.cos(2 * math.pi * freq / 2**32 * n) + 0.5)
-    mix_i, mix_q = mixed(samples[:edge], f_old)
-    new_i, new_q = mixed(samples[edge:], f_new)
-    pre = blocks(mix_i, mix_q, previous, edge)[::-1][:16]
-    post = blocks(mix_i + new_i, mix_q + new_q, edge, following)[:16]
-    return dsp.edge_estimate(pre, post, 0x1_0000)[0]
+    detector = Detector()
+    marks = {previous >> 1: SimpleNamespace(sample=previous), edge >> 1: SimpleNamespace(sample=edge)}
+    freq = phase = 0
+    for p in range(following // 2):
+        if p in marks:
+            detector.mark(marks[p])
+        phases = [0, 0]
+        for lane in (0, 1):
+            n = 2 * p + lane
+            if n == previous:
+                freq, phase = f_old, 0
+            elif n == edge:
+                freq, phase = f_new, 0x4000_0000
+            phases[lane] = phase
+            phase = (phase + freq) & dsp.MASK32
+        detector.pair(p, samples[2 * p:2 * p + 2], phases, freq, (0, 0))
+    assert detector.reference_of(marks[edge >> 1]) == 8
+    return detector.estimate(edge)
 
 
 def test_detector_step():
+    # The new carrier 17.5 MHz from the old one starts with a leak of up to 2.6 samples
     for delta in (-32, -20, -12, -4, 0, 4, 12, 20, 32):
-        assert detector_delta(delta) == delta, delta
+        assert abs(detector_delta(delta) - delta) <= 2, delta
+        assert abs(detector_delta(delta, 0x3000_0000, 0x2000_0000) - delta) <= 4, delta
     assert detector_delta(48) == 32
     assert detector_delta(-48) == -32
 
 
-def test_detector_threshold():
+def test_detector_parts():
+    assert WAVE[0] == 6 and WAVE[15] == 127 and WAVE[32] == -6
+    assert product(100, 0) == (100 * WAVE[16], -100 * WAVE[0])
+    assert normalize(1 << 17, 2) == (1 << 18) - 1
+    assert normalize(-(1 << 17), 2) == -(1 << 18)
+    assert normalize(-5, -1) == -3
+    assert crossing_fraction(1000, 0, 4000) == 0
+    assert crossing_fraction(1000, 999, 3999) == 1
+    assert crossing_fraction(2000, 0, 4000) == 2
+
+
+def test_release_detector():
+    """The detector of release 1.0 (4-sample blocks), kept for the sweep's comparison."""
     high = [4000] * 16
     assert dsp.edge_estimate([1000] + high[1:], high, 1) == (0, 4000)
     assert dsp.edge_estimate([999] + high[1:], high, 1) == (-4, 4000)
     assert dsp.edge_estimate(high, [999, 999, 1000] + high[3:], 1) == (8, 4000)
-
-
-def test_detector_needs_power():
-    pre = [50_000] * 16
-    post = [20_000] * 16
-    assert dsp.edge_estimate(pre, post, 0x1_0000) is None
-    assert dsp.edge_estimate(pre, post, 20_000) == (0, 20_000)
 
 
 # Context parser
@@ -251,11 +274,11 @@ def test_trim_lands_on_pair_48():
     block.simulate()
     hop = block.all_hops[1]
     delta, trim, _ = hop.estimate
-    assert delta == -12 and trim == 12
+    assert abs(delta + 12) <= 2 and trim == -delta
     epochs = block.segment_states[0][0].epochs
     assert epochs[hop.pair + 48] - epochs[hop.pair + 47] == 2 + trim
     assert epochs[hop.pair + 47] - epochs[hop.pair + 46] == 2
-    assert block.all_hops[2].estimate[0] == 0
+    assert abs(block.all_hops[2].estimate[0] + 12 - trim) <= 2
 
 
 def test_margin_checks_refuse_races():
