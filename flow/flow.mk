@@ -80,7 +80,7 @@ $(eval $(call flow_step,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb $(
 $(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS)))
 $(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS) flow/pdn.tcl))
 $(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/scan_stitch.tcl))
-$(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/pins.tcl))
+$(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/pins.tcl flow/pins_release_1_0.txt))
 $(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS)))
 $(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/place_repair.tcl))
 $(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS)))

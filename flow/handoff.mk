@@ -57,6 +57,7 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 handoff-base handoff-eco: handoff-%:
 	$(MAKE) --no-print-directory handoff-revision HANDOFF_VARIANT=$*
+	python3 scripts/compare_lef.py $(HANDOFF_ROOT)/$*/yapok_fht.lef flow/pins_release_1_0.txt
 
 handoff-dual:
 	$(MAKE) --no-print-directory handoff-revision LEVEL=yapok_fht_dual HANDOFF_VARIANT=base

@@ -43,6 +43,35 @@ foreach name [port_names pkt_*] {
 set context [port_names ctx_*]
 set split [expr {$fifo_north + ($table_south - $fifo_north) * [llength $packet_low] / ([llength $packet_low] + [llength $context])}]
 
+# The released block keeps the pins of release 1.0, where the chip has
+# planned them. The derivative's pins are placed by interface.
+if {[info exists ::env(PIN_PLAN)]} {
+  set plan [open $::env(PIN_PLAN)]
+  set placed 0
+  while {[gets $plan line] >= 0} {
+    if {[regexp {^#} $line] || [llength $line] != 9 || [lindex $line 0] eq "edge"} {
+      continue
+    }
+    lassign $line edge order name direction layer x y
+    if {$edge eq "face"} {
+      continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr placed
+  }
+  close $plan
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "pin plan places $placed pins, the design has $signals signal ports"
+  }
+  return
+}
+
 set_io_pin_constraint -region left:* -pin_names [port_names {fe_* core_clk core_rst_n}]
 set_io_pin_constraint -region right:$table_north-$fifo_south -pin_names $packet_high
 set_io_pin_constraint -region right:$split-$table_south -pin_names $context
