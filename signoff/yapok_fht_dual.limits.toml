@@ -80,3 +80,17 @@ max = 8.0
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max = 4.0
+
+# hop-epoch offset estimate: at most 8 samples (half an output sample) from the
+# transmitter's true offset, over every estimate of every run, with both
+# carriers present on a general frequency plan
+[[goal]]
+figure = "bench_max_offset_error_samples"
+max = 8.0
+
+# outline after the first routed pass: 53% utilization of the core by standard
+# cells and SRAMs (routed cell area 988,084 um2 plus 483,668 um2 of SRAM, run
+# dual-route-2), 1.6:1, with the released block's ring margin
+[[goal]]
+figure = "die_area_um2"
+max = 2912000
