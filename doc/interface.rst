@@ -161,7 +161,10 @@ Resets
   ``reg_req``. The port takes a new request only after it has sampled
   ``reg_req`` low, which it also does during the reset, so a master that holds
   ``reg_req`` low through the reset can start an access in the first cycle
-  after it. Core state is never changed by ``reg_rst_n``.
+  after it. A request that is high at any ``reg_clk`` edge while ``reg_rst_n``
+  is low is never acknowledged, however long it is held after the reset; the
+  master must drop it and raise it again. Core state is never changed by
+  ``reg_rst_n``.
 * Both together reset everything, and the first access after both have ended
   is handled normally.
 

@@ -184,9 +184,9 @@ sample, and the filter must still resolve the edge to a few samples.
 Filter (taps)          17.5 MHz     26 MHz      44 MHz      Fall, 90 to
                                                             10% (samples)
 =====================  ===========  ==========  ==========  ==========
-4-sample sum           0.91         0.81        0.46        4
-16-sample sum          0            0.22        0.13        13
-16 ⊛ 16 triangle (31)  0            0.047       0.016       22
+4-sample sum           0.91         0.80        0.49        2.6
+16-sample sum          0            0.22        0.13        12.8
+16 ⊛ 16 triangle (31)  0            0.047       0.017       17.7
 =====================  ===========  ==========  ==========  ==========
 
 The table gives the filter's amplitude response at each offset and the width
@@ -194,9 +194,9 @@ of the fall. The 4-sample sum of release 1.0 passes the new carrier almost
 whole, so a late transmitter leaves no low block. The 16-sample sum nulls
 17.5 MHz exactly, but the other carrier at 10 dB comes through at up to 0.41,
 so the level before the edge swings by ±41% and a threshold at half the
-amplitude trips on it. The triangle keeps every leak of the plan under 0.05
-of the old amplitude in a whole window (0.016 × 3.16 for the other carrier),
-and its fall is linear through the middle, where the slope is 1/16 of the
+amplitude trips on it. The triangle keeps the leaks of the plan to about 0.05
+of the old amplitude in a whole window (at most 0.018 × 3.16 = 0.056 for the
+other carrier, at 43 MHz), and its fall is linear through the middle, where the slope is 1/16 of the
 amplitude per sample. The crossing at half the amplitude therefore sits 15
 samples after the transmitter's hop whatever the carriers, and the
 interpolation between two filtered samples brings it to one sample.
@@ -227,8 +227,9 @@ its own phase: lane 0 by twice the word each pair, lane 1 as lane 0 plus the
 word. From the 33rd pair it follows again. The upper 6 bits of a lane's phase
 address a 64-entry table, *W*\ (*k*) = ⌊127 sin(2π(*k* + ½)/64) + ½⌋, and
 the products are *x* · *W*\ (*k* + 16) for I and −\ *x* · *W*\ (*k*) for Q
-(19 bits). The 6-bit phase puts the spurs 36 dB below the carrier, well
-under the leaks above.
+(19 bits). The 6-bit phase puts the spurs 36 dB below the carrier, so the
+other carrier's spurs come in at up to 0.05, about as much as its leak
+through the filter.
 
 Each product is normalized to a reference attenuation *a*\ :sub:`ref`: it is
 shifted left by *a* − *a*\ :sub:`ref` and saturated to 19 bits, or shifted
@@ -259,7 +260,12 @@ Reference and crossing
 The reference *R* is the largest *P* of the blocks from the first block that
 starts 32 samples or more after the detector follows again (the triangle has
 then forgotten the window) up to the last block before our hop sample *h*.
-From the block that holds *h* on, *R* is held. A block is low when 4\ *P* <
+From the block that holds *h* on, *R* is held. *R* is on the scale of
+*a*\ :sub:`ref`, the attenuation of that dwell. ``MIN_POWER`` and the gain
+request take it at zero attenuation, *R*\ :sub:`0` = min(*R* ·
+4\ :sup:`a`\ :sub:`ref`, 2\ :sup:`32` − 1), as release 1.0 took its
+normalized powers, so that the request does not swing with the attenuation
+that it sets. A block is low when 4\ *P* <
 *R*, judged with *R* as it stands at that block (a block before *h* cannot
 raise *R* and be low at once). For blocks *k* − 1 and *k*, with *D* = 4\ *P*\ (*k*
 − 1) − *R* and *F* = 4\ *P*\ (*k* − 1) − 4\ *P*\ (*k*), the quarter steps to the
@@ -273,19 +279,24 @@ from ending the search. The estimate is
 
   δ = 4 (*k* − 1 − *k*\ :sub:`h`) + *q* − (*h* mod 4) − 11,
 
-limited to −32 … +32. If block *k*\ :sub:`h` − 6 is low as well as the first
+limited to −32 … +32. The constant comes from the filter: the triangle's
+output falls to half when its window ends 14.5 samples after the
+transmitter's hop, and block *k* − 1 ends at sample 4\ *k* − 1, which gives
+11.5. The integer 11 puts estimates half a sample late on average (+0.4
+samples in sweep-1). If block *k*\ :sub:`h` − 6 is low as well as the first
 pair, the old carrier had gone before the search began and δ = −32. If no
 pair of lows is found, δ = +32. A positive δ means the transmitter hopped
 after our edge. The trim is −δ when trimming is enabled (``DETECT_CONTROL``),
-else 0, and ``LAST_ESTIMATE`` records δ with a count of the estimates.
+else 0, and ``LAST_ESTIMATE`` records δ with a count of the estimates (*Yapok-FHT
+interface*, section Channel registers).
 
 Eligible edges
 ~~~~~~~~~~~~~~
 
 An edge gives an estimate when the channel was active over the dwell before
 it, that dwell held at least 8 reference blocks (about 130 samples from the
-hop before), no later hop of the channel fires within 32 pairs of it, *R* ≥
-``MIN_POWER``, and, with two or more channels, the attenuation changes at no
+hop before), no later hop of the channel fires within 32 pairs of it,
+*R*\ :sub:`0` ≥ ``MIN_POWER``, and, with two or more channels, the attenuation changes at no
 sample of blocks *k*\ :sub:`h` − 13 … *k*\ :sub:`h` + 13. Otherwise there is
 no estimate, and the counter, ``LAST_TRIM``, ``LAST_ESTIMATE`` and the gain
 request stay as they were. A hop that disables the channel still gets its
@@ -298,19 +309,29 @@ On the plan above every estimate must lie within 8 samples (half an output
 sample) of the transmitter's true offset, for true offsets from −32 to +32
 samples, and every eligible edge must give an estimate. From an offset of the
 full range the first estimate brings the epoch within 8 samples, so the loop
-settles at the first eligible edge; a larger offset is trimmed by 32 samples
-at each edge until it is in range. The sample rate, the hop latency, the
-one-cycle phase loop, the trim's timing, ``MIN_POWER`` and the two
-shared-gain rules are those of release 1.0.
+settles at the first eligible edge. With one channel that is the first edge
+after a dwell of 130 samples or more on a carrier above ``MIN_POWER``; with
+two, an edge with a gain change in its search is skipped, and the gain changes
+only when a request does, so the loop settles within two dwells. An offset
+beyond the range is trimmed by 32 samples at each edge only while the dwell
+before the edge is at least about 130 + (|δ| − 32) samples long, since the
+transmitter must still be on the old carrier in the reference blocks. The
+sample rate, the hop latency, the one-cycle phase loop, the trim's timing,
+``MIN_POWER`` and the two shared-gain rules are those of release 1.0.
 
 The model's sweep (``make sweep``) draws random plans as above, one edge
 each. Over 10,000 edges with the cases' noise (run sweep-1), every edge gave
 an estimate and 99.98% were within 8 samples. The worst was 12, at one of two
 edges where the other carrier, 9 to 10 dB stronger, hopped 9 samples from the
 transmitter's own hop (the transient above). The method therefore misses the
-requirement at that corner of the plan. At a carrier-to-noise ratio of 15 dB
-in a 17.5 MHz band, 99.55% were within 8 samples and the worst was 19. The method of
-release 1.0 gave 43% within 8 samples on the same plans.
+requirement at that corner of the plan, and the item stays open. At a
+carrier-to-noise ratio of 15 dB in a 17.5 MHz band, 99.55% were within 8
+samples and the worst was 19. The method of release 1.0 gave 43% within 8
+samples on the same plans.
+
+Release 1.1 of the released block and the derivative carry this detector. The
+ECO revision at 145.6 MHz is built on release 1.1's routed block, with its RTL
+and netlist function frozen.
 
 Trim timing
 ~~~~~~~~~~~
@@ -387,9 +408,12 @@ Gain step
 
 There is one front end, so ``fe_gain_step`` (attenuation in 6 dB steps, 0 to
 7) serves every channel. At every estimate each detector requests the smallest
-attenuation *a* in 0 … 7 for which *R* / 4\ :sup:`a` ≤
-``GAIN_HIGH`` (7 if none), with *R* the reference of the dwell that the edge
-closes. With every hop strobe of any channel the scheduler
+attenuation *a* in 0 … 7 for which *R*\ :sub:`0` / 4\ :sup:`a` ≤
+``GAIN_HIGH`` (7 if none), with *R*\ :sub:`0` the reference of the dwell that
+the edge closes, at zero attenuation. With one channel the request follows
+only the tracked carrier, so ``GAIN_HIGH`` must leave room at the ADC for the
+untracked one: for a carrier up to 10 dB stronger, at most 62 ·
+(2047 / 4.16)\ :sup:`2` ≈ 1.5 · 10\ :sup:`7`. With every hop strobe of any channel the scheduler
 sets ``fe_gain_step`` to the largest request of the channels that are active
 after that hop (0 when none is), and changes it at no other time. Requests of inactive channels
 are ignored. The new attenuation applies at the ADC to samples *n* ≥ 2
@@ -414,10 +438,11 @@ changes cannot disturb the other:
 * Another channel's hop can change the attenuation at any sample. An edge
   at which the attenuation changes anywhere in blocks *k*\ :sub:`h` − 13 …
   *k*\ :sub:`h` + 13 (the span of the triangle over the search) gives no
-  estimate: no trim and no new request. The normalization would keep the
-  scale, but a step in the other carrier's level inside the search is a
-  transient of the kind described under *Selectivity against time
-  resolution*, and a stale request would then be renewed on it.
+  estimate: no trim and no new request. The normalization takes the
+  attenuator's steps as exact 6 dB, and a real front end's step error would
+  appear as a level step inside the search. This also removes the estimate
+  at a channel's own gain change, which lands ``FE_LATENCY`` samples (27 or
+  fewer) after its hop, inside the blocks above.
 
 With one channel the request always counts and the attenuation rule does not
 apply.

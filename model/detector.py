@@ -10,6 +10,8 @@ reference taken over the dwell before the edge.
 
 import math
 
+from .dsp import MASK32
+
 OWN_PAIRS = 32
 SETTLE_SAMPLES = 32
 REFERENCE_BLOCKS = 8
@@ -69,13 +71,15 @@ class Detector:
         """Hop at this pair: keep the old word and freeze the reference."""
         self.own_until = (hop.sample >> 1) + OWN_PAIRS - 1
         self.frozen = True
-        self.references[hop.sample] = (self.reference, self.reference_blocks)
+        zero = min(self.reference << (2 * self.reference_shift), MASK32)
+        self.references[hop.sample] = (zero, self.reference_blocks)
         self.reference_blocks = 0
 
     def reference_of(self, hop):
         return self.references[hop.sample][1]
 
     def reference_value(self, hop):
+        """The reference at zero attenuation, as MIN_POWER and GAIN_HIGH take it."""
         return self.references[hop.sample][0]
 
     def pair(self, p, samples, main_phases, main_word, attenuations):
