@@ -102,8 +102,6 @@ MUTANT_BUILD := build/mutant-proofs
 mutant-proofs:
 	$(call expect,mutant 23 equal to the RTL,pass,$(call prove_mutant,$(MUTANT_CASES)/m23_nco_mixer.patch,nco_mixer,$(MUTANT_BUILD)/m23))
 	$(call expect,control of mutant 23 differs,fail,$(call prove_mutant,$(MUTANT_CASES)/neg23_nco_mixer.patch,nco_mixer,$(MUTANT_BUILD)/neg23))
-	$(call expect,mutant 99 equal to the RTL from a reset,pass,$(call prove_mutant,$(MUTANT_CASES)/m99_dwell_tracker.patch,dwell_tracker,$(MUTANT_BUILD)/m99,reset))
-	$(call expect,control of mutant 99 differs,fail,$(call prove_mutant,$(MUTANT_CASES)/neg99_dwell_tracker.patch,dwell_tracker,$(MUTANT_BUILD)/neg99,reset))
 
 # Mutant 13 under the plan's reset rule, a property proof
 .PHONY: reset-rule-proof

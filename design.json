@@ -9,6 +9,7 @@
     "rtl/sine_rom.sv",
     "rtl/nco_mixer.sv",
     "rtl/decimator.sv",
+    "rtl/edge_detector_mixer.sv",
     "rtl/dwell_tracker.sv",
     "rtl/gain_tracker.sv",
     "rtl/channel.sv",

@@ -38,7 +38,8 @@ module channel #(
   output logic        estimate_valid,
   output logic [15:0] trim_value,
   output logic [2:0]  gain_request,
-  output logic [15:0] last_trim
+  output logic [15:0] last_trim,
+  output logic [31:0] last_estimate
 );
 
   logic             gated_clk;
@@ -48,6 +49,12 @@ module channel #(
   logic [1:0][17:0] mix_q;
   logic             mix_mark;
   logic             mix_lane;
+  logic [15:0]      stage_phase0;
+  logic [5:0]       stage_phase1;
+  logic [15:0]      stage_word;
+  logic             stage_mark;
+  logic             stage_lane;
+  logic [23:0]      stage_sample;
 
   clock_gate u_clock_gate (
     .clk       (clk),
@@ -67,17 +74,23 @@ module channel #(
   );
 
   nco_mixer u_nco_mixer (
-    .clk         (gated_clk),
-    .rst_n       (rst_n),
-    .sample_pair (sample_pair),
-    .hop_fire    (hop_fire),
-    .hop_lane    (hop_lane),
-    .hop_freq    (hop_freq),
-    .hop_phase   (hop_phase),
-    .mix_i       (mix_i),
-    .mix_q       (mix_q),
-    .mix_mark    (mix_mark),
-    .mix_lane    (mix_lane)
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .sample_pair  (sample_pair),
+    .hop_fire     (hop_fire),
+    .hop_lane     (hop_lane),
+    .hop_freq     (hop_freq),
+    .hop_phase    (hop_phase),
+    .mix_i        (mix_i),
+    .mix_q        (mix_q),
+    .mix_mark     (mix_mark),
+    .mix_lane     (mix_lane),
+    .stage_phase0 (stage_phase0),
+    .stage_phase1 (stage_phase1),
+    .stage_word   (stage_word),
+    .stage_mark   (stage_mark),
+    .stage_lane   (stage_lane),
+    .stage_sample (stage_sample)
   );
 
   decimator u_decimator (
@@ -103,10 +116,13 @@ module channel #(
   ) u_dwell_tracker (
     .clk            (gated_clk),
     .rst_n          (rst_n),
-    .mix_i          (mix_i),
-    .mix_q          (mix_q),
-    .mix_mark       (mix_mark),
-    .mix_lane       (mix_lane),
+    .stage_phase0   (stage_phase0),
+    .stage_phase1   (stage_phase1),
+    .stage_word     (stage_word),
+    .stage_mark     (stage_mark),
+    .stage_lane     (stage_lane),
+    .stage_sample   (stage_sample),
+    .pair_odd       (output_phase[0]),
     .hop_fire       (hop_fire),
     .hop_active     (hop_active),
     .gain_lane0     (gain_lane0),
@@ -117,7 +133,8 @@ module channel #(
     .estimate_valid (estimate_valid),
     .trim_value     (trim_value),
     .gain_request   (gain_request),
-    .last_trim      (last_trim)
+    .last_trim      (last_trim),
+    .last_estimate  (last_estimate)
   );
 
 endmodule

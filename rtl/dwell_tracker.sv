@@ -1,9 +1,10 @@
-// Energy detector and dwell timing of one channel.
-// The mixer output is summed in blocks of 4 samples aligned to the hop sample,
-// and each block's power is normalized to zero attenuation and pushed into a
-// history of the last 16 blocks. As the first 16 blocks after a hop push the
-// 16 before it out, the references and the low-block counts of both sides are
-// gathered, and the trim and gain request follow 46 cycles after hop_fire.
+// Edge detector and dwell timing of one channel.
+// The block sums of edge_detector_mixer run through two 4-block boxcars, a
+// 31-tap triangle across the edge, and the power of the result is compared
+// with the largest power of the old dwell, frozen at the hop. We look for the
+// first two low blocks around the hop sample, interpolate the crossing to a
+// quarter block, and the estimate, trim and gain request follow 46 cycles
+// after hop_fire.
 module dwell_tracker #(
   // set where other channels also change the front end's gain
   parameter bit SHARED_GAIN = 1'b0
@@ -11,11 +12,16 @@ module dwell_tracker #(
   input  logic             clk,
   input  logic             rst_n,
 
-  // mixer output, four cycles after the pair was in sample_pair
-  input  logic [1:0][17:0] mix_i,
-  input  logic [1:0][17:0] mix_q,
-  input  logic             mix_mark,
-  input  logic             mix_lane,
+  // channel NCO in stage A and the pair's samples in stage B
+  input  logic [15:0]      stage_phase0,
+  input  logic [5:0]       stage_phase1,
+  input  logic [15:0]      stage_word,
+  input  logic             stage_mark,
+  input  logic             stage_lane,
+  input  logic [23:0]      stage_sample,
+
+  // pair number of sample_pair, bit 0
+  input  logic             pair_odd,
 
   input  logic             hop_fire,
   input  logic             hop_active,
@@ -31,366 +37,465 @@ module dwell_tracker #(
   output logic             estimate_valid,
   output logic [15:0]      trim_value,
   output logic [2:0]       gain_request,
-  output logic [15:0]      last_trim
+  output logic [15:0]      last_trim,
+  output logic [31:0]      last_estimate
 );
 
-  // blocks of 4 samples from the hop sample on; on a lane-1 hop every block
-  // runs from lane 1 of one pair to lane 0 of the pair after next
-  logic              block_offset;
-  logic              block_ends;
-  logic [1:0][19:0]  block_partial;
-  logic [2:0]        block_gain;
-  logic              first_pending;
-  logic              dwell_active;
-  logic              pending_active;
-  logic              emit;
-  logic              add_partial;
-  logic              add_lane1;
-  logic              keep_lane1;
-  logic              start_lane0;
-  logic              start_lane1;
-  logic [1:0][19:0]  block_total;
+  // Hop timing
+  // edge_count runs from 45 at the pair after a hop, in stage A, so each step
+  // of the estimate falls on a fixed count: the power stage sees the hop at 38
+  // and the end of the own NCO at 6, the sum stage sees it end at 11.
+  localparam logic [5:0] OWN_START = 6'd45;
+  localparam logic [5:0] OWN_LAST = 6'd15;
+  localparam logic [5:0] OWN_END = 6'd14;
+  localparam logic [5:0] SHIFT_LOAD = 6'd11;
+  localparam logic [5:0] POWER_MARK = 6'd38;
+  localparam logic [5:0] POWER_OWN_END = 6'd6;
+  localparam logic [5:0] REQUEST_FIRST = 6'd37;
+  localparam logic [5:0] REQUEST_LAST = 6'd31;
+  localparam logic [5:0] MIXED_CHECK = 6'd16;
+
+  logic [5:0] edge_count;
+  logic       own_pair;
+  logic       cut;
+  logic       block_phase;
+  logic       second_cycle;
+
+  assign own_pair = stage_mark || (edge_count >= OWN_LAST);
+  assign cut = stage_mark && (edge_count >= OWN_LAST);
+
+  // The block phase is loaded from the scheduler's pair count, which runs on
+  // the ungated clock, so a closed channel gate cannot shift the block grid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_count <= '0;
+      block_phase <= 1'b0;
+    end else begin
+      if (stage_mark) begin
+        edge_count <= OWN_START;
+      end else if (edge_count != '0) begin
+        edge_count <= edge_count - 6'd1;
+      end
+      block_phase <= !pair_odd;
+    end
+  end
+
+  // block_phase is set in the cycle that holds the second pair of a block in
+  // the sum stage, and the power of block k is held in second_cycle and the
+  // cycle before
+  assign second_cycle = block_phase;
+
+  // Mixer and block sums
+  logic signed [22:0] block_sum;
+  logic [2:0]         reference_shift;
+
+  edge_detector_mixer u_mixer (
+    .clk             (clk),
+    .stage_phase0    (stage_phase0),
+    .stage_phase1    (stage_phase1),
+    .stage_word      (stage_word),
+    .own_pair        (own_pair),
+    .stage_sample    (stage_sample),
+    .gain_lane0      (gain_lane0),
+    .gain_lane1      (gain_lane1),
+    .shift_load      (edge_count == SHIFT_LOAD),
+    .second_pair     (block_phase),
+    .block_sum       (block_sum),
+    .reference_shift (reference_shift)
+  );
+
+  // Triangle filter
+  // Two boxcars of 4 blocks in transposed form. I and Q of a block follow each
+  // other, so each tap delays by two cycles.
+  logic signed [22:0] first_tap3 [2];
+  logic signed [23:0] first_tap2 [2];
+  logic signed [24:0] first_tap1 [2];
+  logic signed [24:0] boxcar;
+  logic signed [24:0] second_tap3 [2];
+  logic signed [25:0] second_tap2 [2];
+  logic signed [26:0] second_tap1 [2];
+  logic signed [26:0] triangle;
+  logic signed [15:0] scaled;
+
+  assign boxcar = 25'(block_sum) + first_tap1[1];
+  assign triangle = 27'(boxcar) + second_tap1[1];
+
+  always_ff @(posedge clk) begin
+    first_tap3[0] <= block_sum;
+    first_tap3[1] <= first_tap3[0];
+    first_tap2[0] <= 24'(block_sum) + 24'(first_tap3[1]);
+    first_tap2[1] <= first_tap2[0];
+    first_tap1[0] <= 25'(block_sum) + 25'(first_tap2[1]);
+    first_tap1[1] <= first_tap1[0];
+    second_tap3[0] <= boxcar;
+    second_tap3[1] <= second_tap3[0];
+    second_tap2[0] <= 26'(boxcar) + 26'(second_tap3[1]);
+    second_tap2[1] <= second_tap2[0];
+    second_tap1[0] <= 27'(boxcar) + 27'(second_tap2[1]);
+    second_tap1[1] <= second_tap1[0];
+    // The sum of 256 values of at most 2^18 fits 27 bits, so the 16-bit
+    // scaled value never needs saturation.
+    scaled <= triangle[26:11];
+  end
+
+  // Power
+  // Each square is split on the upper and lower byte of the scaled value,
+  // z^2 = zh^2 2^16 + zh zl 2^9 + zl^2, so the multipliers take one stage and
+  // the sums the next. I^2 waits a cycle in square_first, and the power of a
+  // block is held for its two cycles together with its fall from the block
+  // before, P(k - 1) - P(k).
+  logic [14:0] high_square;
+  logic [15:0] cross_product;
+  logic [15:0] low_square;
+  logic [31:0] square;
+  logic [31:0] square_first;
+  logic [31:0] power;
+  logic [31:0] fall;
+
+  assign square = {1'b0, high_square, 16'd0} + 32'($signed({cross_product, 9'd0})) + {16'd0, low_square};
+
+  always_ff @(posedge clk) begin
+    high_square <= 15'($signed(scaled[15:8]) * $signed(scaled[15:8]));
+    cross_product <= 16'($signed(scaled[15:8]) * $signed({1'b0, scaled[7:0]}));
+    low_square <= scaled[7:0] * scaled[7:0];
+    square_first <= square;
+    if (second_cycle) begin
+      power <= square_first + square;
+      fall <= power - square_first - square;
+    end
+  end
+
+  // Reference
+  // The reference is the largest power of the dwell from 8 blocks after the
+  // own NCO ends. At the hop it freezes, and the number of blocks it has seen
+  // decides whether the edge gets an estimate.
+  logic        frozen;
+  logic [3:0]  skip_count;
+  logic [3:0]  reference_blocks;
+  logic [31:0] reference;
+  logic        power_mark;
+  logic        power_own_end;
+  logic        counted;
+
+  assign power_mark = edge_count == POWER_MARK;
+  assign power_own_end = edge_count == POWER_OWN_END;
+  assign counted = !second_cycle && !frozen && !power_mark && (skip_count == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frozen <= 1'b1;
+      skip_count <= '0;
+      reference_blocks <= '0;
+    end else if (power_own_end) begin
+      frozen <= 1'b0;
+      skip_count <= 4'd8;
+      reference_blocks <= '0;
+    end else if (power_mark) begin
+      frozen <= 1'b1;
+      reference_blocks <= '0;
+    end else if (!second_cycle) begin
+      if (skip_count != '0) begin
+        skip_count <= skip_count - 4'd1;
+      end
+      if (counted && reference_blocks != 4'd8) begin
+        reference_blocks <= reference_blocks + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_own_end) begin
+      reference <= '0;
+    end else if (counted && power > reference) begin
+      reference <= power;
+    end
+  end
+
+  // Low blocks and crossing fractions
+  // A block is low when 4 P < R. Between the block before (A) and this one
+  // (B) the crossing lies at quarter step n when n D >= H, for n = 1, 3, 5, 7,
+  // with D = A - B (fall) and H = 2 R - 8 B; the fraction counts those n. We test
+  // 3 D and 7 D in the first cycle, then D or 5 D. The fraction is only used
+  // for a low block after one that was not low, where D and H are positive.
+  logic signed [35:0] twice_gap;
+  logic [33:0]        fall_multiple;
+  logic [33:0]        fall_seven;
+  logic               low_now;
+  logic               within_three;
+  logic               within_seven;
+  logic               reaches;
+  logic [2:0]         fraction;
 
   always_comb begin
-    if (mix_mark) begin
-      emit = mix_lane && block_offset && block_ends;
-      add_partial = mix_lane;
-      add_lane1 = !mix_lane;
-      keep_lane1 = mix_lane;
-      start_lane0 = !mix_lane;
-      start_lane1 = mix_lane;
+    twice_gap = $signed({3'd0, reference, 1'b0}) - $signed({1'b0, power, 3'd0});
+    if (!second_cycle) begin
+      fall_multiple = {2'd0, fall} + {1'd0, fall, 1'b0};
+    end else if (within_three) begin
+      fall_multiple = {2'd0, fall};
     end else begin
-      emit = block_ends;
-      add_partial = block_offset || block_ends;
-      add_lane1 = !(block_offset && block_ends);
-      keep_lane1 = block_offset && block_ends;
-      start_lane0 = !block_offset && !block_ends;
-      start_lane1 = block_offset && block_ends;
+      fall_multiple = {2'd0, fall} + {fall, 2'b00};
     end
-    block_total[0] = (add_partial ? block_partial[0] : '0) + 20'($signed(mix_i[0])) + (add_lane1 ? 20'($signed(mix_i[1])) : '0);
-    block_total[1] = (add_partial ? block_partial[1] : '0) + 20'($signed(mix_q[0])) + (add_lane1 ? 20'($signed(mix_q[1])) : '0);
-  end
-
-  always_ff @(posedge clk) begin
-    if (keep_lane1) begin
-      block_partial[0] <= 20'($signed(mix_i[1]));
-      block_partial[1] <= 20'($signed(mix_q[1]));
+    fall_seven = 34'({fall, 3'b000} - {3'd0, fall});
+    low_now = !twice_gap[35] && (twice_gap != '0);
+    reaches = fall_multiple >= twice_gap[33:0];
+    if (within_three) begin
+      fraction = reaches ? 3'd4 : 3'd3;
     end else begin
-      block_partial <= block_total;
-    end
-    if (start_lane0) begin
-      block_gain <= gain_lane0;
-    end else if (start_lane1) begin
-      block_gain <= gain_lane1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      block_offset <= 1'b0;
-      block_ends <= 1'b0;
-      first_pending <= 1'b0;
-      dwell_active <= 1'b0;
-      pending_active <= 1'b0;
-    end else begin
-      if (hop_fire) begin
-        pending_active <= hop_active;
-      end
-      if (mix_mark) begin
-        block_offset <= mix_lane;
-        block_ends <= !mix_lane;
-        first_pending <= 1'b1;
-        dwell_active <= pending_active;
-      end else begin
-        block_ends <= !block_ends;
-        if (emit) begin
-          first_pending <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // emitted block: sums and what goes with them
-  logic             block_valid;
-  logic [1:0][19:0] block_sum;
-  logic [2:0]       block_sum_gain;
-  logic             block_first;
-  logic             block_active;
-  logic             block_lane;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      block_valid <= 1'b0;
-    end else begin
-      block_valid <= emit;
+      fraction = reaches ? 3'd2 : {2'd0, within_seven};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      block_sum <= block_total;
-      block_sum_gain <= block_gain;
-      block_first <= first_pending;
-      block_active <= dwell_active;
-      block_lane <= block_offset;
+    if (!second_cycle) begin
+      within_three <= reaches;
+      within_seven <= fall_seven >= twice_gap[33:0];
     end
   end
 
-  // power: b = sum >>> 4, I squared then Q squared on one squarer
-  logic              square_second;
-  logic [15:0]       square_operand;
-  logic [14:0]       high_square;
-  logic [15:0]       cross_product;
-  logic [15:0]       low_square;
-  logic              stage_second;
-  logic [31:0]       power;
-  logic              power_valid;
-  logic [2:0]        meta_gain;
-  logic              meta_first;
-  logic              meta_active;
-  logic              meta_lane;
-  logic [2:0]        power_gain;
-  logic              power_first;
-  logic              power_active;
-  logic              power_lane;
-
-  assign square_operand = square_second ? block_sum[1][19:4] : block_sum[0][19:4];
-
-  // b^2 = bh^2 * 2^16 + 2 * bh * bl * 2^8 + bl^2, with b = bh * 2^8 + bl
-  always_ff @(posedge clk) begin
-    high_square <= 15'($signed(square_operand[15:8]) * $signed(square_operand[15:8]));
-    cross_product <= 16'($signed(square_operand[15:8]) * $signed({1'b0, square_operand[7:0]}));
-    low_square <= square_operand[7:0] * square_operand[7:0];
-    power <= (stage_second ? power : 32'd0) + {1'b0, high_square, 16'd0} + 32'($signed({cross_product, 9'd0})) + {16'd0, low_square};
-  end
+  // histories: lows of blocks k - 1 to k - 6 and fractions of k - 1 to k - 5
+  // when block k arrives
+  logic [5:0]      low_history;
+  logic [4:0][2:0] fraction_history;
 
   always_ff @(posedge clk) begin
-    if (square_second) begin
-      meta_gain <= block_sum_gain;
-      meta_first <= block_first;
-      meta_active <= block_active;
-      meta_lane <= block_lane;
-    end
-    if (stage_second) begin
-      power_gain <= meta_gain;
-      power_first <= meta_first;
-      power_active <= meta_active;
-      power_lane <= meta_lane;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_second <= 1'b0;
-      stage_second <= 1'b0;
-      power_valid <= 1'b0;
+    if (!second_cycle) begin
+      low_history <= {low_history[4:0], low_now};
     end else begin
-      square_second <= block_valid;
-      stage_second <= square_second;
-      power_valid <= stage_second;
+      fraction_history <= {fraction_history[3:0], fraction};
     end
   end
 
-  // normalize to zero attenuation: min(P * 4^a, 2^32 - 1)
-  logic [45:0] power_scaled;
-  logic [31:0] normalized;
+  // Search
+  // On the first block after the hop we look at the candidates from 5 blocks
+  // before the hop block, then at one more candidate with each of the next 13
+  // blocks. Candidate k is found when k and k + 1 are low, and the estimate is
+  // 4 (k - 1 - hop block) + fraction - (hop sample mod 4) - 11, limited to 32
+  // either way.
+  logic [3:0]         delivery_count;
+  logic               delivering;
+  logic               search_start;
+  logic               hop_lane;
+  logic [1:0]         hop_offset;
+  logic [1:0]         offset_now;
+  logic [3:0]         search_count;
+  logic               found;
+  logic [4:0]         early_low;
+  logic [4:0]         late_low;
+  logic [4:0]         candidate;
+  logic               early_found;
+  logic               edge_early;
+  logic signed [4:0]  position;
+  logic [2:0]         position_fraction;
+  logic signed [6:0]  offset;
+  logic signed [6:0]  estimate;
+  logic signed [6:0]  delta;
+
+  assign delivering = delivery_count != '0;
+  assign search_start = !second_cycle && !delivering
+                        && (edge_count == POWER_MARK || edge_count == POWER_MARK - 6'd1);
+  assign offset_now = search_start ? {edge_count == POWER_MARK, hop_lane} : hop_offset;
 
   always_comb begin
-    power_scaled = {14'd0, power} << {power_gain, 1'b0};
-    normalized = (power_scaled[45:32] != 14'd0) ? 32'hffff_ffff : power_scaled[31:0];
-  end
-
-  // history of the last 16 blocks, newest in 0
-  logic [15:0][31:0] history;
-  logic [31:0]       leaving;
-
-  assign leaving = history[15];
-
-  always_ff @(posedge clk) begin
-    if (power_valid) begin
-      history <= {history[14:0], normalized};
+    early_low = low_history[4:0];
+    late_low = {low_history[3:0], low_now};
+    for (int step = 0; step < 5; step++) begin
+      candidate[step] = early_low[4 - step] && late_low[4 - step];
+    end
+    early_found = |candidate;
+    edge_early = candidate[0] && low_history[5];
+    position = 5'sd0;
+    position_fraction = fraction_history[0];
+    if (search_start) begin
+      for (int step = 4; step >= 0; step--) begin
+        if (candidate[step]) begin
+          position = 5'(step - 5);
+          position_fraction = fraction_history[4 - step];
+        end
+      end
+    end else begin
+      position = 5'(13 - search_count);
+    end
+    offset = (7'(position) <<< 2) - 7'sd15 + $signed({4'd0, position_fraction}) - $signed({5'd0, offset_now});
+    if (search_start && edge_early) begin
+      estimate = -7'sd32;
+    end else if (offset < -7'sd32) begin
+      estimate = -7'sd32;
+    end else if (offset > 7'sd32) begin
+      estimate = 7'sd32;
+    end else begin
+      estimate = offset;
     end
   end
 
-  // edge analysis, stepped by the index of each block in its dwell
-  logic [4:0]  block_count;
-  logic [3:0]  block_index;
-  logic        last_active;
-  logic        analysis_on;
-  logic        analysis_lane;
-  logic [31:0] pre_reference;
-  logic [31:0] post_reference;
-  logic [3:0]  low_run;
-  logic [3:0]  low_run_next;
-  logic        leaving_above;
-  logic        leaving_low;
-  logic        entering_above;
-  logic        finish;
-
-  assign block_index = block_count[3:0];
-  assign leaving_above = leaving > pre_reference;
-  assign leaving_low = (leaving[31:30] == 2'd0) && ({leaving[29:0], 2'b00} < pre_reference);
-  assign entering_above = normalized > post_reference;
-  assign low_run_next = !leaving_low ? 4'd0 : (block_index == 4'd8) ? 4'd1 : low_run + 4'd1;
-  assign finish = power_valid && !power_first && analysis_on && (block_count == 5'd15);
+  always_ff @(posedge clk) begin
+    if (stage_mark) begin
+      hop_lane <= stage_lane;
+    end
+    if (search_start) begin
+      hop_offset <= offset_now;
+      delta <= early_found ? estimate : 7'sd32;
+    end else if (!second_cycle && search_count != '0 && !found && low_history[0] && low_now) begin
+      delta <= estimate;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_count <= '0;
-      last_active <= 1'b0;
-      analysis_on <= 1'b0;
-    end else if (power_valid) begin
-      last_active <= power_active;
-      if (power_first) begin
-        block_count <= 5'd1;
-        analysis_on <= (block_count == 5'd16) && last_active;
-      end else if (block_count != 5'd16) begin
-        block_count <= block_count + 5'd1;
+      search_count <= '0;
+      found <= 1'b0;
+    end else if (search_start) begin
+      search_count <= 4'd13;
+      found <= early_found;
+    end else if (!second_cycle && search_count != '0) begin
+      search_count <= search_count - 4'd1;
+      if (low_history[0] && low_now) begin
+        found <= 1'b1;
       end
     end
   end
 
+  // Gain request and MIN_POWER
+  // Both take the frozen reference at zero attenuation, R0 = min(R 4^s,
+  // 2^32 - 1) with s the reference attenuation. One comparator walks it in the
+  // eight cycles after the power stage sees the hop: R0 >= MIN_POWER first,
+  // then R0 / 4^a rounded up against GAIN_HIGH for a = 0 to 6. The request is
+  // the first a that fits, else 7.
+  logic        check_minimum;
+  logic        check_request;
+  logic [2:0]  exponent;
+  logic [45:0] reference_scaled;
+  logic [31:0] reference_zero;
+  logic [31:0] reference_shifted;
+  logic [31:0] reference_rest;
+  logic [31:0] compare_left;
+  logic [31:0] compare_right;
+  logic        compare_carry;
+  logic [32:0] compare_sum;
+  logic        minimum_ok;
+  logic        request_found;
+  logic [2:0]  request;
+
+  always_comb begin
+    check_minimum = power_mark && !delivering;
+    check_request = (edge_count <= REQUEST_FIRST) && (edge_count >= REQUEST_LAST) && !delivering;
+    exponent = 3'(REQUEST_FIRST - edge_count);
+    reference_scaled = {14'd0, reference} << {reference_shift, 1'b0};
+    reference_zero = (reference_scaled[45:32] != '0) ? 32'hffff_ffff : reference_scaled[31:0];
+    reference_shifted = reference_zero >> {exponent, 1'b0};
+    reference_rest = reference_zero & ~(32'hffff_ffff << {exponent, 1'b0});
+    compare_left = check_minimum ? reference_zero : reference_shifted;
+    compare_right = check_minimum ? min_power : gain_high;
+    compare_carry = check_minimum || (reference_rest != '0);
+    compare_sum = {1'b0, compare_left} + {1'b0, ~compare_right} + 33'(compare_carry);
+  end
+
   always_ff @(posedge clk) begin
-    if (power_valid && power_first) begin
-      analysis_lane <= power_lane;
-      pre_reference <= leaving;
-    end else if (power_valid && !block_count[4]) begin
-      if (!block_index[3]) begin
-        if (leaving_above) begin
-          pre_reference <= leaving;
-        end
-      end else begin
-        low_run <= low_run_next;
-        if ((block_index == 4'd8) || entering_above) begin
-          post_reference <= normalized;
-        end
-      end
+    if (check_minimum) begin
+      minimum_ok <= compare_sum[32];
+      request <= 3'd7;
+      request_found <= 1'b0;
+    end else if (check_request && !request_found && !compare_sum[32]) begin
+      request <= exponent;
+      request_found <= 1'b1;
     end
   end
 
   // Mixed blocks
   // Another channel's hop can change the attenuation inside one of this
-  // channel's blocks, and such a block is scaled by the gain of its first
-  // sample only. With a shared gain each block carries a flag when any of its
-  // samples saw another attenuation than its first, and an edge whose window
-  // holds a flagged block gives no estimate.
-  logic window_mixed;
+  // channel's blocks, and the detector cannot normalize such a block. With a
+  // shared gain we count the blocks since the last one that saw a change, and
+  // an edge with a change in blocks k_h - 13 to k_h + 13 gives no estimate.
+  logic mixed_ok;
 
   if (SHARED_GAIN) begin : g_mixed
-    logic        partial_mixed;
-    logic [2:0]  first_gain;
-    logic        total_mixed;
-    logic        sum_mixed;
-    logic        meta_mixed;
-    logic        power_mixed;
-    logic [15:0] mixed_history;
-    logic        pre_mixed;
+    logic [2:0] gain_before;
+    logic       pair_change;
+    logic       first_change;
+    logic       block_change;
+    logic [4:0] quiet_blocks;
+    logic [4:0] quiet_next;
+    logic       check;
 
-    assign first_gain = add_partial ? block_gain : gain_lane0;
-    assign total_mixed = (add_partial && partial_mixed) || (gain_lane0 != first_gain)
-                         || (add_lane1 && (gain_lane1 != first_gain));
+    assign pair_change = (gain_lane0 != gain_before) || (gain_lane1 != gain_lane0);
+    assign block_change = first_change || pair_change;
+    assign quiet_next = block_change ? 5'd0 : (quiet_blocks == 5'd31) ? 5'd31 : quiet_blocks + 5'd1;
+    // The sum stage holds the second pair of block k_h + 13 at count 16 or 17.
+    assign check = block_phase && (edge_count == MIXED_CHECK || edge_count == MIXED_CHECK + 6'd1);
 
-    always_ff @(posedge clk) begin
-      partial_mixed <= !keep_lane1 && total_mixed;
-      if (emit) begin
-        sum_mixed <= total_mixed;
-      end
-      if (square_second) begin
-        meta_mixed <= sum_mixed;
-      end
-      if (stage_second) begin
-        power_mixed <= meta_mixed;
-      end
-      if (power_valid) begin
-        mixed_history <= {mixed_history[14:0], power_mixed};
-      end
-      if (power_valid && power_first) begin
-        pre_mixed <= mixed_history[15];
-      end else if (power_valid && !block_count[4]) begin
-        pre_mixed <= pre_mixed || mixed_history[15];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_before <= '0;
+        first_change <= 1'b0;
+        quiet_blocks <= '0;
+        mixed_ok <= 1'b0;
+      end else begin
+        gain_before <= gain_lane1;
+        if (!block_phase) begin
+          first_change <= pair_change;
+        end else begin
+          quiet_blocks <= quiet_next;
+        end
+        if (check) begin
+          mixed_ok <= quiet_next >= 5'd27;
+        end
       end
     end
-
-    assign window_mixed = pre_mixed || (|mixed_history);
   end else begin : g_unmixed
-    assign window_mixed = 1'b0;
+    assign mixed_ok = 1'b1;
   end
 
-  // finish: l, the power checks, the trim and the gain request, one cycle
-  // after the last post-edge block entered the history
-  logic [7:0]       post_low;
-  logic [3:0]       post_count;
-  logic [6:0]       request_fits;
-  logic [2:0]       request;
-  logic             powers_ok;
-  logic [6:0]       trim_next;
-  logic             finishing;
-  logic [2:0]       wait_count;
-  logic             result_ok;
-  logic [6:0]       result_trim;
-  logic [2:0]       result_request;
-  logic [6:0]       trim_held;
-
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      post_low[index] = (history[15 - index][31:30] == 2'd0) && ({history[15 - index][29:0], 2'b00} < post_reference);
-    end
-    post_count = 4'd8;
-    for (int index = 7; index >= 0; index--) begin
-      if (!post_low[index]) begin
-        post_count = 4'(index);
-      end
-    end
-    for (int step = 0; step < 7; step++) begin
-      request_fits[step] = {14'd0, post_reference} <= ({14'd0, gain_high} << (2 * step));
-    end
-    request = 3'd7;
-    for (int step = 6; step >= 0; step--) begin
-      if (request_fits[step]) begin
-        request = 3'(step);
-      end
-    end
-    powers_ok = (pre_reference >= min_power) && (post_reference >= min_power);
-    // trim = -delta = 4 * (e - l); low_run holds e by now
-    trim_next = trim_enable ? ({1'b0, low_run, 2'b00} - {1'b0, post_count, 2'b00}) : 7'd0;
-  end
+  // Estimate
+  // An edge gets an estimate when the dwell before it was active, no hop came
+  // within the own NCO's 32 pairs, the reference had 8 blocks, no block near
+  // the edge was mixed and the reference reached MIN_POWER. The result lands
+  // 46 cycles after hop_fire, 13 cycles after the own NCO ends.
+  logic        last_active;
+  logic        armed;
+  logic        pending;
+  logic        trim_on;
+  logic [6:0]  last_delta;
+  logic [15:0] estimate_count;
+  logic [6:0]  trim;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finishing <= 1'b0;
-      wait_count <= '0;
-      result_ok <= 1'b0;
+      last_active <= 1'b0;
+      armed <= 1'b0;
+      pending <= 1'b0;
+      delivery_count <= '0;
       estimate_valid <= 1'b0;
-      trim_held <= '0;
       gain_request <= '0;
+      trim_on <= 1'b0;
+      last_delta <= '0;
+      estimate_count <= '0;
     end else begin
-      finishing <= finish;
-      // The pulse lands 46 cycles after hop_fire: 7 cycles after the last
-      // block of a lane-0 hop reaches the history, 6 after that of a lane-1 hop.
-      if (finish) begin
-        wait_count <= analysis_lane ? 3'd5 : 3'd6;
-      end else if (wait_count != 3'd0) begin
-        wait_count <= wait_count - 3'd1;
+      if (hop_fire) begin
+        armed <= last_active;
+        last_active <= hop_active;
       end
-      if (finishing) begin
-        result_ok <= powers_ok && !window_mixed;
+      if (cut || edge_count == OWN_END) begin
+        pending <= 1'b0;
+      end else if (power_mark) begin
+        pending <= armed && (reference_blocks == 4'd8);
       end
-      estimate_valid <= result_ok && (wait_count == 3'd1);
-      if (result_ok && (wait_count == 3'd1)) begin
-        trim_held <= result_trim;
-        gain_request <= result_request;
+      if (edge_count == OWN_END && pending) begin
+        delivery_count <= 4'd12;
+      end else if (delivering) begin
+        delivery_count <= delivery_count - 4'd1;
+      end
+      estimate_valid <= (delivery_count == 4'd1) && minimum_ok && mixed_ok;
+      if ((delivery_count == 4'd1) && minimum_ok && mixed_ok) begin
+        gain_request <= request;
+        trim_on <= trim_enable;
+        last_delta <= delta;
+        estimate_count <= estimate_count + 16'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finishing) begin
-      result_trim <= trim_next;
-      result_request <= request;
-    end
-  end
-
-  assign last_trim = {{9{trim_held[6]}}, trim_held};
-  assign trim_value = last_trim;
+  assign trim = trim_on ? -last_delta : 7'd0;
+  assign trim_value = 16'($signed(trim));
+  assign last_trim = trim_value;
+  assign last_estimate = {estimate_count, 16'($signed(last_delta))};
 
 endmodule

@@ -17,7 +17,16 @@ module nco_mixer (
   output logic [1:0][17:0] mix_i,
   output logic [1:0][17:0] mix_q,
   output logic             mix_mark,
-  output logic             mix_lane
+  output logic             mix_lane,
+
+  // for the edge detector: the pair's phases, word and hop mark in stage A,
+  // and its samples in stage B
+  output logic [15:0]      stage_phase0,
+  output logic [5:0]       stage_phase1,
+  output logic [15:0]      stage_word,
+  output logic             stage_mark,
+  output logic             stage_lane,
+  output logic [23:0]      stage_sample
 );
 
   // stage A: phase accumulator
@@ -84,6 +93,13 @@ module nco_mixer (
 
   assign phase_a[0] = phase_lane0;
   assign phase_a[1] = phase_lane1;
+
+  assign stage_phase0 = phase_lane0[31:16];
+  assign stage_phase1 = phase_lane1[31:26];
+  assign stage_word = frequency[31:16];
+  assign stage_mark = mark_a;
+  assign stage_lane = lane_a;
+  assign stage_sample = sample_b;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_table
     // Quadrants 1 and 3 read the table backwards, and the cosine always reads

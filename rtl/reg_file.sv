@@ -42,6 +42,7 @@ module reg_file #(
   input  logic [CHANNELS-1:0][7:0]  list_free,
   input  logic [2:0]                gain_step,
   input  logic [CHANNELS-1:0][15:0] last_trim,
+  input  logic [CHANNELS-1:0][31:0] last_estimate,
   input  logic [CHANNELS-1:0][2:0]  gain_request,
 
   // counter pulses
@@ -80,6 +81,7 @@ module reg_file #(
   localparam logic [5:0] GAIN_REQUEST_OFFSET   = 6'h1C;
   localparam logic [5:0] LIST_STATUS_OFFSET    = 6'h20;
   localparam logic [5:0] COUNTER_OFFSET        = 6'h24;
+  localparam logic [5:0] LAST_ESTIMATE_OFFSET  = 6'h38;
 
   localparam logic [31:0] BLOCK_ID = 32'h5946_4854;
   localparam int          COUNTERS = 5;
@@ -295,6 +297,7 @@ module reg_file #(
           LAST_TRIM_OFFSET: read_value = {{16{last_trim[index][15]}}, last_trim[index]};
           GAIN_REQUEST_OFFSET: read_value = {29'd0, gain_request[index]};
           LIST_STATUS_OFFSET: read_value = {16'd0, list_free[index], list_used[index]};
+          LAST_ESTIMATE_OFFSET: read_value = last_estimate[index];
           default: begin
             for (int counter = 0; counter < COUNTERS; counter++) begin
               if (channel_offset == COUNTER_OFFSET + 6'(4 * counter)) begin

@@ -80,6 +80,7 @@ module yapok_fht #(
   logic [CHANNELS-1:0][15:0] trim_value;
   logic [CHANNELS-1:0][2:0]  gain_request;
   logic [CHANNELS-1:0][15:0] last_trim;
+  logic [CHANNELS-1:0][31:0] last_estimate;
 
   // channel outputs
   logic [CHANNELS-1:0]       out_valid;
@@ -270,7 +271,8 @@ module yapok_fht #(
       .estimate_valid (estimate_valid[CH]),
       .trim_value     (trim_value[CH]),
       .gain_request   (gain_request[CH]),
-      .last_trim      (last_trim[CH])
+      .last_trim      (last_trim[CH]),
+      .last_estimate  (last_estimate[CH])
     );
 
     pretrigger u_pretrigger (
@@ -373,6 +375,7 @@ module yapok_fht #(
     .list_free              (list_free),
     .gain_step              (gain_step),
     .last_trim              (last_trim),
+    .last_estimate          (last_estimate),
     .gain_request           (gain_request),
     .hop_count_pulse        (hop_count_pulse),
     .late_count_pulse       (late_count_pulse),
