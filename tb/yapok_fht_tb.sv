@@ -34,6 +34,7 @@ module yapok_fht_tb;
   localparam logic [15:0] OFFSET_EPOCH_LO = 16'h000C;
   localparam logic [15:0] OFFSET_EPOCH_TRIM = 16'h0010;
   localparam logic [15:0] OFFSET_LIST_STATUS = 16'h0020;
+  localparam logic [15:0] OFFSET_LAST_ESTIMATE = 16'h0038;
 
   localparam logic [31:0] ID_VALUE = 32'h5946_4854;
   localparam logic [31:0] FE_LATENCY_RESET = 32'd16;
@@ -51,6 +52,7 @@ module yapok_fht_tb;
   localparam logic [7:0] KIND_REG_RESET = 8'h06;
   localparam logic [7:0] KIND_HOP_STROBE = 8'h10;
   localparam logic [7:0] KIND_GAIN_STEP = 8'h11;
+  localparam logic [7:0] KIND_ESTIMATE_EDGE = 8'h12;
   localparam logic [7:0] KIND_PKT_WORD = 8'h20;
   localparam logic [7:0] KIND_END = 8'hFF;
 
@@ -194,6 +196,7 @@ module yapok_fht_tb;
   bit master_busy = 1'b0;
   bit access_abort = 1'b0;
   int access_cycles = 0;
+  bit request_from_reset = 1'b0;
 
   // Reset sequence
   int list_size = 0;
@@ -242,6 +245,20 @@ module yapok_fht_tb;
   bit          expect_ordered [$];
   int          expect_rank [$];
   int          rank_packet [int];
+
+  // Hop edges of active channels, from the case: when the estimate is due, whether one must come, and the
+  // transmitter's hop sample minus the block's
+  int          edge_channel [$];
+  int          edge_due [$];
+  int          edge_capture [$];
+  int          edge_offset [$];
+  bit          edge_eligible [$];
+  bit          edge_settled [$];
+  int          reset_record_edge [$];
+  int          estimate_count [CHANNELS] = '{default: 0};
+  int          estimate_read_edge [CHANNELS] = '{default: 0};
+  int          estimates_measured = 0;
+  int          worst_offset_error = -1;
 
   function automatic bit load_case();
     string sample_path;
@@ -309,6 +326,7 @@ module yapok_fht_tb;
             fail($sformatf("core reset record %0d at edge %0d cannot be played", record_count, record_edge));
           core_reset_edge.push_back(record_edge);
           core_reset_cycles.push_back(int'(argument));
+          reset_record_edge.push_back(record_edge);
         end
         KIND_HOP_STROBE: begin
           if (int'(argument) >= CHANNELS)
@@ -319,6 +337,16 @@ module yapok_fht_tb;
         KIND_GAIN_STEP: begin
           gain_edge.push_back(record_edge);
           gain_value.push_back(argument[2:0]);
+        end
+        KIND_ESTIMATE_EDGE: begin
+          if (int'(argument[3:0]) >= CHANNELS)
+            fail($sformatf("estimate edge record %0d names channel %0d", record_count, argument[3:0]));
+          edge_channel.push_back(int'(argument[3:0]));
+          edge_eligible.push_back(argument[4]);
+          edge_due.push_back(record_edge);
+          edge_capture.push_back(int'(data[63:32]));
+          edge_offset.push_back(int'($signed(data[31:0])));
+          edge_settled.push_back(1'b0);
         end
         KIND_PKT_WORD: begin
           expect_word.push_back(data[31:0]);
@@ -779,9 +807,65 @@ module yapok_fht_tb;
       fail($sformatf("%0d context beats were never taken", ctx_queue_data.size()));
     if (reg_queue.size() > 0 || master_busy)
       fail($sformatf("%0d register records were not played by the end", reg_queue.size() + int'(master_busy)));
+    foreach (edge_due[index])
+      if (edge_eligible[index] && !edge_settled[index])
+        fail($sformatf("no LAST_ESTIMATE read follows the estimate of channel %0d for the hop pair captured at edge %0d",
+                       edge_channel[index], edge_capture[index]));
+    if (estimates_measured > 0)
+      $display("FIGURE offset_error_samples %0d", worst_offset_error);
     if (workload_run)
       print_figures();
     finish_bench();
+  endfunction
+
+  // A LAST_ESTIMATE read settles the channel's edges whose estimates were due before its record. The count
+  // must have gone up by the number of those edges that must give an estimate, and the estimate belongs to
+  // the last of them. A core reset clears the count.
+  function automatic void check_estimate(input int channel, input int read_edge, input logic [31:0] data);
+    int due;
+    int last;
+    int advance;
+    int error;
+    logic [15:0] baseline;
+    logic [15:0] difference;
+    due = 0;
+    last = -1;
+    baseline = 16'(estimate_count[channel]);
+    foreach (reset_record_edge[index])
+      if (reset_record_edge[index] > estimate_read_edge[channel] && reset_record_edge[index] < read_edge)
+        baseline = 16'd0;
+    foreach (edge_due[index])
+      if (!edge_settled[index] && edge_channel[index] == channel && edge_due[index] < read_edge) begin
+        edge_settled[index] = 1'b1;
+        if (edge_eligible[index]) begin
+          due++;
+          last = index;
+        end
+      end
+    difference = data[31:16] - baseline;
+    advance = int'(difference);
+    estimate_count[channel] = int'(data[31:16]);
+    estimate_read_edge[channel] = read_edge;
+    if (advance < due) begin
+      fail($sformatf("channel %0d gave no estimate at an edge that must give one: the LAST_ESTIMATE count went from %0d to %0d (read after edge %0d) over %0d such edges, the last one the hop pair captured at edge %0d",
+                     channel, baseline, data[31:16], read_edge, due, edge_capture[last]));
+      return;
+    end
+    if (advance > due) begin
+      fail($sformatf("channel %0d gave an estimate at an edge that must give none: the LAST_ESTIMATE count went from %0d to %0d (read after edge %0d) over %0d edges that must give one",
+                     channel, baseline, data[31:16], read_edge, due));
+      return;
+    end
+    if (last < 0)
+      return;
+    error = int'($signed(data[15:0])) - edge_offset[last];
+    if (error < 0)
+      error = -error;
+    if (error > worst_offset_error)
+      worst_offset_error = error;
+    estimates_measured++;
+    $display("estimate: channel %0d, hop pair captured at edge %0d, true offset %0d, LAST_ESTIMATE %0d, error %0d",
+             channel, edge_capture[last], edge_offset[last], $signed(data[15:0]), error);
   endfunction
 
   function automatic void print_figures();
@@ -848,6 +932,9 @@ module yapok_fht_tb;
                          core_rst_n));
         else if (req_sample !== 1'b1)
           fail($sformatf("reg_ack rose at %0.1f ns with no request", $realtime / 1ns));
+        else if (request_from_reset)
+          fail($sformatf("reg_ack rose at %0.1f ns for a request that was already high during a register port reset",
+                         $realtime / 1ns));
         else if (req_high_edges < 1)
           fail($sformatf("reg_ack rose at %0.1f ns on the first edge of the request", $realtime / 1ns));
       end
@@ -855,6 +942,9 @@ module yapok_fht_tb;
         fail($sformatf("reg_ack is %b", ack_sample));
     end
     req_high_edges = req_sample === 1'b1 ? req_high_edges + 1 : 0;
+    // A request counts as made after a register port reset only if reg_req was low at every edge that saw
+    // reg_rst_n low since it rose. Any other is the aborted access or one raised during the reset.
+    request_from_reset = req_sample === 1'b1 && (reg_rst_n === 1'b0 || request_from_reset);
     reg_low_previous = reg_rst_n === 1'b0;
     reg_ack_previous = ack_sample;
     core_held_previous = core_held;
@@ -981,6 +1071,9 @@ module yapok_fht_tb;
           if (outcome == ACKED && (data & mask) !== (value & mask))
             fail($sformatf("read of %04h (record at edge %0d) gave %08h, expected %08h under mask %08h",
                            address, int'(record[119:88]), data, value, mask));
+          for (int channel = 0; channel < CHANNELS; channel++)
+            if (outcome == ACKED && address == CHANNEL_BASE + 16'(channel * 'h40) + OFFSET_LAST_ESTIMATE)
+              check_estimate(channel, int'(record[119:88]), data);
         end
       end
     end
@@ -1339,6 +1432,12 @@ module yapok_fht_tb;
     end
     phase_count++;
 
+    // Register port reset in mid-handshake, with the next request raised in each reg_clk cycle of the reset
+    for (int stage = 0; stage < 2; stage++)
+      for (int cycle = 0; cycle < MIN_RESET_EDGES; cycle++)
+        early_request(stage, cycle, 3 * normal_cycles);
+    phase_count++;
+
     // Register port reset in each reg_clk cycle of a counter clear
     for (int cycle = 0; cycle <= normal_cycles + 1; cycle++) begin
       @(posedge core_clk);
@@ -1445,6 +1544,53 @@ module yapok_fht_tb;
       fail("reg_ack stays high after the held read");
     master_busy = 1'b0;
     wait_core_running();
+  endtask
+
+  // A read of ID cut by a register port reset, two cycles after its request (stage 0) or once reg_ack has
+  // risen (stage 1). The master raises its next read while the reset is still low, the given number of
+  // reg_clk edges into it, and holds it. The port must not acknowledge that request, which the monitor
+  // checks, and takes the same read once the master has dropped reg_req and raised it again.
+  task automatic early_request(input int stage, input int cycle, input int hold_cycles);
+    int acks_before;
+    int waited;
+    string cut;
+    cut = stage == 0 ? "in a request" : "at an acknowledge";
+    @(posedge reg_clk);
+    master_busy = 1'b1;
+    settle();
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    waited = 0;
+    if (stage == 0)
+      repeat (2) @(posedge reg_clk);
+    else
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited <= ACK_TIMEOUT_CYCLES);
+    if (stage == 1 && reg_ack !== 1'b1)
+      fail("no reg_ack for the read of ID before its register port reset");
+    settle();
+    reg_rst_n = 1'b0;
+    master_reset();
+    acks_before = acks_seen;
+    repeat (cycle) @(posedge reg_clk);
+    settle();
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    repeat (MIN_RESET_EDGES - cycle) @(posedge reg_clk);
+    settle();
+    reg_rst_n = 1'b1;
+    repeat (hold_cycles) @(posedge reg_clk);
+    $display("resets: register port reset %s, next read raised %0d reg_clk edges into the reset and held %0d cycles: %0d acknowledges",
+             cut, cycle, hold_cycles, acks_seen - acks_before);
+    settle();
+    reg_req = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    master_busy = 1'b0;
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "read made again after a request raised during a register port reset");
   endtask
 
   // Register access cut by a register port reset, asserted the given time after a reg_clk edge of the access

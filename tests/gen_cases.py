@@ -3,6 +3,7 @@
 
 import argparse
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -11,53 +12,155 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import regmap  # noqa: E402
-from model.block import Block, ModelError  # noqa: E402
+from model.block import ESTIMATE_PAIRS, QUIET, Block, ModelError  # noqa: E402
+from model.detector import RANGE  # noqa: E402
 from model.context import Entry, beats, packet_words  # noqa: E402
-from model.run import ACCESS_SPACING, Run, write_files  # noqa: E402
-from model.transmitter import Transmitter, TxHop  # noqa: E402
+from model.dsp import signed_difference  # noqa: E402
+from model.run import ACCESS_SPACING, EXEC_DELAY, KIND_ESTIMATE_EDGE, Run, record, write_files  # noqa: E402
+from model.transmitter import COSINE_TABLE, Transmitter, TxHop  # noqa: E402
 
 MASK32 = 0xFFFF_FFFF
 MASK48 = (1 << 48) - 1
 
-# Two frequency bands a quarter of the sample rate apart. The channel swaps
-# bands at every hop, so in the detector's 4-sample blocks the previous dwell's
-# tone and the image of the current one fall near a null.
-LOW_BAND = (0.115, 0.135)
-HIGH_BAND = (0.365, 0.385)
+# Frequency plan of the detector, in MHz at the ADC rate of 280 MS/s
+RATE_MHZ = 280.0
+BAND_MHZ = (10.0, 130.0)
+HOP_STEP_MHZ = 17.5
+SPACING_MHZ = 35.0
+GRID_MHZ = 0.5
+
+# Around an edge that can give an estimate, every other carrier keeps its
+# distance from both dwells for EDGE_GUARD samples. The detector mixes with the
+# old word for 64 samples after our hop, and the transmitter may hop 32 samples
+# away from it. A dwell shorter than REFERENCE_DWELL leaves the next edge
+# without a reference, and one shorter than CUT_DWELL cuts its own edge.
+EDGE_GUARD = 128
+REFERENCE_DWELL = 128
+CUT_DWELL = 64
+FOREVER = 1 << 40
+
+# Own carrier levels, and the other carrier's from 3.5 dB below the weakest
+# to 10 dB above it. Both together stay well below the ADC's full scale.
+OWN_LEVELS = (300, 450)
+OTHER_LEVELS = (300, 940)
+FULL_SCALE = 2047
 
 CONTEXT_STREAM = 0x100
 
 
-def word(cycles_per_sample):
-    return round(cycles_per_sample * (1 << 32)) & MASK32
+def word(mhz):
+    return round(mhz / RATE_MHZ * (1 << 32)) & MASK32
 
 
 def register(offset, channel=0):
     return regmap.channel_register(channel, offset)
 
 
-class Plan:
-    """Hop list of the channel, with its transmitter's matching hops."""
+# Frequency plan
 
-    def __init__(self, rng, amplitude=700, band=0):
+@dataclass
+class Dwell:
+    """One frequency of one carrier, from its first sample to the sample after its last."""
+    carrier: object
+    start: int
+    end: int
+    hops: list
+    guard_before: int = 0
+    guard_after: int = 0
+
+    def meets(self, other):
+        return (self.start - self.guard_before < other.end + other.guard_after
+                and other.start - other.guard_before < self.end + self.guard_after)
+
+    def tune(self, mhz):
+        for hop in self.hops:
+            hop.freq = word(mhz)
+
+
+def guard_edges(dwells):
+    """Give both dwells of every edge that can make an estimate their guard."""
+    for before, after in zip(dwells, dwells[1:]):
+        if before.end - before.start >= REFERENCE_DWELL and after.end - after.start >= CUT_DWELL:
+            before.guard_after = EDGE_GUARD
+            after.guard_before = EDGE_GUARD
+
+
+def candidates(rng, chosen, previous, met):
+    """Up to six frequencies, in random order, that keep their distance from the dwells drawn so far."""
+    steps = int((BAND_MHZ[1] - BAND_MHZ[0]) / GRID_MHZ)
+    grid = BAND_MHZ[0] + (np.arange(steps) + rng.uniform()) * GRID_MHZ
+    fits = np.ones(steps, dtype=bool)
+    if previous is not None:
+        fits &= np.abs(grid - chosen[previous]) >= HOP_STEP_MHZ
+    for index in met:
+        fits &= np.abs(grid - chosen[index]) >= SPACING_MHZ
+    return [float(mhz) for mhz in rng.permutation(grid[fits])[:6]]
+
+
+def tune(rng, *carriers):
+    """Draw the frequencies of every carrier of a run segment together, dwell by dwell in time order.
+
+    Each dwell keeps a hop step from its own carrier's dwell before it and the
+    spacing from every dwell of another carrier that it meets. At a dead end
+    the draw backs up one dwell and takes another of that dwell's candidates.
+    """
+    dwells = sorted((dwell for carrier in carriers for dwell in carrier.dwells()), key=lambda dwell: dwell.start)
+    previous = []
+    met = []
+    last = {}
+    for index, dwell in enumerate(dwells):
+        previous.append(last.get(id(dwell.carrier)))
+        met.append([other for other in range(index)
+                    if dwells[other].carrier is not dwell.carrier and dwells[other].meets(dwell)])
+        last[id(dwell.carrier)] = index
+
+    chosen = [None] * len(dwells)
+    options = [None] * len(dwells)
+    index = 0
+    while index < len(dwells):
+        if options[index] is None:
+            options[index] = candidates(rng, chosen, previous[index], met[index])
+        if options[index]:
+            chosen[index] = options[index].pop()
+            index += 1
+            continue
+        options[index] = None
+        index -= 1
+        if index < 0:
+            raise ModelError('no frequency plan fits these dwells')
+    for dwell, mhz in zip(dwells, chosen):
+        dwell.tune(mhz)
+
+
+class Plan:
+    """Hop list of a channel, with its transmitter's matching hops.
+
+    The frequencies stay open until tune() draws them. origin is the reference
+    epoch at sample 0, after the run's EPOCH_TRIM writes, so that a hop time
+    gives the sample at which the transmitter hops.
+    """
+
+    def __init__(self, rng, amplitude=None, origin=0):
         self.rng = rng
         self.amplitude = amplitude
-        self.band = band
+        self.origin = origin
         self.entries = []
         self.tx = []
+        self.sent = []
 
-    def hop(self, time, dwell, offset=0, amplitude=None, freq=None, transmit=True, publish=True):
-        bounds = LOW_BAND if self.band == 0 else HIGH_BAND
-        self.band ^= 1
-        if freq is None:
-            freq = word(self.rng.uniform(*bounds))
+    def hop(self, time, dwell, offset=0, amplitude=None, transmit=True, publish=True):
         phase = int(self.rng.integers(0, 1 << 16))
-        entry = Entry(freq, dwell, time & MASK48, phase)
+        entry = Entry(0, dwell, time & MASK48, phase)
         if publish:
             self.entries.append(entry)
-        if transmit:
-            level = self.amplitude if amplitude is None else amplitude
-            self.tx.append(TxHop(time & MASK48, freq, int(self.rng.integers(0, 1 << 32)), level, offset))
+        if not transmit:
+            entry.freq = word(self.rng.uniform(*BAND_MHZ))
+            return entry
+        if amplitude is None:
+            amplitude = self.amplitude if self.amplitude is not None else int(self.rng.integers(*OWN_LEVELS))
+        tx = TxHop(time & MASK48, 0, int(self.rng.integers(0, 1 << 32)), amplitude, offset)
+        self.tx.append(tx)
+        self.sent.append((entry, tx))
         return entry
 
     def run_of(self, start, dwells, offsets=None, amplitudes=None):
@@ -70,6 +173,78 @@ class Plan:
             time += dwell
         return entries
 
+    def at_times(self, times, dwell_last, offsets=None, amplitudes=None):
+        """Entries at the given hop times, each dwell running to the next time."""
+        entries = []
+        for index, time in enumerate(times):
+            dwell = times[index + 1] - time if index + 1 < len(times) else dwell_last
+            offset = offsets[index] if offsets else 0
+            amplitude = amplitudes[index] if amplitudes else None
+            entries.append(self.hop(time, dwell, offset, amplitude))
+        return entries
+
+    def sample(self, tx):
+        return signed_difference((tx.time + tx.offset) & MASK48, self.origin & MASK48)
+
+    def dwells(self):
+        sent = sorted(self.sent, key=lambda pair: self.sample(pair[1]))
+        starts = [self.sample(tx) for _, tx in sent] + [FOREVER]
+        dwells = [Dwell(self, starts[index], starts[index + 1], [entry, tx])
+                  for index, (entry, tx) in enumerate(sent)]
+        guard_edges(dwells)
+        return dwells
+
+
+class OtherCarrier:
+    """A carrier that no channel tracks, hopping at samples of its own."""
+
+    def __init__(self, rng, levels=OTHER_LEVELS):
+        self.rng = rng
+        self.levels = levels
+        self.hops = []
+
+    def hop(self, sample, amplitude=None):
+        if amplitude is None:
+            amplitude = int(self.rng.integers(*self.levels))
+        self.hops.append(TxHop(sample, 0, int(self.rng.integers(0, 1 << 32)), amplitude))
+        return self
+
+    def spread(self, first, last, shortest=700, longest=2500):
+        """Hops at random intervals from first to last."""
+        sample = first
+        while sample < last:
+            self.hop(sample)
+            sample += int(self.rng.integers(shortest, longest))
+        return self
+
+    def spans(self):
+        ordered = sorted(self.hops, key=lambda hop: hop.time)
+        ends = [hop.time for hop in ordered[1:]] + [FOREVER]
+        return [(hop.time, end, hop) for hop, end in zip(ordered, ends)]
+
+    def dwells(self):
+        return [Dwell(self, first, last, [hop]) for first, last, hop in self.spans()]
+
+
+class Signal(Transmitter):
+    """The tracked channels' transmitters and the carriers that no channel tracks."""
+
+    def __init__(self, channels, others=(), noise=2, seed=1):
+        super().__init__(channels, noise, seed)
+        self.others = list(others)
+
+    def render(self, length, pieces_per_channel):
+        total = super().render(length, pieces_per_channel)
+        for other in self.others:
+            for first, last, hop in other.spans():
+                first, last = min(first, length), min(last, length)
+                steps = np.arange(last - first, dtype=np.int64)
+                phases = (hop.phase + hop.freq * steps) & MASK32
+                total[first:last] += hop.amplitude * COSINE_TABLE[phases >> 20]
+        return total
+
+
+# Stimulus helpers
 
 def publish(run, edge, entries, count=0, stream=CONTEXT_STREAM):
     return run.send(edge, packet_words(stream, entries, count))
@@ -87,17 +262,135 @@ def hop_edge(sample):
     return 10 + sample // 2
 
 
+def samples_of(end):
+    """Samples of a run segment that ends at edge end."""
+    return 2 * end
+
+
 COUNTERS = [register(offset) for offset in regmap.CHANNEL_COUNTERS]
 
+
+# True offsets, and the reads after each estimate
+
+def estimated(hop):
+    return isinstance(hop.estimate, tuple)
+
+
+def segment_bounds(run):
+    segments = run.segments()
+    for index, (first, e0) in enumerate(segments):
+        last = segments[index + 1][0] if index + 1 < len(segments) else run.end + 1
+        yield index, first, e0, last
+
+
+def true_offsets(run, block):
+    """[(hop, offset)] for every edge of an active channel.
+
+    The offset is the transmitter's hop sample minus the block's hop sample,
+    or None where no transmitter hops at the entry's time and frequency.
+    """
+    edges = []
+    for index, first, e0, last in segment_bounds(run):
+        transmitter = run.transmitters[index]
+        pieces = block.trim_pieces(e0, 2 * max(0, last - e0))
+        found = {}
+        for channel, hops in enumerate(transmitter.channels):
+            if hops:
+                for hop, sample in zip(hops, transmitter.hop_samples(channel, pieces[channel])):
+                    found[(channel, hop.time, hop.freq & MASK32)] = sample
+        for hop in block.all_hops:
+            if first <= hop.edge < last and hop.active_before and hop.edge + ESTIMATE_PAIRS < last:
+                sample = found.get((hop.channel, hop.entry.time, hop.entry.freq & MASK32))
+                edges.append((hop, None if sample is None else sample - hop.sample))
+    return edges
+
+
+def read_estimates(run, block, offsets=(regmap.LAST_ESTIMATE,)):
+    """Read the channel's registers at offsets after each estimate, before the channel's next one.
+
+    A read is quiet QUIET edges after the estimate, keeps ACCESS_SPACING from
+    every other access and stays clear of core resets and the end of the run.
+    """
+    taken = sorted(edge for edge, _, _ in run.accesses)
+    blocked = [(edge - QUIET - EXEC_DELAY, edge + cycles + 2) for edge, cycles in run.resets]
+    first_quiet = QUIET - EXEC_DELAY + 1
+    last_quiet = QUIET + EXEC_DELAY + 1
+    for channel in range(run.channels):
+        due = sorted(hop.edge + ESTIMATE_PAIRS for hop in block.all_hops if hop.channel == channel and estimated(hop))
+        for index, edge in enumerate(due):
+            limits = [run.end - QUIET - EXEC_DELAY]
+            if index + 1 < len(due):
+                limits.append(due[index + 1] - last_quiet)
+            limits += [start for start, _ in blocked if start > edge]
+            latest = min(limits)
+            candidate = edge + first_quiet
+            for offset in offsets:
+                while candidate <= latest and (any(abs(candidate - other) < ACCESS_SPACING for other in taken)
+                                               or any(start <= candidate < stop for start, stop in blocked)):
+                    candidate += 1
+                if candidate > latest:
+                    raise ModelError(f'no room for a read of 0x{register(offset, channel):04x} after the estimate '
+                                     f'at edge {edge}')
+                run.read(candidate, register(offset, channel))
+                taken.append(candidate)
+
+
+def edge_records(edges):
+    """One record per edge: channel, whether it gives an estimate, its hop edge and its true offset."""
+    for hop, offset in edges:
+        arg = hop.channel | (int(estimated(hop)) << 4)
+        data = ((hop.edge & MASK32) << 32) | ((offset or 0) & MASK32)
+        yield record(KIND_ESTIMATE_EDGE, hop.edge + ESTIMATE_PAIRS, arg, data)
+
+
+# Registers that a run reads after every estimate besides LAST_ESTIMATE
+READ_AFTER_ESTIMATE = {'detector_offsets': [regmap.LAST_TRIM]}
+
+
+def build(make):
+    """Run the model twice, the second time with the reads after the estimates, and add the edge records."""
+    run = make()
+    block = Block(run)
+    block.simulate()
+    read_estimates(run, block, [regmap.LAST_ESTIMATE] + READ_AFTER_ESTIMATE.get(run.name, []))
+    block = Block(run)
+    records = block.simulate()
+    edges = true_offsets(run, block)
+    records = sorted(records + list(edge_records(edges)), key=lambda value: (value >> 88) & MASK32)
+    return run, block, records, edges
+
+
+def check_signal(block, edges):
+    """Checks that every case must pass."""
+    lanes = [value >> shift & 0xFFF for value in block.samples for shift in (0, 12)]
+    yield 0x7FF not in lanes and 0x800 not in lanes, 'the ADC clips'
+    missing = [hop.edge for hop, offset in edges if estimated(hop) and offset is None]
+    yield not missing, f'estimates at edges {missing}, where no transmitter hops'
+    outside = [hop.edge for hop, offset in edges if estimated(hop) and offset is not None and abs(offset) > RANGE]
+    yield not outside, f'estimates at edges {outside}, whose true offsets lie outside the estimate\'s range'
+
+
+def offset_error(edges):
+    errors = [abs(hop.estimate[0] - offset) for hop, offset in edges if estimated(hop)]
+    return max(errors) if errors else None
+
+
+# Cases of the released block
 
 def workload():
     """The channel hops every 4,096 samples, its list sent ahead in three packets."""
     rng = np.random.default_rng(101)
     run = Run('workload', 22_600)
-    plan = Plan(rng, 700)
+    plan = Plan(rng)
     offsets = [0, 4, 4, 0, -4, -4, 0, 4, 0, -4, 0]
     entries = plan.run_of(1208, [4096] * 11, offsets)
+    other = OtherCarrier(rng).spread(0, samples_of(run.end))
+    tune(rng, plan, other)
+
+    # Trimming stays off, so every dwell is 4,096 samples long and gives 256
+    # outputs, and the true offsets are the transmitter's own.
     run.write(20, regmap.CONTROL, 0x1)
+    run.write(80, register(regmap.DETECT_CONTROL), 0)
 
     # Packets of three, four and four entries, an odd number of edges apart
     edge = 100
@@ -105,7 +398,7 @@ def workload():
         edge = publish(run, edge, entries[first:last], count) + 4_999
     edge = reads(run, 21_800, COUNTERS)
     reads(run, edge, [regmap.CTX_ACCEPT_COUNT, regmap.CTX_DROP_COUNT])
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=11))
+    run.transmitters.append(Signal([plan.tx], [other], seed=11))
     return run
 
 
@@ -113,12 +406,15 @@ def hop_lanes():
     """Short dwells of odd and even length, so hops land on both lanes."""
     rng = np.random.default_rng(202)
     run = Run('hop_lanes', 5_600)
-    plan = Plan(rng, 700)
+    plan = Plan(rng)
     dwells = [601, 600, 599, 602, 597, 604, 601, 598, 603, 600, 605, 596, 600, 600]
+    entries = plan.run_of(1001, dwells)
+    other = OtherCarrier(rng).spread(0, samples_of(run.end))
+    tune(rng, plan, other)
     run.write(20, regmap.CONTROL, 0x1)
-    publish(run, 100, plan.run_of(1001, dwells))
+    publish(run, 100, entries)
     reads(run, 5_000, [register(regmap.HOP_COUNT), register(regmap.LATE_COUNT)])
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=12))
+    run.transmitters.append(Signal([plan.tx], [other], seed=12))
     return run
 
 
@@ -126,33 +422,46 @@ def epoch_edges():
     """Odd register trim, a detector trim that jumps a hop time and a late entry, across the 48-bit wrap."""
     rng = np.random.default_rng(303)
     run = Run('epoch_edges', 8_000)
-    plan = Plan(rng, 800)
 
     # A trim of -5,000 before the first hop puts the counter just below 2^48,
     # so the hop times below straddle the wrap.
     base = (1 << 48) - 5000
-    run.write(20, regmap.CONTROL, 0x1)
-    run.write(140, register(regmap.EPOCH_TRIM), -5000)
+    plan = Plan(rng, origin=base)
 
     # An odd trim between the first hops, then a transmitter that runs 12
     # samples early ahead of a 100-sample dwell, so that the detector's trim of
-    # +12 carries the counter past the next hop time. The hop times are even,
-    # so after the odd trim the estimating hop is on lane 1, and its trim must
-    # still land on pair 48 after it.
+    # about +12 carries the counter past the next hop time. The hop times are
+    # even, so after the odd trim the estimating hop is on lane 1, and its trim
+    # must still land on pair 48 after it. Trimming stays off until then, so
+    # that the earlier estimates cannot move the lanes.
     first = plan.run_of(base + 1000, [1000, 1000, 1000])
     jump = plan.run_of(base + 4004, [4096, 100, 1000], [0, -12, -12])
+
+    # The channel starves after its last dwell, then an entry arrives after its
+    # time. It fires 16 pairs after the pair of its packet's last beat, and its
+    # transmitter hops five samples later, so that the edge's true offset lies
+    # in the estimate's range. After both trims the reference epoch is the
+    # sample minus 4,997.
+    late_edge = 5_300 + 3
+    late_sample = 2 * (late_edge - 10 + 16)
+    late_time = base + 9_500
+    late = plan.hop(late_time, 1000, signed_difference((late_sample + 5 - 4997) & MASK48, late_time))
+    other = OtherCarrier(rng).spread(0, samples_of(run.end))
+    tune(rng, plan, other)
+
+    run.write(20, regmap.CONTROL, 0x1)
+    run.write(80, register(regmap.DETECT_CONTROL), 0)
+    run.write(140, register(regmap.EPOCH_TRIM), -5000)
     publish(run, 200, first + jump)
     run.write(1_200, register(regmap.EPOCH_TRIM), 3)
     reads(run, 1_300, [register(regmap.EPOCH_LO), register(regmap.EPOCH_HI), register(regmap.EPOCH_TRIM)])
+    run.write(2_700, register(regmap.DETECT_CONTROL), 1)
     reads(run, 3_200, [register(regmap.EPOCH_LO), register(regmap.EPOCH_HI)])
-
-    # The channel starves after its last dwell, then an entry arrives after its time.
-    late = plan.hop(base + 9_500, 1000, 0)
-    publish(run, 5_300, [late])
+    assert publish(run, late_edge - 3, [late]) == late_edge + 1
     edge = reads(run, 7_000, [register(regmap.HOP_COUNT), register(regmap.LATE_COUNT),
                               register(regmap.STARVED_COUNT), register(regmap.LAST_TRIM)])
     reads(run, edge, [register(regmap.EPOCH_LO), register(regmap.EPOCH_HI)])
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=13))
+    run.transmitters.append(Signal([plan.tx], [other], seed=13))
     return run
 
 
@@ -160,8 +469,7 @@ def channel_enable():
     """Disable and re-enable before a hop, disable with a capture waiting, then a late first hop."""
     rng = np.random.default_rng(404)
     run = Run('channel_enable', 14_000)
-    plan = Plan(rng, 700)
-    run.write(20, regmap.CONTROL, 0x1)
+    plan = Plan(rng)
 
     # The channel is disabled before its second hop, whose dwell lasts until
     # the entry after it, and is re-enabled in time for that entry. The
@@ -169,6 +477,10 @@ def channel_enable():
     entries = plan.run_of(1200, [2048, 4096])
     plan.hop(5296, 2048, publish=False)
     entries += plan.run_of(7344, [2048] * 5) + [plan.hop(7344 + 5 * 2048, 40_000)]
+    late = plan.hop(19_000, 4096, 0)
+    other = OtherCarrier(rng).spread(0, samples_of(run.end))
+    tune(rng, plan, other)
+    run.write(20, regmap.CONTROL, 0x1)
     publish(run, 100, entries)
     run.write(1_300, regmap.CONTROL, 0x0)
     run.write(2_600, regmap.CONTROL, 0x1)
@@ -182,7 +494,6 @@ def channel_enable():
 
     # Enabled again, and its first entry is already past its time.
     run.write(10_500, regmap.CONTROL, 0x1)
-    late = plan.hop(19_000, 4096, 0)
     publish(run, 10_700, [late])
     edge = reads(run, 12_000, [regmap.STATUS, register(regmap.HOP_COUNT), register(regmap.LATE_COUNT),
                                register(regmap.PACKET_COUNT), register(regmap.STARVED_COUNT)])
@@ -200,7 +511,7 @@ def channel_enable():
         run.write(edge, address, 0)
         run.read(edge + ACCESS_SPACING, address)
         edge += 2 * ACCESS_SPACING
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=14))
+    run.transmitters.append(Signal([plan.tx], [other], seed=14))
     return run
 
 
@@ -208,11 +519,18 @@ def context_errors():
     """Malformed context packets and a core reset in mid-packet leave the live list alone."""
     rng = np.random.default_rng(505)
     run = Run('context_errors', 9_000)
-    plan = Plan(rng, 800)
-    stray = Plan(rng, 800, band=1)
+    reset_edge = 5_700
+    plan = Plan(rng)
+    stray = Plan(rng)
+    good = plan.run_of(2000, [1024] * 4)
+
+    # The first entry of the second good packet has bit 6 of its start phase set
+    more = plan.run_of(2000 + 4 * 1024, [1024] * 2)
+    more[0].phase |= 0x40
+    other = OtherCarrier(rng).spread(0, samples_of(reset_edge))
+    tune(rng, plan, other)
     run.write(20, regmap.CONTROL, 0x1)
 
-    good = plan.run_of(2000, [1024] * 4)
     edge = publish(run, 100, good) + 4
     bad = [stray.hop(2000 + 512 + 1024 * i, 300, transmit=False, publish=False) for i in range(3)]
     stream = CONTEXT_STREAM
@@ -236,30 +554,28 @@ def context_errors():
     reads(run, 1_000, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(regmap.LIST_STATUS)])
 
     # A second good packet, then a core reset after the first five beats of a
-    # third, while the parser still holds a row for the table. The first entry's
-    # start phase has bit 6 set, and its dwell is sent.
-    more = plan.run_of(2000 + 4 * 1024, [1024] * 2)
-    more[0].phase |= 0x40
+    # third, while the parser still holds a row for the table.
     publish(run, 1_300, more)
     reads(run, 5_300, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(regmap.HOP_COUNT),
                        register(regmap.LATE_COUNT)])
     cut = packet_words(stream, [stray.hop(20_000 + 1024 * i, 1024, transmit=False, publish=False) for i in range(3)])
-    reset_edge = 5_700
     cut_beats = beats(cut)
     run.send_beats(reset_edge - 5, cut_beats[:5])
     run.core_reset(reset_edge, 8)
     run.send_beats(reset_edge + 40, cut_beats[5:])
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=15))
+    run.transmitters.append(Signal([plan.tx], [other], seed=15))
 
     # After the reset: the resumed tail is dropped, then one good packet.
-    after = Plan(rng, 800)
+    after = Plan(rng)
     base = reset_edge + 8 + 2
-    run.write(base + 40, regmap.CONTROL, 0x1)
     fresh = after.run_of(1400, [1024] * 3)
+    other_after = OtherCarrier(rng).spread(0, samples_of(run.end - base))
+    tune(rng, after, other_after)
+    run.write(base + 40, regmap.CONTROL, 0x1)
     publish(run, base + 200, fresh)
     reads(run, base + 2_600, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT, register(regmap.HOP_COUNT),
                               register(regmap.LIST_STATUS), register(regmap.PACKET_COUNT)])
-    run.transmitters.append(Transmitter([after.tx], noise=2, seed=16))
+    run.transmitters.append(Signal([after.tx], [other_after], seed=16))
     return run
 
 
@@ -267,47 +583,61 @@ def short_dwells():
     """Dwells shorter than a full capture, and the first edges after a reset."""
     rng = np.random.default_rng(606)
     run = Run('short_dwells', 10_900)
-    plan = Plan(rng, 800)
-    run.write(20, regmap.CONTROL, 0x1)
-    publish(run, 100, plan.run_of(1200, [4096, 4096, 8192]))
     reset_edge = 5_400
+    plan = Plan(rng)
+    entries = plan.run_of(1200, [4096, 4096, 8192])
+    other = OtherCarrier(rng).spread(0, samples_of(reset_edge))
+    tune(rng, plan, other)
+    run.write(20, regmap.CONTROL, 0x1)
+    publish(run, 100, entries)
     run.core_reset(reset_edge, 8)
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=17))
+    run.transmitters.append(Signal([plan.tx], [other], seed=17))
 
-    after = Plan(rng, 800)
+    after = Plan(rng)
     base = reset_edge + 8 + 2
-    run.write(base + 40, regmap.CONTROL, 0x1)
     dwells = [16, 1024, 1024, 600, 1024, 4096, 16, 17, 1024, 1000]
-    publish(run, base + 100, after.run_of(800, dwells))
+    entries = after.run_of(800, dwells)
+    other_after = OtherCarrier(rng).spread(0, samples_of(run.end - base))
+    tune(rng, after, other_after)
+    run.write(base + 40, regmap.CONTROL, 0x1)
+    publish(run, base + 100, entries)
     reads(run, base + 5_000, [register(regmap.HOP_COUNT), register(regmap.PACKET_COUNT),
                               register(regmap.OVERRUN_COUNT)])
-    run.transmitters.append(Transmitter([after.tx], noise=2, seed=18))
+    run.transmitters.append(Signal([after.tx], [other_after], seed=18))
     return run
 
 
 # A gain change lands this many samples after the hop sample of its strobe,
-# inside the post-edge blocks 8 to 15 that give the reference. Block 10 holds
-# samples of both gains and is scaled by the one at its first sample.
+# inside the detector's window around the edge.
 GAIN_STEP_LATENCY = 42
+
+# GAIN_HIGH of the gain runs, and the tones that ask for attenuations 0, 1
+# and 2. The tones stay low enough that the other carrier, at up to 10 dB
+# above the weakest of them, never clips the ADC.
+GAIN_STEP_HIGH = 0x0040_0000
+GAIN_TONES = (200, 400, 800)
 
 
 def gain_step():
-    """The tone grows and shrinks, so the attenuation steps 0, 1, 2 and back down inside the post-edge blocks."""
+    """The tone grows and shrinks, so the attenuation steps 0, 1, 2 and back down inside the detector's window."""
     rng = np.random.default_rng(707)
     run = Run('gain_step', 12_200)
-    plan = Plan(rng, 300)
-    run.write(20, regmap.CONTROL, 0x1)
-    run.write(80, regmap.GAIN_HIGH, 0x0100_0000)
-    run.write(140, regmap.FE_LATENCY, GAIN_STEP_LATENCY)
-    amplitudes = [300, 300, 300, 900, 900, 1500, 1500, 900, 300, 300, 300]
+    plan = Plan(rng)
+    quiet, loud, louder = GAIN_TONES
+    amplitudes = [quiet, quiet, quiet, loud, loud, louder, louder, loud, quiet, quiet, quiet]
     entries = plan.run_of(1200, [2048] * len(amplitudes), amplitudes=amplitudes)
+    other = OtherCarrier(rng, (quiet, int(quiet * 3.16))).spread(0, samples_of(run.end))
+    tune(rng, plan, other)
+    run.write(20, regmap.CONTROL, 0x1)
+    run.write(80, regmap.GAIN_HIGH, GAIN_STEP_HIGH)
+    run.write(140, regmap.FE_LATENCY, GAIN_STEP_LATENCY)
     publish(run, 200, entries)
     edge = 0
     for index in range(len(amplitudes) - 1):
         edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
         edge = reads(run, edge, [regmap.GAIN_STEP, register(regmap.GAIN_REQUEST)])
     reads(run, 11_400, [register(regmap.LAST_TRIM)])
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=19))
+    run.transmitters.append(Signal([plan.tx], [other], seed=19))
     return run
 
 
@@ -315,13 +645,15 @@ def overrun():
     """pkt_ready held low until captures overrun; the packets that go out are whole."""
     rng = np.random.default_rng(808)
     run = Run('overrun', 12_400)
-    plan = Plan(rng, 700)
-    run.write(20, regmap.CONTROL, 0x1)
+    plan = Plan(rng)
 
     # While both banks are held, a burst of 120 short dwells overruns, and the
     # 129 entries take the list once round. The second packet fills the list.
     dwells = [2048] * 6 + [24] * 120 + [2048] * 3
     entries = plan.run_of(1200, dwells)
+    other = OtherCarrier(rng).spread(0, samples_of(run.end))
+    tune(rng, plan, other)
+    run.write(20, regmap.CONTROL, 0x1)
     publish(run, 100, entries[:66])
     publish(run, 1_000, entries[66:])
     reads(run, 1_300, [register(regmap.LIST_STATUS)])
@@ -329,23 +661,56 @@ def overrun():
     run.pkt_ready(8_500, 1)
     reads(run, 11_500, [register(regmap.OVERRUN_COUNT), register(regmap.PACKET_COUNT), register(regmap.HOP_COUNT),
                         register(regmap.LIST_STATUS)])
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=20))
+    run.transmitters.append(Signal([plan.tx], [other], seed=20))
     return run
 
 
+# True offsets that detector_offsets sweeps with trimming off, then the
+# transmitter's offsets while the counter follows it. Each offset of 0 after
+# a trim gives the negative of the trim before it, so the true offsets there
+# are about -12, 12, 20, -20, -28 and 28. The estimates are a few samples off,
+# so larger ones could leave the estimate's range.
+OFFSET_SWEEP = [-32, -29, -24, -18, -13, -8, -5, -2, 0, 1, 3, 6, 10, 15, 21, 26, 30, 32]
+OFFSET_TRACKING = [-12, 0, 20, 0, -28, 0]
+OFFSET_DWELL = 1024
+OWN_WEAK = 330
+
+
+def sweep_times(start, count, odd_every=3):
+    """Hop times OFFSET_DWELL apart, every third one odd so that it lands on lane 1."""
+    return [start + OFFSET_DWELL * index + int(index % odd_every == 1) for index in range(count)]
+
+
 def detector_offsets():
-    """The transmitter hops early and late, and the counter follows it."""
+    """With trimming off the transmitter sweeps its offset across the estimate's range, then the counter follows it."""
     rng = np.random.default_rng(909)
-    run = Run('detector_offsets', 14_400)
-    plan = Plan(rng, 800)
-    offsets = [0, 0, -12, -12, 12, 12, -32, -32, 0, 32, 32, 0, 12, 12]
-    entries = plan.run_of(1200, [2048] * len(offsets), offsets)
+    run = Run('detector_offsets', 14_000)
+    plan = Plan(rng, OWN_WEAK)
+
+    # The first hop has no estimate. One edge after trimming is turned off
+    # again shows LAST_TRIM back at 0.
+    offsets = [0] + OFFSET_SWEEP + OFFSET_TRACKING + [9]
+    times = sweep_times(1200, len(offsets))
+    plan.at_times(times, OFFSET_DWELL, offsets)
+
+    # The other carrier hops at its own times, once three samples after our
+    # hop, and is 10 dB above our carrier in every other dwell.
+    near = 8
+    samples = [0, times[3] + 517, times[6] - 300, times[near] + 3, times[11] + 450, times[15] - 200,
+               times[18] + 610, times[21] + 300, times[24] - 350]
+    other = OtherCarrier(rng)
+    for index, sample in enumerate(samples):
+        other.hop(sample, int(OWN_WEAK * 3.16) if index % 2 == 0 else None)
+    tune(rng, plan, other)
+
+    # LAST_TRIM is read after every estimate with LAST_ESTIMATE
     run.write(20, regmap.CONTROL, 0x1)
-    publish(run, 100, entries)
-    for index in range(1, len(offsets)):
-        run.read(hop_edge(1200 + 2048 * index) + 300, register(regmap.LAST_TRIM))
-    run.write(hop_edge(1200 + 2048 * 11) + 400, register(regmap.DETECT_CONTROL), 0)
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=21))
+    run.write(80, register(regmap.DETECT_CONTROL), 0)
+    publish(run, 140, plan.entries)
+    on = len(OFFSET_SWEEP)
+    run.write(hop_edge(times[on]) + 400, register(regmap.DETECT_CONTROL), 1)
+    run.write(hop_edge(times[on + len(OFFSET_TRACKING)]) + 400, register(regmap.DETECT_CONTROL), 0)
+    run.transmitters.append(Signal([plan.tx], [other], seed=21))
     return run
 
 
@@ -360,20 +725,22 @@ def registers():
     channel_offsets = [regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID, regmap.EPOCH_HI, regmap.EPOCH_TRIM,
                        regmap.DETECT_CONTROL, regmap.LAST_TRIM, regmap.GAIN_REQUEST, regmap.LIST_STATUS,
                        regmap.HOP_COUNT, regmap.LATE_COUNT, regmap.OVERRUN_COUNT, regmap.STARVED_COUNT,
-                       regmap.PACKET_COUNT]
+                       regmap.PACKET_COUNT, regmap.LAST_ESTIMATE]
     edge = reads(run, edge, global_registers)
     edge = reads(run, edge, [register(offset) for offset in channel_offsets])
 
     # Where a second channel's block would be, and other unused addresses
     unused = [register(offset, regmap.CHANNELS) for offset in (regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID,
-                                                               regmap.LIST_STATUS, regmap.HOP_COUNT)]
-    edge = reads(run, edge, unused + [0x0034, 0x00FC, 0x0138, 0x01FC, 0x1000])
+                                                               regmap.LIST_STATUS, regmap.HOP_COUNT,
+                                                               regmap.LAST_ESTIMATE)]
+    edge = reads(run, edge, unused + [0x0034, 0x00FC, 0x013C, 0x01FC, 0x1000])
 
     # Writes and read-back, then the defaults again
     patterns = [(regmap.FE_LATENCY, 0xA5), (regmap.GAIN_HIGH, 0x5A5A_A5A5), (regmap.MIN_POWER, 0x0123_4567),
                 (register(regmap.DETECT_CONTROL), 0), (register(regmap.PKT_STREAM_ID), 0xFEDC_BA98),
-                (register(regmap.EPOCH_TRIM), 0x8000_0001), (regmap.ID, 0), (regmap.CONFIG, 0xFFFF_FFFF),
-                (regmap.CONTROL, 0xFFFF_FFFE), (unused[0], 0x0000_0100), (unused[1], 0xFEDC_BA98)]
+                (register(regmap.EPOCH_TRIM), 0x8000_0001), (register(regmap.LAST_ESTIMATE), 0x7FFF_8001),
+                (regmap.ID, 0), (regmap.CONFIG, 0xFFFF_FFFF), (regmap.CONTROL, 0xFFFF_FFFE),
+                (unused[0], 0x0000_0100), (unused[1], 0xFEDC_BA98)]
     for address, value in patterns:
         run.write(edge, address, value)
         run.read(edge + 60, address)
@@ -390,9 +757,11 @@ def registers():
     run.write(edge, register(regmap.CTX_STREAM_ID), 0xABCD_0000)
     run.write(edge + 60, register(regmap.PKT_STREAM_ID), 0x00C0_FFEE)
     edge += 120
-    plan = Plan(rng, 700)
+    plan = Plan(rng)
     start = 2 * (edge - 10) + 1600
     entries = plan.run_of(start, [1024] * 4)
+    other = OtherCarrier(rng).spread(0, start + 8192)
+    tune(rng, plan, other)
     run.write(edge, regmap.CONTROL, 0x1)
     sent = publish(run, edge + 20, entries[:1])
     publish(run, sent + 10, entries, stream=0xABCD_0000)
@@ -417,7 +786,7 @@ def registers():
                              register(regmap.CTX_STREAM_ID), register(regmap.PKT_STREAM_ID),
                              register(regmap.EPOCH_TRIM), register(regmap.DETECT_CONTROL)])
     run.end = edge + 300
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=22))
+    run.transmitters.append(Signal([plan.tx], [other], seed=22))
     return run
 
 
@@ -472,9 +841,7 @@ def check_gain_step(block):
     steps = [hop for hop in block.all_hops if hop.gain is not None]
     gains = [hop.gain for hop in steps]
     yield gains == [1, 2, 1, 0], f'gain steps {gains}'
-    yield all(hop.lane == 0 for hop in steps), 'a gain step at a hop on lane 1'
-    trims = [hop.estimate[1] for hop in captures(block) if isinstance(hop.estimate, tuple)]
-    yield len(trims) == 10 and not any(trims), f'trims {trims}'
+    yield all(estimated(hop) for hop in captures(block)), 'an edge without an estimate'
 
 
 def check_overrun(block):
@@ -483,9 +850,45 @@ def check_overrun(block):
     yield len(block.all_hops) > regmap.LIST_SIZE, 'the list does not go round'
 
 
-def check_detector_offsets(block):
-    deltas = [hop.estimate[0] for hop in captures(block) if isinstance(hop.estimate, tuple)]
-    yield deltas == [0, -12, 0, 24, 0, -32, -12, 32, 32, 0, -32, 12, 12], f'estimates {deltas}'
+def other_carriers(run, channel):
+    """(hop sample, amplitude) of every carrier besides the channel's own, in a run without EPOCH_TRIM writes."""
+    transmitter = run.transmitters[0]
+    out = [(hop.time, hop.amplitude) for other in transmitter.others for hop in other.hops]
+    for index, hops in enumerate(transmitter.channels):
+        if index != channel:
+            out += [(hop.time + hop.offset, hop.amplitude) for hop in hops]
+    return sorted(out)
+
+
+def check_offset_sweep(run, edges, channel):
+    """The channel's estimated edges cover the estimate's range on both lanes, with the other carrier close and strong."""
+    measured = [(hop, offset) for hop, offset in edges if hop.channel == channel and estimated(hop)]
+    offsets = [offset for _, offset in measured]
+    yield offsets and min(offsets) <= -30 and max(offsets) >= 30, f'channel {channel}: true offsets {offsets}'
+    yield any(abs(offset) <= 2 for offset in offsets), f'channel {channel}: no true offset near 0'
+    yield {hop.lane for hop, _ in measured} == {0, 1}, f'channel {channel}: estimates on one lane only'
+    others = other_carriers(run, channel)
+    near = [hop for hop, _ in measured if any(abs(sample - hop.sample) <= 8 for sample, _ in others)]
+    yield near, f'channel {channel}: the other carrier never hops within 8 samples of an estimated edge'
+    strong = []
+    for hop, _ in measured:
+        level = [amplitude for sample, amplitude in others if sample <= hop.sample]
+        if level and level[-1] >= 2.8 * own_level(run, hop):
+            strong.append(hop)
+    yield strong, f'channel {channel}: the other carrier is never 9 dB above ours at an estimated edge'
+
+
+def own_level(run, hop):
+    for tx in run.transmitters[0].channels[hop.channel]:
+        if tx.time == hop.entry.time:
+            return tx.amplitude
+    return 0
+
+
+def check_detector_offsets(run, block, edges):
+    yield from check_offset_sweep(run, edges, 0)
+    trims = [hop.estimate[1] for hop in captures(block) if estimated(hop)]
+    yield sum(trim != 0 for trim in trims) == len(OFFSET_TRACKING), f'trims {trims}'
 
 
 CHECKS = {
@@ -497,19 +900,19 @@ CHECKS = {
     'short_dwells': check_short_dwells,
     'gain_step': check_gain_step,
     'overrun': check_overrun,
-    'detector_offsets': check_detector_offsets,
 }
 
+RUN_CHECKS = {
+    'detector_offsets': check_detector_offsets,
+}
 
 CASES = [workload, hop_lanes, epoch_edges, channel_enable, context_errors, short_dwells, gain_step, overrun,
          detector_offsets, registers]
 
 
-
 # Two-carrier derivative
-# The same runs at two channels, with list size 64. Where the channels hop
-# together they sit in opposite bands, so each detector finds the other
-# carrier near a null of its 4-sample blocks.
+# The same runs at two channels, with list size 64. Each channel's carrier is
+# the other channel's other carrier, so both plans are drawn together.
 
 DUAL = 2
 
@@ -518,27 +921,21 @@ def both(offset):
     return [register(offset, channel) for channel in range(DUAL)]
 
 
-def shifted(plan, times, dwell_last, offsets=None, amplitudes=None):
-    """Entries at the given hop times, each dwell running to the next time."""
-    entries = []
-    for index, time in enumerate(times):
-        dwell = times[index + 1] - time if index + 1 < len(times) else dwell_last
-        offset = offsets[index] if offsets else 0
-        amplitude = amplitudes[index] if amplitudes else None
-        entries.append(plan.hop(time, dwell, offset, amplitude))
-    return entries
-
-
 def dual_workload():
     """Both channels hop together every 4,096 samples, their lists sent ahead in alternating packets."""
     rng = np.random.default_rng(111)
     run = Run('workload', 23_000, channels=DUAL)
-    plans = [Plan(rng, 700), Plan(rng, 700, band=1)]
+    plans = [Plan(rng), Plan(rng)]
     offsets = [0, 4, 4, 0, -4, -4, 0, 4, 0, -4, 0]
     entries = [plan.run_of(1208, [4096] * 11, offsets) for plan in plans]
-    run.write(20, regmap.CONTROL, 0x3)
+    tune(rng, *plans)
 
-    edge = 100
+    # Trimming stays off on both, so the channels keep hopping in the same cycle
+    run.write(20, regmap.CONTROL, 0x3)
+    run.write(80, register(regmap.DETECT_CONTROL), 0)
+    run.write(140, register(regmap.DETECT_CONTROL, 1), 0)
+
+    edge = 200
     for count, (first, last) in enumerate(((0, 3), (3, 7), (7, 11))):
         for channel in range(DUAL):
             edge = publish(run, edge, entries[channel][first:last], count, CONTEXT_STREAM + channel) + 3
@@ -546,7 +943,7 @@ def dual_workload():
     edge = reads(run, 21_900, [register(offset, channel) for channel in range(DUAL)
                                for offset in regmap.CHANNEL_COUNTERS])
     reads(run, edge, [regmap.CTX_ACCEPT_COUNT, regmap.CTX_DROP_COUNT])
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=31))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=31))
     return run
 
 
@@ -554,18 +951,27 @@ def dual_hop_lanes():
     """Channel 1 joins one hop later, then hops in the same cycle as channel 0 or a sample or two apart."""
     rng = np.random.default_rng(212)
     run = Run('hop_lanes', 5_600, channels=DUAL)
-    plans = [Plan(rng, 700), Plan(rng, 700, band=1)]
+    plans = [Plan(rng), Plan(rng)]
     dwells = [601, 600, 599, 602, 597, 604, 601, 598, 603, 600, 605, 596, 600, 600]
-    run.write(20, regmap.CONTROL, 0x3)
     first = plans[0].run_of(1001, dwells)
     times = [entry.time for entry in first]
-    skew = [0, 0, 1, 2, -1, 1, 0, -2, 3, 0, 1, -3, 0]
-    later = shifted(plans[1], [time + delta for time, delta in zip(times[1:], skew)], 600)
-    edge = publish(run, 100, first) + 3
+
+    # The hops in the same cycle come first. The order of two captures a few
+    # cycles apart is free, and so is the round robin's place after them, so
+    # a pair of the same cycle after them would have no known order.
+    skew = [0, 0, 0, 0, 0, 1, 2, -1, 1, -2, 3, 1, -3]
+    later = plans[1].at_times([time + delta for time, delta in zip(times[1:], skew)], 600)
+    tune(rng, *plans)
+
+    # Trimming stays off on both, so that the skews between the channels hold
+    run.write(20, regmap.CONTROL, 0x3)
+    run.write(80, register(regmap.DETECT_CONTROL), 0)
+    run.write(140, register(regmap.DETECT_CONTROL, 1), 0)
+    edge = publish(run, 200, first) + 3
     publish(run, edge, later, stream=CONTEXT_STREAM + 1)
     reads(run, 5_000, [register(offset, channel) for channel in range(DUAL)
                        for offset in (regmap.HOP_COUNT, regmap.LATE_COUNT)])
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=32))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=32))
     return run
 
 
@@ -573,42 +979,56 @@ def dual_epoch_edges():
     """Each channel has its own trims across the 48-bit wrap, so their hops land a few samples apart."""
     rng = np.random.default_rng(313)
     run = Run('epoch_edges', 8_000, channels=DUAL)
-    plans = [Plan(rng, 800), Plan(rng, 800, band=1)]
     base = (1 << 48) - 5000
-    run.write(20, regmap.CONTROL, 0x3)
-    run.write(80, register(regmap.EPOCH_TRIM, 1), -5001)
-    run.write(140, register(regmap.EPOCH_TRIM), -5000)
+    plans = [Plan(rng, origin=base), Plan(rng, origin=base - 1)]
 
     # Channel 0 is trimmed by an odd amount and channel 1 by one more, so
     # channel 1 hops a sample later (lane 1 of the same pair) until the odd
-    # writes move both.
-    # Channel 1's carrier is silent from the fourth hop on, so channel 0's
-    # detector sees its own early transmitter and not the other carrier
-    # moving into the band that it leaves.
+    # writes move both. Both transmitters then run 12 samples early ahead of a
+    # 100-sample dwell, and each detector trim makes that channel's next hop
+    # late. Trimming stays off until then, so that the estimates before cannot
+    # move the lanes.
     lists = []
-    for channel, plan in enumerate(plans):
+    for plan in plans:
         first = plan.run_of(base + 1000, [1000, 1000, 1000])
-        jump = plan.run_of(base + 4004, [4096, 100, 1000], [0, -12, -12], [800 - 800 * channel] * 3)
+        jump = plan.run_of(base + 4004, [4096, 100, 1000], [0, -12, -12])
         lists.append(first + jump)
+
+    # Both starve after their last dwell, then each gets an entry after its
+    # time, and each transmitter hops five samples after the late hop. After
+    # the trims the reference epoch is the sample minus 4,997 on channel 0 and
+    # minus 4,996 on channel 1.
+    late_edges = [5_303, 5_310]
+    late_time = base + 9_500
+    late = []
+    for channel, plan in enumerate(plans):
+        sample = 2 * (late_edges[channel] - 10 + 16)
+        late.append(plan.hop(late_time, 1000, signed_difference((sample + 5 - 4997 + channel) & MASK48, late_time)))
+    tune(rng, *plans)
+
+    run.write(20, regmap.CONTROL, 0x3)
+    run.write(80, register(regmap.EPOCH_TRIM, 1), -5001)
+    run.write(140, register(regmap.EPOCH_TRIM), -5000)
+    run.write(200, register(regmap.DETECT_CONTROL), 0)
+    run.write(260, register(regmap.DETECT_CONTROL, 1), 0)
     edge = publish(run, 200, lists[0]) + 3
     publish(run, edge, lists[1], stream=CONTEXT_STREAM + 1)
-    run.write(1_200, register(regmap.EPOCH_TRIM), 3)
-    run.write(1_260, register(regmap.EPOCH_TRIM, 1), 5)
-    reads(run, 1_320, [register(offset, channel) for channel in range(DUAL)
+    run.write(1_260, register(regmap.EPOCH_TRIM), 3)
+    run.write(1_320, register(regmap.EPOCH_TRIM, 1), 5)
+    reads(run, 1_380, [register(offset, channel) for channel in range(DUAL)
                        for offset in (regmap.EPOCH_LO, regmap.EPOCH_HI, regmap.EPOCH_TRIM)])
+    run.write(2_700, register(regmap.DETECT_CONTROL), 1)
+    run.write(2_760, register(regmap.DETECT_CONTROL, 1), 1)
     reads(run, 3_200, [register(offset, channel) for channel in range(DUAL)
                        for offset in (regmap.EPOCH_LO, regmap.EPOCH_HI)])
-
-    # Both starve after their last dwell, then each gets an entry after its time
-    late = [plan.hop(base + 9_500, 1000, 0, 800 - 800 * channel) for channel, plan in enumerate(plans)]
-    edge = publish(run, 5_300, [late[0]]) + 3
-    publish(run, edge, [late[1]], stream=CONTEXT_STREAM + 1)
+    edge = publish(run, late_edges[0] - 3, [late[0]]) + 3
+    assert publish(run, edge, [late[1]], stream=CONTEXT_STREAM + 1) == late_edges[1] + 1
     edge = reads(run, 6_500, [register(offset, channel) for channel in range(DUAL)
                               for offset in (regmap.HOP_COUNT, regmap.LATE_COUNT, regmap.STARVED_COUNT,
                                              regmap.LAST_TRIM)])
     reads(run, edge, [register(offset, channel) for channel in range(DUAL)
                       for offset in (regmap.EPOCH_LO, regmap.EPOCH_HI)])
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=33))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=33))
     return run
 
 
@@ -616,13 +1036,15 @@ def dual_channel_enable():
     """Channel 0 is disabled, re-enabled and starts late while channel 1 keeps hopping and sending."""
     rng = np.random.default_rng(414)
     run = Run('channel_enable', 14_000, channels=DUAL)
-    plans = [Plan(rng, 700), Plan(rng, 700, band=1)]
-    run.write(20, regmap.CONTROL, 0x3)
-
+    plans = [Plan(rng), Plan(rng)]
     entries = plans[0].run_of(1200, [2048, 4096])
     plans[0].hop(5296, 2048, publish=False)
     entries += plans[0].run_of(7344, [2048] * 5) + [plans[0].hop(7344 + 5 * 2048, 40_000)]
+    late = plans[0].hop(19_000, 4096, 0)
     steady = plans[1].run_of(1200, [2048] * 12)
+    tune(rng, *plans)
+    run.write(20, regmap.CONTROL, 0x3)
+
     edge = publish(run, 100, entries) + 3
     edge = publish(run, edge, steady[:6], stream=CONTEXT_STREAM + 1) + 3
     run.write(1_300, regmap.CONTROL, 0x2)
@@ -637,7 +1059,6 @@ def dual_channel_enable():
     reads(run, 10_200, [register(regmap.OVERRUN_COUNT), regmap.STATUS])
 
     run.write(10_500, regmap.CONTROL, 0x3)
-    late = plans[0].hop(19_000, 4096, 0)
     publish(run, 10_700, [late])
     edge = reads(run, 12_000, [regmap.STATUS] + [register(offset, channel) for channel in range(DUAL)
                                                  for offset in regmap.CHANNEL_COUNTERS])
@@ -656,7 +1077,7 @@ def dual_channel_enable():
         run.read(edge + ACCESS_SPACING, address)
         edge += 2 * ACCESS_SPACING
     run.end = max(run.end, edge + 200)
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=34))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=34))
     return run
 
 
@@ -664,11 +1085,14 @@ def dual_context_errors():
     """Malformed packets between good ones of both channels, and a core reset in mid-packet."""
     rng = np.random.default_rng(515)
     run = Run('context_errors', 9_000, channels=DUAL)
-    plans = [Plan(rng, 800), Plan(rng, 800, band=1)]
-    stray = Plan(rng, 800, band=1)
+    plans = [Plan(rng), Plan(rng)]
+    stray = Plan(rng)
+    good = [plan.run_of(2000, [1024] * 4) for plan in plans]
+    more = [plan.run_of(2000 + 4 * 1024, [1024] * 2) for plan in plans]
+    more[1][0].phase |= 0x40
+    tune(rng, *plans)
     run.write(20, regmap.CONTROL, 0x3)
 
-    good = [plan.run_of(2000, [1024] * 4) for plan in plans]
     edge = publish(run, 100, good[0]) + 4
     edge = publish(run, edge, good[1], stream=CONTEXT_STREAM + 1) + 4
     bad = [stray.hop(2000 + 512 + 1024 * i, 300, transmit=False, publish=False) for i in range(3)]
@@ -689,8 +1113,6 @@ def dual_context_errors():
     edge = run.send(edge, words[:2]) + 4
     reads(run, 1_000, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT] + both(regmap.LIST_STATUS))
 
-    more = [plan.run_of(2000 + 4 * 1024, [1024] * 2) for plan in plans]
-    more[1][0].phase |= 0x40
     edge = publish(run, 1_300, more[1], stream=CONTEXT_STREAM + 1) + 4
     publish(run, edge, more[0])
     reads(run, 5_200, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT] + both(regmap.HOP_COUNT)
@@ -702,18 +1124,19 @@ def dual_context_errors():
     run.send_beats(reset_edge - 5, cut_beats[:5])
     run.core_reset(reset_edge, 8)
     run.send_beats(reset_edge + 40, cut_beats[5:])
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=35))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=35))
 
-    after = [Plan(rng, 800), Plan(rng, 800, band=1)]
+    after = [Plan(rng), Plan(rng)]
     base = reset_edge + 8 + 2
-    run.write(base + 40, regmap.CONTROL, 0x3)
     fresh = [plan.run_of(1400, [1024] * 3) for plan in after]
+    tune(rng, *after)
+    run.write(base + 40, regmap.CONTROL, 0x3)
     edge = publish(run, base + 200, fresh[1], stream=CONTEXT_STREAM + 1) + 4
     publish(run, edge, fresh[0])
     reads(run, base + 2_500, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT] + both(regmap.HOP_COUNT)
           + both(regmap.LIST_STATUS) + both(regmap.PACKET_COUNT))
     run.end = 9_100
-    run.transmitters.append(Transmitter([plan.tx for plan in after], noise=2, seed=36))
+    run.transmitters.append(Signal([plan.tx for plan in after], seed=36))
     return run
 
 
@@ -721,28 +1144,38 @@ def dual_short_dwells():
     """Short captures of both channels in the same cycles, before and after a core reset."""
     rng = np.random.default_rng(616)
     run = Run('short_dwells', 11_700, channels=DUAL)
-    plans = [Plan(rng, 800), Plan(rng, 800, band=1)]
+    plans = [Plan(rng), Plan(rng)]
+    entries = [plan.run_of(1200, [4096, 4096, 8192]) for plan in plans]
+    tune(rng, *plans)
+
+    # Trimming stays off on both, so that the channels keep hopping in the same cycles
     run.write(20, regmap.CONTROL, 0x3)
-    edge = publish(run, 100, plans[0].run_of(1200, [4096, 4096, 8192])) + 3
-    publish(run, edge, plans[1].run_of(1200, [4096, 4096, 8192]), stream=CONTEXT_STREAM + 1)
+    run.write(80, register(regmap.DETECT_CONTROL), 0)
+    run.write(140, register(regmap.DETECT_CONTROL, 1), 0)
+    edge = publish(run, 200, entries[0]) + 3
+    publish(run, edge, entries[1], stream=CONTEXT_STREAM + 1)
     reset_edge = 5_400
     run.core_reset(reset_edge, 8)
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=37))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=37))
 
-    after = [Plan(rng, 800), Plan(rng, 800, band=1)]
-    base = reset_edge + 8 + 2
-    run.write(base + 40, regmap.CONTROL, 0x3)
     # Channel 0 has a dwell of 15 samples, which ends on lane 1 one pair before
     # the next entry is eligible, and channel 1 one of 12, whose next entry
     # must wait for the 8 pairs after the hop.
+    after = [Plan(rng), Plan(rng)]
+    base = reset_edge + 8 + 2
     dwells = [[16, 1024, 1024, 800, 1024, 4096, 16, 15, 1602, 1000],
               [16, 1024, 1024, 800, 1024, 4096, 12, 21, 1600, 1000]]
-    edge = publish(run, base + 100, after[0].run_of(800, dwells[0])) + 3
-    publish(run, edge, after[1].run_of(800, dwells[1]), stream=CONTEXT_STREAM + 1)
+    entries = [plan.run_of(800, lengths) for plan, lengths in zip(after, dwells)]
+    tune(rng, *after)
+    run.write(base + 40, regmap.CONTROL, 0x3)
+    run.write(base + 100, register(regmap.DETECT_CONTROL), 0)
+    run.write(base + 160, register(regmap.DETECT_CONTROL, 1), 0)
+    edge = publish(run, base + 200, entries[0]) + 3
+    publish(run, edge, entries[1], stream=CONTEXT_STREAM + 1)
     reads(run, base + 5_400, [register(offset, channel) for channel in range(DUAL)
                               for offset in (regmap.HOP_COUNT, regmap.PACKET_COUNT, regmap.OVERRUN_COUNT,
                                              regmap.STARVED_COUNT, regmap.LATE_COUNT)])
-    run.transmitters.append(Transmitter([plan.tx for plan in after], noise=2, seed=38))
+    run.transmitters.append(Signal([plan.tx for plan in after], seed=38))
     return run
 
 
@@ -750,27 +1183,31 @@ def dual_gain_step():
     """The two tones rise and fall in turn, so the attenuation follows the larger request, drops when the
     louder channel is disabled and ignores that channel's old request after it is enabled again."""
     rng = np.random.default_rng(717)
-    run = Run('gain_step', 15_300, channels=DUAL)
-    plans = [Plan(rng, 300), Plan(rng, 300, band=1)]
-    run.write(20, regmap.CONTROL, 0x3)
-    run.write(80, regmap.GAIN_HIGH, 0x0100_0000)
-    run.write(140, regmap.FE_LATENCY, GAIN_STEP_LATENCY)
-    amplitudes = [[300, 300, 300, 900, 900, 1500, 1500, 900, 900, 900, 300, 300, 300],
-                  [300, 900, 900, 300, 300, 900, 900, 1500, 1500, 1500, 300, 300, 900]]
-    entries = [plan.run_of(1200, [2048] * 13, amplitudes=levels) for plan, levels in zip(plans, amplitudes)]
+    run = Run('gain_step', 15_600, channels=DUAL)
+    plans = [Plan(rng), Plan(rng)]
+    quiet, loud, louder = GAIN_TONES
+    amplitudes = [[quiet, quiet, quiet, loud, loud, louder, louder, loud, loud, loud, quiet, quiet, quiet, quiet,
+                   quiet],
+                  [quiet, loud, loud, quiet, quiet, loud, loud, louder, louder, louder, quiet, quiet, loud, loud,
+                   loud]]
+    entries = [plan.run_of(1200, [2048] * len(levels), amplitudes=levels) for plan, levels in zip(plans, amplitudes)]
+    tune(rng, *plans)
 
-    # Channel 1 is disabled while it asks for 2 and enabled again at its
-    # eleventh hop, on a weak carrier. Until it has made an estimate the
-    # attenuation follows channel 0 alone (1, then 0), where the old request
-    # would hold it at 2. Its first edge after enabling holds a gain change
-    # and gives no estimate, so its new request of 1 counts from the last hop.
-    # The last hops are drawn after both lists to keep the earlier draws.
-    for plan, levels, hops in zip(plans, amplitudes, entries):
-        hops.append(plan.hop(1200 + 2048 * 13, 2048, amplitude=levels[-1]))
+    # An estimate asks for the attenuation of the dwell before its edge, and
+    # the request takes effect at the next hop. Every hop that changes the
+    # attenuation gives neither channel an estimate. Channel 1 is disabled at
+    # its tenth hop, while it asks for 2, and the attenuation falls to channel
+    # 0's 1. It is enabled again at its eleventh hop, on a weak carrier, with
+    # its old request of 2, which must not count: the attenuation follows
+    # channel 0 down to 0, and rises to 1 only after channel 1's own first
+    # estimates.
+    run.write(20, regmap.CONTROL, 0x3)
+    run.write(80, regmap.GAIN_HIGH, GAIN_STEP_HIGH)
+    run.write(140, regmap.FE_LATENCY, GAIN_STEP_LATENCY)
     edge = publish(run, 200, entries[0]) + 3
     publish(run, edge, entries[1], stream=CONTEXT_STREAM + 1)
     edge = 0
-    for index in range(13):
+    for index in range(len(amplitudes[0])):
         edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
         edge = reads(run, edge, [regmap.GAIN_STEP] + both(regmap.GAIN_REQUEST))
         if index == 8:
@@ -779,30 +1216,42 @@ def dual_gain_step():
         if index == 9:
             run.write(edge, regmap.CONTROL, 0x3)
             edge += ACCESS_SPACING
-    reads(run, 14_400, both(regmap.LAST_TRIM))
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=39))
+    reads(run, 15_300, both(regmap.LAST_TRIM))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=39))
     return run
 
 
-def dual_gain_jump():
-    """Channel 0's tone jumps by 24 dB and back, so the attenuation steps between 0 and 4 on block boundaries."""
-    rng = np.random.default_rng(727)
-    run = Run('gain_jump', 9_600, channels=DUAL)
-    plan = Plan(rng, 100)
-    run.write(20, regmap.CONTROL, 0x1)
+# Weak and strong tone of gain_jump, with GAIN_HIGH between them: the weak
+# one asks for attenuation 0 and the strong one, 19.7 dB above it, for 4.
+JUMP_TONES = (180, 1750)
+JUMP_HIGH = 0x0028_0000
 
-    # A tone of 1,500 then needs an attenuation of 4 and one of 100 needs 0.
-    # With FE_LATENCY at its reset value every change lands on the first
-    # sample of post-edge block 4, so no block holds two attenuations and
-    # every edge gives an estimate.
-    run.write(80, regmap.GAIN_HIGH, 0x0010_0000)
-    amplitudes = [100, 100, 1500, 100, 100, 1500, 1500, 100, 100]
-    publish(run, 200, plan.run_of(1200, [2048] * len(amplitudes), amplitudes=amplitudes))
+
+def dual_gain_jump():
+    """Channel 0's tone jumps by 20 dB and back, so the attenuation steps between 0 and 4."""
+    rng = np.random.default_rng(727)
+    run = Run('gain_jump', 11_600, channels=DUAL)
+    plan = Plan(rng)
+
+    # The request of each estimate follows the dwell before its edge and takes
+    # effect at the next hop, which gives no estimate because of the change.
+    # Channel 1 stays disabled, and its transmitter is channel 0's other
+    # carrier, hopping between channel 0's hops.
+    weak, strong = JUMP_TONES
+    amplitudes = [weak, weak, strong, strong, weak, weak, strong, strong, weak, weak, weak]
+    entries = plan.run_of(1200, [2048] * len(amplitudes), amplitudes=amplitudes)
+    other = Plan(rng, 2040 - strong)
+    for index in range(len(amplitudes)):
+        other.hop(1200 + 1024 + 2048 * index, 2048, publish=False)
+    tune(rng, plan, other)
+    run.write(20, regmap.CONTROL, 0x1)
+    run.write(80, regmap.GAIN_HIGH, JUMP_HIGH)
+    publish(run, 200, entries)
     edge = 0
     for index in range(1, len(amplitudes)):
         edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
         edge = reads(run, edge, [regmap.GAIN_STEP, register(regmap.GAIN_REQUEST), register(regmap.LAST_TRIM)])
-    run.transmitters.append(Transmitter([plan.tx], noise=2, seed=43))
+    run.transmitters.append(Signal([plan.tx, other.tx], seed=43))
     return run
 
 
@@ -810,10 +1259,11 @@ def dual_overrun():
     """Alternating context packets fill both lists, and pkt_ready held low overruns both channels."""
     rng = np.random.default_rng(818)
     run = Run('overrun', 12_400, channels=DUAL)
-    plans = [Plan(rng, 700), Plan(rng, 700, band=1)]
-    run.write(20, regmap.CONTROL, 0x3)
+    plans = [Plan(rng), Plan(rng)]
     dwells = [2048] * 6 + [24] * 56 + [2048] * 3
     entries = [plan.run_of(1200, dwells) for plan in plans]
+    tune(rng, *plans)
+    run.write(20, regmap.CONTROL, 0x3)
     edge = 100
     for channel in range(DUAL):
         edge = publish(run, edge, entries[channel][:33], stream=CONTEXT_STREAM + channel) + 3
@@ -827,29 +1277,46 @@ def dual_overrun():
                         for offset in (regmap.OVERRUN_COUNT, regmap.PACKET_COUNT, regmap.HOP_COUNT,
                                        regmap.LIST_STATUS)])
     run.end = 12_200
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=40))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=40))
     return run
 
 
 def dual_detector_offsets():
-    """Each transmitter hops early and late in a window of its own, while the other carrier is silent."""
+    """Both transmitters sweep their offsets with trimming off, then both counters follow them."""
     rng = np.random.default_rng(919)
     run = Run('detector_offsets', 14_600, channels=DUAL)
-    plans = [Plan(rng, 800), Plan(rng, 800, band=1)]
-    offsets = [[0, 0, -12, -12, 12, 12, -32, -32, 0, 0, 0, 0, 0, 0],
-               [0, 0, 0, 0, 0, 0, 0, 0, 32, 32, -12, -12, 12, 12]]
-    levels = [[800] * 8 + [0] * 6, [0] * 7 + [800] * 7]
-    entries = [plan.run_of(1200, [2048] * 14, shifts, amplitudes)
-               for plan, shifts, amplitudes in zip(plans, offsets, levels)]
+
+    # Channel 1 hops half a dwell after channel 0, except once three samples
+    # after it. Its hops half a dwell before and after that one are left out,
+    # so that no dwell is too short for the reads after its estimate. Each
+    # carrier is 10 dB above the other in one half of the run.
+    offsets = [0] + OFFSET_SWEEP + OFFSET_TRACKING + [9]
+    count = len(offsets)
+    near = 8
+    times = [sweep_times(1200, count), sweep_times(1200 + OFFSET_DWELL // 2, count, odd_every=4)]
+    times[1] = times[1][:near - 1] + [times[0][near] + 3] + times[1][near + 1:]
+    shifts = [offsets, offsets[:near] + offsets[near + 1:]]
+    strong = int(OWN_WEAK * 3.16)
+    half = times[0][count // 2]
+    levels = [[OWN_WEAK if time < half else strong for time in times[0]],
+              [strong if time < half - OFFSET_DWELL else OWN_WEAK for time in times[1]]]
+    plans = [Plan(rng), Plan(rng)]
+    for plan, hop_times, hop_offsets, amplitudes in zip(plans, times, shifts, levels):
+        plan.at_times(hop_times, OFFSET_DWELL, hop_offsets, amplitudes)
+    tune(rng, *plans)
+
+    # LAST_TRIM of the channel is read after every estimate with LAST_ESTIMATE
     run.write(20, regmap.CONTROL, 0x3)
-    edge = publish(run, 100, entries[0]) + 3
-    publish(run, edge, entries[1], stream=CONTEXT_STREAM + 1)
-    for index in range(1, 14):
-        run.read(hop_edge(1200 + 2048 * index) + 300, register(regmap.LAST_TRIM))
-        run.read(hop_edge(1200 + 2048 * index) + 360, register(regmap.LAST_TRIM, 1))
-    run.write(hop_edge(1200 + 2048 * 6) + 420, register(regmap.DETECT_CONTROL), 0)
-    run.write(hop_edge(1200 + 2048 * 11) + 420, register(regmap.DETECT_CONTROL, 1), 0)
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=41))
+    run.write(80, register(regmap.DETECT_CONTROL), 0)
+    run.write(140, register(regmap.DETECT_CONTROL, 1), 0)
+    edge = publish(run, 200, plans[0].entries) + 3
+    publish(run, edge, plans[1].entries, stream=CONTEXT_STREAM + 1)
+    for channel in range(DUAL):
+        on = len(OFFSET_SWEEP) - channel
+        off = on + len(OFFSET_TRACKING)
+        run.write(hop_edge(times[channel][on]) + 200, register(regmap.DETECT_CONTROL, channel), 1)
+        run.write(hop_edge(times[channel][off]) + 200, register(regmap.DETECT_CONTROL, channel), 0)
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=41))
     return run
 
 
@@ -864,17 +1331,18 @@ def dual_registers():
     channel_offsets = [regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID, regmap.EPOCH_HI, regmap.EPOCH_TRIM,
                        regmap.DETECT_CONTROL, regmap.LAST_TRIM, regmap.GAIN_REQUEST, regmap.LIST_STATUS,
                        regmap.HOP_COUNT, regmap.LATE_COUNT, regmap.OVERRUN_COUNT, regmap.STARVED_COUNT,
-                       regmap.PACKET_COUNT]
+                       regmap.PACKET_COUNT, regmap.LAST_ESTIMATE]
     edge = reads(run, edge, global_registers)
     edge = reads(run, edge, [register(offset, channel) for channel in range(DUAL) for offset in channel_offsets])
     unused = [register(offset, DUAL) for offset in (regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID,
-                                                    regmap.LIST_STATUS, regmap.HOP_COUNT)]
-    edge = reads(run, edge, unused + [0x0034, 0x00FC, 0x0178, 0x01FC, 0x1000])
+                                                    regmap.LIST_STATUS, regmap.HOP_COUNT, regmap.LAST_ESTIMATE)]
+    edge = reads(run, edge, unused + [0x0034, 0x00FC, 0x017C, 0x01FC, 0x1000])
 
     patterns = [(regmap.FE_LATENCY, 0xA5), (register(regmap.DETECT_CONTROL, 1), 0),
                 (register(regmap.PKT_STREAM_ID, 1), 0xFEDC_BA98), (register(regmap.EPOCH_TRIM, 1), 0x8000_0001),
-                (register(regmap.CTX_STREAM_ID, 1), 0x0000_0100), (regmap.CONFIG, 0xFFFF_FFFF),
-                (regmap.CONTROL, 0xFFFF_FFFC), (unused[0], 0x0000_0101), (unused[1], 0xFEDC_BA98)]
+                (register(regmap.LAST_ESTIMATE, 1), 0x7FFF_8001), (register(regmap.CTX_STREAM_ID, 1), 0x0000_0100),
+                (regmap.CONFIG, 0xFFFF_FFFF), (regmap.CONTROL, 0xFFFF_FFFC), (unused[0], 0x0000_0101),
+                (unused[1], 0xFEDC_BA98)]
     for address, value in patterns:
         run.write(edge, address, value)
         run.read(edge + 60, address)
@@ -892,9 +1360,10 @@ def dual_registers():
     run.write(edge, register(regmap.CTX_STREAM_ID), 0xABCD_0000)
     run.write(edge + 60, register(regmap.CTX_STREAM_ID, 1), 0xABCD_0000)
     run.write(edge + 120, regmap.CONTROL, 0x3)
-    plans = [Plan(rng, 700), Plan(rng, 700, band=1)]
+    plans = [Plan(rng), Plan(rng)]
     start = 2 * (edge - 10) + 3200
     entries = [plan.run_of(start, [1024] * 4) for plan in plans]
+    tune(rng, *plans)
     publish(run, edge + 260, entries[0][:2], stream=0xABCD_0000)
     edge = reads(run, edge + 400, both(regmap.LIST_STATUS) + [regmap.STATUS])
     run.write(edge, register(regmap.CTX_STREAM_ID, 1), 0x0000_0777)
@@ -916,7 +1385,7 @@ def dual_registers():
                     for offset in (regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID, regmap.EPOCH_TRIM,
                                    regmap.DETECT_CONTROL)])
     run.end = edge + 300
-    run.transmitters.append(Transmitter([plan.tx for plan in plans], noise=2, seed=42))
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=42))
     return run
 
 
@@ -959,8 +1428,8 @@ def check_dual_epoch_edges(block):
     for channel in range(DUAL):
         hops = [hop for hop in block.all_hops if hop.channel == channel]
         jumped = [hop for hop in hops if hop.late and hop.previous and hop.pair == hop.previous.pair + 48]
-        yield len(jumped) == 1 - channel, f'channel {channel}: {len(jumped)} hops made late by a detector trim'
-        yield sum(hop.late for hop in hops) == 2 - channel, f'channel {channel}: wrong count of late hops'
+        yield len(jumped) == 1, f'channel {channel}: {len(jumped)} hops made late by a detector trim'
+        yield sum(hop.late for hop in hops) == 2, f'channel {channel}: wrong count of late hops'
         epochs = [hop.epoch for hop in hops]
         yield any(e >> 47 for e in epochs) and any(not e >> 47 for e in epochs), \
             f'channel {channel}: the hops do not straddle the wrap'
@@ -1000,18 +1469,13 @@ def check_dual_gain_step(block):
         'the gain does not fall to channel 0\'s request when channel 1 is disabled'
     requests = {}
     for hop in captures(block):
-        if isinstance(hop.estimate, tuple):
+        if estimated(hop):
             requests.setdefault(hop.edge, {})[hop.channel] = hop
     yield any(len(pair) == 2 and pair[0].estimate[2] < pair[1].estimate[2] for pair in requests.values()), \
         'channel 1 never asks for more than channel 0'
-    held = {}
-    gain = 0
-    for hop in block.all_hops:
-        gain = gain if hop.gain is None else hop.gain
-        held[hop.edge] = gain
     back = [hop for hop in block.all_hops if hop.channel == 1 and hop.active_after and not hop.active_before]
-    later = [held[edge] for edge in sorted(held) if len(back) == 2 and edge >= back[1].edge]
-    yield later == [1, 0, 0, 1], f'gain at the hops after channel 1 is enabled again {later}'
+    later = [steps[edge].gain for edge in sorted(steps) if len(back) == 2 and edge >= back[1].edge]
+    yield later == [0, 1], f'gain steps from the hop that enables channel 1 again {later}'
     stale = [item[2] for item in block.reads if len(back) == 2 and item[0] > back[1].edge
              and item[1] == register(regmap.GAIN_REQUEST, 1)]
     yield stale[:1] == [2], f'channel 1 does not come back asking for 2 {stale}'
@@ -1021,9 +1485,9 @@ def check_dual_gain_jump(block):
     steps = [hop for hop in block.all_hops if hop.gain is not None]
     gains = [hop.gain for hop in steps]
     yield gains == [4, 0, 4, 0], f'gain steps {gains}'
-    yield all(hop.lane == 0 for hop in steps), 'a gain step at a hop on lane 1'
-    estimates = [hop.estimate for hop in captures(block)]
-    yield all(isinstance(estimate, tuple) for estimate in estimates), f'estimates {estimates}'
+    mixed = [hop.estimate == 'mixed' for hop in captures(block)]
+    changed = [hop.gain is not None for hop in captures(block)]
+    yield mixed == changed, f'estimates {[hop.estimate for hop in captures(block)]}'
 
 
 def check_dual_overrun(block):
@@ -1034,14 +1498,9 @@ def check_dual_overrun(block):
         yield len(hops) > regmap.LIST_SIZES[DUAL], f'channel {channel}: the list does not go round'
 
 
-def check_dual_detector_offsets(block):
-    windows = [range(1, 8), range(8, 14)]
+def check_dual_detector_offsets(run, block, edges):
     for channel in range(DUAL):
-        hops = [hop for hop in block.all_hops if hop.channel == channel]
-        deltas = [hops[index].estimate[0] if isinstance(hops[index].estimate, tuple) else None
-                  for index in windows[channel]]
-        yield None not in deltas and 12 in map(abs, deltas) and 32 in map(abs, deltas), \
-            f'channel {channel} estimates {deltas}'
+        yield from check_offset_sweep(run, edges, channel)
 
 
 DUAL_CHECKS = {
@@ -1054,11 +1513,19 @@ DUAL_CHECKS = {
     'gain_step': check_dual_gain_step,
     'gain_jump': check_dual_gain_jump,
     'overrun': check_dual_overrun,
+}
+
+DUAL_RUN_CHECKS = {
     'detector_offsets': check_dual_detector_offsets,
 }
 
 DUAL_CASES = [dual_workload, dual_hop_lanes, dual_epoch_edges, dual_channel_enable, dual_context_errors,
               dual_short_dwells, dual_gain_step, dual_gain_jump, dual_overrun, dual_detector_offsets, dual_registers]
+
+
+def remove_case(directory):
+    for path in (directory / 'samples.hex', directory / 'events.hex'):
+        path.unlink(missing_ok=True)
 
 
 def main():
@@ -1072,40 +1539,46 @@ def main():
     counts = args.channels or [1, DUAL]
     sets = []
     if 1 in counts:
-        sets.append((Path(args.out), CASES, CHECKS))
+        sets.append((Path(args.out), CASES, CHECKS, RUN_CHECKS))
     if DUAL in counts:
-        sets.append((Path(args.out) / 'dual', DUAL_CASES, DUAL_CHECKS))
+        sets.append((Path(args.out) / 'dual', DUAL_CASES, DUAL_CHECKS, DUAL_RUN_CHECKS))
     failed = False
-    for out, cases, checks in sets:
+    for out, cases, checks, run_checks in sets:
         for make in cases:
-            run = make()
-            if args.names and run.name not in args.names:
+            name = make.__name__.removeprefix('dual_')
+            if args.names and name not in args.names:
                 continue
-            label = run.name if run.channels == 1 else f'dual/{run.name}'
-            block = Block(run)
+            label = name if out.name != 'dual' else f'dual/{name}'
+            # A case that fails loses its old files, so that its bench run cannot pass on them
             try:
-                records = block.simulate()
+                run, block, records, edges = build(make)
             except ModelError as error:
                 print(f'{label}: {error}', file=sys.stderr)
                 failed = True
+                remove_case(out / name)
                 continue
-            problems = [text for ok, text in checks.get(run.name, lambda _: [])(block) if not ok]
+            results = list(check_signal(block, edges))
+            results += list(checks.get(name, lambda _: [])(block))
+            results += list(run_checks.get(name, lambda *_: [])(run, block, edges))
+            problems = [text for ok, text in results if not ok]
             if problems:
                 print(f'{label}: ' + '; '.join(problems), file=sys.stderr)
                 failed = True
+                remove_case(out / name)
                 if not args.summary:
                     continue
             else:
-                write_files(out / run.name, block.samples, records)
-            hops = len(block.all_hops)
-            print(f'{label}: {run.end + 1} edges, {len(records)} events, {hops} hops, '
-                  f'{len(block.packets)} packets, least overrun margin '
-                  f'{min((m for m, _ in block.margins), default=None)}')
+                write_files(out / name, block.samples, records)
+            estimates = sum(estimated(hop) for hop, _ in edges)
+            print(f'{label}: {run.end + 1} edges, {len(records)} events, {len(block.all_hops)} hops, '
+                  f'{estimates} estimates (largest error {offset_error(edges)}), {len(block.packets)} packets, '
+                  f'least overrun margin {min((m for m, _ in block.margins), default=None)}')
             if args.summary:
+                offsets = {id(hop): offset for hop, offset in edges}
                 for hop in block.all_hops:
                     print(f'  ch{hop.channel} edge {hop.edge} pair {hop.pair} lane {hop.lane} epoch {hop.epoch:#x}'
                           f'{" late" if hop.late else ""} active {int(hop.active_after)} ended {hop.ended}'
-                          f' {hop.capture} estimate {hop.estimate}'
+                          f' {hop.capture} estimate {hop.estimate} true {offsets.get(id(hop))}'
                           f'{"" if hop.gain is None else f" gain {hop.gain}"}')
     return 1 if failed else 0
 
