@@ -65,11 +65,11 @@ proc routed_arrival {arrival tap_point iterms} {
 
 # A chain of buffers from the tap net to the group, one stage for every
 # 400 um of the way, the first beside the tap net's nearest pin
-proc build_tap {name tap_net tap_point iterms} {
+proc build_tap {name tap_net tap_point iterms {extra 0}} {
   lassign $tap_point tap_x tap_y
   lassign [group_centre $iterms] group_x group_y
   set length [expr {abs($group_x - $tap_x) + abs($group_y - $tap_y)}]
-  set stages [expr {max(1, int(ceil(double($length) / $::stage_length)))}]
+  set stages [expr {max(1, int(ceil(double($length) / $::stage_length))) + $extra}]
   set cells {}
   set input $tap_net
   for {set stage 0} {$stage < $stages} {incr stage} {
@@ -178,7 +178,11 @@ delay_root core_clk $root_delay
 # Each group is tried on the twelve tree nets whose guessed arrival lies
 # nearest the target, and keeps the one that measures nearest once the
 # estimate's bias on the tap's wire is taken off. A buffer stage is
-# guessed at 0.12 ns and the way to the group at 0.3 ns a millimetre.
+# guessed at 0.12 ns and the way to the group at 0.3 ns a millimetre. Each
+# net is also tried with one buffer more than the way needs: with none, the
+# derivative's front-end strobe group (dual-route-5) came out 0.17 ns early
+# on every net near it, and its flops led the mean by 0.52 ns as routed, over
+# the 0.5 ns that port registers may keep from it.
 set flop_pins [flop_clock_pins core_clk]
 set clock_mean [mean_of [lmap pin $flop_pins { clock_arrival core_clk $pin slow }]]
 set nets [tree_nets]
@@ -219,16 +223,18 @@ dict for {group_name group} $::held_groups {
   set best ""
   foreach guess [lrange [lsort -real -index 0 $guesses] 0 11] {
     lassign $guess - net point
-    set cells [build_tap $name $net $point $iterms]
-    estimate_parasitics -placement
-    set arrival [routed_arrival [measured_arrival $measured] $point $iterms]
-    remove_tap $cells $iterms
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $arrival $net $point]
+    foreach extra {0 1} {
+      set cells [build_tap $name $net $point $iterms $extra]
+      estimate_parasitics -placement
+      set arrival [routed_arrival [measured_arrival $measured] $point $iterms]
+      remove_tap $cells $iterms
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+        set best [list $arrival $net $point $extra]
+      }
     }
   }
-  lassign $best arrival net point
-  set cells [build_tap $name $net $point $iterms]
+  lassign $best arrival net point extra
+  set cells [build_tap $name $net $point $iterms $extra]
   foreach cell $cells {
     set_dont_touch [sta::db_inst_to_sta $cell]
   }
