@@ -19,8 +19,11 @@ include flow/handoff.mk
 # Whole sign-off of every level: both revisions of the released block, then
 # the two-carrier derivative, each followed by the project's own checks.
 # Every check runs, and any failure fails the target. SIGNOFF_FLAGS=--record
-# records the figures in runs/signoff.csv.
+# records the figures in runs/signoff.csv. RELEASE_FLAGS=--release applies
+# the release bars to the two cells that are released, the base of yapok_fht
+# and yapok_fht_dual; the ECO revision is not released while an item is open.
 SIGNOFF_FLAGS ?=
+RELEASE_FLAGS ?=
 
 .PHONY: signoff-revisions signoff-derivative
 
@@ -33,7 +36,7 @@ signoff:
 
 signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
 	status=0; \
-	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) || status=1; \
 	signoff run signoff/yapok_fht_eco.toml --out build/signoff-eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
@@ -43,7 +46,7 @@ signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_
 # The derivative is also timed at 145.6 MHz, as a measurement with no floor.
 signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j 8 $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks timing-145 CHECK_STAGE=6_final || status=1; \
 	exit $$status
 
@@ -102,6 +105,14 @@ MUTANT_BUILD := build/mutant-proofs
 mutant-proofs:
 	$(call expect,mutant 23 equal to the RTL,pass,$(call prove_mutant,$(MUTANT_CASES)/m23_nco_mixer.patch,nco_mixer,$(MUTANT_BUILD)/m23))
 	$(call expect,control of mutant 23 differs,fail,$(call prove_mutant,$(MUTANT_CASES)/neg23_nco_mixer.patch,nco_mixer,$(MUTANT_BUILD)/neg23))
+
+# Detector mutant 19 under the two-cycle block rule, a property proof
+OFFSET_BUILD ?= build/offset_proof
+
+.PHONY: offset-proof
+
+offset-proof:
+	sby -f -j 2 tb/dwell_tracker_offset_rule.sby --prefix $(OFFSET_BUILD)
 
 # Mutant 13 under the plan's reset rule, a property proof
 .PHONY: reset-rule-proof

@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import regmap  # noqa: E402
 from model.block import ESTIMATE_PAIRS, QUIET, Block, ModelError  # noqa: E402
-from model.detector import RANGE  # noqa: E402
+from model.detector import RANGE, Detector  # noqa: E402
 from model.context import Entry, beats, packet_words  # noqa: E402
 from model.dsp import signed_difference  # noqa: E402
 from model.run import ACCESS_SPACING, EXEC_DELAY, KIND_ESTIMATE_EDGE, Run, record, write_files  # noqa: E402
@@ -67,6 +67,7 @@ class Dwell:
     hops: list
     guard_before: int = 0
     guard_after: int = 0
+    fixed: int = None
 
     def meets(self, other):
         return (self.start - self.guard_before < other.end + other.guard_after
@@ -74,7 +75,7 @@ class Dwell:
 
     def tune(self, mhz):
         for hop in self.hops:
-            hop.freq = word(mhz)
+            hop.freq = word(mhz) if self.fixed is None else self.fixed
 
 
 def guard_edges(dwells):
@@ -85,15 +86,23 @@ def guard_edges(dwells):
             after.guard_before = EDGE_GUARD
 
 
-def candidates(rng, chosen, previous, met):
-    """Up to six frequencies, in random order, that keep their distance from the dwells drawn so far."""
-    steps = int((BAND_MHZ[1] - BAND_MHZ[0]) / GRID_MHZ)
-    grid = BAND_MHZ[0] + (np.arange(steps) + rng.uniform()) * GRID_MHZ
-    fits = np.ones(steps, dtype=bool)
+def candidates(rng, chosen, previous, met, fixed=None):
+    """Up to six frequencies, in random order, that keep their distance from the dwells drawn so far.
+
+    A dwell with a fixed word has that frequency as its only candidate, if it fits.
+    """
+    if fixed is None:
+        steps = int((BAND_MHZ[1] - BAND_MHZ[0]) / GRID_MHZ)
+        grid = BAND_MHZ[0] + (np.arange(steps) + rng.uniform()) * GRID_MHZ
+    else:
+        grid = np.array([fixed * RATE_MHZ / (1 << 32)])
+    fits = np.ones(len(grid), dtype=bool)
     if previous is not None:
         fits &= np.abs(grid - chosen[previous]) >= HOP_STEP_MHZ
     for index in met:
         fits &= np.abs(grid - chosen[index]) >= SPACING_MHZ
+    if fixed is not None:
+        return [float(mhz) for mhz in grid[fits]]
     return [float(mhz) for mhz in rng.permutation(grid[fits])[:6]]
 
 
@@ -119,7 +128,7 @@ def tune(rng, *carriers):
     index = 0
     while index < len(dwells):
         if options[index] is None:
-            options[index] = candidates(rng, chosen, previous[index], met[index])
+            options[index] = candidates(rng, chosen, previous[index], met[index], dwells[index].fixed)
         if options[index]:
             chosen[index] = options[index].pop()
             index += 1
@@ -147,10 +156,18 @@ class Plan:
         self.entries = []
         self.tx = []
         self.sent = []
+        self.fixed = {}
 
-    def hop(self, time, dwell, offset=0, amplitude=None, transmit=True, publish=True):
-        phase = int(self.rng.integers(0, 1 << 16))
-        entry = Entry(0, dwell, time & MASK48, phase)
+    def hop(self, time, dwell, offset=0, amplitude=None, transmit=True, publish=True, fixed=None, phase=None,
+            carrier_phase=None):
+        """Entry at time and the transmitter's hop at time + offset.
+
+        fixed gives the dwell a frequency word of its own instead of a drawn
+        one, phase the entry's start phase, and carrier_phase the phase of the
+        transmitter's tone at its hop.
+        """
+        drawn = int(self.rng.integers(0, 1 << 16))
+        entry = Entry(0, dwell, time & MASK48, drawn if phase is None else phase)
         if publish:
             self.entries.append(entry)
         if not transmit:
@@ -159,9 +176,28 @@ class Plan:
         if amplitude is None:
             amplitude = self.amplitude if self.amplitude is not None else int(self.rng.integers(*OWN_LEVELS))
         tx = TxHop(time & MASK48, 0, int(self.rng.integers(0, 1 << 32)), amplitude, offset)
+        if carrier_phase is not None:
+            tx.phase = carrier_phase
+        if fixed is not None:
+            entry.freq = tx.freq = fixed
+            self.fixed[id(tx)] = fixed
         self.tx.append(tx)
         self.sent.append((entry, tx))
         return entry
+
+    def level(self, entry, sample, amplitude):
+        """From sample on, the transmitter sends the entry's tone at another amplitude, with its phase running on.
+
+        Only a dwell with a fixed word can change its level, since the drawn
+        words are not known yet.
+        """
+        tx = next(tx for sent, tx in self.sent if sent is entry)
+        if id(tx) not in self.fixed:
+            raise ModelError('a level change needs a dwell with a fixed word')
+        phase = (tx.phase + tx.freq * (sample - self.sample(tx))) & MASK32
+        step = TxHop((sample + self.origin) & MASK48, tx.freq, phase, amplitude)
+        self.tx.append(step)
+        self.tx.sort(key=lambda hop: signed_difference((hop.time + hop.offset) & MASK48, self.origin & MASK48))
 
     def run_of(self, start, dwells, offsets=None, amplitudes=None):
         time = start
@@ -189,7 +225,7 @@ class Plan:
     def dwells(self):
         sent = sorted(self.sent, key=lambda pair: self.sample(pair[1]))
         starts = [self.sample(tx) for _, tx in sent] + [FOREVER]
-        dwells = [Dwell(self, starts[index], starts[index + 1], [entry, tx])
+        dwells = [Dwell(self, starts[index], starts[index + 1], [entry, tx], fixed=self.fixed.get(id(tx)))
                   for index, (entry, tx) in enumerate(sent)]
         guard_edges(dwells)
         return dwells
@@ -347,14 +383,43 @@ def edge_records(edges):
 READ_AFTER_ESTIMATE = {'detector_offsets': [regmap.LAST_TRIM]}
 
 
+def logged(method):
+    """Detector.block that also keeps each block's power and the reference that judged it."""
+    def block(detector, k, value):
+        method(detector, k, value)
+        detector.__dict__.setdefault('log', {})[k] = (detector.powers[k], detector.reference)
+    return block
+
+
+def detector_of(block, hop):
+    for channels in block.segment_states:
+        for ch in channels:
+            if any(other is hop for other in ch.hops):
+                return ch.detector
+    return None
+
+
 def build(make):
-    """Run the model twice, the second time with the reads after the estimates, and add the edge records."""
+    """Run the model twice, the second time with the reads after the estimates, and add the edge records.
+
+    A run may list in run.settle the writes that take their values from the
+    first pass, such as a threshold set to an edge's own reference.
+    """
     run = make()
     block = Block(run)
     block.simulate()
+    for settle in getattr(run, 'settle', []):
+        settle(block)
     read_estimates(run, block, [regmap.LAST_ESTIMATE] + READ_AFTER_ESTIMATE.get(run.name, []))
+
+    # The second pass keeps every block's power for the checks
     block = Block(run)
-    records = block.simulate()
+    method = Detector.block
+    Detector.block = logged(method)
+    try:
+        records = block.simulate()
+    finally:
+        Detector.block = method
     edges = true_offsets(run, block)
     records = sorted(records + list(edge_records(edges)), key=lambda value: (value >> 88) & MASK32)
     return run, block, records, edges
@@ -711,7 +776,82 @@ def detector_offsets():
     run.write(hop_edge(times[on]) + 400, register(regmap.DETECT_CONTROL), 1)
     run.write(hop_edge(times[on + len(OFFSET_TRACKING)]) + 400, register(regmap.DETECT_CONTROL), 0)
     run.transmitters.append(Signal([plan.tx], [other], seed=21))
+    exact_edges(run, rng, 14_400)
     return run
+
+
+# Exact edges
+# detector_offsets ends with a segment after a core reset that has no noise
+# and no other carrier, so that we can place the detector's sums exactly on
+# its thresholds. The first dwell is a tone at 70 MHz with carrier phase 0:
+# the ADC sees A, 0, -A, 0, and the detector's products repeat on every other
+# sample. Every 31-tap window of the tone then gives the same power, and a
+# window that holds the tone at half its level gives exactly a quarter of it
+# when the level is a multiple of 32.
+EXACT_LEVEL = 320
+QUARTER_RATE = 1 << 30
+EXACT_START = 1000
+DIP_TIME = 1512
+EXACT_DWELL = 800
+
+# The second dwell's word is one below a multiple of 2^26, and its start
+# phase has 1 in its low 10 bits. Every lane-1 phase of the dwell then lies
+# just past a step of the detector's 6-bit table, and its upper half is lane
+# 0's plus the word's plus a carry from the lower half.
+STEP_WORD = (25 << 26) - 1
+
+
+def exact_dip(plan, start, time):
+    """A tone at 70 MHz from start to our hop at time, which halves for the 35 samples that blocks k_h - 5 and
+    k_h - 4 cover. Both blocks then sit exactly on the threshold and are not low."""
+    tone = plan.hop(start, time - start, amplitude=EXACT_LEVEL, fixed=QUARTER_RATE, carrier_phase=0)
+    plan.level(tone, time - 47, EXACT_LEVEL // 2)
+    plan.level(tone, time - 12, EXACT_LEVEL)
+
+
+def step_phase(rng):
+    return (int(rng.integers(0, 1 << 6)) << 10) | 1
+
+
+def thresholds(run, base, edges):
+    """Set MIN_POWER, 80 edges before each listed hop, to that edge's reference plus extra.
+
+    The reference comes from the model's first pass. An edge at its own
+    reference must give an estimate and one above it none, and since no
+    estimate brings a read of its own, a LAST_ESTIMATE read follows the second
+    kind.
+    """
+    def settle(block):
+        hops = {(hop.channel, hop.entry.time): hop for hop in block.all_hops if hop.edge > base}
+        for channel, entry, extra in edges:
+            hop = hops[(channel, entry.time)]
+            run.write(hop.edge - 80, regmap.MIN_POWER, hop.estimate[2] + extra)
+            if extra:
+                run.read(hop.edge + 200, register(regmap.LAST_ESTIMATE, channel))
+
+    run.settle = [settle]
+    run.exact = (base, edges)
+
+
+def exact_edges(run, rng, reset_edge):
+    """A dip to exactly the threshold before one edge, then MIN_POWER at an edge's reference and one above."""
+    run.core_reset(reset_edge, 8)
+    base = reset_edge + 8 + 2
+    plan = Plan(rng)
+
+    # The transmitter hops 12 samples after the dip edge, so the search must
+    # go past the dip to find it.
+    exact_dip(plan, EXACT_START, DIP_TIME)
+    plan.hop(DIP_TIME, EXACT_DWELL, 12, fixed=STEP_WORD, phase=step_phase(rng))
+    at = plan.hop(DIP_TIME + EXACT_DWELL, EXACT_DWELL, -5)
+    above = plan.hop(DIP_TIME + 2 * EXACT_DWELL, 1000, 7)
+    tune(rng, plan)
+    run.write(base + 40, regmap.CONTROL, 0x1)
+    run.write(base + 100, register(regmap.DETECT_CONTROL), 0)
+    publish(run, base + 200, plan.entries)
+    thresholds(run, base, [(0, at, 0), (0, above, 1)])
+    run.end = base + (DIP_TIME + 2 * EXACT_DWELL) // 2 + 400
+    run.transmitters.append(Signal([plan.tx], noise=0))
 
 
 def registers():
@@ -886,9 +1026,29 @@ def own_level(run, hop):
 
 
 def check_detector_offsets(run, block, edges):
-    yield from check_offset_sweep(run, edges, 0)
+    base = run.exact[0]
+    yield from check_offset_sweep(run, [(hop, offset) for hop, offset in edges if hop.edge < base], 0)
     trims = [hop.estimate[1] for hop in captures(block) if estimated(hop)]
     yield sum(trim != 0 for trim in trims) == len(OFFSET_TRACKING), f'trims {trims}'
+    yield from check_exact_edges(run, block, edges, 0)
+
+
+def check_exact_edges(run, block, edges, channel):
+    """The dip sits exactly on the threshold, and MIN_POWER lets an edge at its own reference through."""
+    base, thresholds_set = run.exact
+    hops = {(hop.channel, hop.entry.time): (hop, offset) for hop, offset in edges if hop.edge > base}
+    dip, offset = hops[(channel, DIP_TIME)]
+    log = detector_of(block, dip).log
+    first = (dip.sample >> 2) - 5
+    levels = [4 * log[k][0] - log[k][1] for k in range(first - 1, first + 2)]
+    yield levels[0] > 0 and levels[1:] == [0, 0], f'channel {channel}: 4 P - R around the dip is {levels}'
+    yield estimated(dip) and abs(dip.estimate[0] - offset) <= 4, \
+        f'channel {channel}: the dip edge gives {dip.estimate}, true offset {offset}'
+    for edge_channel, entry, extra in thresholds_set:
+        hop = hops[(edge_channel, entry.time)][0]
+        outcome = 'none' if extra else 'an estimate'
+        yield estimated(hop) != bool(extra), \
+            f'channel {edge_channel}: the edge at its reference plus {extra} gives {hop.estimate}, not {outcome}'
 
 
 CHECKS = {
@@ -1179,11 +1339,16 @@ def dual_short_dwells():
     return run
 
 
+# Channel 1's lead on channel 0 in the last dwells of gain_step at two channels
+GAIN_AHEAD = 64
+GAIN_FOLLOWING = 3
+
+
 def dual_gain_step():
     """The two tones rise and fall in turn, so the attenuation follows the larger request, drops when the
     louder channel is disabled and ignores that channel's old request after it is enabled again."""
     rng = np.random.default_rng(717)
-    run = Run('gain_step', 15_600, channels=DUAL)
+    run = Run('gain_step', 19_000, channels=DUAL)
     plans = [Plan(rng), Plan(rng)]
     quiet, loud, louder = GAIN_TONES
     amplitudes = [[quiet, quiet, quiet, loud, loud, louder, louder, loud, loud, loud, quiet, quiet, quiet, quiet,
@@ -1191,6 +1356,19 @@ def dual_gain_step():
                   [quiet, loud, loud, quiet, quiet, loud, loud, louder, louder, louder, quiet, quiet, loud, loud,
                    loud]]
     entries = [plan.run_of(1200, [2048] * len(levels), amplitudes=levels) for plan, levels in zip(plans, amplitudes)]
+
+    # Three quiet dwells follow, with channel 1 hopping GAIN_AHEAD samples
+    # before channel 0. Channel 1's request falls to 0 at its second edge, and
+    # its next hop lowers the attenuation 22 samples before channel 0's hop,
+    # so channel 0's edge there has the change in its blocks before k_h and
+    # gives no estimate. Their entries draw from a generator of their own, so
+    # that the dwells before them keep their draws.
+    following = 1200 + 2048 * len(amplitudes[0])
+    entries[1][-1].dwell -= GAIN_AHEAD
+    for plan, ahead, listed in zip(plans, (0, GAIN_AHEAD), entries):
+        plan.rng = np.random.default_rng(7171 + ahead)
+        listed += plan.run_of(following - ahead, [2048] * GAIN_FOLLOWING, amplitudes=[quiet] * GAIN_FOLLOWING)
+        plan.rng = rng
     tune(rng, *plans)
 
     # An estimate asks for the attenuation of the dwell before its edge, and
@@ -1207,7 +1385,7 @@ def dual_gain_step():
     edge = publish(run, 200, entries[0]) + 3
     publish(run, edge, entries[1], stream=CONTEXT_STREAM + 1)
     edge = 0
-    for index in range(len(amplitudes[0])):
+    for index in range(len(amplitudes[0]) + GAIN_FOLLOWING):
         edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
         edge = reads(run, edge, [regmap.GAIN_STEP] + both(regmap.GAIN_REQUEST))
         if index == 8:
@@ -1216,7 +1394,7 @@ def dual_gain_step():
         if index == 9:
             run.write(edge, regmap.CONTROL, 0x3)
             edge += ACCESS_SPACING
-    reads(run, 15_300, both(regmap.LAST_TRIM))
+    reads(run, edge + 300, both(regmap.LAST_TRIM) + both(regmap.LAST_ESTIMATE))
     run.transmitters.append(Signal([plan.tx for plan in plans], seed=39))
     return run
 
@@ -1317,7 +1495,39 @@ def dual_detector_offsets():
         run.write(hop_edge(times[channel][on]) + 200, register(regmap.DETECT_CONTROL, channel), 1)
         run.write(hop_edge(times[channel][off]) + 200, register(regmap.DETECT_CONTROL, channel), 0)
     run.transmitters.append(Signal([plan.tx for plan in plans], seed=41))
+    dual_exact_edges(run, rng, 14_700)
     return run
+
+
+# Channel 1's word in the exact segment: 26.25 MHz, 35 MHz or more from
+# channel 0's 70 and 109.375 MHz
+STEP_WORD_SECOND = (6 << 26) - 1
+
+
+def dual_exact_edges(run, rng, reset_edge):
+    """The dip on channel 0 while channel 1 is silent, then both channels' edges at MIN_POWER and one above."""
+    run.core_reset(reset_edge, 8)
+    base = reset_edge + 8 + 2
+    plans = [Plan(rng), Plan(rng)]
+    exact_dip(plans[0], EXACT_START, DIP_TIME)
+    plans[0].hop(DIP_TIME, EXACT_DWELL, 12, fixed=STEP_WORD, phase=step_phase(rng))
+    first = plans[0].hop(DIP_TIME + EXACT_DWELL, 2000, -5)
+
+    # Channel 1 starts after the dip edge, so that channel 0's dwell and dip
+    # see no other carrier.
+    second_start = DIP_TIME + 88
+    plans[1].hop(second_start, 3 * EXACT_DWELL // 2, fixed=STEP_WORD_SECOND, phase=step_phase(rng))
+    second = plans[1].hop(second_start + 3 * EXACT_DWELL // 2, EXACT_DWELL, 6)
+    above = plans[1].hop(second_start + 5 * EXACT_DWELL // 2, 1000, -9)
+    tune(rng, *plans)
+    run.write(base + 40, regmap.CONTROL, 0x3)
+    run.write(base + 100, register(regmap.DETECT_CONTROL), 0)
+    run.write(base + 160, register(regmap.DETECT_CONTROL, 1), 0)
+    edge = publish(run, base + 220, plans[0].entries) + 3
+    publish(run, edge, plans[1].entries, stream=CONTEXT_STREAM + 1)
+    thresholds(run, base, [(0, first, 0), (1, second, 0), (1, above, 1)])
+    run.end = base + (second_start + 5 * EXACT_DWELL // 2) // 2 + 400
+    run.transmitters.append(Signal([plan.tx for plan in plans], noise=0))
 
 
 def dual_registers():
@@ -1475,7 +1685,15 @@ def check_dual_gain_step(block):
         'channel 1 never asks for more than channel 0'
     back = [hop for hop in block.all_hops if hop.channel == 1 and hop.active_after and not hop.active_before]
     later = [steps[edge].gain for edge in sorted(steps) if len(back) == 2 and edge >= back[1].edge]
-    yield later == [0, 1], f'gain steps from the hop that enables channel 1 again {later}'
+    yield later == [0, 1, 0], f'gain steps from the hop that enables channel 1 again {later}'
+    before = []
+    for hop in per_channel(block, 0):
+        first = 4 * ((hop.sample >> 2) - 13)
+        last = 4 * ((hop.sample >> 2) + 13) + 3
+        changes = [start for start in block.gain_starts if first <= start <= last]
+        if hop.estimate == 'mixed' and changes and max(changes) < hop.sample:
+            before.append(hop)
+    yield before, 'no edge of channel 0 is left without an estimate by a change before its hop alone'
     stale = [item[2] for item in block.reads if len(back) == 2 and item[0] > back[1].edge
              and item[1] == register(regmap.GAIN_REQUEST, 1)]
     yield stale[:1] == [2], f'channel 1 does not come back asking for 2 {stale}'
@@ -1499,8 +1717,10 @@ def check_dual_overrun(block):
 
 
 def check_dual_detector_offsets(run, block, edges):
+    base = run.exact[0]
     for channel in range(DUAL):
-        yield from check_offset_sweep(run, edges, channel)
+        yield from check_offset_sweep(run, [(hop, offset) for hop, offset in edges if hop.edge < base], channel)
+    yield from check_exact_edges(run, block, edges, 0)
 
 
 DUAL_CHECKS = {
