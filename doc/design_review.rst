@@ -12,10 +12,13 @@ its first layout. The plan of the 145.6 MHz timing ECO (*Timing ECO for the seco
 stepping*) had one review of its own (E-1 to E-9), on the plan and the scripts
 that carry it out. The two-carrier derivative's section of the plan was
 reviewed once in the same way (D-1 to D-3), and its testbench's author found
-one more case while writing the two-channel runs (D-4). Each fix below is in the
+one more case while writing the two-channel runs (D-4). Release 1.1 replaced
+the detector after F-1, found on the released design; its new section of the
+plan was reviewed once in the same way (F-2 to F-10), and its testbench's
+author found F-11. Each fix below is in the
 specification. The last column names the testbench run (``+test=NAME``) or the
 layout run that shows the fix holds, with its result at commit 07a8c9b of the
-RTL, and for D-1 to D-4 at commit 7621a7f.
+RTL, for D-1 to D-4 at commit 7621a7f, and for F-1 to F-11 at commit 3ff4e0a.
 
 .. list-table::
    :header-rows: 1
@@ -369,9 +372,104 @@ RTL, and for D-1 to D-4 at commit 7621a7f.
        and can take that power step for its own hop edge, and a strong other
        carrier hides the low blocks that the estimate counts.
      - moderate
-     - None in the derivative: the detector would have to work on the
-       decimated output, a change to the shared RTL. The testbench checks
-       exact estimates only in windows where the other carrier is silent,
-       and the README lists the case as open.
-     - not covered; listed as open
-
+     - Release 1.1's detector (F-1) passes a carrier 35 MHz or more away at
+       0.018 of its amplitude or less. The released block's IF carries the
+       other carrier too, so the fix covers both cells.
+     - every two-channel run with estimates, each carrier the other's
+       interferer (``detector_offsets``: largest error 6 samples), and
+       sweep-1
+   * - F-1
+     - Release 1.0's detector on a general frequency plan. With the new
+       carrier 21 MHz above the old one (35 to 56 MHz) the model gives 0 for
+       true offsets of −12, 0 and +12 samples, because a 4-sample sum passes
+       the old carrier at 0.91 of its amplitude and no block is low. On
+       random plans 43% of its estimates lie within 8 samples.
+     - serious
+     - The detector mixes with its own NCO, which keeps the old word for 32
+       pairs after each hop, and finds where a 31-tap triangle's power falls
+       to a quarter of the dwell's reference (plan, section Energy detector
+       and dwell timing).
+     - sweep-1: release 1.0's method fails (5,679 of 10,000 edges over 8
+       samples), the new one 2 of 10,000 (F-2); ``detector_offsets`` at one
+       and two channels, largest errors 3 and 6, passes
+   * - F-2
+     - The other carrier, 10 dB stronger, hops 6 samples after the
+       transmitter (75.5 to 18.1 MHz, the other 111.1 to 115.2 MHz, offset
+       0): the estimate is 11 samples off. Of edges with the other carrier
+       hopping within 6 samples of the transmitter, 0.9% miss 8 samples, yet
+       the plan stated the requirement as met.
+     - serious
+     - None in the method: a tone that starts or stops inside the filter's
+       span moves the crossing by up to 4.1 samples at 35 MHz and 10 dB,
+       whatever the filter. The plan states the miss, and the item is open.
+     - sweep-1, 2 of 10,000 edges over 8 (worst 12); fails, listed
+   * - F-3
+     - The reference is on the dwell's attenuation scale, and the request was
+       taken from it as if at zero attenuation. A carrier at 20 times
+       ``GAIN_HIGH`` asks for 3, then at attenuation 3 for 0, and the
+       attenuation swings every dwell.
+     - serious
+     - ``MIN_POWER`` and ``GAIN_HIGH`` take *R*\ :sub:`0` = min(*R* ·
+       4\ :sup:`a`\ :sub:`ref`, 2\ :sup:`32` − 1), the scale of release 1.0.
+     - ``gain_step`` at one and two channels and ``gain_jump``, pass; the
+       first model version gave steps of 1, 0 instead of 1, 2, 1, 0
+   * - F-4
+     - Two channels: a channel's own gain change lands inside blocks
+       *k*\ :sub:`h` − 13 … *k*\ :sub:`h` + 13 of its edge, which then gives
+       no estimate, and the plan gave no settling bound in dwells.
+     - moderate
+     - The plan states the bound (the first eligible edge; two dwells at two
+       channels) and the rule's reason (the attenuator's step error). The
+       rule stays, as release 1.0 had it.
+     - ``gain_step`` at two channels, passes (edges with a change give none)
+   * - F-5
+     - A true offset of −60 after a dwell of 132 samples: the transmitter has
+       left before the reference blocks, and the estimate is +32, which
+       moves the offset further away.
+     - moderate
+     - The plan states the dwell needed to trim an offset beyond the range,
+       about 130 + (|δ| − 32) samples.
+     - not covered by a run; stated only
+   * - F-6
+     - The section gave no area against the frozen outline, and did not say
+       which releases take the change.
+     - moderate
+     - The plan names release 1.1 and the derivative. The detector
+       synthesizes to 8,268 cells against 5,071, and the released block's
+       utilization leaves the band of 52.5 to 53.5% (listed).
+     - route-18 utilization, fails, listed
+   * - F-7
+     - Filter figures: the 4-sample sum at 44 MHz is 0.49, the triangle's
+       worst response beyond 35 MHz 0.018 (0.056 for the other carrier), its
+       90 to 10% fall 17.7 samples.
+     - minor
+     - Corrected in the plan.
+     - reading
+   * - F-8
+     - The constant 11 of the estimate was not derived; the half-amplitude
+       point gives 11.5, so estimates come out half a sample late.
+     - minor
+     - The plan derives it and states the bias.
+     - sweep-1 (mean error +0.4 samples)
+   * - F-9
+     - ``LAST_ESTIMATE``'s fields were not given in the plan, and
+       ``FE_LATENCY`` above its limits leaves a lost change undefined.
+     - minor
+     - The plan points to the interface's register table for
+       ``LAST_ESTIMATE``. ``FE_LATENCY`` is as in release 1.0.
+     - ``registers``, passes
+   * - F-10
+     - One channel: the request follows only the tracked carrier, so with an
+       untracked carrier 10 dB stronger the ADC clips unless ``GAIN_HIGH`` is
+       bounded.
+     - minor
+     - The plan gives the bound, about 1.5 · 10\ :sup:`7`.
+     - not covered by a run; stated only
+   * - F-11
+     - A request raised during a register port reset: the interface did not
+       say whether it may be acknowledged, and a design whose register side's
+       reset synchronizer has no reset on its first stage acknowledges it.
+     - minor
+     - The interface states that such a request is never acknowledged, and
+       the bench fails any acknowledge of one.
+     - ``resets``, passes; fails on that design

@@ -3,9 +3,10 @@ Yapok-FHT integration notes
 
 Yapok-FHT reaches the chip as one hard block, ``yapok_fht``, in IHP SG13G2.
 It is a flat layout with one channel and five SRAMs, and it keeps Metal1 to
-TopMetal1 for itself. Its routed layout holds 33,178 standard cells, which
-counts every placed cell but fill and the SRAMs (logic, buffers, tie cells and
-23 antenna diodes), the sign-off's placement figure of run signoff-7. A
+TopMetal1 for itself. In release 1.1 its routed layout holds 36,473 standard
+cells, which counts every placed cell but fill and the SRAMs (logic, buffers,
+tie cells and antenna diodes), the flow's figure of run route-18 (33,178 in
+release 1.0). A
 two-carrier derivative, ``yapok_fht_dual``, is delivered beside it as a
 block of its own (section Two-carrier derivative). The chip connects to its
 signal pins at the die edge, feeds its supply from TopMetal2 onto the block's
@@ -280,7 +281,7 @@ clock and each reset comes straight from its pin.
 =========  ===========  =====================================================
 Chains     Clock        Flops in the current build
 =========  ===========  =====================================================
-0 to 6     core_clk     641 or 642 each
+0 to 6     core_clk     656 or 657 each (641 or 642 in release 1.0)
 7          reg_clk      92 (the register port's ``reg_clk`` side alone)
 =========  ===========  =====================================================
 
@@ -361,6 +362,33 @@ which the sign-off command cannot run on a layout that equals its start;
 the project's checksum comparison and SRAM and grid check stand in for it
 (run record *signoff-7*).
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 replaces the channel's hop-epoch detector, which in release 1.0
+estimated offsets well only on the frequency plan of its test cases (*Yapok-FHT
+design review*, finding F-1). The block's outline, pins and their order, SRAM
+places and power grid are those of release 1.0: ``make handoff`` compares each
+revision's abstract with release 1.0's pin table and finds no difference.
+
+* Function: the detector mixes the IF with its own NCO, which keeps the old
+  frequency for 32 pairs after each hop, and finds where a 31-tap triangle's
+  power falls to a quarter of the dwell's level (*Yapok-FHT design plan*,
+  section Energy detector and dwell timing). The trim still takes effect 48
+  pairs after the hop, and the sample rate, hop latency and gain rules are
+  unchanged. The gain request is taken from the dwell that an edge closes,
+  where release 1.0 took it from the first 64 samples after the edge.
+* Registers: ``LAST_ESTIMATE`` (channel offset 0x38) is new. ``MIN_POWER``
+  and ``GAIN_HIGH`` keep their scale to within 3% (*Yapok-FHT interface*).
+* Size: 36,473 placed standard cells (33,178), utilization 55.3% on the
+  frozen outline, over the plan's 53% ± 0.5 (listed as open in the README).
+* Timing at 140 MHz: setup slack at the slow corner +0.605 ns in the flow's
+  reading (release 1.0: +0.669 ns at sign-off); the base meets 145.6 MHz
+  without a change, so the ECO revision again changes no instance (run
+  record *eco-2*).
+* Power and the sign-off figures of both revisions are in the README's table
+  and run record *signoff-10*.
+
 Two-carrier derivative
 ----------------------
 
@@ -373,8 +401,8 @@ it except what follows.
 
 * The die is 2,151.36 x 1,353.24 um, with the same ring margins (20.16 um at
   the west and east edges, 18.90 um at the north and south edges). The
-  routed layout holds about 60,000 standard cells on the same basis as the
-  released block's count (run record *dual-route-1*).
+  routed layout holds 67,100 standard cells on the same basis as the
+  released block's count, at 55.7% utilization (run record *dual-route-6*).
 * The front end has a second strobe, ``fe_hop_strobe[1]``, so the west edge
   carries 31 pins. The other interfaces and their edges are unchanged.
 * The hop table stands 80 um off the east edge, about 835 to 954 um from the
@@ -384,12 +412,13 @@ it except what follows.
 * There are 28 VDD and 28 VSS TopMetal1 straps at the same pitch, and the
   feed rows of the IR analysis are VDD at 94.5, 396.9, 699.3, 1,001.7 and
   1,304.1 um and VSS at 245.7, 548.1, 850.5 and 1,152.9 um.
-* Scan chains 0 to 6 hold 1,095 or 1,096 flops each and chain 7 the 92
+* Scan chains 0 to 6 hold 1,122 or 1,123 flops each and chain 7 the 92
   ``reg_clk`` flops.
 * The register map has channel 1's block at 0x0140 and ``CONFIG`` reads 2
   channels and a list size of 64 (*Yapok-FHT interface*).
 
-Timed at 145.6 MHz as a measurement, the derivative's final layout has no
-failing endpoint in the flow's own reading (run record *dual-route-1*), but
+Timed at 145.6 MHz as a measurement, release 1.1 of the derivative misses
+by 0.070 ns at 9 endpoints in channel 1's detector mixer in the flow's own
+reading (run record *dual-route-6*; release 1.0 had no failing endpoint), and
 no 145.6 MHz revision of it is signed off or delivered.
 

@@ -54,17 +54,147 @@ Kind    Meaning                      Argument and data
                                      that the file does not list.
 0x11    expected gain step           arg = value that ``fe_gain_step`` takes
                                      after this edge.
+0x12    edge to be estimated         at the hop's edge + 48: arg bits 3:0
+                                     channel, bit 4 set when the edge is
+                                     eligible for an estimate; data bits
+                                     63:32 the edge that captured the hop
+                                     pair, bits 31:0 the true offset (the
+                                     transmitter's hop sample minus the
+                                     block's, signed). The next read of
+                                     ``LAST_ESTIMATE`` after it must show the
+                                     count advanced by the eligible edges,
+                                     and its estimate gives the run's
+                                     ``FIGURE offset_error_samples``, the
+                                     largest distance from the true offset.
 0x20    expected packet word         data bits 31:0 = word, arg bit 0 = last
                                      word of its packet. Compared in order of
                                      arrival.
 0xFF    end of run                   the run ends at this edge.
 ======  ===========================  ==========================================
 
+Frequency plans
+---------------
+
+Every run that makes estimates draws its carriers from the plan's frequency
+plan (*Yapok-FHT design plan*, section Frequency plan): carriers from 10 to
+130 MHz, hops of 17.5 MHz or more, and the other carrier 35 MHz or more from
+the channel's old and new frequency, up to 10 dB stronger. With one channel
+the other carrier is a transmitter that the block does not track, 300 to 940
+LSB against the tracked 300 to 450, hopping at samples of its own; it keeps
+128 samples clear of every edge that can be estimated except in
+``detector_offsets``, where it hops 3 samples after the channel once. With two
+channels both plans are drawn together, so that each carrier is the other
+one's interferer. No run keeps the quarter-band plan of release 1.0; the
+``resets`` sequence has no carrier and makes no estimate. ``detector_offsets``
+ends, after a core reset, with a segment that breaks the plan's noise and
+interferer rules on purpose: a noise-free 70 MHz tone whose level halves for
+exactly the 35 samples under two blocks, so that their power sits exactly at
+a quarter of the reference, and a dwell whose word makes every lane-1
+detector phase a carry case, with ``MIN_POWER`` set to that edge's own
+reference. Its frequencies keep to the plan's band and spacing, and its
+errors (0 to 2 samples) do not set the figure. The generator
+refuses a case in which the ADC clips, an estimate has no transmitter hop, or
+a true offset lies outside −32 … +32.
+
+Each case has a kind 0x12 record for every edge of an active channel, and
+the generator schedules a read of ``LAST_ESTIMATE`` after each estimate. The
+bench fails a run in which an eligible edge gives no estimate, and prints
+``FIGURE offset_error_samples`` from the estimates that it reads from the
+block (not from the model).
+
+====================  =============  =============  ======================================
+Run                   Estimates and  Estimates and  Plan and what changed from release 1.0
+                      largest error  largest error
+                      (one channel)  (two)
+====================  =============  =============  ======================================
+``workload``          10, 4          20, 4          trimming off, so the dwells stay 4,096
+                                                    samples and the channels stay in step;
+                                                    offsets ±4
+``hop_lanes``         13, 2          25, 3          at two channels trimming off, and the
+                                                    same-cycle hops first
+``epoch_edges``       5, 2           10, 2          trimming off until the jump edge; the
+                                                    late entry's transmitter hops 5 samples
+                                                    after the late hop; at two channels both
+                                                    channels jump
+``channel_enable``    6, 2           17, 4          general plan
+``context_errors``    7, 3           14, 4          each segment with its own other carrier
+``short_dwells``      7, 2           14, 4          at two channels trimming off, so the hops
+                                                    stay in the same cycles
+``gain_step``         10, 5          21, 6          tones of 200, 400 and 800 LSB,
+                                                    ``GAIN_HIGH`` 0x0040_0000; at two
+                                                    channels three more dwells put one
+                                                    channel's gain change 22 samples
+                                                    before the other's hop
+``gain_jump``         (two only)     6, 5           180 to 1,750 LSB with channel 1's
+                                                    carrier at 290, ``GAIN_HIGH``
+                                                    0x0028_0000
+``overrun``           7, 3           14, 3          general plan
+``detector_offsets``  27, 3          52, 6          dwells of 1,024 samples, true offsets
+                                                    −32 … +32 on lane-0 and lane-1 hops with
+                                                    trimming off, 6 edges with trimming on,
+                                                    the other carrier at 3.16 times in some
+                                                    edges and once hopping 3 samples after
+                                                    the channel, then the exact segment
+                                                    above
+``registers``         3, 1           6, 3           reads ``LAST_ESTIMATE`` and writes it to
+                                                    check that it is read-only
+====================  =============  =============  ======================================
+
+The largest errors are the model's, and the bench found the same in the
+block (``bench_max_offset_error_samples`` 5 at one channel, from
+``gain_step``, and 6 at two; sign-off run signoff-11). An edge that must give
+no estimate is checked only at the next ``LAST_ESTIMATE`` read of its channel,
+so the last edge of a segment is checked only where a run adds a read after
+it (``gain_step`` at two channels does).
+
 Mutants
 -------
 
 The sign-off mutant check runs every bench run on each mutant that it draws.
-Six mutants of the frozen RTL survived its first full run. We applied each of
+The draw follows the RTL, so release 1.1's new detector gave a new draw
+(mutant runs at commit 15117bf):
+
+==========  =====================  =====================================================
+Level       Caught                 Survivors and what covers them
+==========  =====================  =====================================================
+one         main 26 of 30 (bar     3 (an accepted-packet counter's bit 29: the unit bench
+channel     85%), control 18 of    ``make counters-bench``), 14 (the register side's core
+            20                     reset synchronizer's first stage without reset:
+                                   ``make reset-rule-proof``), 19 (below), 24 (bit 3 of a
+                                   low product in ``nco_mixer``'s sum, the line whose
+                                   lane-0 Q bit ``make mutant-proofs`` proves);
+                                   control 100 (``make loaded-proof``) and 113 (the
+                                   scheduler's gate count without reset, not analysed)
+two         main 28 of 30,         3 (a bank's ``A_REN`` stuck at 1) and 17 (a bank clock
+channels    control 16 of 20       gate's test pin inverted), as in release 1.0; control
+                                   91, 97, 107 (not analysed) and 108 (``hop_lane``
+                                   loaded every cycle, which gives the same value since
+                                   its source changes only with the mark)
+==========  =====================  =====================================================
+
+New runs killed the detector's other survivors: the exact segment of
+``detector_offsets`` kills the one-channel mutant 26 (a block exactly at a
+quarter of the reference taken as low; it estimates −31 where 12 is due) and
+the two-channel mutant 8 (lane 1's detector phase taken from lane 0 plus the
+word, which loses a carry and 0.24% of the reference: the edge with
+``MIN_POWER`` at its reference gives no estimate), and the longer two-channel
+``gain_step`` kills mutant 23 (an edge accepted after 11 quiet blocks instead
+of 27). Mutant 19 inverts ``hop_offset[1]`` at its register's output. In the
+netlist the register holds its value through a feedback multiplexer, so the
+inverted bit flips every cycle, and the estimate reads it only an even number
+of cycles after it was loaded, where it equals the loaded value. No legal run
+shows it. ``make offset-proof`` binds a shadow of the mutant's register into
+``dwell_tracker`` and proves (abc pdr) that it equals ``hop_offset`` wherever
+the estimate reads it, given a block phase that turns over every cycle; its
+covers show the shadow read and differing in the other cycle, and without
+the phase rule, or with a shadow that holds, the proof fails at step 13. The
+sign-off check still counts 19 as a survivor. The derivative's mutant 10 of
+release 1.0 (the register side's reset synchronizer's first stage without
+reset) is now caught by the ``resets`` run's check that no acknowledge rises
+for a request held high during a register port reset.
+
+The rest of this section is release 1.0's draw, whose numbers are those of
+that draw. Six mutants of the frozen RTL survived its first full run. We applied each of
 them by hand to a copy of the RTL and either killed it with a new test or
 compared it with the original. The numbers are those of the sign-off draw.
 
@@ -178,15 +308,10 @@ from the run, so the one-channel cases come out as before, and the
 two-channel runs drive both lists, both transmitters and both register
 blocks. At two channels the model also applies the two shared-gain rules of
 the plan (section Gain step): a request counts only after the channel's first
-estimate since it became active, and an edge with a block of two attenuations
-in its 32 blocks gives no estimate. In each two-channel case the second channel's carrier sits in the
-other band whenever the channels hop together. A detector sums 4 samples per
-block, so it rejects the other carrier only near a quarter of the sample rate
-away. Where the two transmitters hop at different samples, each detector
-sees the other carrier move into the band that its own carrier leaves. We
-therefore give each channel a window of its own where an offset estimate must
-come out exactly (``detector_offsets``, ``epoch_edges``), with the other
-carrier silent there.
+estimate since it became active, and an edge with an attenuation change in
+blocks *k*\ :sub:`h` − 13 … *k*\ :sub:`h` + 13 gives no estimate. Each
+channel's carrier is the other one's interferer, drawn as the section
+*Frequency plans* above says.
 
 Packet order
 ~~~~~~~~~~~~
@@ -237,23 +362,25 @@ Run                    Edges   What it checks at two channels
                                of 15 samples that ends one pair before its next entry is
                                eligible (``STARVED_COUNT``), channel 1 one of 12 samples whose
                                next entry waits for the 8 pairs after the hop
-``gain_step``          15,301  the two tones rise and fall in turn, so ``fe_gain_step`` follows
-                               the larger request (1, 2, 1, ...). Channel 1 is disabled while it
-                               asks for 2, and at that hop the step falls to channel 0's 1. With
-                               ``FE_LATENCY`` = 42 every hop that changes the step puts a block of
-                               two attenuations into both detectors' windows, and those edges
-                               give no estimate. Channel 1 then returns with a weak carrier and
-                               its stale request of 2, which must not count until its first
-                               estimate: the step stays 1, then falls to 0, and rises to
-                               channel 1's new request of 1 only at edge 13,922
+``gain_step``          case    the two tones rise and fall in turn, so ``fe_gain_step`` follows
+                               the larger request (1, 2, 1, ...). Each request follows the
+                               dwell before its edge, and every hop that changes the step gives
+                               neither channel an estimate (``FE_LATENCY`` = 42). Channel 1 is
+                               disabled while it asks for 2, and at that hop the step falls to
+                               channel 0's 1. Channel 1 then returns on a weak carrier with its
+                               stale request of 2, which must not count until its first
+                               estimate. Three quiet dwells at the end put channel 1's gain
+                               change 22 samples before channel 0's hop, whose edge must give
+                               no estimate
 ``overrun``            12,201  packets for the two Stream IDs alternate until both lists hold
                                64 entries, ``pkt_ready`` is low for 7,000 edges, and both
                                channels overrun in a burst of 56 dwells of 24 samples; 65 hops
                                take each list once round
-``detector_offsets``   14,601  channel 0's transmitter hops 12 and 32 samples early and late in
-                               the first seven dwells, channel 1's in the last seven; the other
-                               carrier is silent in each window. ``LAST_TRIM`` of both, and
-                               trimming turned off on each in turn
+``detector_offsets``   case    true offsets from −32 to +32 on both channels, each carrier 10 dB
+                               above the other in one half, channel 1 hopping 3 samples after
+                               channel 0 at one edge, ``LAST_TRIM`` and ``LAST_ESTIMATE`` of
+                               both, trimming turned off on each in turn, then the exact
+                               segment (section Frequency plans)
 ``registers``          10,449  both channel blocks, the unused third block at 0x0180, ``CONFIG``
                                of 0x0000_4002, ``CONTROL`` bits 1:0, a context Stream ID shared
                                by both channels (channel 0 takes the packets), then channel 1's
@@ -305,7 +432,8 @@ released block's run logs are unchanged by them.
 Mutants at two channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With the twelve runs the sign-off's mutant check at two channels catches 27
+This is release 1.0's draw; release 1.1's is in section Mutants. With the
+twelve runs the sign-off's mutant check at two channels catches 27
 of 30 in the main draw and 15 of 20 in the control draw (``--only
 lock,design,bench,coverage,mutants``, 4 minutes 25 seconds), against bars of
 26 and 14. ``gain_jump`` kills mutants 11 and 22, the held read kills mutant 9,
