@@ -418,3 +418,76 @@ tree.
      - 0 (router and KLayout)
      - 981,492 (52.76%)
      - ``signoff-9.rst``
+   * - sweep-1
+     - b786acb
+     - model sweep of the detector, 10,000 edges; release 1.0's method
+       fails it, the new one misses 2 (worst 12 samples)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``sweep-1.rst``
+   * - dual-fence
+     - 93aa55a (release 1.0 netlist)
+     - global route of the derivative with the context parser in a region
+       below the hop table, dropped
+     - n/a
+     - n/a
+     - n/a
+     - 16,031 tracks
+     - n/a
+     - n/a
+     - ``dual-route-5.rst``
+   * - route-17
+     - 3ff4e0a
+     - GDS, release 1.1 on the frozen outline; one slew fail at the hop
+       table in sign-off
+     - +0.581
+     - 0.000
+     - +0.057 (fast)
+     - 89 tracks
+     - 0 (router)
+     - 982,071 (55.3%)
+     - ``route-17.rst``
+   * - route-18
+     - 1dea5d6
+     - GDS, design repair behind timing repair
+     - +0.605
+     - 0.000
+     - +0.063 (fast, shift)
+     - 94 tracks
+     - 0 (router)
+     - 982,011 (55.3%)
+     - ``route-17.rst``
+   * - eco-2
+     - 1dea5d6
+     - ECO round on route-18 at 145.6 MHz, no change
+     - +0.330 (round)
+     - 0.000
+     - +0.072 (fast)
+     - n/a
+     - 0
+     - 982,011 (55.3%)
+     - ``route-17.rst``
+   * - dual-route-5
+     - 3ff4e0a
+     - GDS, derivative; clock check failed (front-end lead 0.524 ns)
+     - +0.498
+     - 0.000
+     - +0.067 (fast)
+     - 0
+     - 0 (router)
+     - 1,548,204 (55.8%)
+     - ``dual-route-5.rst``
+   * - dual-route-6
+     - 1dea5d6
+     - GDS, derivative, taps with one buffer more
+     - +0.205 (−0.070 at 145.6 MHz)
+     - 0.000
+     - +0.048 (fast)
+     - 1 track
+     - 0 (router)
+     - 1,547,222 (55.7%)
+     - ``dual-route-5.rst``
