@@ -89,3 +89,9 @@ max = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 1885000
+
+# hop-epoch offset estimate: at most 8 samples (half an output sample) from the
+# transmitter's true offset, as for the base
+[[goal]]
+figure = "bench_max_offset_error_samples"
+max = 8.0
