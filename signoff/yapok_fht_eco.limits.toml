@@ -83,15 +83,15 @@ max = 8.0
 figure = "bench_hop_latency_cycles"
 max = 4.0
 
+# hop-epoch offset estimate: at most 8 samples (half an output sample) from the
+# transmitter's true offset, as for the base
+[[goal]]
+figure = "bench_max_offset_error_samples"
+max = 8.0
+
 # outline at RTL freeze: 53% utilization of the core by standard cells and
 # SRAMs (routed cell area 556,297 um2 plus 384,691 um2 of SRAM, run signoff-4),
 # 1.6:1, with a 20 um ring margin on each side
 [[goal]]
 figure = "die_area_um2"
 max = 1885000
-
-# hop-epoch offset estimate: at most 8 samples (half an output sample) from the
-# transmitter's true offset, as for the base
-[[goal]]
-figure = "bench_max_offset_error_samples"
-max = 8.0
