@@ -648,6 +648,13 @@ include:
   so is the derivative's figure. The flow's own area report leaves the
   antenna diodes out as well (33,155).
 
+These are release 1.0's counts. Release 1.1's detector is 8,268 synthesized
+cells a channel against 5,071, so the released block synthesizes to 31,389
+cells (30,164 in the size count) and places at 36,483, and the derivative at
+58,128 and 67,154 (run signoff-11). On the outlines frozen for release 1.0
+that is 55.3% and 55.7% utilization, over the band of 52.5 to 53.5%; the
+outlines and the released block's pins stay as the chip has planned them.
+
 Floorplan
 ---------
 
