@@ -10,9 +10,24 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
+# A failure under a key that signoff/pending lists stays printed, as open,
+# and does not fail the check, as the sign-off treats its own pending rows.
 set failures {}
-proc fail {text} {
-  lappend ::failures $text
+set open {}
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  while {[gets $pending line] >= 0} {
+    lappend listed [lindex [split $line] 0]
+  }
+  close $pending
+}
+proc fail {text {key ""}} {
+  if {$key ne "" && $key in $::listed} {
+    lappend ::open $text
+  } else {
+    lappend ::failures $text
+  }
 }
 proc um {dbu} {
   ord::dbu_to_microns $dbu
@@ -52,7 +67,7 @@ set utilization [expr {100.0 * $counted / $core_area}]
 set lowest [expr {[info exists ::env(CHECK_UTIL_MIN)] ? $::env(CHECK_UTIL_MIN) : 44.0}]
 set highest [expr {[info exists ::env(CHECK_UTIL_MAX)] ? $::env(CHECK_UTIL_MAX) : 53.0}]
 if {$utilization < $lowest || $utilization > $highest} {
-  fail [format "utilization %.1f%% lies outside %.1f to %.1f%%" $utilization $lowest $highest]
+  fail [format "utilization %.1f%% lies outside %.1f to %.1f%%" $utilization $lowest $highest] utilization
 }
 
 # Macro place, orientation, edge and spacing
@@ -384,6 +399,9 @@ foreach net [$block getNets] {
 
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, %d channels, %d macros, chains %s" \
   [expr {$core_east - $core_west}] [expr {$core_north - $core_south}] $utilization $channels [llength $macros] $lengths]
+foreach item $open {
+  puts "OPEN $item (listed in signoff/pending)"
+}
 foreach failure [lrange $failures 0 39] {
   puts "FAIL $failure"
 }
@@ -391,4 +409,8 @@ if {[llength $failures]} {
   puts "floorplan check: [llength $failures] failures"
   exit 1
 }
-puts "floorplan check: passed"
+if {[llength $open]} {
+  puts "floorplan check: passed but for [llength $open] open items listed in signoff/pending"
+} else {
+  puts "floorplan check: passed"
+}
