@@ -19,11 +19,8 @@ include flow/handoff.mk
 # Whole sign-off of every level: both revisions of the released block, then
 # the two-carrier derivative, each followed by the project's own checks.
 # Every check runs, and any failure fails the target. SIGNOFF_FLAGS=--record
-# records the figures in runs/signoff.csv. RELEASE_FLAGS=--release applies
-# the release bars to the two cells that are released, the base of yapok_fht
-# and yapok_fht_dual; the ECO revision is not released while an item is open.
+# records the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-RELEASE_FLAGS ?=
 
 .PHONY: signoff-revisions signoff-derivative
 
@@ -36,7 +33,7 @@ signoff:
 
 signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
 	status=0; \
-	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) || status=1; \
+	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/yapok_fht_eco.toml --out build/signoff-eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
@@ -46,8 +43,20 @@ signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_
 # The derivative is also timed at 145.6 MHz, as a measurement with no floor.
 signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j 8 $(SIGNOFF_FLAGS) $(RELEASE_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks timing-145 CHECK_STAGE=6_final || status=1; \
+	exit $$status
+
+# Release runs of the two cells that are released, the base of yapok_fht and
+# yapok_fht_dual, on the layouts that make signoff built. The release bars
+# compare the figures with runs/signoff.csv, so they run after a recording
+# run, and not in one. The ECO revision is not released while an item is open.
+.PHONY: release
+
+release:
+	status=0; \
+	signoff run signoff/yapok_fht.toml --release --out build/signoff-release -j 7 || status=1; \
+	signoff run signoff/yapok_fht_dual.toml --release --out build/yapok_fht_dual/signoff-release -j 7 || status=1; \
 	exit $$status
 
 # Reference model and its cases

@@ -1,19 +1,20 @@
 name,figure,value
 yapok_fht,bench_cycles_per_sample,8
 yapok_fht,bench_hop_latency_cycles,2
-yapok_fht,cell_area_um2,556671
+yapok_fht,bench_offset_error_samples,4
+yapok_fht,cell_area_um2,597375
 yapok_fht,core_area_um2,1.77682e+06
 yapok_fht,die_area_um2,1.88456e+06
 yapok_fht,excepted_endpoints,1098
 yapok_fht,exceptions,14
-yapok_fht,hold_slack_ns,0.049396
+yapok_fht,hold_slack_ns,0.062915
 yapok_fht,max_delays_ns,6.8
 yapok_fht,period_ns,7.14286
-yapok_fht,power_mw,52.6004
-yapok_fht,setup_slack_ns,0.668572
-yapok_fht,synth_cells,28200
-yapok_fht,timed_endpoints,24811
-yapok_fht,wire_length_um,1.81042e+06
+yapok_fht,power_mw,57.2379
+yapok_fht,setup_slack_ns,0.596191
+yapok_fht,synth_cells,31389
+yapok_fht,timed_endpoints,25366
+yapok_fht,wire_length_um,1.95204e+06
 yapok_fht_dual,bench_cycles_per_sample,8
 yapok_fht_dual,bench_hop_latency_cycles,2
 yapok_fht_dual,cell_area_um2,981492
@@ -31,16 +32,17 @@ yapok_fht_dual,timed_endpoints,41568
 yapok_fht_dual,wire_length_um,3.23259e+06
 yapok_fht_eco,bench_cycles_per_sample,8
 yapok_fht_eco,bench_hop_latency_cycles,2
-yapok_fht_eco,cell_area_um2,556671
+yapok_fht_eco,bench_offset_error_samples,4
+yapok_fht_eco,cell_area_um2,597375
 yapok_fht_eco,core_area_um2,1.77682e+06
 yapok_fht_eco,die_area_um2,1.88456e+06
 yapok_fht_eco,excepted_endpoints,1098
 yapok_fht_eco,exceptions,14
-yapok_fht_eco,hold_slack_ns,0.049396
+yapok_fht_eco,hold_slack_ns,0.062915
 yapok_fht_eco,max_delays_ns,6.8
 yapok_fht_eco,period_ns,6.86813
-yapok_fht_eco,power_mw,54.6896
-yapok_fht_eco,setup_slack_ns,0.393847
-yapok_fht_eco,synth_cells,28200
-yapok_fht_eco,timed_endpoints,24811
-yapok_fht_eco,wire_length_um,1.81042e+06
+yapok_fht_eco,power_mw,59.5127
+yapok_fht_eco,setup_slack_ns,0.321466
+yapok_fht_eco,synth_cells,31389
+yapok_fht_eco,timed_endpoints,25366
+yapok_fht_eco,wire_length_um,1.95204e+06
