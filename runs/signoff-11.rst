@@ -21,10 +21,10 @@ merged. The routed DEFs equal those of the working builds (SHA-256
 Figure                           yapok_fht base     yapok_fht ECO      yapok_fht_dual
 ===============================  =================  =================  =================
 verdict                          SIGNOFF PASS       SIGNOFF OPEN       SIGNOFF PASS
-                                 (28 passed)        (frozen, tool)     (DUALCHECKS)
+                                 (28 passed)        (frozen, tool)     (see below)
 period                           7.143 ns           6.868 ns           7.143 ns
-setup slack, slow                +0.596 ns          +0.321 ns          DUALSETUP
-hold slack, fast                 +0.063 ns          +0.063 ns          DUALHOLD
+setup slack, slow                +0.596 ns          +0.321 ns          +0.286 ns (working run)
+hold slack, fast                 +0.063 ns          +0.063 ns          +0.045 ns (working run)
 placed cells                     36,483             36,483             67,154
 utilization                      55.27%             55.27%             55.73%
 IR drop                          0.15%              0.15%              0.13%
