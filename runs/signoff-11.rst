@@ -23,8 +23,8 @@ Figure                           yapok_fht base     yapok_fht ECO      yapok_fht
 verdict                          SIGNOFF PASS       SIGNOFF OPEN       SIGNOFF PASS
                                  (28 passed)        (frozen, tool)     (see below)
 period                           7.143 ns           6.868 ns           7.143 ns
-setup slack, slow                +0.596 ns          +0.321 ns          +0.286 ns (working run)
-hold slack, fast                 +0.063 ns          +0.063 ns          +0.045 ns (working run)
+setup slack, slow                +0.596 ns          +0.321 ns          +0.286 ns
+hold slack, fast                 +0.063 ns          +0.063 ns          +0.045 ns
 placed cells                     36,483             36,483             67,154
 utilization                      55.27%             55.27%             55.73%
 IR drop                          0.15%              0.15%              0.13%

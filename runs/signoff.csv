@@ -17,19 +17,20 @@ yapok_fht,timed_endpoints,25366
 yapok_fht,wire_length_um,1.95204e+06
 yapok_fht_dual,bench_cycles_per_sample,8
 yapok_fht_dual,bench_hop_latency_cycles,2
-yapok_fht_dual,cell_area_um2,981492
+yapok_fht_dual,bench_offset_error_samples,4
+yapok_fht_dual,cell_area_um2,1.06385e+06
 yapok_fht_dual,core_area_um2,2.77695e+06
 yapok_fht_dual,die_area_um2,2.91131e+06
 yapok_fht_dual,excepted_endpoints,1578
 yapok_fht_dual,exceptions,14
-yapok_fht_dual,hold_slack_ns,0.045708
+yapok_fht_dual,hold_slack_ns,0.045246
 yapok_fht_dual,max_delays_ns,6.8
 yapok_fht_dual,period_ns,7.14286
-yapok_fht_dual,power_mw,94.1839
-yapok_fht_dual,setup_slack_ns,0.888599
-yapok_fht_dual,synth_cells,51633
-yapok_fht_dual,timed_endpoints,41568
-yapok_fht_dual,wire_length_um,3.23259e+06
+yapok_fht_dual,power_mw,102.888
+yapok_fht_dual,setup_slack_ns,0.285509
+yapok_fht_dual,synth_cells,58128
+yapok_fht_dual,timed_endpoints,42588
+yapok_fht_dual,wire_length_um,3.24121e+06
 yapok_fht_eco,bench_cycles_per_sample,8
 yapok_fht_eco,bench_hop_latency_cycles,2
 yapok_fht_eco,bench_offset_error_samples,4
