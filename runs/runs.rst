@@ -491,3 +491,35 @@ tree.
      - 0 (router)
      - 1,547,222 (55.7%)
      - ``dual-route-5.rst``
+   * - signoff-11 base
+     - 825d434
+     - whole sign-off from a clean checkout, PASS (recorded in a run of its
+       own on that checkout's layout)
+     - +0.596 (func)
+     - n/a
+     - +0.063 (fast)
+     - 94 tracks
+     - 0 (router and KLayout)
+     - 982,061 (55.27%)
+     - ``signoff-11.rst``
+   * - signoff-11 ECO
+     - 825d434
+     - whole sign-off of the ECO revision, OPEN (frozen, tool), 0 changed
+     - +0.321 (func at 6.868 ns)
+     - n/a
+     - +0.063 (fast)
+     - 94 tracks
+     - 0 (router and KLayout)
+     - 982,061 (55.27%)
+     - ``signoff-11.rst``
+   * - signoff-11 dual
+     - 825d434
+     - whole sign-off of the derivative, PASS (recorded in a second clean
+       checkout on the same layout)
+     - +0.286 (func)
+     - n/a
+     - +0.045 (fast)
+     - 1 track
+     - 0 (router and KLayout)
+     - 1,547,222 (55.73%)
+     - ``signoff-11.rst``
