@@ -523,3 +523,23 @@ tree.
      - 0 (router and KLayout)
      - 1,547,222 (55.73%)
      - ``signoff-11.rst``
+   * - release-2 base
+     - d11f7a3
+     - release run of the base on signoff-11's layout, PASS (30 passed)
+     - +0.596 (func)
+     - n/a
+     - +0.063 (fast)
+     - 94 tracks
+     - 0 (router and KLayout)
+     - 982,061 (55.27%)
+     - ``signoff-11.rst``
+   * - release-2 dual
+     - 75ba0fb
+     - release run of the derivative on signoff-11's layout, PASS (30 passed)
+     - +0.286 (func)
+     - n/a
+     - +0.045 (fast)
+     - 1 track
+     - 0 (router and KLayout)
+     - 1,547,222 (55.73%)
+     - ``signoff-11.rst``

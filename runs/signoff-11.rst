@@ -55,3 +55,8 @@ matches the pin plan" for both (269 pins, 316 shapes, outline 1,725.12 x
 
 At 145.6 MHz the derivative misses by 0.070 ns at 9 endpoints in the flow's
 reading (*dual-route-5*); it is not built at that clock.
+
+Release runs (release-2). With the figures committed, ``signoff run
+--release`` passed on the same layouts: the base at commit d11f7a3 and the
+derivative at commit 75ba0fb (each "SIGNOFF PASS ...: 30 passed", with the
+lock compared and the record check passing against ``runs/signoff.csv``).
