@@ -15,10 +15,12 @@ reviewed once in the same way (D-1 to D-3), and its testbench's author found
 one more case while writing the two-channel runs (D-4). Release 1.1 replaced
 the detector after F-1, found on the released design; its new section of the
 plan was reviewed once in the same way (F-2 to F-10), and its testbench's
-author found F-11. Each fix below is in the
-specification. The last column names the testbench run (``+test=NAME``) or the
+author found F-11. Release 1.2 narrowed the detector's arithmetic for area,
+and the changed section had one review of its own in the same way (G-1 to
+G-6). Each fix below is in the specification. The last column names the testbench run (``+test=NAME``) or the
 layout run that shows the fix holds, with its result at commit 07a8c9b of the
-RTL, for D-1 to D-4 at commit 7621a7f, and for F-1 to F-11 at commit 3ff4e0a.
+RTL, for D-1 to D-4 at commit 7621a7f, for F-1 to F-11 at commit 3ff4e0a,
+and for G-1 to G-6 at the commit of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +475,45 @@ RTL, for D-1 to D-4 at commit 7621a7f, and for F-1 to F-11 at commit 3ff4e0a.
      - The interface states that such a request is never acknowledged, and
        the bench fails any acknowledge of one.
      - ``resets``, passes; fails on that design
+   * - G-1
+     - The plan gave no utilization for release 1.2. From release 1.1's
+       routed area less the detector's saving times 1.249, both cells would
+       still land near 54%, over the band.
+     - moderate
+     - The Size section gives release 1.2's counts and areas from its runs,
+       and a miss stays listed with its figure.
+     - signoff-12 utilization
+   * - G-2
+     - Each value was floored and 128 added to *Y* to make up for it, which
+       holds only when the floored remainders are spread evenly. With noise
+       alone every product of a sample of 0 to 3 is exactly 0, so *y* sat at
+       +8 and the quiet power rose from about 17 to 80 to 118.
+     - minor
+     - Each value is rounded to nearest, and *y* = (*Y* + 8) >>> 4.
+     - ``make model-test`` (quiet input), sweep-2
+   * - G-3
+     - ⌊*x* / 4⌋ shifts the sample by −1.5 LSB on average, a DC term that the
+       detector mixes to a tone at the carrier's offset and the triangle passes
+       at 0.3 near 10 MHz, up to 0.03 of a carrier at ``MIN_POWER``.
+     - minor
+     - The sample is rounded, *x*′ = min(⌊(*x* + 2) / 4⌋, 511).
+     - ``make model-test``, sweep-2
+   * - G-4
+     - The data path section still said that the detector taps the mixer
+       output.
+     - minor
+     - Corrected: it takes the input pair and the NCO's phases and word.
+     - reading
+   * - G-5
+     - The estimate's bias was quoted from sweep-1, a run of release 1.1's
+       arithmetic.
+     - minor
+     - The plan quotes sweep-2 and names the run of every figure.
+     - sweep-2 (mean signed error +0.35 samples)
+   * - G-6
+     - The RTL freeze section named only release 1.0's freeze, while release
+       1.2 changes the detector's RTL after it.
+     - minor
+     - The section gives the reason for each later RTL change, and the ECO
+       revision takes the netlist of its release's base.
+     - reading

@@ -50,7 +50,8 @@ Data path
 
 Each channel's path is the input register at the west pins, a copy register
 beside the channel's mixer, the NCO and mixer, the decimator, and then the
-pre-trigger write. The detector taps the mixer output. A channel produces
+pre-trigger write. The detector takes the same input pair and the NCO's
+phases and word, and mixes them itself. A channel produces
 exactly one output sample every 8 cycles and the input is never stalled.
 
 Input stage
@@ -226,18 +227,33 @@ the pair of each hop on, for 32 pairs, it keeps the word it had and advances
 its own phase: lane 0 by twice the word each pair, lane 1 as lane 0 plus the
 word. From the 33rd pair it follows again. The upper 6 bits of a lane's phase
 address a 64-entry table, *W*\ (*k*) = ⌊127 sin(2π(*k* + ½)/64) + ½⌋, and
-the products are *x* · *W*\ (*k* + 16) for I and −\ *x* · *W*\ (*k*) for Q
-(19 bits). The 6-bit phase puts the spurs 36 dB below the carrier, so the
-other carrier's spurs come in at up to 0.05, about as much as its leak
-through the filter.
+the mixer takes each sample rounded to 10 bits, *x*′ = min(⌊(*x* + 2) / 4⌋,
+511). The products are *x*′ · *W*\ (*k* + 16) for I and −\ *x*′ · *W*\ (*k*)
+for Q (17 bits). The 6-bit phase puts the spurs 36 dB below the carrier, so the other
+carrier's spurs come in at up to 0.05, about as much as its leak through the
+filter.
 
-Each product is normalized to a reference attenuation *a*\ :sub:`ref`: it is
-shifted left by *a* − *a*\ :sub:`ref` and saturated to 19 bits, or shifted
-right (arithmetic) by *a*\ :sub:`ref` − *a*, where *a* is the front-end
-attenuation of that sample (see *Gain step*). *a*\ :sub:`ref` is taken from
-lane 0 of the first pair after each own-phase window, so it is the
-attenuation of the dwell that the next edge closes, and the fall is measured
-on one scale even when the gain changes inside the window.
+Each product *p* is normalized to a reference attenuation *a*\ :sub:`ref`
+and rounded to 12 bits, *u* = ⌊*p* · 2\ :sup:`a − a`\ :sub:`ref`\ :sup:`− 5` +
+½⌋ saturated to −2,048 … 2,047, where *a* is the front-end attenuation of
+that sample (see *Gain step*). The shift is left by at most 2 places, or right
+(arithmetic) by up to 12, with the half added in front of a right shift. *a*\ :sub:`ref` is taken from lane 0 of the first
+pair after each own-phase window, so it is the attenuation of the dwell that
+the next edge closes, and the fall is measured on one scale even when the
+gain changes inside the window.
+
+These widths are those of release 1.2. Release 1.1 multiplied all 12 bits of
+the sample and kept 19-bit products after normalization, so its sums and the
+stored block sums were 7 bits wider, while the 11 bits under *y* were dropped
+at the end. Rounding early costs little. The 31 triangle weights sum to 256
+and their squares to 2,736, so the rounding of each *u* leaves a spread of
+√(2,736/12) = 15 units of *u* in *Y*, under one unit of *y*, and no offset,
+since every step rounds to nearest. A carrier at the default ``MIN_POWER`` has
+\|\ *y*\ \| ≈ 256, so its power moves by under 1%. Rounding the sample to 10
+bits adds 1.2 LSB rms of noise at the ADC, against the cases' 1.2 LSB rms, and
+no offset. The narrower values make each channel's detector about a sixth
+smaller (see *Size and channel count*), and the sweep gives the same figures
+(see *Accuracy*).
 
 Filter and power
 ~~~~~~~~~~~~~~~~
@@ -247,11 +263,13 @@ With *u* the normalized products, the 4-sample sum is *M*\ (*n*) = *u*\ (*n*)
 is samples 4\ *k* … 4\ *k* + 3, and its value is *V*\ (*k*) = *M*\ (4\ *k*) +
 … + *M*\ (4\ *k* + 3). Two block-rate 4-tap sums follow, *S*\ (*k*) = *V*\ (*k*)
 + … + *V*\ (*k* − 3) and *Y*\ (*k*) = *S*\ (*k*) + … + *S*\ (*k* − 3), so *Y*\ (*k*)
-is the 31-tap triangle at sample 4\ *k* + 3 (27 bits). The power is *P*\ (*k*)
-= *y*\ :sub:`I`\ :sup:`2` + *y*\ :sub:`Q`\ :sup:`2` with *y* = *Y* >>> 11
-saturated to 16 bits. A carrier of amplitude *A* at the ADC gives *P* ≈ 62
-*A*\ :sup:`2` at zero attenuation, within 3% of the scale of release 1.0, so
-``MIN_POWER`` and ``GAIN_HIGH`` keep their meaning. One multiplier per
+is the 31-tap triangle at sample 4\ *k* + 3 (20 bits). The power is *P*\ (*k*)
+= *y*\ :sub:`I`\ :sup:`2` + *y*\ :sub:`Q`\ :sup:`2` with *y* = (*Y* + 8) >>> 4,
+*Y* rounded to 16 bits, which always fits since −256 · 2,048 ≤ *Y* ≤ 256 ·
+2,047. A carrier of
+amplitude *A* at the ADC gives *P* ≈ 62 *A*\ :sup:`2` at zero attenuation,
+within 3% of the scale of release 1.0, so ``MIN_POWER`` and ``GAIN_HIGH`` keep
+their meaning. One multiplier per
 channel computes both squares, since a block takes two cycles.
 
 Reference and crossing
@@ -282,8 +300,8 @@ from ending the search. The estimate is
 limited to −32 … +32. The constant comes from the filter: the triangle's
 output falls to half when its window ends 14.5 samples after the
 transmitter's hop, and block *k* − 1 ends at sample 4\ *k* − 1, which gives
-11.5. The integer 11 puts estimates half a sample late on average (+0.4
-samples in sweep-1). If block *k*\ :sub:`h` − 6 is low as well as the first
+11.5. The integer 11 puts estimates half a sample late on average (+0.35
+samples in sweep-2). If block *k*\ :sub:`h` − 6 is low as well as the first
 pair, the old carrier had gone before the search began and δ = −32. If no
 pair of lows is found, δ = +32. A positive δ means the transmitter hopped
 after our edge. The trim is −δ when trimming is enabled (``DETECT_CONTROL``),
@@ -320,18 +338,20 @@ sample rate, the hop latency, the one-cycle phase loop, the trim's timing,
 ``MIN_POWER`` and the two shared-gain rules are those of release 1.0.
 
 The model's sweep (``make sweep``) draws random plans as above, one edge
-each. Over 10,000 edges with the cases' noise (run sweep-1), every edge gave
-an estimate and 99.98% were within 8 samples. The worst was 12, at one of two
-edges where the other carrier, 9 to 10 dB stronger, hopped 9 samples from the
-transmitter's own hop (the transient above). The method therefore misses the
-requirement at that corner of the plan, and the item stays open. At a
-carrier-to-noise ratio of 15 dB in a 17.5 MHz band, 99.55% were within 8
-samples and the worst was 19. The method of release 1.0 gave 43% within 8
-samples on the same plans.
+each. Over 10,000 edges with the cases' noise (run sweep-2, the widths of
+release 1.2), every edge gave an estimate and 99.98% were within 8 samples.
+The worst was 12, at one of two edges where the other carrier, 9 to 10 dB
+stronger, hopped 9 samples from the transmitter's own hop (the transient
+above). The method therefore misses the requirement at that corner of the
+plan, and the item stays open. At a carrier-to-noise ratio of 15 dB in a 17.5
+MHz band, 99.55% were within 8 samples and the worst was 19. Release 1.1's
+wider arithmetic gave the same counts and worst errors (sweep-1), and the
+method of release 1.0 gave 43% within 8 samples on the same plans.
 
-Release 1.1 of the released block and the derivative carry this detector. The
-ECO revision at 145.6 MHz is built on release 1.1's routed block, with its RTL
-and netlist function frozen.
+Releases 1.1 and 1.2 of the released block and the derivative carry this
+detector, release 1.2 with the narrower arithmetic. The ECO revision at 145.6
+MHz is built on the routed base of the same release, with its RTL and netlist
+function frozen.
 
 Trim timing
 ~~~~~~~~~~~
@@ -839,6 +859,13 @@ formula's factor of 1.3 landed at 51.6% utilization on the routed layout (run
 signoff-4, a clean rebuild), because the routed standard cells came to 1.249
 times the synthesized area. The frozen outline is sized from that routed
 area, as the Floorplan section derives.
+
+Later RTL changes each had such a reason. Release 1.1 replaced the detector
+after design review finding F-1. Release 1.2 narrowed the detector's
+arithmetic, removed two of its pipeline stages and wrote the NCO's sine table
+in a smaller form, because release 1.1 routed over the utilization band on the
+frozen outlines (run signoff-11). The ECO revision is built on the routed base
+of each release, and its frozen netlist is that release's.
 
 Two-carrier derivative
 ----------------------

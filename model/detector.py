@@ -23,20 +23,30 @@ CENTRE = 11
 
 WAVE = [math.floor(127 * math.sin(2 * math.pi * (k + 0.5) / 64) + 0.5) for k in range(64)]
 
-LIMIT19 = (1 << 18) - 1
-LIMIT16 = (1 << 15) - 1
+# The mixer takes each sample rounded to 10 bits, and each normalized product
+# is rounded to 12 bits, 5 under its 17-bit product.
+SAMPLE_SHIFT = 2
+LIMIT10 = (1 << 9) - 1
+VALUE_SHIFT = 5
+LIMIT12 = (1 << 11) - 1
+OUTPUT_SHIFT = 4
 
 
 def product(sample, phase):
-    """Sample times exp(-j phase) with the 6-bit table, 19 bits."""
+    """Sample rounded to 10 bits times exp(-j phase) with the 6-bit table, 17 bits."""
     address = phase >> 10
-    return sample * WAVE[(address + 16) & 63], -sample * WAVE[address]
+    upper = min(LIMIT10, (sample + (1 << (SAMPLE_SHIFT - 1))) >> SAMPLE_SHIFT)
+    return upper * WAVE[(address + 16) & 63], -upper * WAVE[address]
 
 
 def normalize(value, shift):
-    if shift >= 0:
-        return max(-LIMIT19 - 1, min(LIMIT19, value << shift))
-    return value >> -shift
+    """Product at the reference attenuation, 12 bits: value 2^(shift - 5), rounded and saturated."""
+    amount = shift - VALUE_SHIFT
+    if amount >= 0:
+        scaled = value << amount
+    else:
+        scaled = ((value >> (-amount - 1)) + 1) >> 1
+    return max(-LIMIT12 - 1, min(LIMIT12, scaled))
 
 
 def crossing_fraction(above, below, reference):
@@ -115,7 +125,8 @@ class Detector:
         self.block_values = [value] + self.block_values[:2]
         output = tuple(stage[part] + sum(old[part] for old in self.stage_values) for part in (0, 1))
         self.stage_values = [stage] + self.stage_values[:2]
-        scaled = [max(-LIMIT16 - 1, min(LIMIT16, output[part] >> 11)) for part in (0, 1)]
+        # -256 * 2048 <= output <= 256 * 2047, so the scaled value fits 16 bits
+        scaled = [(output[part] + (1 << (OUTPUT_SHIFT - 1))) >> OUTPUT_SHIFT for part in (0, 1)]
         power = scaled[0] * scaled[0] + scaled[1] * scaled[1]
         if not self.frozen and self.reference_start is not None and k >= self.reference_start:
             self.reference = max(self.reference, power)

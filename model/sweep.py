@@ -133,26 +133,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--edges', type=int, default=2000)
     parser.add_argument('--seed', type=int, default=1)
-    parser.add_argument('--method', choices=('1.1', '1.0'), default='1.1')
+    parser.add_argument('--method', choices=('1.2', '1.0'), default='1.2')
     parser.add_argument('--cnr', type=float, default=None,
                         help='carrier-to-noise ratio in dB in a 17.5 MHz band; default is the cases\' noise')
     parser.add_argument('--limit', type=int, default=None, help='fail when an error exceeds this many samples')
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
-    errors = []
+    signed = []
     misses = 0
     for _ in range(args.edges):
         delta, estimate = trial(rng, args.method, args.cnr)
         if estimate is None:
             misses += 1
         else:
-            errors.append(abs(estimate - delta))
-    errors = np.array(errors)
+            signed.append(estimate - delta)
+    signed = np.array(signed)
+    errors = np.abs(signed)
     noise = 'noise of the cases' if args.cnr is None else f'CNR {args.cnr:g} dB in 17.5 MHz'
     print(f'method {args.method}, {noise}, seed {args.seed}: {args.edges} edges, {misses} without an estimate')
     if len(errors):
         print(f'error in samples: max {errors.max()}, 99th percentile {np.percentile(errors, 99):g}, '
-              f'mean {errors.mean():.2f}, over 8: {int((errors > 8).sum())}')
+              f'mean {errors.mean():.2f}, over 8: {int((errors > 8).sum())}, mean signed {signed.mean():+.2f}')
         for bound in (2, 4, 8, 16):
             print(f'  within {bound:2d}: {100 * np.mean(errors <= bound):6.2f}%')
     if args.limit is not None and (misses or not len(errors) or errors.max() > args.limit):

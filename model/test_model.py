@@ -13,6 +13,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import dsp, regmap  # noqa: E402
+from model.dsp import MASK32  # noqa: E402
 from model.block import Block, ModelError  # noqa: E402
 from model.detector import Detector, WAVE, crossing_fraction, normalize, product  # noqa: E402
 from model.context import ContextParser, Entry, beats, packet_words  # noqa: E402
@@ -176,12 +177,33 @@ def test_detector_step():
     assert detector_delta(-48) == -32
 
 
+def test_detector_quiet():
+    """Noise alone gives a power near 0: the roundings leave no offset in y."""
+    rng = np.random.default_rng(5)
+    detector = Detector()
+    word = 0x2000_0000
+    phase = 0
+    for p in range(600):
+        samples = rng.integers(-2, 3, size=2).tolist()
+        detector.pair(p, samples, (phase, (phase + word) & MASK32), word, (0, 0))
+        phase = (phase + 2 * word) & MASK32
+    powers = list(detector.powers.values())
+    assert len(powers) > 60 and np.mean(powers) < 64, np.mean(powers)
+
+
 def test_detector_parts():
     assert WAVE[0] == 6 and WAVE[15] == 127 and WAVE[32] == -6
-    assert product(100, 0) == (100 * WAVE[16], -100 * WAVE[0])
-    assert normalize(1 << 17, 2) == (1 << 18) - 1
-    assert normalize(-(1 << 17), 2) == -(1 << 18)
-    assert normalize(-5, -1) == -3
+    assert product(100, 0) == (25 * WAVE[16], -25 * WAVE[0])
+    assert product(-3, 0) == (-WAVE[16], WAVE[0])
+    assert product(2047, 0) == (511 * WAVE[16], -511 * WAVE[0])
+    assert normalize(1 << 15, 7) == (1 << 11) - 1
+    assert normalize(-(1 << 15), 7) == -(1 << 11)
+    assert normalize(1 << 15, 1) == (1 << 11) - 1
+    assert normalize(1000, 6) == 2000
+    assert normalize(48, 0) == 2
+    assert normalize(-48, 0) == -1
+    assert normalize(-49, 0) == -2
+    assert normalize(1 << 16, -7) == 16
     assert crossing_fraction(1000, 0, 4000) == 0
     assert crossing_fraction(1000, 999, 3999) == 1
     assert crossing_fraction(2000, 0, 4000) == 2

@@ -787,8 +787,9 @@ def detector_offsets():
 # the ADC sees A, 0, -A, 0, and the detector's products repeat on every other
 # sample. Every 31-tap window of the tone then gives the same power, and a
 # window that holds the tone at half its level gives exactly a quarter of it
-# when the level is a multiple of 32.
-EXACT_LEVEL = 320
+# when the level is a multiple of 256, since the detector's rounded values are
+# then exact at both levels.
+EXACT_LEVEL = 256
 QUARTER_RATE = 1 << 30
 EXACT_START = 1000
 DIP_TIME = 1512
@@ -1400,8 +1401,11 @@ def dual_gain_step():
 
 
 # Weak and strong tone of gain_jump, with GAIN_HIGH between them: the weak
-# one asks for attenuation 0 and the strong one, 19.7 dB above it, for 4.
-JUMP_TONES = (180, 1750)
+# one asks for attenuation 0 and the strong one, 20.8 dB above it, for 4.
+# Under attenuation 4 the ADC sees the weak tone at about 10 LSB, and its
+# reference then reads up to 25% above the one taken at attenuation 0, so the
+# weak tone stays 10% under GAIN_HIGH even then.
+JUMP_TONES = (160, 1750)
 JUMP_HIGH = 0x0028_0000
 
 
