@@ -26,7 +26,7 @@ module dwell_tracker #(
   input  logic             hop_fire,
   input  logic             hop_active,
 
-  // attenuation of the pair at the mixer output
+  // attenuation of the pair in stage B
   input  logic [2:0]       gain_lane0,
   input  logic [2:0]       gain_lane1,
 
@@ -43,17 +43,18 @@ module dwell_tracker #(
 
   // Hop timing
   // edge_count runs from 45 at the pair after a hop, in stage A, so each step
-  // of the estimate falls on a fixed count: the power stage sees the hop at 38
-  // and the end of the own NCO at 6, the sum stage sees it end at 11.
+  // of the estimate falls on a fixed count: the power stage sees the hop at 40
+  // and the end of the own NCO at 8, stage B sees it end at 13.
   localparam logic [5:0] OWN_START = 6'd45;
   localparam logic [5:0] OWN_LAST = 6'd15;
   localparam logic [5:0] OWN_END = 6'd14;
-  localparam logic [5:0] SHIFT_LOAD = 6'd11;
-  localparam logic [5:0] POWER_MARK = 6'd38;
-  localparam logic [5:0] POWER_OWN_END = 6'd6;
+  localparam logic [5:0] SHIFT_LOAD = 6'd13;
+  localparam logic [5:0] POWER_MARK = 6'd40;
+  localparam logic [5:0] POWER_OWN_END = 6'd8;
+  localparam logic [5:0] MINIMUM_CHECK = 6'd38;
   localparam logic [5:0] REQUEST_FIRST = 6'd37;
   localparam logic [5:0] REQUEST_LAST = 6'd31;
-  localparam logic [5:0] MIXED_CHECK = 6'd16;
+  localparam logic [5:0] MIXED_CHECK = 6'd18;
 
   logic [5:0] edge_count;
   logic       own_pair;
@@ -81,12 +82,12 @@ module dwell_tracker #(
   end
 
   // block_phase is set in the cycle that holds the second pair of a block in
-  // the sum stage, and the power of block k is held in second_cycle and the
-  // cycle before
+  // stage B, so the sum stage holds one in the cycles between. The power of
+  // block k is held in second_cycle and the cycle before.
   assign second_cycle = block_phase;
 
   // Mixer and block sums
-  logic signed [22:0] block_sum;
+  logic signed [15:0] block_sum;
   logic [2:0]         reference_shift;
 
   edge_detector_mixer u_mixer (
@@ -99,7 +100,7 @@ module dwell_tracker #(
     .gain_lane0      (gain_lane0),
     .gain_lane1      (gain_lane1),
     .shift_load      (edge_count == SHIFT_LOAD),
-    .second_pair     (block_phase),
+    .second_pair     (!block_phase),
     .block_sum       (block_sum),
     .reference_shift (reference_shift)
   );
@@ -107,57 +108,52 @@ module dwell_tracker #(
   // Triangle filter
   // Two boxcars of 4 blocks in transposed form. I and Q of a block follow each
   // other, so each tap delays by two cycles.
-  logic signed [22:0] first_tap3 [2];
-  logic signed [23:0] first_tap2 [2];
-  logic signed [24:0] first_tap1 [2];
-  logic signed [24:0] boxcar;
-  logic signed [24:0] second_tap3 [2];
-  logic signed [25:0] second_tap2 [2];
-  logic signed [26:0] second_tap1 [2];
-  logic signed [26:0] triangle;
+  logic signed [15:0] first_tap3 [2];
+  logic signed [16:0] first_tap2 [2];
+  logic signed [17:0] first_tap1 [2];
+  logic signed [17:0] boxcar;
+  logic signed [17:0] second_tap3 [2];
+  logic signed [18:0] second_tap2 [2];
+  logic signed [19:0] second_tap1 [2];
+  logic signed [19:0] triangle;
+  logic signed [19:0] rounded;
   logic signed [15:0] scaled;
 
-  assign boxcar = 25'(block_sum) + first_tap1[1];
-  assign triangle = 27'(boxcar) + second_tap1[1];
+  assign boxcar = 18'(block_sum) + first_tap1[1];
+  assign triangle = 20'(boxcar) + second_tap1[1];
+
+  // The triangle weighs 256 values of 12 bits, so -256 * 2048 <= triangle <=
+  // 256 * 2047, and the rounded sum fits 20 bits.
+  assign rounded = triangle + 20'sd8;
 
   always_ff @(posedge clk) begin
     first_tap3[0] <= block_sum;
     first_tap3[1] <= first_tap3[0];
-    first_tap2[0] <= 24'(block_sum) + 24'(first_tap3[1]);
+    first_tap2[0] <= 17'(block_sum) + 17'(first_tap3[1]);
     first_tap2[1] <= first_tap2[0];
-    first_tap1[0] <= 25'(block_sum) + 25'(first_tap2[1]);
+    first_tap1[0] <= 18'(block_sum) + 18'(first_tap2[1]);
     first_tap1[1] <= first_tap1[0];
     second_tap3[0] <= boxcar;
     second_tap3[1] <= second_tap3[0];
-    second_tap2[0] <= 26'(boxcar) + 26'(second_tap3[1]);
+    second_tap2[0] <= 19'(boxcar) + 19'(second_tap3[1]);
     second_tap2[1] <= second_tap2[0];
-    second_tap1[0] <= 27'(boxcar) + 27'(second_tap2[1]);
+    second_tap1[0] <= 20'(boxcar) + 20'(second_tap2[1]);
     second_tap1[1] <= second_tap1[0];
-    // The sum of 256 values of at most 2^18 fits 27 bits, so the 16-bit
-    // scaled value never needs saturation.
-    scaled <= triangle[26:11];
+    scaled <= rounded[19:4];
   end
 
   // Power
-  // Each square is split on the upper and lower byte of the scaled value,
-  // z^2 = zh^2 2^16 + zh zl 2^9 + zl^2, so the multipliers take one stage and
-  // the sums the next. I^2 waits a cycle in square_first, and the power of a
-  // block is held for its two cycles together with its fall from the block
-  // before, P(k - 1) - P(k).
-  logic [14:0] high_square;
-  logic [15:0] cross_product;
-  logic [15:0] low_square;
-  logic [31:0] square;
-  logic [31:0] square_first;
-  logic [31:0] power;
-  logic [31:0] fall;
+  // I^2 waits a cycle in square_first, and the power of a block is held for
+  // its two cycles together with its fall from the block before,
+  // P(k - 1) - P(k).
+  logic signed [31:0] square;
+  logic [31:0]        square_first;
+  logic [31:0]        power;
+  logic [31:0]        fall;
 
-  assign square = {1'b0, high_square, 16'd0} + 32'($signed({cross_product, 9'd0})) + {16'd0, low_square};
+  assign square = scaled * scaled;
 
   always_ff @(posedge clk) begin
-    high_square <= 15'($signed(scaled[15:8]) * $signed(scaled[15:8]));
-    cross_product <= 16'($signed(scaled[15:8]) * $signed({1'b0, scaled[7:0]}));
-    low_square <= scaled[7:0] * scaled[7:0];
     square_first <= square;
     if (second_cycle) begin
       power <= square_first + square;
@@ -356,10 +352,12 @@ module dwell_tracker #(
 
   // Gain request and MIN_POWER
   // Both take the frozen reference at zero attenuation, R0 = min(R 4^s,
-  // 2^32 - 1) with s the reference attenuation. One comparator walks it in the
-  // eight cycles after the power stage sees the hop: R0 >= MIN_POWER first,
-  // then R0 / 4^a rounded up against GAIN_HIGH for a = 0 to 6. The request is
-  // the first a that fits, else 7.
+  // 2^32 - 1) with s the reference attenuation. One comparator walks it in
+  // eight cycles from count 38: R0 >= MIN_POWER first, then R0 / 4^a rounded
+  // up against GAIN_HIGH for a = 0 to 6. The request is the first a that
+  // fits, else 7. The walk starts two counts after the reference freezes, so
+  // that a MIN_POWER or GAIN_HIGH write near a hop is taken in the same cycle
+  // as in release 1.1.
   logic        check_minimum;
   logic        check_request;
   logic [2:0]  exponent;
@@ -376,7 +374,7 @@ module dwell_tracker #(
   logic [2:0]  request;
 
   always_comb begin
-    check_minimum = power_mark && !delivering;
+    check_minimum = (edge_count == MINIMUM_CHECK) && !delivering;
     check_request = (edge_count <= REQUEST_FIRST) && (edge_count >= REQUEST_LAST) && !delivering;
     exponent = 3'(REQUEST_FIRST - edge_count);
     reference_scaled = {14'd0, reference} << {reference_shift, 1'b0};
@@ -419,7 +417,7 @@ module dwell_tracker #(
     assign pair_change = (gain_lane0 != gain_before) || (gain_lane1 != gain_lane0);
     assign block_change = first_change || pair_change;
     assign quiet_next = block_change ? 5'd0 : (quiet_blocks == 5'd31) ? 5'd31 : quiet_blocks + 5'd1;
-    // The sum stage holds the second pair of block k_h + 13 at count 16 or 17.
+    // Stage B holds the second pair of block k_h + 13 at count 18 or 19.
     assign check = block_phase && (edge_count == MIXED_CHECK || edge_count == MIXED_CHECK + 6'd1);
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1,4 +1,4 @@
-// Front-end attenuation in effect at each lane of the pair at the mixer output.
+// Front-end attenuation in effect at each lane of the pair in the detector's stage B.
 // A new gain step reaches the ADC FE_LATENCY samples after the pair of its
 // strobe, so each change waits in a short queue until the pair counter reaches
 // its due pair. This runs on the ungated clock, so that a change made while the
@@ -11,7 +11,7 @@ module gain_tracker (
   input  logic [2:0] gain_step,
   input  logic [7:0] fe_latency,
 
-  // attenuation of the pair that was in sample_pair four cycles earlier
+  // attenuation of the pair that was in sample_pair two cycles earlier
   output logic [2:0] gain_lane0,
   output logic [2:0] gain_lane1
 );
@@ -37,8 +37,8 @@ module gain_tracker (
   int                    slot;
 
   // Lane 1 of pair p sees a change of pair s from p = s + floor(L/2) on, and
-  // lane 0 one pair later when L is odd. The pair that leaves the mixer in the
-  // cycle after this one was in sample_pair three cycles ago, hence the 3.
+  // lane 0 one pair later when L is odd. The pair in stage B in the cycle
+  // after this one was in sample_pair one cycle ago, hence the 1.
   assign half_latency = fe_latency[7:1];
   assign push = gain_change && (gain_step != newest_step);
   assign pop = entry_valid[0] && (entry_due[0] == pair_count);
@@ -63,7 +63,7 @@ module gain_tracker (
     if (push) begin
       next_valid[slot] = 1'b1;
       next_step[slot] = gain_step;
-      next_due[slot] = pair_count + {1'b0, half_latency} + 8'd3;
+      next_due[slot] = pair_count + {1'b0, half_latency} + 8'd1;
     end
   end
 
