@@ -55,10 +55,8 @@ def read_netlist(path):
     return cells
 
 
-def count(path):
-    cells = {name: cell for name, cell in read_netlist(path).items() if not LEFT_OUT.search(cell["master"])}
-    if not cells:
-        sys.exit(f"unit cells: no cell found in {path}")
+def assign_units(cells):
+    """Unit of every cell, with "clock tree and other" for what no walk reaches."""
     driver = {}
     loads = collections.defaultdict(list)
     for name, cell in cells.items():
@@ -69,7 +67,7 @@ def count(path):
 
     unit = {name: unit_of(name) for name in cells}
     if not any(unit.values()):
-        sys.exit(f"unit cells: no named register in {path}")
+        sys.exit("unit cells: no named register in the netlist")
 
     # Back from every named cell's data inputs, all units at once
     frontier = [name for name in sorted(cells) if unit[name]]
@@ -99,13 +97,21 @@ def count(path):
                     changed = True
                     break
 
+    return {name: unit[name] or "clock tree and other" for name in cells}
+
+
+def count(path):
+    cells = {name: cell for name, cell in read_netlist(path).items() if not LEFT_OUT.search(cell["master"])}
+    if not cells:
+        sys.exit(f"unit cells: no cell found in {path}")
+    units = assign_units(cells)
     totals = collections.Counter()
     macros = 0
     for name, cell in cells.items():
         if cell["master"].startswith("RM_"):
             macros += 1
         else:
-            totals[unit[name] or "clock tree and other"] += 1
+            totals[units[name]] += 1
     return totals, macros
 
 
