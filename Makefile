@@ -137,6 +137,21 @@ LOADED_BUILD ?= build/loaded_proof
 loaded-proof:
 	sby -f -j 2 tb/hop_scheduler_loaded.sby --prefix $(LOADED_BUILD)
 
+# Mutants 97 and 113 under the plan's gate rules, a property proof
+# Mutant 97 on a patched copy and the shadow claim without its ready rule must both fail.
+GATE_BUILD ?= build/gate_proof
+
+.PHONY: gate-proof
+
+gate-proof:
+	sby -f -j 2 tb/hop_scheduler_gate.sby prove_one prove_two cover --prefix $(GATE_BUILD)
+	$(call expect,shadow of mutant 113 without the ready rule,fail,sby -f tb/hop_scheduler_gate.sby without_ready --prefix $(GATE_BUILD))
+	rm -rf $(GATE_BUILD)_m97
+	mkdir -p $(GATE_BUILD)_m97
+	cp -r rtl tb $(GATE_BUILD)_m97/
+	patch -s -d $(GATE_BUILD)_m97 -p1 < $(MUTANT_CASES)/m97_hop_scheduler.patch
+	$(call expect,mutant 97 against the gate rule,fail,(cd $(GATE_BUILD)_m97 && sby -f tb/hop_scheduler_gate.sby prove_two))
+
 # CI: the flow through placement and the checks on it
 # The keep-outs hold only once the cells are legalized, so the checks read
 # the detailed placement rather than the global one.

@@ -125,10 +125,10 @@ Run                   Estimates and  Estimates and  Plan and what changed from r
                                                     channels three more dwells put one
                                                     channel's gain change 22 samples
                                                     before the other's hop
-``gain_jump``         (two only)     6, 5           180 to 1,750 LSB with channel 1's
+``gain_jump``         (two only)     6, 6           160 to 1,750 LSB with channel 1's
                                                     carrier at 290, ``GAIN_HIGH``
                                                     0x0028_0000
-``overrun``           7, 3           14, 3          general plan
+``overrun``           7, 3           17, 3          general plan
 ``detector_offsets``  27, 3          52, 6          dwells of 1,024 samples, true offsets
                                                     −32 … +32 on lane-0 and lane-1 hops with
                                                     trimming off, 6 edges with trimming on,
@@ -151,47 +151,104 @@ Mutants
 -------
 
 The sign-off mutant check runs every bench run on each mutant that it draws.
-The draw follows the RTL, so release 1.1's new detector gave a new draw
-(mutant runs at commit 15117bf):
+The draw follows the RTL, so release 1.2's narrower detector and new sine
+table gave a new draw (mutant runs at the release 1.2 RTL):
 
 ==========  =====================  =====================================================
 Level       Caught                 Survivors and what covers them
 ==========  =====================  =====================================================
 one         main 26 of 30 (bar     3 (an accepted-packet counter's bit 29: the unit bench
-channel     85%), control 18 of    ``make counters-bench``), 14 (the register side's core
-            20                     reset synchronizer's first stage without reset:
-                                   ``make reset-rule-proof``), 19 (below), 24 (bit 3 of a
-                                   low product in ``nco_mixer``'s sum, the line whose
-                                   lane-0 Q bit ``make mutant-proofs`` proves);
-                                   control 100 (``make loaded-proof``) and 113 (the
-                                   scheduler's gate count without reset, not analysed)
-two         main 28 of 30,         3 (a bank's ``A_REN`` stuck at 1) and 17 (a bank clock
+channel     85%), control 18 of    ``make counters-bench``), 15 (the register side's core
+            20 (bar 70%)           reset synchronizer's first stage without reset:
+                                   ``make reset-rule-proof``), 19 (below), 25 (bit 3 of
+                                   lane 0's Q low product in ``nco_mixer``'s sum:
+                                   ``make mutant-proofs``); control 100 (``make
+                                   loaded-proof``) and 113 (the scheduler's gate count
+                                   without reset: ``make gate-proof``)
+two         main 28 of 30,         3 (a bank's ``A_REN`` stuck at 1) and 16 (a bank clock
 channels    control 16 of 20       gate's test pin inverted), as in release 1.0; control
-                                   91, 97, 107 (not analysed) and 108 (``hop_lane``
-                                   loaded every cycle, which gives the same value since
-                                   its source changes only with the mark)
+                                   91 (the ``overrun`` run), 97 (``make gate-proof``),
+                                   107 (the ``context_errors`` run) and 108 (``hop_lane``
+                                   loaded every cycle, below)
 ==========  =====================  =====================================================
 
-New runs killed the detector's other survivors: the exact segment of
-``detector_offsets`` kills the one-channel mutant 26 (a block exactly at a
-quarter of the reference taken as low; it estimates −31 where 12 is due) and
-the two-channel mutant 8 (lane 1's detector phase taken from lane 0 plus the
-word, which loses a carry and 0.24% of the reference: the edge with
-``MIN_POWER`` at its reference gives no estimate), and the longer two-channel
-``gain_step`` kills mutant 23 (an edge accepted after 11 quiet blocks instead
-of 27). Mutant 19 inverts ``hop_offset[1]`` at its register's output. In the
-netlist the register holds its value through a feedback multiplexer, so the
-inverted bit flips every cycle, and the estimate reads it only an even number
-of cycles after it was loaded, where it equals the loaded value. No legal run
+Outside the detector and the sine table the RTL is that of release 1.1, and
+every survivor is a change that release 1.1's draw also left, on the same line
+(lines 330 and 332 of ``dwell_tracker.sv`` are now 326 and 328). Mutants 91,
+97, 107 and 113 had not been analysed. We ran the covers of the others again
+on the release 1.2 RTL. ``make counters-bench`` passes, and with the mutant
+in a copy of ``reg_file.sv`` (``COUNTERS_RTL``) it reads 0x0000_0003 where
+0x2000_0003 is due. ``make reset-rule-proof`` passes, and without its rule of
+at most 4 ``core_clk`` edges between two ``reg_clk`` edges it fails at step
+59. Mutant 25 is the change of ``tests/cases/mutants/m23_nco_mixer.patch``,
+which ``make mutant-proofs`` still proves equal to the RTL, and its control
+still differs. ``make loaded-proof`` passes, and with
+``m102_hop_scheduler.patch`` (mutant 100) it fails at step 14.
+
+Mutant 19 inverts ``hop_offset[1]`` at its register's output. In the netlist
+the register holds its value through a feedback multiplexer, so the inverted
+bit flips every cycle, and the estimate reads it only an even number of
+cycles after it was loaded, where it equals the loaded value. No legal run
 shows it. ``make offset-proof`` binds a shadow of the mutant's register into
 ``dwell_tracker`` and proves (abc pdr) that it equals ``hop_offset`` wherever
-the estimate reads it, given a block phase that turns over every cycle; its
-covers show the shadow read and differing in the other cycle, and without
-the phase rule, or with a shadow that holds, the proof fails at step 13. The
-sign-off check still counts 19 as a survivor. The derivative's mutant 10 of
-release 1.0 (the register side's reset synchronizer's first stage without
-reset) is now caught by the ``resets`` run's check that no acknowledge rises
-for a request held high during a register port reset.
+the estimate reads it, given a block phase that turns over every cycle. Its
+covers show the shadow differing from ``hop_offset`` in the other cycle of a
+block (step 9) and read by the estimate (step 10). Without the phase rule the
+proof fails at step 9, and with a shadow that holds its value it fails at
+step 10.
+
+Two additions to the two-channel cases kill mutants 91 and 107. Mutant 91
+sends the framer from its second header state back to idle when the FIFO has
+no free place, instead of waiting there. That can only happen when the first
+header beat of a packet takes the last of the 256 places. The ``overrun``
+run now ends with ``pkt_ready`` low again while channel 0 sends captures of
+256 and 246 samples (130 and 125 beats), so the header beat of its next
+capture fills the FIFO. On the mutant that packet stops after its first beat.
+Mutant 107 loads the size field in every cycle rather than from the header
+beat, which matters only when the count beat does not follow the header
+directly. In ``context_errors`` one good packet now has ``ctx_valid`` low for
+an edge between the two, and the mutant drops it (``CTX_DROP_COUNT`` reads
+12, not 11). We applied each change by hand to a copy of the repository, and
+the bench check fails there on that run and passes on the unchanged RTL. The
+sign-off's mutant check with the new cases counts both as caught, 19 of 20 in
+the control draw.
+
+Mutants 97 and 113 concern the 4 cycles that a channel gate must be open
+before an inactive channel may hop (*Yapok-FHT design plan*, section Channel
+enable). Mutant 97 drops that wait. It shows only where the ``CONTROL`` write
+that enables a channel reaches the core within 4 cycles of a due entry, and
+the cycle in which a write reaches the core is not fixed at the ports, so the
+model keeps every enable write well away from the channel's hops. Mutant 113
+leaves the gate count out of the reset. The gate is open during a reset, so
+that count runs on through it and differs from the RTL's for at most 7 cycles
+after the reset, while the emptied list has no eligible entry until 16 cycles
+after the reset at the earliest. ``make gate-proof`` proves two rules on
+``hop_scheduler`` alone, at one and at two channels (abc pdr): a hop of an
+inactive channel comes only after 4 open cycles, and a shadow of channel 0's
+count without reset equals ``gate_open_q`` whenever the channel has a ready
+entry, the only case in which ``eligible`` reads it. Its covers reach a hop
+of an inactive channel (step 19) and a shadow that differs from the count
+(step 2). The target then checks that the first rule fails at step 19 on a
+copy with ``tests/cases/mutants/m97_hop_scheduler.patch``, and that the shadow
+claim without the ready condition fails at step 2.
+
+Mutant 108 loads ``hop_lane`` in every cycle instead of only with the mark.
+Its source ``stage_lane`` is the scheduler's hop lane one cycle later, which
+changes only with a hop strobe, so it changes only in the cycle that carries
+the mark, and from the first mark after a reset both give the same value.
+``hop_lane`` is read only at counts 40 and 39 after a mark. The sign-off's own
+proof of this mutant gave no result in the draw above, but it proved it
+equivalent in the run with the new cases, as it did for the same line at one
+channel (control mutant 92).
+
+The sign-off check runs only the bench, so its report still lists 3, 15, 19,
+25, 100 and 113 at one channel and 3, 16 and 97 at two as survivors, and 108
+wherever its own proof gives no result. The exact segment of
+``detector_offsets`` and the longer two-channel ``gain_step`` were added for
+release 1.1's detector survivors and stay in the cases. The derivative's
+mutant 10 of release 1.0 (the register side's reset synchronizer's first stage
+without reset) is caught by the ``resets`` run's check that no acknowledge
+rises for a request held high during a register port reset.
 
 The rest of this section is release 1.0's draw, whose numbers are those of
 that draw. Six mutants of the frozen RTL survived its first full run. We applied each of
@@ -355,7 +412,8 @@ Run                    Edges   What it checks at two channels
 ``context_errors``     9,101   the eleven bad packets spread over both Stream IDs, a Stream ID
                                of a third channel, *N* one above channel 1's free slots, a core
                                reset in a packet for channel 1, and good packets of both
-                               channels before and after it
+                               channels before and after it, one of them with ``ctx_valid`` low
+                               for an edge between its header and count beats
 ``short_dwells``       11,701  short dwells of both channels in the same cycles, before and after
                                a core reset; after the reset channel 0 goes first, and both
                                channels overrun behind the full captures. Channel 0 has a dwell
@@ -372,10 +430,12 @@ Run                    Edges   What it checks at two channels
                                estimate. Three quiet dwells at the end put channel 1's gain
                                change 22 samples before channel 0's hop, whose edge must give
                                no estimate
-``overrun``            12,201  packets for the two Stream IDs alternate until both lists hold
+``overrun``            15,401  packets for the two Stream IDs alternate until both lists hold
                                64 entries, ``pkt_ready`` is low for 7,000 edges, and both
                                channels overrun in a burst of 56 dwells of 24 samples; 65 hops
-                               take each list once round
+                               take each list once round. Then ``pkt_ready`` is low again while
+                               channel 0 sends captures of 256 and 246 samples, which leave
+                               one free FIFO place for the header of its next capture
 ``detector_offsets``   case    true offsets from −32 to +32 on both channels, each carrier 10 dB
                                above the other in one half, channel 1 hopping 3 samples after
                                channel 0 at one edge, ``LAST_TRIM`` and ``LAST_ESTIMATE`` of
@@ -386,7 +446,7 @@ Run                    Edges   What it checks at two channels
                                by both channels (channel 0 takes the packets), then channel 1's
                                own, and hop table rows of both lists (rows 128 and up are
                                channel 1's)
-``gain_jump``           case    channel 0 alone, ``GAIN_HIGH`` at 0x0010_0000 and the reset
+``gain_jump``          case    channel 0 alone, ``GAIN_HIGH`` at 0x0010_0000 and the reset
                                ``FE_LATENCY`` of 16: the tone steps from 100 to 1,500 and back,
                                so ``fe_gain_step`` goes 4, 0, 4, 0, and on these lane-0 hops each
                                change lands on the first sample of a block, so every edge still
@@ -432,7 +492,7 @@ released block's run logs are unchanged by them.
 Mutants at two channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-This is release 1.0's draw; release 1.1's is in section Mutants. With the
+This is release 1.0's draw; release 1.2's is in section Mutants. With the
 twelve runs the sign-off's mutant check at two channels catches 27
 of 30 in the main draw and 15 of 20 in the control draw (``--only
 lock,design,bench,coverage,mutants``, 4 minutes 25 seconds), against bars of

@@ -1275,7 +1275,12 @@ def dual_context_errors():
     reads(run, 1_000, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT] + both(regmap.LIST_STATUS))
 
     edge = publish(run, 1_300, more[1], stream=CONTEXT_STREAM + 1) + 4
-    publish(run, edge, more[0])
+    edge = publish(run, edge, more[0]) + 4
+    # A good packet with ctx_valid low for an edge between its header and
+    # count beats. Its entry lies beyond the core reset, so it never fires.
+    spare = beats(packet_words(stream, [Entry(word(70.0), 1024, 60_000)]))
+    run.send_beats(edge, spare[:1])
+    run.send_beats(edge + 2, spare[1:])
     reads(run, 5_200, [regmap.CTX_DROP_COUNT, regmap.CTX_ACCEPT_COUNT] + both(regmap.HOP_COUNT)
           + both(regmap.LATE_COUNT))
     cut = packet_words(stream + 1, [stray.hop(20_000 + 1024 * i, 1024, transmit=False, publish=False)
@@ -1437,8 +1442,35 @@ def dual_gain_jump():
     return run
 
 
+def follow_on(plan, rng, start, dwells, others):
+    """Entries of plan from start on, drawn after tune() with the same spacing rules.
+
+    Each word keeps a hop step from the plan's dwell before it and the spacing
+    from the last dwell of every other plan, which runs to the end of the run.
+    """
+    last = [plan.sent[-1][1]] + [other.sent[-1][1] for other in others]
+    chosen = [tx.freq * RATE_MHZ / (1 << 32) for tx in last]
+    met = list(range(1, len(chosen)))
+    previous = 0
+    entries = []
+    time = start
+    for dwell in dwells:
+        options = candidates(rng, chosen, previous, met)
+        if not options:
+            raise ModelError('no frequency fits the dwells that follow the plan')
+        chosen.append(options[0])
+        previous = len(chosen) - 1
+        entries.append(plan.hop(time, dwell, fixed=word(chosen[-1])))
+        time += dwell
+    return entries
+
+
 def dual_overrun():
-    """Alternating context packets fill both lists, and pkt_ready held low overruns both channels."""
+    """Alternating context packets fill both lists, and pkt_ready held low overruns both channels.
+
+    A second stretch of low pkt_ready then fills the FIFO to its last place at
+    the start of a packet.
+    """
     rng = np.random.default_rng(818)
     run = Run('overrun', 12_400, channels=DUAL)
     plans = [Plan(rng), Plan(rng)]
@@ -1458,7 +1490,15 @@ def dual_overrun():
     reads(run, 11_300, [register(offset, channel) for channel in range(DUAL)
                         for offset in (regmap.OVERRUN_COUNT, regmap.PACKET_COUNT, regmap.HOP_COUNT,
                                        regmap.LIST_STATUS)])
-    run.end = 12_200
+
+    # With pkt_ready low again, captures of 256 and 246 samples take 130 and
+    # 125 beats, so the next capture's first header beat fills the FIFO and
+    # its second waits for pkt_ready.
+    tail = follow_on(plans[0], np.random.default_rng(819), 23_900, [3936, 1024, 2048], [plans[1]])
+    publish(run, 11_700, tail)
+    run.pkt_ready(11_860, 0)
+    run.pkt_ready(14_700, 1)
+    run.end = 15_400
     run.transmitters.append(Signal([plan.tx for plan in plans], seed=40))
     return run
 
