@@ -430,7 +430,7 @@ and for G-1 to G-6 at the commit of release 1.2.
        moves the offset further away.
      - moderate
      - The plan states the dwell needed to trim an offset beyond the range,
-       about 130 + (|δ| − 32) samples.
+       about 130 + (\|δ\| − 32) samples.
      - not covered by a run; stated only
    * - F-6
      - The section gave no area against the frozen outline, and did not say

@@ -237,10 +237,11 @@ Each product *p* is normalized to a reference attenuation *a*\ :sub:`ref`
 and rounded to 12 bits, *u* = ⌊*p* · 2\ :sup:`a − a`\ :sub:`ref`\ :sup:`− 5` +
 ½⌋ saturated to −2,048 … 2,047, where *a* is the front-end attenuation of
 that sample (see *Gain step*). The shift is left by at most 2 places, or right
-(arithmetic) by up to 12, with the half added in front of a right shift. *a*\ :sub:`ref` is taken from lane 0 of the first
-pair after each own-phase window, so it is the attenuation of the dwell that
-the next edge closes, and the fall is measured on one scale even when the
-gain changes inside the window.
+(arithmetic) by up to 12, with the half added in front of a right shift.
+*a*\ :sub:`ref` is taken from lane 0 of the first pair after each own-phase
+window, so it is the attenuation of the dwell that the next edge closes, and
+the fall is measured on one scale even when the gain changes inside the
+window.
 
 These widths are those of release 1.2. Release 1.1 multiplied all 12 bits of
 the sample and kept 19-bit products after normalization, so its sums and the
@@ -250,10 +251,11 @@ and their squares to 2,736, so the rounding of each *u* leaves a spread of
 √(2,736/12) = 15 units of *u* in *Y*, under one unit of *y*, and no offset,
 since every step rounds to nearest. A carrier at the default ``MIN_POWER`` has
 \|\ *y*\ \| ≈ 256, so its power moves by under 1%. Rounding the sample to 10
-bits adds 1.2 LSB rms of noise at the ADC, against the cases' 1.2 LSB rms, and
-no offset. The narrower values make each channel's detector about a sixth
-smaller (see *Size and channel count*), and the sweep gives the same figures
-(see *Accuracy*).
+bits adds an error of 1.2 LSB rms at the ADC, against the cases' noise of 1.2
+LSB rms, with an offset of +0.5 LSB since ties round up (flooring gave −1.5
+LSB). With two pipeline stages fewer, the detector's synthesized area
+falls by 19% (see *Size and channel count*), and the sweep gives the same
+figures (see *Accuracy*).
 
 Filter and power
 ~~~~~~~~~~~~~~~~
@@ -332,7 +334,7 @@ after a dwell of 130 samples or more on a carrier above ``MIN_POWER``; with
 two, an edge with a gain change in its search is skipped, and the gain changes
 only when a request does, so the loop settles within two dwells. An offset
 beyond the range is trimmed by 32 samples at each edge only while the dwell
-before the edge is at least about 130 + (|δ| − 32) samples long, since the
+before the edge is at least about 130 + (\|δ\| − 32) samples long, since the
 transmitter must still be on the old carrier in the reference blocks. The
 sample rate, the hop latency, the one-cycle phase loop, the trim's timing,
 ``MIN_POWER`` and the two shared-gain rules are those of release 1.0.
@@ -670,10 +672,89 @@ include:
 
 These are release 1.0's counts. Release 1.1's detector is 8,268 synthesized
 cells a channel against 5,071, so the released block synthesizes to 31,389
-cells (30,164 in the size count) and places at 36,483, and the derivative at
-58,128 and 67,154 (run signoff-11). On the outlines frozen for release 1.0
-that is 55.3% and 55.7% utilization, over the band of 52.5 to 53.5%; the
-outlines and the released block's pins stay as the chip has planned them.
+cells and places at 36,483, and the derivative at 58,128 and 67,154 (run
+signoff-11). On the outlines frozen for release 1.0 that is 55.3% and 55.7%
+utilization, over the band of 52.5 to 53.5%.
+
+Release 1.2 takes that area back in the RTL, and the block does what release
+1.1 did (runs route-19 and route-20). The detector's arithmetic is narrower
+(section Detector NCO and mixer) and it has two pipeline stages fewer, and
+the NCO's sine table is written as a base and slope per 4 entries with a small
+residual. The released block routes at 53.20% and the derivative at 52.90%.
+The tables give each unit's area in um², synthesized and routed, for both
+releases (``scripts/unit_area.py`` on the synthesized and routed netlists of
+runs signoff-11 and signoff-12). A unit's routed area holds its scan flops,
+the repair buffers that the walk from its registers reaches and the clock
+buffers behind its gate; the rest of the tree is "clock tree and other".
+
+The released block, ``yapok_fht``:
+
+====================  =========  ==========  =========  ==========  =======
+Unit                  1.1 synth  1.1 routed  1.2 synth  1.2 routed  Change 
+====================  =========  ==========  =========  ==========  =======
+detector              113,249    132,214     92,155     105,859     −26,355
+decimator             100,469    118,048     101,387    118,734     +686
+NCO and mixer         81,646     88,780      71,210     78,574      −10,206
+scheduler             45,890     55,294      45,988     55,486      +192
+register file         41,392     50,564      41,261     50,248      −316
+framer                32,082     44,084      31,959     44,063      −21
+parser                31,175     39,465      31,378     39,463      −2
+register port         14,608     17,678      14,700     17,623      −55
+pre-trigger           10,297     15,466      10,262     15,553      +87
+clock tree and other  0          13,428      0          13,338      −90
+gain tracker          5,302      6,398       5,200      6,258       −140
+channel gates         36         6,343       36         5,690       −653
+hop table             2,664      5,552       2,667      5,429       −123
+input stage           2,553      3,776       2,553      4,072       +296
+reset synchronizer    98         230         98         158         −72
+all standard cells    481,460    597,320     450,855    560,548     −36,772
+====================  =========  ==========  =========  ==========  =======
+
+The derivative, ``yapok_fht_dual``, with both channels summed:
+
+====================  =========  ==========  =========  ==========  =======
+Unit                  1.1 synth  1.1 routed  1.2 synth  1.2 routed  Change 
+====================  =========  ==========  =========  ==========  =======
+detector              229,979    275,892     186,116    218,078     −57,814
+decimator             203,356    238,287     202,892    238,374     +87
+NCO and mixer         162,848    176,883     142,223    158,374     −18,509
+scheduler             81,127     97,495      83,002     98,357      +862
+register file         62,541     76,288      62,236     75,733      −555
+framer                34,586     47,213      34,475     47,289      +76
+parser                31,786     39,810      31,843     39,568      −242
+pre-trigger           20,882     31,179      20,526     31,284      +105
+register port         18,271     22,631      18,405     22,558      −73
+clock tree and other  0          20,652      0          19,632      −1,020
+channel gates         72         12,886      72         12,396      −490
+gain tracker          10,619     12,837      10,380     12,534      −303
+input stage           3,783      5,966       3,790      5,703       −263
+hop table             2,743      5,293       2,767      4,975       −318
+reset synchronizer    98         245         98         221         −24
+all standard cells    862,693    1,063,554   798,826    985,076     −78,478
+====================  =========  ==========  =========  ==========  =======
+
+What the layout adds to the synthesized cells, in um²:
+
+=========================  ========  ========  ==============  ==============
+Added by the layout        base 1.1  base 1.2  derivative 1.1  derivative 1.2
+=========================  ========  ========  ==============  ==============
+scan flops (change)        68,416    64,952    115,915         109,568
+repair buffers and other   30,173    26,967    53,675          45,841
+removed synthesized cells  −20,862   −16,217   −42,967         −28,372
+clock tree buffers         13,459    12,802    22,417          21,809
+tie cells                  10,944    10,647    15,466          14,842
+rebuilt logic              8,444     5,530     28,239          12,532
+resized cells (change)     2,486     1,348     4,561           6,857
+port buffers               1,450     1,468     1,546           1,553
+hold and delay buffers     1,350     2,195     2,009           1,620
+total                      115,860   109,693   200,861         186,250
+=========================  ========  ========  ==============  ==============
+
+
+Scan flops and the clock tree come with the flops, and the tie cells with
+the flops that have no reset and the SRAMs' constant pins, one tie for each
+SRAM pin. The repair buffers serve the kit's fanout limit of 8, slew and
+timing.
 
 Floorplan
 ---------
@@ -932,20 +1013,20 @@ scheduler's hop decision and strobe flops, and both NCO and mixer blocks
 detector and pre-trigger control beside its pair of banks. The east third
 holds the parser, the framer and the stream registers.
 
-=====================  ==========  ======================  ==========================
-Macro                  Size (um)   Place                   Orientation
-=====================  ==========  ======================  ==========================
-channel 1 banks 0, 1   2 x 416.6   north edge, flush,      R0, pins face south
+=====================  ==========  ========================  ==========================
+Macro                  Size (um)   Place                     Orientation
+=====================  ==========  ========================  ==========================
+channel 1 banks 0, 1   2 x 416.6   north edge, flush,        R0, pins face south
                        x 118.8     abutted, x 450 to 1,283
-channel 0 banks 0, 1   2 x 416.6   south edge, flush,      MX, pins face north
+channel 0 banks 0, 1   2 x 416.6   south edge, flush,        MX, pins face north
                        x 118.8     abutted, x 450 to 1,283
-FIFO high half         702.8 x     north edge, east end,   R0, pins face south
+FIFO high half         702.8 x     north edge, east end,     R0, pins face south
                        137.0       x 1,408 to 2,111
-FIFO low half          702.8 x     south edge, east end,   MX, pins face north
+FIFO low half          702.8 x     south edge, east end,     MX, pins face north
                        137.0       x 1,408 to 2,111
-hop table              784.5 x     east edge, 80 um off,   R0, pins face south
+hop table              784.5 x     east edge, 80 um off,     R0, pins face south
                        118.8       x 1,247 to 2,031
-=====================  ==========  ======================  ==========================
+=====================  ==========  ========================  ==========================
 
 The banks of a pair abut, since both are written by the same pre-trigger
 control and read by the framer through the same multiplexer, and each pair
