@@ -281,7 +281,7 @@ clock and each reset comes straight from its pin.
 =========  ===========  =====================================================
 Chains     Clock        Flops in the current build
 =========  ===========  =====================================================
-0 to 6     core_clk     656 or 657 each (641 or 642 in release 1.0)
+0 to 6     core_clk     623 or 624 each (656 or 657 in release 1.1)
 7          reg_clk      92 (the register port's ``reg_clk`` side alone)
 =========  ===========  =====================================================
 
@@ -362,6 +362,34 @@ which the sign-off command cannot run on a layout that equals its start;
 the project's checksum comparison and SRAM and grid check stand in for it
 (run record *signoff-7*).
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 brings both cells back to the plan's utilization on their frozen
+outlines. Release 1.1's detector had made them 55.3% and 55.7% full. The
+outline, pins and their order, SRAM places, power grid and register map are
+release 1.1's, and ``make handoff`` again finds each abstract of ``yapok_fht``
+equal to release 1.0's pin table.
+
+* Function: the detector rounds each sample to 10 bits and each normalized
+  product to 12, where release 1.1 used all 12 bits and 19-bit products
+  (*Yapok-FHT design plan*, section Detector NCO and mixer). Its estimates
+  are as accurate as before (the model's sweep gives the same counts, run
+  sweep-2), and the estimate, trim and gain request keep their timing. One
+  effect can be seen at the registers. A carrier that the ADC sees at only
+  about 10 LSB, such as a weak carrier under the attenuation that a strong one
+  sets, gets a reference (``MIN_POWER`` and gain request) up to 25% above its
+  true level, against up to 10% in release 1.1. The power with no carrier
+  also rises a little, to a mean of about 33 for the cases' noise, far under
+  any threshold. The NCO's sine table gives the same values as before.
+* Size: 34,023 placed standard cells (release 1.1: 36,483), 53.20%
+  utilization; the derivative 60,763 cells (67,154) and 52.90%. Each unit's
+  area is in the plan's section Size and channel count.
+* Timing at 140 MHz: setup slack +0.489 ns at the slow corner and hold
+  +0.061 ns at the fast corner (sign-off, run signoff-12). The base meets
+  145.6 MHz without a change, so the ECO revision again changes no instance.
+* Power at the workload's activity: 53.1 mW (release 1.1: 57.2 mW).
+
 Changes in release 1.1
 ----------------------
 
@@ -401,8 +429,9 @@ it except what follows.
 
 * The die is 2,151.36 x 1,353.24 um, with the same ring margins (20.16 um at
   the west and east edges, 18.90 um at the north and south edges). The
-  routed layout holds 67,100 standard cells on the same basis as the
-  released block's count, at 55.7% utilization (run record *dual-route-6*).
+  routed layout holds 60,726 standard cells on the same basis as the
+  released block's count, at 52.90% utilization (run record *route-20*,
+  release 1.2; release 1.1 held 67,100 at 55.7%).
 * The front end has a second strobe, ``fe_hop_strobe[1]``, so the west edge
   carries 31 pins. The other interfaces and their edges are unchanged.
 * The hop table stands 80 um off the east edge, about 835 to 954 um from the
@@ -412,13 +441,15 @@ it except what follows.
 * There are 28 VDD and 28 VSS TopMetal1 straps at the same pitch, and the
   feed rows of the IR analysis are VDD at 94.5, 396.9, 699.3, 1,001.7 and
   1,304.1 um and VSS at 245.7, 548.1, 850.5 and 1,152.9 um.
-* Scan chains 0 to 6 hold 1,122 or 1,123 flops each and chain 7 the 92
+* Scan chains 0 to 6 hold 1,057 or 1,058 flops each and chain 7 the 92
   ``reg_clk`` flops.
 * The register map has channel 1's block at 0x0140 and ``CONFIG`` reads 2
   channels and a list size of 64 (*Yapok-FHT interface*).
 
-Timed at 145.6 MHz as a measurement, release 1.1 of the derivative misses
-by 0.070 ns at 9 endpoints in channel 1's detector mixer in the flow's own
-reading (run record *dual-route-6*; release 1.0 had no failing endpoint), and
-no 145.6 MHz revision of it is signed off or delivered.
+Timed at 145.6 MHz as a measurement, release 1.2 of the derivative meets
+with +0.325 ns in the flow's own reading (run record *route-20*; release 1.1
+missed by 0.070 ns at 9 endpoints in channel 1's detector mixer), but no
+145.6 MHz revision of it is signed off or delivered. At 140 MHz it has +0.686
+ns of setup and +0.035 ns of hold slack and draws 94.0 mW at the workload's
+activity (run signoff-12; release 1.1: 102.9 mW).
 

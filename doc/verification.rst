@@ -142,7 +142,7 @@ Run                   Estimates and  Estimates and  Plan and what changed from r
 
 The largest errors are the model's, and the bench found the same in the
 block (``bench_max_offset_error_samples`` 5 at one channel, from
-``gain_step``, and 6 at two; sign-off run signoff-11). An edge that must give
+``gain_step``, and 6 at two; sign-off run signoff-12). An edge that must give
 no estimate is checked only at the next ``LAST_ESTIMATE`` read of its channel,
 so the last edge of a segment is checked only where a run adds a read after
 it (``gain_step`` at two channels does).

@@ -543,3 +543,108 @@ tree.
      - 0 (router and KLayout)
      - 1,547,222 (55.73%)
      - ``signoff-11.rst``
+   * - route-19
+     - 4df0fa2 (release 1.1 netlist)
+     - GDS, four layouts of release 1.1's netlist with area settings of the
+       flow (slack spent on area, shared SRAM ties, synthesis buffers
+       removed, clock tree without its 4x buffer); none kept
+     - +0.53 (best, flow)
+     - 0.000
+     - n/a
+     - n/a
+     - 0 (router)
+     - 978,874 (best)
+     - ``route-19.rst``
+   * - sweep-2
+     - 1c0c3e8
+     - model sweep of release 1.2's arithmetic on sweep-1's plans: the same
+       2 of 10,000 over 8 samples (worst 12), 99.55% within 8 at 15 dB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``sweep-2.rst``
+   * - route-20 spent
+     - 9f85b85
+     - GDS, release 1.2 with the slack beyond 0.3 ns spent on area; dropped
+     - +0.339 (+0.065 at 145.6 MHz)
+     - 0.000
+     - +0.066 (fast)
+     - 149 tracks
+     - 0 (router)
+     - 943,392 (53.09%)
+     - ``route-20.rst``
+   * - dual-route-7 spent
+     - 9f85b85
+     - GDS, derivative, the same; 52.495%, under the band
+     - +0.340
+     - 0.000
+     - +0.066 (fast)
+     - n/a
+     - 0 (router)
+     - 1,457,767 (52.50%)
+     - ``route-20.rst``
+   * - route-20
+     - 9f85b85
+     - GDS, release 1.2 on the frozen outline
+     - +0.488 (+0.348 at 145.6 MHz)
+     - 0.000
+     - +0.081 (fast)
+     - 330 tracks
+     - 0 (router)
+     - 945,310 (53.20%)
+     - ``route-20.rst``
+   * - dual-route-7
+     - 9f85b85
+     - GDS, derivative, release 1.2
+     - +0.599 (+0.325 at 145.6 MHz)
+     - 0.000
+     - +0.037 (fast)
+     - 3 tracks
+     - 0 (router)
+     - 1,468,945 (52.90%)
+     - ``route-20.rst``
+   * - eco-3
+     - 9f85b85
+     - ECO round on route-20 at 145.6 MHz, no endpoint under the margins,
+       no change, proved equal to the base
+     - +0.348 (round)
+     - 0.000
+     - +0.081 (fast)
+     - n/a
+     - 0
+     - 945,310 (53.20%)
+     - ``signoff-12.rst``
+   * - signoff-12 base
+     - 9f85b85
+     - whole sign-off from a clean checkout, PASS (28 passed), recorded
+     - +0.489 (func)
+     - n/a
+     - +0.061 (fast)
+     - 330 tracks
+     - 0 (router and KLayout)
+     - 945,310 (53.20%)
+     - ``signoff-12.rst``
+   * - signoff-12 ECO
+     - 9f85b85
+     - whole sign-off of the ECO revision, OPEN (frozen, tool), 0 changed
+     - +0.393 (func at 6.868 ns)
+     - n/a
+     - +0.061 (fast)
+     - 330 tracks
+     - 0 (router and KLayout)
+     - 945,310 (53.20%)
+     - ``signoff-12.rst``
+   * - signoff-12 dual
+     - 9f85b85
+     - whole sign-off of the derivative, PASS (28 passed), recorded in a
+       second clean checkout
+     - +0.686 (func)
+     - n/a
+     - +0.035 (fast)
+     - 3 tracks
+     - 0 (router and KLayout)
+     - 1,468,945 (52.90%)
+     - ``signoff-12.rst``
