@@ -166,10 +166,10 @@ channel     85%), control 18 of    ``make counters-bench``), 15 (the register si
                                    loaded-proof``) and 113 (the scheduler's gate count
                                    without reset: ``make gate-proof``)
 two         main 28 of 30,         3 (a bank's ``A_REN`` stuck at 1) and 16 (a bank clock
-channels    control 16 of 20       gate's test pin inverted), as in release 1.0; control
-                                   91 (the ``overrun`` run), 97 (``make gate-proof``),
-                                   107 (the ``context_errors`` run) and 108 (``hop_lane``
-                                   loaded every cycle, below)
+channels    control 16 of 20,      gate's test pin inverted), as in release 1.0; control
+            18 of 20 with the      91 (the ``overrun`` run), 97 (``make gate-proof``),
+            two new runs           107 (the ``context_errors`` run) and 108 (``hop_lane``
+            (release-3)            loaded every cycle, below)
 ==========  =====================  =====================================================
 
 Outside the detector and the sine table the RTL is that of release 1.1, and

@@ -648,3 +648,23 @@ tree.
      - 0 (router and KLayout)
      - 1,468,945 (52.90%)
      - ``signoff-12.rst``
+   * - release-3 base
+     - b45e5c0
+     - release run of the base on signoff-12's layout, PASS (30 passed)
+     - +0.489 (func)
+     - n/a
+     - +0.061 (fast)
+     - 330 tracks
+     - 0 (router and KLayout)
+     - 945,310 (53.20%)
+     - ``signoff-12.rst``
+   * - release-3 dual
+     - b45e5c0
+     - release run of the derivative on signoff-12's layout, PASS (30 passed)
+     - +0.686 (func)
+     - n/a
+     - +0.035 (fast)
+     - 3 tracks
+     - 0 (router and KLayout)
+     - 1,468,945 (52.90%)
+     - ``signoff-12.rst``

@@ -58,3 +58,20 @@ draw of this commit left the derivative's control survivors 91, 97, 107 and
 108 (80%); the bench runs added at commit cc3ed54 kill 91 and 107, and make
 gate-proof covers 97 (*Yapok-FHT verification*, section Mutants).
 
+
+Release runs (release-3)
+------------------------
+
+The two halves of ``make release`` ran at commit b45e5c0, which adds the
+recorded figures, records and the bench runs of the mutant draw to 9f85b85,
+each in the clean checkout that had built its layout, side by side with seven
+threads each. Both compared the lock of the limits and the bench and passed
+with the release bars: ``yapok_fht`` SIGNOFF PASS, 30 passed (13 minutes),
+and ``yapok_fht_dual`` SIGNOFF PASS, 30 passed (22 minutes), with the
+figures as recorded. In the derivative's run the two new bench runs catch
+control mutants 91 and 107, so its control draw rose to 90% (18 of 20), with
+97 and 108 left as ``doc/verification.rst`` answers them.
+
+``make handoff`` then wrote the views of all three from these layouts; both
+revisions of ``yapok_fht`` report "LEF matches the pin plan" against release
+1.0's pins.
