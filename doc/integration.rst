@@ -3,10 +3,10 @@ Yapok-FHT integration notes
 
 Yapok-FHT reaches the chip as one hard block, ``yapok_fht``, in IHP SG13G2.
 It is a flat layout with one channel and five SRAMs, and it keeps Metal1 to
-TopMetal1 for itself. In release 1.1 its routed layout holds 36,473 standard
-cells, which counts every placed cell but fill and the SRAMs (logic, buffers,
-tie cells and antenna diodes), the flow's figure of run route-18 (33,178 in
-release 1.0). A
+TopMetal1 for itself. In release 1.2 its routed layout holds 34,010 standard
+cells, which counts every placed cell but fill, antenna diodes and the SRAMs
+(logic, buffers and tie cells), the flow's figure of run route-20 (36,473 in
+release 1.1 and 33,178 in release 1.0). A
 two-carrier derivative, ``yapok_fht_dual``, is delivered beside it as a
 block of its own (section Two-carrier derivative). The chip connects to its
 signal pins at the die edge, feeds its supply from TopMetal2 onto the block's

@@ -35,6 +35,10 @@ placement; register-to-register paths keep more (+0.348 ns even at 145.6 MHz in 
 derivative lost 78,600 um², and its setup slack rose from +0.286 to
 +0.686 ns. Both stay above the plan's 0.3 ns.
 
+Power at the workload's activity fell from signoff-11 to signoff-12 in all
+three: 57.2 to 53.1 mW in the base, 59.5 to 55.2 mW in the ECO revision at
+145.6 MHz, and 102.9 to 94.0 mW in the derivative.
+
 The ECO round (eco-3) found no endpoint under its margins at 145.6 MHz
 (setup +0.348 ns, hold +0.081 ns in the flow's reading) and changed no
 instance; its netlist was proved equal to the base's. The sign-off's frozen
