@@ -6,7 +6,7 @@ release 1.2 RTL (commit 9f85b85): the detector's narrower arithmetic
 (sweep-2), its two pipeline stages fewer, and the NCO's sine table as base,
 slope and residual per 4 entries. Outline, pins, SRAM places, grid and flow
 settings are release 1.1's. The clean rebuild of signoff-12 gave the same
-layouts (the released block's utilization to the square micron).
+layouts, byte for byte in their routed DEFs.
 
 ======================================  ==============  ==============  ==============  ==============
 Figure                                  yapok_fht 1.1   yapok_fht 1.2   dual 1.1        dual 1.2
