@@ -37,6 +37,12 @@ set_design_rules -same_polarity
 
 set_thread_count 8
 
+# Stepping and other defines of the level, from the design file
+foreach name [split [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}]] {
+  if {$name ne ""} {
+    read_rtl -define $name
+  }
+}
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -47,6 +53,14 @@ if {[llength $gates] == 0} {
   error "no clock gate instance found"
 }
 set_dont_touch $gates
+
+# Revision code
+# Each bit stays its own tie cell, so that a metal change can flip it.
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties] != 8} {
+  error "expected the 8 tie cells of the revision code, found [llength $ties]"
+}
+set_dont_touch $ties
 
 synthesize -effort high -stages $out_dir/stages
 
