@@ -20,6 +20,7 @@
     "rtl/pretrigger.sv",
     "rtl/packet_framer.sv",
     "rtl/reg_port.sv",
+    "rtl/revision_code.sv",
     "rtl/reg_file.sv",
     "rtl/yapok_fht.sv"
   ],

@@ -54,6 +54,15 @@ pair *p* + 2. ``fe_gain_step`` changes only after the same edge as a strobe.
 The front end applies a new attenuation to samples from 2 *p* +
 ``FE_LATENCY`` on, and the bench's stimulus must do the same.
 
+``FE_LATENCY`` must not exceed the limit for the channel count: 59 samples
+with one channel, 27 with two and 11 with three. In stepping A0 a write stores
+bits 7:0 as written, and above the limit a detector can lose a gain change. In
+stepping A1 and in the derivative of release 1.3, a write whose bits 7:0
+exceed the limit stores the limit, so a read returns the value that the
+detectors use, and software can compare it with what it wrote. A write at or
+below the limit stores the value in both steppings. ``REVISION`` tells the
+steppings apart.
+
 Streams
 -------
 
@@ -222,7 +231,7 @@ Address    Name                    Access  Reset        Content
 0x0004     ``CONFIG``              RO      see content  bits 3:0 ``CHANNELS``, bits 15:8 ``LIST_SIZE``
 0x0008     ``CONTROL``             RW      0            bit *ch*: enable of channel *ch*
 0x000C     ``STATUS``              RO      0            bit *ch*: channel *ch* active; bit 8 + *ch*: next entry loaded
-0x0010     ``FE_LATENCY``          RW      16           bits 7:0: front-end latency of a gain change, samples (at most 59, 27 with two channels)
+0x0010     ``FE_LATENCY``          RW      16           bits 7:0: front-end latency of a gain change, samples (at most 59, 27 with two channels); stepping A1 and the derivative store the limit for a larger value
 0x0014     ``GAIN_HIGH``           RW      0x1000_0000  highest normalized power wanted at the ADC
 0x0018     ``MIN_POWER``           RW      0x0001_0000  least reference power *R* for an estimate (about 62 *A*\ :sup:`2` for a carrier of amplitude *A* LSB)
 0x001C     ``GAIN_STEP``           RO      0            bits 2:0: value on ``fe_gain_step``
@@ -231,6 +240,7 @@ Address    Name                    Access  Reset        Content
 0x0028     ``DEBUG_ADDR``          RW      0            bits 7:0: hop table row; a write starts a read (rows 2\ *e* and 2\ *e* + 1 hold entry *e*, and channel *ch* owns entries *ch* · ``LIST_SIZE`` on)
 0x002C     ``DEBUG_DATA_HI``       RO      0            bits 63:32 of the row read
 0x0030     ``DEBUG_DATA_LO``       RO      0            bits 31:0 of the row read
+0x0034     ``REVISION``            RO      see content  bits 7:0: stepping code, 0xA0 (A0), 0xA1 (A1 and the derivative)
 =========  ======================  ======  ===========  ====================================================
 
 The row read that a ``DEBUG_ADDR`` write starts has completed before any later

@@ -447,8 +447,12 @@ so that it also follows the changes that another channel makes while its own
 gate is closed. Changes come only with hops, at least 8 pairs apart
 per channel, so ``FE_LATENCY`` must stay at or below 59 samples with one
 channel (27 with two, 11 with three) to cover every hop pattern. Above that a
-detector can lose a change and normalize some blocks with the wrong
-attenuation. The front end itself is not affected.
+detector of stepping A0 can lose a change and normalize some blocks with the
+wrong attenuation, and nothing tells software. Stepping A1 and the derivative
+of release 1.3 clamp the register instead: a write above the limit for the
+channel count stores the limit, and a read returns what is stored, so software
+sees the value that the detectors use (see *Steppings and spare cells*). The
+front end itself is not affected.
 
 With two or more channels two more rules hold, so that one channel's gain
 changes cannot disturb the other:
@@ -947,6 +951,98 @@ arithmetic, removed two of its pipeline stages and wrote the NCO's sine table
 in a smaller form, because release 1.1 routed over the utilization band on the
 frozen outlines (run signoff-11). The ECO revision is built on the routed base
 of each release, and its frozen netlist is that release's.
+
+Steppings and spare cells
+-------------------------
+
+The all-layer base of the released block is stepping A0. A change of
+function after tapeout is made as a metal-only stepping on A0's frozen routed
+layout: the change is mapped onto the spare cells that A0 carries and onto the
+tie cells of the revision code, and only metal and via shapes change. Every
+cell keeps its master and place, so the base layers of A0 serve every later
+metal stepping. The first is A1. The RTL builds either stepping from one source:
+the top's parameter ``STEPPING`` (0 for A0, 1 for A1) selects it, and it
+defaults to 1 when ``YAPOK_STEPPING_A1`` is defined. Both steppings are built
+and checked from every commit.
+
+=========  ==========  =========================================================
+Stepping   REVISION    Change
+=========  ==========  =========================================================
+A0         0xA0        all-layer base of release 1.3, ``FE_LATENCY`` as release 1.2
+A1         0xA1        metal-only on A0: ``FE_LATENCY`` clamped on write
+=========  ==========  =========================================================
+
+``REVISION`` (global, 0x0034, read-only) returns the stepping code in bits
+7:0. Each bit is the output of a tie cell of its own (``u_revision``), which
+synthesis and layout keep as a cell and do not fold into the read
+multiplexer. Beside each of them the layout places a tie cell of the other
+polarity with its output open, so that a metal change can flip any bit by
+moving one connection. A1 changes bit 0. The derivative is an all-layer design
+of its own that carries A1's function, so it reads 0xA1, and ``CONFIG``
+tells it apart by its channel count.
+
+A1's change is the ``FE_LATENCY`` clamp of the section *Gain step*. On a
+write, the 8-bit value *w* is compared with the limit *L* (59 with one
+channel) and *L* is stored when *w* > *L*. With one channel that is
+*w* ≥ 60, which is ``w[7] | w[6] | (w[5] & w[4] & w[3] & w[2])``. In gates, on
+the register's existing input: *c* is the write enable (``fe_latency_write``,
+a net that synthesis keeps by name) AND that compare, and each register bit
+takes its old input OR *c* where *L* has a one, and its old input AND NOT *c*
+where *L* has a zero. Bit 4 is held inverted in the flop (its reset value is
+1), so its input takes the AND. The change therefore needs four NAND2, one
+NOR2, five OR2 and five AND2 cells, and the flip of revision bit 0.
+
+Spare cells
+~~~~~~~~~~~
+
+A late fix of this block is almost always one of these: a compare of a
+register field with a constant, a multiplexer or a forced value on a
+register's input, an inverted condition, a gated enable, an equality of two
+fields, one more state bit, or a new constant. The spare group below covers
+one such fix, and the clamp above, which is a compare and a forced value on
+8 bits, takes the cells of about three groups.
+
+=============  =====  ==========  ==============================================
+Cell           Count  Area (um²)  Serves
+=============  =====  ==========  ==============================================
+``inv_1``      2      10.89       inverted condition
+``nand2_1``    2      14.52       compare with a constant, gated enable
+``nor2_1``     2      14.52       compare with a constant
+``and2_1``     2      18.14       gated enable, forced 0
+``or2_1``      2      18.14       forced 1
+``mux2_1``     1      18.14       multiplexer on a register's input
+``xor2_1``     1      14.52       equality of two fields
+``a21oi_1``    1      9.07        enable and condition in one cell
+``o21ai_1``    1      9.07        enable and condition in one cell
+``dfrbpq_1``   1      48.99       one more state bit
+``tiehi``      1      7.26        new constant 1
+``tielo``      1      7.26        new constant 0
+``tielo``      1      7.26        holds the group's spare inputs
+=============  =====  ==========  ==============================================
+
+A group is 18 cells and 197.78 um². The released block carries 16 groups, one
+at each point of a 4 x 4 grid over the core (the centres of sixteen equal
+tiles), each moved to the nearest place in rows free of macros and their
+keep-out. With tiles of 421 x 264 um, no point of a tile lies more than 248 um
+from its grid point, which bounds the distance from any point of the
+standard-cell area to the nearest spare of each type (a group moved off a
+macro adds the distance it moved; the layout's own figure is in the run
+record). At 140 MHz a 250 um wire adds about 0.1 ns, so a fix built from the
+nearest group meets the 0.3 ns margin of the register paths. The 16 groups
+take 3,164 um², and the 8 tie cells beside the revision code 58 um², 0.18% of
+the core. Release 1.2's base routed at 53.20%, so the spares land it at about
+53.4%, inside the band of 52.5 to 53.5%. The derivative carries the same group
+on a 5 x 4 grid of its larger core (tiles of 422 x 329 um, at most 267 um
+from a grid point), 20 groups and 3,956 um², 0.14% of its core.
+
+Every spare input is tied to its group's own ``tielo``, and every spare output
+is left open. The spares are created after the first global placement, once
+the scan chains are stitched, so no spare flop is on a chain, and the spare
+flop's clock pin is tied, so it is not in the clock tree. Every spare except
+the flop is marked so that repair does not remove or resize it (the tree
+builder stops on a marked flop). The spares are named ``spare_G_TYPE_N`` (group
+*G*, cell type, index), and the revision code's partners
+``spare_revision_B`` (bit *B*).
 
 Two-carrier derivative
 ----------------------

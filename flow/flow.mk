@@ -3,7 +3,8 @@
 # Level
 # The released block yapok_fht builds in build/, and the two-carrier
 # derivative yapok_fht_dual in a folder of its own. One set of scripts serves
-# both, and they read the channel count from the design.
+# both, and they read the channel count from the design. Stepping A1 is only
+# synthesized here: its layout is the metal change on the A0 base.
 LEVEL ?= yapok_fht
 export LEVEL
 
@@ -13,8 +14,11 @@ DESIGN_JSON := design.json
 else ifeq ($(LEVEL),yapok_fht_dual)
 LEVEL_BUILD := build/yapok_fht_dual
 DESIGN_JSON := design_dual.json
+else ifeq ($(LEVEL),yapok_fht_a1)
+LEVEL_BUILD := build/yapok_fht_a1
+DESIGN_JSON := design_a1.json
 else
-$(error LEVEL is yapok_fht or yapok_fht_dual, not $(LEVEL))
+$(error LEVEL is yapok_fht, yapok_fht_a1 or yapok_fht_dual, not $(LEVEL))
 endif
 
 FLOW_BUILD := $(LEVEL_BUILD)/flow
@@ -22,12 +26,15 @@ SYNTH_BUILD := $(LEVEL_BUILD)/synth
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/$(LEVEL)/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/$(LEVEL)/base
-SYNTH_NETLIST := $(SYNTH_BUILD)/$(LEVEL).v
+TOP_MODULE := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+SYNTH_NETLIST := $(SYNTH_BUILD)/$(TOP_MODULE).v
 
 include tools/tools.mk
 
 # RTL as the level's design file lists it
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+export RTL_DEFINES
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -48,10 +55,10 @@ synth: $(SYNTH_NETLIST)
 
 $(FLOW_STAMPS)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) lists none"; exit 1; }
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/func.sdc)
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl constraints/flow.sdc constraints/func.sdc)
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum
-	$(SYNTHESIZE) $(SYNTH_BUILD) $(LEVEL) constraints/flow.sdc $(RTL_FILES) > $(SYNTH_BUILD).log 2>&1 || { tail -20 $(SYNTH_BUILD).log; exit 1; }
+	$(SYNTHESIZE) $(SYNTH_BUILD) $(TOP_MODULE) constraints/flow.sdc $(RTL_FILES) > $(SYNTH_BUILD).log 2>&1 || { tail -20 $(SYNTH_BUILD).log; exit 1; }
 
 # Netlist into the flow
 $(FLOW_STAMPS)/1_synth.sum: FORCE | $(SYNTH_NETLIST)

@@ -4,7 +4,8 @@
 // hop table row has been captured.
 module reg_file #(
   parameter int CHANNELS  = 2,
-  parameter int LIST_SIZE = 64
+  parameter int LIST_SIZE = 64,
+  parameter int STEPPING  = 0
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -69,6 +70,7 @@ module reg_file #(
   localparam logic [7:0] DEBUG_ADDR_ADDRESS    = 8'h28;
   localparam logic [7:0] DEBUG_DATA_HI_ADDRESS = 8'h2C;
   localparam logic [7:0] DEBUG_DATA_LO_ADDRESS = 8'h30;
+  localparam logic [7:0] REVISION_ADDRESS      = 8'h34;
 
   // Channel registers, offsets in the channel's block
   localparam logic [5:0] CTX_STREAM_ID_OFFSET  = 6'h00;
@@ -86,6 +88,9 @@ module reg_file #(
   localparam logic [31:0] BLOCK_ID = 32'h5946_4854;
   localparam int          COUNTERS = 5;
 
+  // Largest front-end latency that the gain tracker's four entries cover
+  localparam logic [7:0] LATENCY_LIMIT = CHANNELS == 1 ? 8'd59 : CHANNELS == 2 ? 8'd27 : 8'd11;
+
   logic                      global_hit;
   logic [CHANNELS-1:0]       channel_hit;
   logic [7:0]                global_offset;
@@ -97,6 +102,11 @@ module reg_file #(
   logic                      debug_capture;
   logic [63:0]               debug_pins;
   logic [31:0]               read_value;
+  logic [7:0]                revision;
+  logic [7:0]                latency_value;
+
+  // Kept as a named net, so that a metal-only change can gate this write.
+  (* keep *) logic           fe_latency_write;
 
   logic [CHANNELS-1:0][15:0] epoch_high;
   logic [7:0]                debug_address;
@@ -122,24 +132,45 @@ module reg_file #(
   assign write_strobe = access_valid && access_write;
   assign read_strobe = access_done && !access_write;
   assign debug_write = write_strobe && global_hit && global_offset == DEBUG_ADDR_ADDRESS;
+  assign fe_latency_write = write_strobe && global_hit && global_offset == FE_LATENCY_ADDRESS;
+
+  // Stepping code, one tie cell a bit
+  revision_code #(
+    .CODE (8'hA0 + 8'(STEPPING))
+  ) u_revision (
+    .code (revision)
+  );
+
+  // Latency clamp of stepping A1
+  if (STEPPING > 0) begin : g_clamp
+    assign latency_value = access_wdata[7:0] > LATENCY_LIMIT ? LATENCY_LIMIT : access_wdata[7:0];
+  end else begin : g_no_clamp
+    assign latency_value = access_wdata[7:0];
+  end
 
   // Global settings
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_enable <= '0;
-      fe_latency <= 8'd16;
       gain_high <= 32'h1000_0000;
       min_power <= 32'h0001_0000;
       debug_address <= 8'd0;
     end else if (write_strobe && global_hit) begin
       case (global_offset)
         CONTROL_ADDRESS: channel_enable <= access_wdata[CHANNELS-1:0];
-        FE_LATENCY_ADDRESS: fe_latency <= access_wdata[7:0];
         GAIN_HIGH_ADDRESS: gain_high <= access_wdata;
         MIN_POWER_ADDRESS: min_power <= access_wdata;
         DEBUG_ADDR_ADDRESS: debug_address <= access_wdata[7:0];
         default: ;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_latency <= 8'd16;
+    end else if (fe_latency_write) begin
+      fe_latency <= latency_value;
     end
   end
 
@@ -282,6 +313,7 @@ module reg_file #(
         DEBUG_ADDR_ADDRESS: read_value = {24'd0, debug_address};
         DEBUG_DATA_HI_ADDRESS: read_value = debug_row_data[63:32];
         DEBUG_DATA_LO_ADDRESS: read_value = debug_row_data[31:0];
+        REVISION_ADDRESS: read_value = {24'd0, revision};
         default: ;
       endcase
     end

@@ -1,6 +1,11 @@
 // Yapok-FHT frequency-hopped IF capture tracker
 module yapok_fht #(
-  parameter int CHANNELS = 1
+  parameter int CHANNELS = 1,
+`ifdef YAPOK_STEPPING_A1
+  parameter int STEPPING = 1
+`else
+  parameter int STEPPING = 0
+`endif
 ) (
   // front end, west edge
   input  logic                core_clk,
@@ -345,7 +350,8 @@ module yapok_fht #(
 
   reg_file #(
     .CHANNELS  (CHANNELS),
-    .LIST_SIZE (LIST_SIZE)
+    .LIST_SIZE (LIST_SIZE),
+    .STEPPING  (STEPPING)
   ) u_reg_file (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),

@@ -37,7 +37,8 @@ module yapok_fht_dual (
 );
 
   yapok_fht #(
-    .CHANNELS (2)
+    .CHANNELS (2),
+    .STEPPING (1)
   ) u_core (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
