@@ -17,10 +17,12 @@ the detector after F-1, found on the released design; its new section of the
 plan was reviewed once in the same way (F-2 to F-10), and its testbench's
 author found F-11. Release 1.2 narrowed the detector's arithmetic for area,
 and the changed section had one review of its own in the same way (G-1 to
-G-6). Each fix below is in the specification. The last column names the testbench run (``+test=NAME``) or the
+G-6). Release 1.3's section *Steppings and spare cells* and its change to the
+section *Gain step* had one review in the same way (S-1 to S-9). Each fix below is in the specification. The last column names the testbench run (``+test=NAME``) or the
 layout run that shows the fix holds, with its result at commit 07a8c9b of the
 RTL, for D-1 to D-4 at commit 7621a7f, for F-1 to F-11 at commit 3ff4e0a,
-and for G-1 to G-6 at the commit of release 1.2.
+for G-1 to G-6 at the commit of release 1.2, and for S-1 to S-9 at the commit
+of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +519,67 @@ and for G-1 to G-6 at the commit of release 1.2.
      - The section gives the reason for each later RTL change, and the ECO
        revision takes the netlist of its release's base.
      - reading
+   * - S-1
+     - The requirements say that every cell serves the function, and A0's
+       spares and the revision code's partner ties serve none of A0's.
+     - serious
+     - Not changed. The spares are what makes a late fix a metal-only
+       stepping, which release 1.3 asks for, and A1 uses 15 of them and a
+       partner tie. The plan states their purpose, number and area, and the
+       utilization counts them.
+     - A1's sign-off (spares used, base layers unchanged)
+   * - S-2
+     - The plan did not say which stepping each delivered layout is, nor what
+       the 145.6 MHz revision reads in ``REVISION``.
+     - serious
+     - The plan names the three layouts of release 1.3: A0 and A1 at 140 MHz,
+       and the timing ECO at 145.6 MHz on A0's layout with A0's netlist, which
+       reads 0xA0.
+     - reading; the ECO's sign-off proves it equal to A0's netlist
+   * - S-3
+     - With a real front-end latency of 100 samples and one channel, A1 stores
+       59 and normalizes the samples from 59 to 99 after each gain increase
+       with the wrong step, so the next reference is about 4 times high. A0
+       loses a change only on dwells of about 13 pairs or fewer.
+     - moderate
+     - The limit stays a requirement on the front end in both steppings, and
+       the plan says what A1's detectors do above it. The clamp only makes a
+       wrong setting visible on a read.
+     - reading; ``gain_step`` with the late-latency case
+   * - S-4
+     - The distance bound was straight-line, a fix adds two legs, and the
+       0.3 ns claim did not follow.
+     - moderate
+     - The plan gives the Manhattan bound (342 um), and a fix is timed on its
+       own layout.
+     - A1's sign-off slack
+   * - S-5
+     - One tie cell held 32 spare inputs, over the library's fanout limit of 8.
+     - moderate
+     - Five holding tie cells a group, at most 8 inputs each.
+     - the sign-off's fanout check on A0
+   * - S-6
+     - The spare flop was not a scan flop, and the plan did not say how a fix
+       would clock it.
+     - moderate
+     - The spare flop is a scan flop; the plan says that a fix connects its
+       clock to a leaf within the fanout limit and its scan pins into a chain.
+       Until used it is the one flop outside the chains.
+     - reading; the floorplan check counts the spares off the chains
+   * - S-7
+     - Nothing checked that A1 is metal-only, and a rebuilt A0 matches the
+       taped-out one only if the flow repeats exactly.
+     - moderate
+     - A1 is a script on A0's routed layout, and its sign-off holds the base
+       layers, ports, pins, outline and clock tree to A0's routed DEF.
+     - A1's sign-off (frozen)
+   * - S-8
+     - One group covers a fix of a one- or two-bit field only.
+     - minor
+     - The plan states the coverage by field width.
+     - reading
+   * - S-9
+     - ``FE_LATENCY`` resets to 16, above the three-channel limit of 11.
+     - minor
+     - The reset value is 16, or the limit where that is lower.
+     - reading; no three-channel build is made

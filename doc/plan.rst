@@ -960,7 +960,12 @@ function after tapeout is made as a metal-only stepping on A0's frozen routed
 layout: the change is mapped onto the spare cells that A0 carries and onto the
 tie cells of the revision code, and only metal and via shapes change. Every
 cell keeps its master and place, so the base layers of A0 serve every later
-metal stepping. The first is A1. The RTL builds either stepping from one source:
+metal stepping. The first is A1. Release 1.3 delivers three layouts of the
+released block: A0 at 140 MHz (``yapok_fht``), A1 at 140 MHz on A0's base
+layers (``yapok_fht_a1``), and the timing ECO at 145.6 MHz
+(``yapok_fht_eco``), which is built on A0's routed layout with A0's netlist
+frozen, so it reads 0xA0 and has no clamp. A timing ECO cannot change
+``REVISION``. The RTL builds either stepping from one source:
 the top's parameter ``STEPPING`` (0 for A0, 1 for A1) selects it, and it
 defaults to 1 when ``YAPOK_STEPPING_A1`` is defined. Both steppings are built
 and checked from every commit.
@@ -981,16 +986,46 @@ moving one connection. A1 changes bit 0. The derivative is an all-layer design
 of its own that carries A1's function, so it reads 0xA1, and ``CONFIG``
 tells it apart by its channel count.
 
-A1's change is the ``FE_LATENCY`` clamp of the section *Gain step*. On a
-write, the 8-bit value *w* is compared with the limit *L* (59 with one
+A1's change is the ``FE_LATENCY`` clamp of the section *Gain step*. The limit
+stays a requirement on the front end in both steppings: its real latency must
+be at or below 59 samples with one channel (27 with two, 11 with three). The
+clamp does not make a longer front end work. With a real latency above the
+limit, A1's detectors take each change at the limit, so the blocks between
+the limit and the real latency after every gain change are normalized with
+the wrong attenuation, and the next reference can be off by the step (a
+factor of 4 in power). What A1 adds is that software sees the stored limit on
+a read, where A0 stores any value and can lose a change without a trace. The
+reset value is 16, or the limit where that is lower (three channels).
+
+On a write, the 8-bit value *w* is compared with the limit *L* (59 with one
 channel) and *L* is stored when *w* > *L*. With one channel that is
 *w* ≥ 60, which is ``w[7] | w[6] | (w[5] & w[4] & w[3] & w[2])``. In gates, on
 the register's existing input: *c* is the write enable (``fe_latency_write``,
 a net that synthesis keeps by name) AND that compare, and each register bit
 takes its old input OR *c* where *L* has a one, and its old input AND NOT *c*
 where *L* has a zero. Bit 4 is held inverted in the flop (its reset value is
-1), so its input takes the AND. The change therefore needs four NAND2, one
-NOR2, five OR2 and five AND2 cells, and the flip of revision bit 0.
+1), so its input takes the AND. As a netlist:
+
+=============  ============================  ==================================
+Net            Gate                          Meaning
+=============  ============================  ==================================
+*a*, *b*       NAND2(w5, w4), NAND2(w3, w2)
+*nx*           OR2(*a*, *b*)                 not (w5 & w4 & w3 & w2)
+*y*            NOR2(w7, w6)
+*gt*           NAND2(*y*, *nx*)              *w* ≥ 60
+*c*, *nc*      AND2(en, *gt*), NAND2(en,     clamp now, and its complement
+               *gt*)
+bits 0, 1,     OR2(old input, *c*)           ones of 59
+3, 5
+bits 2, 6, 7,  AND2(old input, *nc*)         zeros of 59, and bit 4 inverted
+4
+=============  ============================  ==================================
+
+That is four NAND2, one NOR2, five OR2 and five AND2 cells, and the flip of
+revision bit 0. A1 is built only as a script on A0's routed layout. Its
+netlist is proved equal to the RTL with ``STEPPING`` = 1, and its sign-off
+holds every cell of A0 (masters, places and fill) and A0's ports, pins,
+outline and clock tree unchanged.
 
 Spare cells
 ~~~~~~~~~~~
@@ -999,8 +1034,10 @@ A late fix of this block is almost always one of these: a compare of a
 register field with a constant, a multiplexer or a forced value on a
 register's input, an inverted condition, a gated enable, an equality of two
 fields, one more state bit, or a new constant. The spare group below covers
-one such fix, and the clamp above, which is a compare and a forced value on
-8 bits, takes the cells of about three groups.
+one such fix on a field of one or two bits. A wider field takes more groups:
+an 8-bit forced value needs 8 AND2 or OR2 (4 a group), an 8-bit equality 8
+XOR2 (1 a group), and the clamp above, which is a compare and a forced value
+on 8 bits, takes the cells of three groups.
 
 =============  =====  ==========  ==============================================
 Cell           Count  Area (um²)  Serves
@@ -1014,33 +1051,41 @@ Cell           Count  Area (um²)  Serves
 ``xor2_1``     1      14.52       equality of two fields
 ``a21oi_1``    1      9.07        enable and condition in one cell
 ``o21ai_1``    1      9.07        enable and condition in one cell
-``dfrbpq_1``   1      48.99       one more state bit
+``sdfrbpq_1``  1      63.50       one more state bit, a scan flop
 ``tiehi``      1      7.26        new constant 1
 ``tielo``      1      7.26        new constant 0
-``tielo``      1      7.26        holds the group's spare inputs
+``tielo``      5      36.29       hold the group's 34 spare inputs, at most 8
+                                  each (the library's fanout limit)
 =============  =====  ==========  ==============================================
 
-A group is 18 cells and 197.78 um². The released block carries 16 groups, one
+A group is 22 cells and 241.33 um². The released block carries 16 groups, one
 at each point of a 4 x 4 grid over the core (the centres of sixteen equal
 tiles), each moved to the nearest place in rows free of macros and their
-keep-out. With tiles of 421 x 264 um, no point of a tile lies more than 248 um
-from its grid point, which bounds the distance from any point of the
-standard-cell area to the nearest spare of each type (a group moved off a
-macro adds the distance it moved; the layout's own figure is in the run
-record). At 140 MHz a 250 um wire adds about 0.1 ns, so a fix built from the
-nearest group meets the 0.3 ns margin of the register paths. The 16 groups
-take 3,164 um², and the 8 tie cells beside the revision code 58 um², 0.18% of
-the core. Release 1.2's base routed at 53.20%, so the spares land it at about
-53.4%, inside the band of 52.5 to 53.5%. The derivative carries the same group
-on a 5 x 4 grid of its larger core (tiles of 422 x 329 um, at most 267 um
-from a grid point), 20 groups and 3,956 um², 0.14% of its core.
+keep-out. With tiles of 421 x 264 um, no point of a tile lies more than 342
+um (Manhattan, 249 um straight) from its grid point, which bounds the distance
+from any point of the standard-cell area to the nearest spare of each type. A
+group moved off a macro adds the distance it moved, and the layout's own
+figure is in the run record. A gate put into a path adds two such legs, up to
+about 0.3 ns of wire, so a fix is timed on its own layout: A1's sign-off
+times the rewired layout, and the path it changes (the ``FE_LATENCY`` write
+from the register port's held data) has several nanoseconds of slack. The 16
+groups take 3,861 um², and the 8 tie cells beside the revision code 58 um²,
+0.22% of the core. Release 1.2's base routed at 53.20%, so the spares land it
+at about 53.42%, inside the band of 52.5 to 53.5%. The derivative carries the
+same group on a 5 x 4 grid of its larger core (tiles of 422 x 329 um, at most
+376 um Manhattan from a grid point), 20 groups and 4,827 um², 0.17% of its
+core.
 
-Every spare input is tied to its group's own ``tielo``, and every spare output
-is left open. The spares are created after the first global placement, once
-the scan chains are stitched, so no spare flop is on a chain, and the spare
-flop's clock pin is tied, so it is not in the clock tree. Every spare except
-the flop is marked so that repair does not remove or resize it (the tree
-builder stops on a marked flop). The spares are named ``spare_G_TYPE_N`` (group
+Every spare input is tied to one of its group's holding ``tielo`` cells, and
+every spare output is left open. The spares are created after the first
+global placement, once the scan chains are stitched, so the spare flop is on
+no chain, and its clock pin is tied, so it is not in the clock tree. A fix
+that uses it connects its clock to a leaf of the tree and its scan pins into
+a chain in metal, and must keep the leaf's fanout within 8. Until then it is
+the one flop of the block outside the scan chains, and it holds no state.
+Every spare except the flop is marked so that repair does not remove or
+resize it (the tree builder stops on a marked flop), and the timing ECO at
+145.6 MHz may not touch a spare either. The spares are named ``spare_G_TYPE_N`` (group
 *G*, cell type, index), and the revision code's partners
 ``spare_revision_B`` (bit *B*).
 

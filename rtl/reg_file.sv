@@ -90,6 +90,7 @@ module reg_file #(
 
   // Largest front-end latency that the gain tracker's four entries cover
   localparam logic [7:0] LATENCY_LIMIT = CHANNELS == 1 ? 8'd59 : CHANNELS == 2 ? 8'd27 : 8'd11;
+  localparam logic [7:0] LATENCY_RESET = LATENCY_LIMIT < 8'd16 ? LATENCY_LIMIT : 8'd16;
 
   logic                      global_hit;
   logic [CHANNELS-1:0]       channel_hit;
@@ -168,7 +169,7 @@ module reg_file #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fe_latency <= 8'd16;
+      fe_latency <= LATENCY_RESET;
     end else if (fe_latency_write) begin
       fe_latency <= latency_value;
     end
