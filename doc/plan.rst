@@ -446,9 +446,13 @@ have not yet taken effect, in a gain tracker that runs on the ungated clock,
 so that it also follows the changes that another channel makes while its own
 gate is closed. Changes come only with hops, at least 8 pairs apart
 per channel, so ``FE_LATENCY`` must stay at or below 59 samples with one
-channel (27 with two, 11 with three) to cover every hop pattern. Above that a
-detector of stepping A0 can lose a change and normalize some blocks with the
-wrong attenuation, and nothing tells software. Stepping A1 and the derivative
+channel (27 with two, 11 with three) to cover every hop pattern. Stepping A0
+stores any value. Above the limit its detectors take each change at the
+stored point, a pattern of fast enough changes could overflow the four entries
+and lose one, and nothing tells software that the setting is outside what the
+gain tracker covers. (With one channel a change comes only at a hop after an
+estimate or after a ``CONTROL`` write, and the testbench found no pattern that
+loses one.) Stepping A1 and the derivative
 of release 1.3 clamp the register instead: a write above the limit for the
 channel count stores the limit, and a read returns what is stored, so software
 sees the value that the detectors use (see *Steppings and spare cells*). The
@@ -994,7 +998,7 @@ limit, A1's detectors take each change at the limit, so the blocks between
 the limit and the real latency after every gain change are normalized with
 the wrong attenuation, and the next reference can be off by the step (a
 factor of 4 in power). What A1 adds is that software sees the stored limit on
-a read, where A0 stores any value and can lose a change without a trace. The
+a read, where A0 stores any value without a trace. The
 reset value is 16, or the limit where that is lower (three channels).
 
 On a write, the 8-bit value *w* is compared with the limit *L* (59 with one

@@ -19,6 +19,11 @@ for the first 8 edges of ``core_clk``, so edge 8 is the first to sample
 low for the first 4 edges of ``reg_clk``. The reset sequence (``+test=resets``)
 needs no case files and starts with a core reset of the minimum 4 edges.
 
+With ``+late_latency`` the bench plays the case ``late_latency`` after the one
+that ``+test`` names. It starts at the edge after the first case's end, and
+the bench holds ``core_rst_n`` low for the first 8 edges of it as at the start
+of a run, so its edges, packet ranks and estimate counts carry on from there.
+
 ``samples.hex``
     One line per edge from edge 0: the 24-bit ``fe_sample`` value that the
     bench drives before that edge (6 hex digits).
@@ -41,6 +46,10 @@ Kind    Meaning                      Argument and data
                                      before it in the file.
 0x03    register read and compare    arg bits 15:0 address, data bits 63:32
                                      mask, bits 31:0 expected value.
+0x07    register read and compare    arg bits 15:0 address, bits 19:16 the
+        by stepping                  bytes compared; data bits 63:32 the
+                                     value at stepping A1 and in the
+                                     derivative, bits 31:0 the value at A0.
 0x04    ``pkt_ready`` level          arg bit 0 = level from this edge on.
 0x05    core reset                   arg = *L*, cycles low from this edge *e*,
                                      so edge *e* + *L* is the first to sample
@@ -123,7 +132,7 @@ Run                   Estimates and  Estimates and  Plan and what changed from r
 ``gain_step``         10, 5          21, 6          tones of 200, 400 and 800 LSB,
                                                     ``GAIN_HIGH`` 0x0040_0000; at two
                                                     channels three more dwells put one
-                                                    channel's gain change 22 samples
+                                                    channel's gain change 37 samples
                                                     before the other's hop
 ``gain_jump``         (two only)     6, 6           160 to 1,750 LSB with channel 1's
                                                     carrier at 290, ``GAIN_HIGH``
@@ -138,6 +147,10 @@ Run                   Estimates and  Estimates and  Plan and what changed from r
                                                     above
 ``registers``         3, 1           6, 3           reads ``LAST_ESTIMATE`` and writes it to
                                                     check that it is read-only
+``late_latency``      8, 2           12, 4          tones of 200 and 800 LSB,
+                                                    ``GAIN_HIGH`` 0x0040_0000,
+                                                    ``FE_LATENCY`` written as 200; stepping
+                                                    A1 and the derivative only
 ====================  =============  =============  ======================================
 
 The largest errors are the model's, and the bench found the same in the
@@ -146,6 +159,74 @@ block (``bench_max_offset_error_samples`` 5 at one channel, from
 no estimate is checked only at the next ``LAST_ESTIMATE`` read of its channel,
 so the last edge of a segment is checked only where a run adds a read after
 it (``gain_step`` at two channels does).
+
+Steppings
+---------
+
+The bench is built for one stepping. With ``YAPOK_STEPPING_A1`` or
+``YAPOK_FHT_DUAL`` defined it expects A1's function, where ``REVISION`` reads
+0xA1 and a ``FE_LATENCY`` write above the limit (59 with one channel, 27 with
+two) stores the limit. Without them it expects A0's, where ``REVISION`` reads
+0xA0 and bits 7:0 are stored as written. Note that the define reaches the RTL
+as well, since the bench and the design are built together.
+
+Both steppings of the released block play the same case files. The generator
+runs the model at A0 and at A1, and the samples and every record must agree
+except register reads. A read that differs becomes a kind 0x07 record with
+both values. Only ``registers`` has such reads. At its end it reads
+``REVISION``, writes 0xFFFF_FF5A to it and reads it again, then writes
+``FE_LATENCY`` with the limit, the limit + 1, 0xFF and 0x1_FF00 + the limit
+and reads each back (the earlier write of 0xA5 now reads 0xA5 or 59). At two
+channels the same writes use 27. The reset sequence takes the value that a
+``FE_LATENCY`` write leaves from the same rule, so at two channels its 42
+reads 27, and at A1 the writes of 0x80 and up that a core reset cuts read 59
+when they are done.
+
+The case ``late_latency`` is A1's own. It writes ``FE_LATENCY`` with 200,
+reads 59 (27 in the derivative), and steps the attenuation from 0 to 2 and
+back to 0 with tones of 200 and 800 LSB. The bench's stimulus, which stands
+for the front end, applies each change at 2\ *p* + 59. That is after the
+search of the change's own edge (which ends 48 to 51 samples after the hop)
+and before the reference blocks of the next dwell (which start 96 samples
+after it). The stepping A1 runs it as a run of its own, so ``design_a1.json``
+has A0's 11 runs and this one. The derivative plays it after ``gain_step``
+in the run ``+test=gain_step +late_latency`` and keeps its 12 runs.
+
+In A0 the register keeps 200, so its detector takes the old attenuation for
+the 141 samples after the front end has changed it. After the step from 2 to
+0 it scales the first reference blocks of the next dwell 16 times too high,
+every block of the next search is then low, and that edge gives an estimate
+of −32 instead of +1. The trim of +32 (A1 trims −1) brings the next hop 17
+pairs early, and the request of 2 sets the attenuation there. The generator
+runs the model at A0 with the front end held at 59, and it refuses the case
+if the two do not differ at the ports. We ran the stepping A1 bench on A0's
+RTL (a copy of the repository with the top's ``STEPPING`` held at 0), and the
+run failed with 1,623 failed checks and ``FIGURE offset_error_samples 33``:
+
+.. code-block:: text
+
+   BENCH FAIL edge 243: read of 0010 (record at edge 200) gave 000000c8, expected 0000003b under mask 000000ff
+   BENCH FAIL edge 8042: read of 011c (record at edge 7998) gave 00000002, expected 00000000 under mask ffffffff
+   BENCH FAIL edge 8101: read of 0138 (record at edge 8058) gave 0007ffe0, expected 00070001 under mask ffffffff
+   BENCH FAIL edge 8788: fe_hop_strobe[0] is 1 after edge 8787, no strobe listed there (nearest listed: after edge 8804)
+   BENCH FAIL edge 8788: fe_gain_step is 2 after edge 8787, expected 0
+
+In the same copy ``registers`` failed on both ``REVISION`` reads and on the
+reads after 0xA5, 60 and 0xFF, and ``resets`` on the first cut write of 0x80.
+A derivative built with ``STEPPING`` 0 passed the ``gain_step`` part of its
+run and failed in ``late_latency``: its detectors placed the changes 200
+samples after the hop, so both channels gave estimates at the two hops that
+change the attenuation, and a strobe of channel 1 came one edge late.
+
+The failure in A0 comes from the 141 samples in which the detector and the
+front end disagree. A front end that followed A0's own register would apply
+the changes at 2\ *p* + 200, and then A0 gives the same estimates as A1: the
+model says so, and A0's RTL passed the case generated that way. The detector
+loses a change only when a fifth change comes while four are pending. With
+one channel a change comes only at a hop after an estimate has changed the
+request (estimates are at least about 65 pairs apart) or after a ``CONTROL``
+write (about 40 cycles each), so even at 255 we found no pattern with five
+changes pending, and no run tries to lose a change.
 
 Mutants
 -------
@@ -423,13 +504,14 @@ Run                    Edges   What it checks at two channels
 ``gain_step``          case    the two tones rise and fall in turn, so ``fe_gain_step`` follows
                                the larger request (1, 2, 1, ...). Each request follows the
                                dwell before its edge, and every hop that changes the step gives
-                               neither channel an estimate (``FE_LATENCY`` = 42). Channel 1 is
-                               disabled while it asks for 2, and at that hop the step falls to
-                               channel 0's 1. Channel 1 then returns on a weak carrier with its
-                               stale request of 2, which must not count until its first
-                               estimate. Three quiet dwells at the end put channel 1's gain
-                               change 22 samples before channel 0's hop, whose edge must give
-                               no estimate
+                               neither channel an estimate (``FE_LATENCY`` written as 42 and
+                               stored as 27). Channel 1 is disabled while it asks for 2, and at
+                               that hop the step falls to channel 0's 1. Channel 1 then returns
+                               on a weak carrier with its stale request of 2, which must not
+                               count until its first estimate. Three quiet dwells at the end
+                               put channel 1's gain change 37 samples before channel 0's hop,
+                               whose edge must give no estimate. With ``+late_latency`` the run
+                               then plays ``late_latency`` (section Steppings)
 ``overrun``            15,401  packets for the two Stream IDs alternate until both lists hold
                                64 entries, ``pkt_ready`` is low for 7,000 edges, and both
                                channels overrun in a burst of 56 dwells of 24 samples; 65 hops
@@ -441,11 +523,12 @@ Run                    Edges   What it checks at two channels
                                channel 0 at one edge, ``LAST_TRIM`` and ``LAST_ESTIMATE`` of
                                both, trimming turned off on each in turn, then the exact
                                segment (section Frequency plans)
-``registers``          10,449  both channel blocks, the unused third block at 0x0180, ``CONFIG``
+``registers``          11,409  both channel blocks, the unused third block at 0x0180, ``CONFIG``
                                of 0x0000_4002, ``CONTROL`` bits 1:0, a context Stream ID shared
                                by both channels (channel 0 takes the packets), then channel 1's
                                own, and hop table rows of both lists (rows 128 and up are
-                               channel 1's)
+                               channel 1's); ``REVISION`` of 0xA1, and ``FE_LATENCY`` written
+                               with 27, 28, 0xA5, 0xFF and 0x1_FF1B reads 27
 ``gain_jump``          case    channel 0 alone, ``GAIN_HIGH`` at 0x0010_0000 and the reset
                                ``FE_LATENCY`` of 16: the tone steps from 100 to 1,500 and back,
                                so ``fe_gain_step`` goes 4, 0, 4, 0, and on these lane-0 hops each
@@ -464,8 +547,10 @@ Run                    Edges   What it checks at two channels
 Results
 ~~~~~~~
 
-Every run passed at two channels and at one (sign-off bench check, runs of
-20 s together for each revision). The figures come from the ``workload`` run.
+Every run passed on the RTL at both steppings of the released block and in
+the derivative. The sign-off bench check took 18 s for A0's 11 runs, 16 s for
+A1's 12 and 20 s for the derivative's 12, the build included. The figures come
+from the ``workload`` run.
 
 ==========================  ===========  =============================================
 Figure                      Value        Run

@@ -135,6 +135,9 @@ class Block:
     def __init__(self, run):
         self.run = run
         self.count = run.channels
+        if run.stepping not in regmap.STEPPINGS:
+            raise ModelError(f'no stepping {run.stepping}')
+        self.stepping = run.stepping
         self.list_size = regmap.LIST_SIZES[run.channels]
         self.write_mask = regmap.write_mask(run.channels)
         self.records = []
@@ -176,6 +179,7 @@ class Block:
         self.gain = 0
         self.gain_starts = [0]
         self.gain_values = [0]
+        self.front_starts = [0]
         self.parser = ContextParser()
         self.packet_first = None
         self.table = {}
@@ -210,7 +214,12 @@ class Block:
         return pieces
 
     def attenuation(self, sample):
+        """Attenuation that the detectors take for a sample."""
         return self.gain_values[bisect_right(self.gain_starts, sample) - 1]
+
+    def front_attenuation(self, sample):
+        """Attenuation that the front end applied to a sample."""
+        return self.gain_values[bisect_right(self.front_starts, sample) - 1]
 
     # Main loop
 
@@ -459,9 +468,12 @@ class Block:
                 break
             hop.gain = value
         start = 2 * p + self.registers[regmap.FE_LATENCY]
-        if start < self.gain_starts[-1]:
+        latency = self.run.front_end_latency
+        front = start if latency is None else 2 * p + latency
+        if start < self.gain_starts[-1] or front < self.front_starts[-1]:
             raise ModelError(f'gain change at edge {e} lands before the previous one')
         self.gain_starts.append(start)
+        self.front_starts.append(front)
         self.gain_values.append(value)
         self.emit(KIND_GAIN, e + 2, value, e)
         self.touch(regmap.GAIN_STEP, e, e + 4)
@@ -488,7 +500,8 @@ class Block:
     def mix_pair(self, e, p):
         n0 = 2 * p
         if n0 + 1 < len(self.raw):
-            x = (adc_sample(self.raw[n0], self.attenuation(n0)), adc_sample(self.raw[n0 + 1], self.attenuation(n0 + 1)))
+            x = (adc_sample(self.raw[n0], self.front_attenuation(n0)),
+                 adc_sample(self.raw[n0 + 1], self.front_attenuation(n0 + 1)))
         else:
             x = (0, 0)
         self.samples[e] = ((x[1] & 0xFFF) << 12) | (x[0] & 0xFFF)
@@ -664,6 +677,8 @@ class Block:
                 self.accepted = 0
             elif address == regmap.CTX_DROP_COUNT:
                 self.dropped = 0
+            elif address == regmap.FE_LATENCY:
+                self.registers[address] = regmap.stored_latency(value, self.count, self.stepping)
             elif address == regmap.DEBUG_ADDR:
                 self.registers[address] = value & 0xFF
                 self.debug_row = value & 0xFF
@@ -698,6 +713,8 @@ class Block:
                 return regmap.ID_VALUE, full
             if address == regmap.CONFIG:
                 return regmap.config_value(self.count), full
+            if address == regmap.REVISION:
+                return regmap.REVISION_CODES[self.stepping], full
             if address == regmap.STATUS:
                 value = 0
                 mask = 0

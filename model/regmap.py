@@ -19,6 +19,7 @@ CTX_DROP_COUNT = 0x0024
 DEBUG_ADDR = 0x0028
 DEBUG_DATA_HI = 0x002C
 DEBUG_DATA_LO = 0x0030
+REVISION = 0x0034
 
 CTX_STREAM_ID = 0x00
 PKT_STREAM_ID = 0x04
@@ -38,6 +39,24 @@ LAST_ESTIMATE = 0x38
 
 ID_VALUE = 0x5946_4854
 CONFIG_VALUE = CHANNELS | (LIST_SIZE << 8)
+
+# Steppings. The released block is A0 or A1, and the derivative carries A1's
+# function. A1 stores the channel count's limit for a larger FE_LATENCY.
+STEPPINGS = ('A0', 'A1')
+REVISION_CODES = {'A0': 0xA0, 'A1': 0xA1}
+LATENCY_LIMITS = {1: 59, 2: 27, 3: 11}
+
+
+def default_stepping(channels):
+    return 'A0' if channels == 1 else 'A1'
+
+
+def stored_latency(value, channels, stepping):
+    """FE_LATENCY as the register holds it after a write of value."""
+    value &= 0xFF
+    if stepping == 'A1':
+        return min(value, LATENCY_LIMITS[channels])
+    return value
 
 
 def config_value(channels):

@@ -15,6 +15,7 @@ SYNC_EDGES = 2
 KIND_CONTEXT = 0x01
 KIND_WRITE = 0x02
 KIND_READ = 0x03
+KIND_READ_STEPPING = 0x07
 KIND_READY = 0x04
 KIND_CORE_RESET = 0x05
 KIND_STROBE = 0x10
@@ -27,10 +28,14 @@ KIND_END = 0xFF
 class Run:
     """Stimulus of one run: beats, register accesses, pkt_ready, resets, transmitters."""
 
-    def __init__(self, name, end, channels=regmap.CHANNELS):
+    def __init__(self, name, end, channels=regmap.CHANNELS, stepping=None):
         self.name = name
         self.end = end
         self.channels = channels
+        self.stepping = regmap.default_stepping(channels) if stepping is None else stepping
+        # The front end applies a gain change FE_LATENCY samples after 2p, as the register holds it, unless
+        # a run gives it a latency of its own
+        self.front_end_latency = None
         self.beats = []
         self.accesses = []
         self.ready = [(0, 1)]

@@ -313,6 +313,58 @@ def test_margin_checks_refuse_races():
     Block(small_run([1001, 1600], write_edge=600)).simulate()
 
 
+def register_reads(channels, stepping, accesses):
+    """Values of the reads among accesses [(address, value or None)], played 60 edges apart."""
+    run = Run('registers', 200 + 60 * len(accesses), channels=channels, stepping=stepping)
+    for index, (address, value) in enumerate(accesses):
+        if value is None:
+            run.read(40 + 60 * index, address)
+        else:
+            run.write(40 + 60 * index, address, value)
+    block = Block(run)
+    block.simulate()
+    return [value & mask for _, _, value, mask, _ in block.reads]
+
+
+def test_fe_latency_steppings():
+    written = [16, 59, 60, 0xA5, 0xFF, 0x1FF3B, 27, 28, 11, 12, 0]
+    for channels, limit in regmap.LATENCY_LIMITS.items():
+        for stepping in regmap.STEPPINGS:
+            accesses = [(regmap.FE_LATENCY, None)]
+            for value in written:
+                accesses += [(regmap.FE_LATENCY, value), (regmap.FE_LATENCY, None)]
+            expected = [16] + [min(value & 0xFF, limit) if stepping == 'A1' else value & 0xFF for value in written]
+            assert register_reads(channels, stepping, accesses) == expected, (channels, stepping)
+    assert register_reads(1, 'A1', [(regmap.FE_LATENCY, 60), (regmap.FE_LATENCY, None)]) == [59]
+    assert register_reads(2, 'A1', [(regmap.FE_LATENCY, 42), (regmap.FE_LATENCY, None)]) == [27]
+
+
+def test_revision_read_only():
+    for stepping, code in regmap.REVISION_CODES.items():
+        accesses = [(regmap.REVISION, None), (regmap.REVISION, 0xFFFF_FF5A), (regmap.REVISION, None)]
+        assert register_reads(1, stepping, accesses) == [code, code]
+    assert Run('derivative', 100, channels=2).stepping == 'A1'
+
+
+def test_gain_change_at_stored_latency():
+    """A gain change lands at 2p + FE_LATENCY as stored, for the front end and the detectors alike, unless the
+    run gives the front end a latency of its own."""
+    def change(stepping, front_end_latency=None):
+        run = Run('gain', 400, stepping=stepping)
+        run.write(40, regmap.FE_LATENCY, 200)
+        run.front_end_latency = front_end_latency
+        block = Block(run)
+        block.simulate()
+        block.channels[0].active = True
+        block.channels[0].request = 3
+        block.update_gain(300, 150)
+        return block.gain_starts[-1], block.front_starts[-1], block.attenuation(358), block.front_attenuation(359)
+
+    assert change('A0') == (500, 500, 0, 0)
+    assert change('A1') == (359, 359, 0, 3)
+    assert change('A0', front_end_latency=59) == (500, 359, 0, 3)
+
+
 def main():
     tests = [(name, test) for name, test in globals().items() if name.startswith('test_') and callable(test)]
     failed = 0

@@ -3,13 +3,19 @@
 /* verilator lint_off ZERODLY */
 module yapok_fht_tb;
 
-  // The two-carrier derivative runs its own cases
+  // The two-carrier derivative runs its own cases and carries the function of stepping A1
 `ifdef YAPOK_FHT_DUAL
   localparam int CHANNELS = 2;
   localparam string CASE_DIR = "tests/cases/dual";
+  localparam bit STEPPING_A1 = 1'b1;
 `else
   localparam int CHANNELS = 1;
   localparam string CASE_DIR = "tests/cases";
+`ifdef YAPOK_STEPPING_A1
+  localparam bit STEPPING_A1 = 1'b1;
+`else
+  localparam bit STEPPING_A1 = 1'b0;
+`endif
 `endif
   localparam logic [31:0] ALL_ENABLED = (32'd1 << CHANNELS) - 32'd1;
   localparam int SAMPLE_DEPTH = 1 << 20;
@@ -29,6 +35,7 @@ module yapok_fht_tb;
   localparam logic [15:0] ADDR_FE_LATENCY = 16'h0010;
   localparam logic [15:0] ADDR_CTX_ACCEPT_COUNT = 16'h0020;
   localparam logic [15:0] ADDR_CTX_DROP_COUNT = 16'h0024;
+  localparam logic [15:0] ADDR_REVISION = 16'h0034;
   localparam logic [15:0] CHANNEL_BASE = 16'h0100;
   localparam logic [15:0] OFFSET_EPOCH_HI = 16'h0008;
   localparam logic [15:0] OFFSET_EPOCH_LO = 16'h000C;
@@ -39,6 +46,8 @@ module yapok_fht_tb;
   localparam logic [31:0] ID_VALUE = 32'h5946_4854;
   localparam logic [31:0] FE_LATENCY_RESET = 32'd16;
   localparam logic [31:0] FE_LATENCY_SCRATCH = 32'h0000_002A;
+  localparam logic [7:0] LATENCY_LIMIT = CHANNELS == 1 ? 8'd59 : CHANNELS == 2 ? 8'd27 : 8'd11;
+  localparam logic [31:0] REVISION_VALUE = STEPPING_A1 ? 32'h0000_00A1 : 32'h0000_00A0;
   localparam logic [31:0] TRIM_STEP = 32'h1000_0000;
   localparam logic [31:0] CTX_STREAM_ID_BASE = 32'h0000_0100;
   localparam logic [31:0] PKT_STREAM_ID_BASE = 32'h0000_0200;
@@ -50,6 +59,7 @@ module yapok_fht_tb;
   localparam logic [7:0] KIND_PKT_READY = 8'h04;
   localparam logic [7:0] KIND_CORE_RESET = 8'h05;
   localparam logic [7:0] KIND_REG_RESET = 8'h06;
+  localparam logic [7:0] KIND_REG_READ_STEPPING = 8'h07;
   localparam logic [7:0] KIND_HOP_STROBE = 8'h10;
   localparam logic [7:0] KIND_GAIN_STEP = 8'h11;
   localparam logic [7:0] KIND_ESTIMATE_EDGE = 8'h12;
@@ -144,6 +154,7 @@ module yapok_fht_tb;
   string test_name = "";
   bit resets_run = 1'b0;
   bit held_read_run = 1'b0;
+  bit late_latency_run = 1'b0;
   bit workload_run = 1'b0;
   bit run_over = 1'b0;
   int failures = 0;
@@ -260,20 +271,26 @@ module yapok_fht_tb;
   int          estimates_measured = 0;
   int          worst_offset_error = -1;
 
-  function automatic bit load_case();
+  // Loads a case with its edges moved on by base. A case loaded after another starts with a core reset of
+  // the case runs' length at its first edge, so that its pairs count as they do in a run of its own.
+  function automatic bit load_case(input string name, input int base);
     string sample_path;
     string record_path;
     int handle;
     int record_count;
     int previous_edge;
     int packet_open;
+    int rank_base;
+    int strobes_before;
+    int case_samples;
     logic [7:0] kind;
     int record_edge;
     logic [23:0] argument;
     logic [63:0] data;
+    logic [127:0] shifted;
 
-    sample_path = $sformatf("%s/%s/samples.hex", CASE_DIR, test_name);
-    record_path = $sformatf("%s/%s/events.hex", CASE_DIR, test_name);
+    sample_path = $sformatf("%s/%s/samples.hex", CASE_DIR, name);
+    record_path = $sformatf("%s/%s/events.hex", CASE_DIR, name);
     handle = $fopen(sample_path, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s", sample_path));
@@ -287,55 +304,69 @@ module yapok_fht_tb;
     end
     $fclose(handle);
 
-    for (int i = 0; i < SAMPLE_DEPTH; i++)
-      sample_mem[i] = 25'h100_0000;
+    if (base == 0)
+      for (int i = 0; i < SAMPLE_DEPTH; i++)
+        sample_mem[i] = 25'h100_0000;
     for (int i = 0; i < RECORD_DEPTH; i++)
       record_mem[i] = '0;
-    $readmemh(sample_path, sample_mem);
+    $readmemh(sample_path, sample_mem, base);
     $readmemh(record_path, record_mem);
 
+    sample_count = base;
     while (sample_count < SAMPLE_DEPTH && sample_mem[sample_count][24] == 1'b0)
       sample_count++;
+    case_samples = sample_count - base;
+
+    if (base > 0) begin
+      core_reset_edge.push_back(base);
+      core_reset_cycles.push_back(CASE_RESET_EDGES);
+      reset_record_edge.push_back(base);
+    end
+    rank_base = expect_start.size();
+    strobes_before = strobe_capture.size();
 
     // Sort the records by kind
     record_count = 0;
     previous_edge = 0;
     packet_open = 0;
+    end_edge = -1;
     while (record_count < RECORD_DEPTH && record_mem[record_count][127:120] != 8'h00) begin
       kind = record_mem[record_count][127:120];
       record_edge = int'(record_mem[record_count][119:88]);
       argument = record_mem[record_count][87:64];
       data = record_mem[record_count][63:0];
+      shifted = record_mem[record_count];
+      shifted[119:88] = 32'(record_edge + base);
       if (record_edge < previous_edge)
-        fail($sformatf("events.hex record %0d at edge %0d is out of order", record_count, record_edge));
+        fail($sformatf("%s/events.hex record %0d at edge %0d is out of order", name, record_count, record_edge));
       previous_edge = record_edge;
       case (kind)
         KIND_CTX_BEAT: begin
           ctx_queue_data.push_back(data);
           ctx_queue_last.push_back(argument[0]);
-          ctx_queue_edge.push_back(record_edge);
+          ctx_queue_edge.push_back(record_edge + base);
         end
-        KIND_REG_WRITE, KIND_REG_READ, KIND_REG_RESET:
-          reg_queue.push_back(record_mem[record_count]);
+        KIND_REG_WRITE, KIND_REG_READ, KIND_REG_RESET, KIND_REG_READ_STEPPING:
+          reg_queue.push_back(shifted);
         KIND_PKT_READY: begin
-          ready_edge.push_back(record_edge);
+          ready_edge.push_back(record_edge + base);
           ready_level.push_back(argument[0]);
         end
         KIND_CORE_RESET: begin
           if (record_edge < 1 || argument == 0)
             fail($sformatf("core reset record %0d at edge %0d cannot be played", record_count, record_edge));
-          core_reset_edge.push_back(record_edge);
+          core_reset_edge.push_back(record_edge + base);
           core_reset_cycles.push_back(int'(argument));
-          reset_record_edge.push_back(record_edge);
+          reset_record_edge.push_back(record_edge + base);
         end
         KIND_HOP_STROBE: begin
           if (int'(argument) >= CHANNELS)
             fail($sformatf("hop strobe record %0d names channel %0d", record_count, argument));
           else
-            expect_strobe(int'(argument), record_edge, int'(data[31:0]));
+            expect_strobe(int'(argument), record_edge + base, int'(data[31:0]) + base);
         end
         KIND_GAIN_STEP: begin
-          gain_edge.push_back(record_edge);
+          gain_edge.push_back(record_edge + base);
           gain_value.push_back(argument[2:0]);
         end
         KIND_ESTIMATE_EDGE: begin
@@ -343,8 +374,8 @@ module yapok_fht_tb;
             fail($sformatf("estimate edge record %0d names channel %0d", record_count, argument[3:0]));
           edge_channel.push_back(int'(argument[3:0]));
           edge_eligible.push_back(argument[4]);
-          edge_due.push_back(record_edge);
-          edge_capture.push_back(int'(data[63:32]));
+          edge_due.push_back(record_edge + base);
+          edge_capture.push_back(int'(data[63:32]) + base);
           edge_offset.push_back(int'($signed(data[31:0])));
           edge_settled.push_back(1'b0);
         end
@@ -356,29 +387,36 @@ module yapok_fht_tb;
             expect_length.push_back(packet_open);
             expect_done.push_back(1'b0);
             expect_ordered.push_back(argument[5]);
-            expect_rank.push_back(int'(argument[23:8]));
-            rank_packet[int'(argument[23:8])] = expect_done.size() - 1;
+            expect_rank.push_back(int'(argument[23:8]) + rank_base);
+            rank_packet[int'(argument[23:8]) + rank_base] = expect_done.size() - 1;
             packet_open = 0;
           end
         end
         KIND_END:
           if (end_edge < 0)
-            end_edge = record_edge;
+            end_edge = record_edge + base;
         default:
-          fail($sformatf("events.hex record %0d has unknown kind %02h", record_count, kind));
+          fail($sformatf("%s/events.hex record %0d has unknown kind %02h", name, record_count, kind));
       endcase
       record_count++;
     end
 
     if (end_edge < 0)
-      fail("events.hex has no end record");
+      fail($sformatf("%s/events.hex has no end record", name));
     if (packet_open != 0)
-      fail("events.hex ends inside an expected packet");
+      fail($sformatf("%s/events.hex ends inside an expected packet", name));
     if (sample_count <= end_edge)
-      fail($sformatf("samples.hex holds %0d edges, the run ends at edge %0d", sample_count, end_edge));
-    $display("case %s: %0d edges, %0d records, %0d expected packets, %0d expected hop strobes",
-             test_name, sample_count, record_count, expect_start.size(), strobe_capture.size());
+      fail($sformatf("%s/samples.hex holds %0d edges, the run ends at edge %0d", name, case_samples, end_edge - base));
+    $display("case %s from edge %0d: %0d edges, %0d records, %0d expected packets, %0d expected hop strobes", name,
+             base, case_samples, record_count, expect_start.size() - rank_base,
+             strobe_capture.size() - strobes_before);
     return failures == 0;
+  endfunction
+
+  function automatic logic [31:0] stored_latency(input logic [31:0] written);
+    if (STEPPING_A1 && written[7:0] > LATENCY_LIMIT)
+      return {24'd0, LATENCY_LIMIT};
+    return {24'd0, written[7:0]};
   endfunction
 
   function automatic void expect_strobe(input int channel, input int strobe_edge, input int capture_edge);
@@ -1059,6 +1097,11 @@ module yapok_fht_tb;
         address = record[79:64];
         mask = record[63:32];
         value = record[31:0];
+        if (kind == KIND_REG_READ_STEPPING) begin
+          for (int lane = 0; lane < 4; lane++)
+            mask[8 * lane +: 8] = {8{record[80 + lane]}};
+          value = STEPPING_A1 ? record[63:32] : record[31:0];
+        end
         master_busy = 1'b1;
         void'(reg_queue.pop_front());
         if (kind == KIND_REG_RESET) begin
@@ -1274,6 +1317,7 @@ module yapok_fht_tb;
     wait_core_running();
     @(posedge reg_clk);
     expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "after the first reset");
+    expect_register(ADDR_REVISION, 32'hFFFF_FFFF, REVISION_VALUE, "after the first reset");
     read_register(ADDR_CONFIG, data);
     if (int'(data[3:0]) != CHANNELS)
       fail($sformatf("CONFIG gives %0d channels, the bench is built for %0d", data[3:0], CHANNELS));
@@ -1323,6 +1367,7 @@ module yapok_fht_tb;
     @(posedge reg_clk);
     expect_register(ADDR_FE_LATENCY, 32'hFFFF_FFFF, FE_LATENCY_RESET, "first access after a core reset");
     expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "after a core reset");
+    expect_register(ADDR_REVISION, 32'hFFFF_FFFF, REVISION_VALUE, "after a core reset");
     expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'd0, "after a core reset");
     expect_register(ADDR_CTX_ACCEPT_COUNT, 32'hFFFF_FFFF, 32'd0, "after a core reset");
     wait_context_sent();
@@ -1356,7 +1401,8 @@ module yapok_fht_tb;
     @(posedge reg_clk);
     register_reset(4);
     @(posedge reg_clk);
-    expect_register(ADDR_FE_LATENCY, 32'hFFFF_FFFF, FE_LATENCY_SCRATCH, "first access after a register port reset");
+    expect_register(ADDR_FE_LATENCY, 32'hFFFF_FFFF, stored_latency(FE_LATENCY_SCRATCH),
+                    "first access after a register port reset");
     expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, ALL_ENABLED, "after a register port reset");
     read_epoch(CHANNEL_BASE, epoch_after);
     if (epoch_after <= epoch_before)
@@ -1469,9 +1515,9 @@ module yapok_fht_tb;
       @(posedge reg_clk);
       core_cut_write(ADDR_FE_LATENCY, 32'h80 + 32'(cycle), cycle, outcome);
       read_register(ADDR_FE_LATENCY, data);
-      if (data != 32'h80 + 32'(cycle) && data != FE_LATENCY_RESET)
-        fail($sformatf("FE_LATENCY write of %0d cut by a core reset in cycle %0d reads %0d", 32'h80 + 32'(cycle),
-                       cycle, data));
+      if (data != stored_latency(32'h80 + 32'(cycle)) && data != FE_LATENCY_RESET)
+        fail($sformatf("FE_LATENCY write of %0d cut by a core reset in cycle %0d reads %0d, expected %0d or %0d",
+                       32'h80 + 32'(cycle), cycle, data, stored_latency(32'h80 + 32'(cycle)), FE_LATENCY_RESET));
       verdict = data == FE_LATENCY_RESET ? "cleared by the reset" : "done after the reset";
       $display("resets: core reset in cycle %0d of a FE_LATENCY write: %s", cycle, verdict);
       @(posedge reg_clk);
@@ -1654,6 +1700,7 @@ module yapok_fht_tb;
       test_name = "";
     resets_run = test_name == "resets";
     held_read_run = resets_run && $test$plusargs("held_read");
+    late_latency_run = !resets_run && test_name != "late_latency" && $test$plusargs("late_latency");
     workload_run = test_name == "workload";
     if (resets_run)
       core_reset_left = MIN_RESET_EDGES;
@@ -1663,7 +1710,9 @@ module yapok_fht_tb;
       finish_bench();
     end
     if (!resets_run) begin
-      if (!load_case())
+      if (!load_case(test_name, 0))
+        finish_bench();
+      if (late_latency_run && !load_case("late_latency", end_edge + 1))
         finish_bench();
       fe_sample = sample_mem[0][23:0];
       while (ready_edge.size() > 0 && ready_edge[0] <= 0) begin

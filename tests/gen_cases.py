@@ -16,7 +16,8 @@ from model.block import ESTIMATE_PAIRS, QUIET, Block, ModelError  # noqa: E402
 from model.detector import RANGE, Detector  # noqa: E402
 from model.context import Entry, beats, packet_words  # noqa: E402
 from model.dsp import signed_difference  # noqa: E402
-from model.run import ACCESS_SPACING, EXEC_DELAY, KIND_ESTIMATE_EDGE, Run, record, write_files  # noqa: E402
+from model.run import (ACCESS_SPACING, EXEC_DELAY, KIND_ESTIMATE_EDGE, KIND_READ, KIND_READ_STEPPING, Run,  # noqa: E402
+                       record, write_files)
 from model.transmitter import COSINE_TABLE, Transmitter, TxHop  # noqa: E402
 
 MASK32 = 0xFFFF_FFFF
@@ -399,13 +400,15 @@ def detector_of(block, hop):
     return None
 
 
-def build(make):
+def build(make, stepping=None):
     """Run the model twice, the second time with the reads after the estimates, and add the edge records.
 
     A run may list in run.settle the writes that take their values from the
     first pass, such as a threshold set to an edge's own reference.
     """
     run = make()
+    if stepping is not None:
+        run.stepping = stepping
     block = Block(run)
     block.simulate()
     for settle in getattr(run, 'settle', []):
@@ -423,6 +426,41 @@ def build(make):
     edges = true_offsets(run, block)
     records = sorted(records + list(edge_records(edges)), key=lambda value: (value >> 88) & MASK32)
     return run, block, records, edges
+
+
+def merge_steppings(builds):
+    """Records of a case that both steppings of the released block run.
+
+    The two builds must agree in their samples and in every record but
+    register reads, and a read whose value differs becomes a record with
+    both values (kind 0x07), from which the bench takes its own stepping's.
+    """
+    (_, first, records, _), (_, second, others, _) = builds
+    if first.samples != second.samples or len(records) != len(others):
+        raise ModelError('the stimulus differs between the steppings')
+    merged = []
+    for mine, theirs in zip(records, others):
+        if mine == theirs:
+            merged.append(mine)
+            continue
+        edge = (mine >> 88) & MASK32
+        same_read = mine >> 120 == theirs >> 120 == KIND_READ and mine >> 64 == theirs >> 64
+        mask = (mine >> 32) & MASK32
+        lanes = [(mask >> (8 * lane)) & 0xFF for lane in range(4)]
+        if not same_read or (theirs >> 32) & MASK32 != mask or any(byte not in (0, 0xFF) for byte in lanes):
+            raise ModelError(f'record at edge {edge} differs between the steppings')
+        address = (mine >> 64) & 0xFFFF
+        chosen = sum(1 << lane for lane, byte in enumerate(lanes) if byte)
+        merged.append(record(KIND_READ_STEPPING, edge, address | (chosen << 16),
+                             ((theirs & MASK32) << 32) | (mine & MASK32)))
+    return merged
+
+
+def steppings_of(make, channels):
+    """Steppings that run a case: both for the released block, unless the case names its own."""
+    if channels > 1:
+        return (regmap.default_stepping(channels),)
+    return getattr(make, 'steppings', regmap.STEPPINGS)
 
 
 def check_signal(block, edges):
@@ -673,7 +711,8 @@ def short_dwells():
 
 
 # A gain change lands this many samples after the hop sample of its strobe,
-# inside the detector's window around the edge.
+# inside the detector's window around the edge. The derivative stores its
+# limit of 27 for this value, and its changes land 27 samples after the hop.
 GAIN_STEP_LATENCY = 42
 
 # GAIN_HIGH of the gain runs, and the tones that ask for attenuations 0, 1
@@ -704,6 +743,48 @@ def gain_step():
     reads(run, 11_400, [register(regmap.LAST_TRIM)])
     run.transmitters.append(Signal([plan.tx], [other], seed=19))
     return run
+
+
+# FE_LATENCY written far above every channel count's limit. Stepping A1 and
+# the derivative store the limit (59 or 27), so the front end and the
+# detectors place each gain change at 2p + the limit. Stepping A0 stores 200,
+# and its detectors take the old attenuation for the 141 samples after the
+# front end has changed it.
+LATE_LATENCY = 200
+LATE_TONES = (GAIN_TONES[0], GAIN_TONES[2])
+
+
+def late_latency():
+    """FE_LATENCY written above the limit, and the attenuation steps from 0 to 2 and back to 0."""
+    rng = np.random.default_rng(1332)
+    run = Run('late_latency', 10_400, stepping='A1')
+    plan = Plan(rng)
+    quiet, loud = LATE_TONES
+    amplitudes = [quiet, quiet, loud, loud, quiet, quiet, quiet, quiet, quiet]
+    entries = plan.run_of(1200, [2048] * len(amplitudes), amplitudes=amplitudes)
+    other = OtherCarrier(rng, (quiet, int(quiet * 3.16))).spread(0, samples_of(run.end))
+    tune(rng, plan, other)
+
+    # The estimate after the loud dwells asks for 2, and the next hop sets
+    # it. The first quiet dwell asks for 0 again, and the hop after it drops
+    # the attenuation by 12 dB. The reference blocks of the dwell that follows
+    # start 96 samples after that hop, inside the 141 samples that an A0
+    # detector would scale 16 times too high.
+    run.write(20, regmap.CONTROL, 0x1)
+    run.write(80, regmap.GAIN_HIGH, GAIN_STEP_HIGH)
+    run.write(140, regmap.FE_LATENCY, LATE_LATENCY)
+    run.read(200, regmap.FE_LATENCY)
+    publish(run, 260, entries)
+    edge = 0
+    for index in range(1, len(amplitudes)):
+        edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
+        edge = reads(run, edge, [regmap.GAIN_STEP, register(regmap.GAIN_REQUEST)])
+    reads(run, edge, [register(regmap.LAST_TRIM), regmap.FE_LATENCY])
+    run.transmitters.append(Signal([plan.tx], [other], seed=31))
+    return run
+
+
+late_latency.steppings = ('A1',)
 
 
 def overrun():
@@ -874,7 +955,7 @@ def registers():
     unused = [register(offset, regmap.CHANNELS) for offset in (regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID,
                                                                regmap.LIST_STATUS, regmap.HOP_COUNT,
                                                                regmap.LAST_ESTIMATE)]
-    edge = reads(run, edge, unused + [0x0034, 0x00FC, 0x013C, 0x01FC, 0x1000])
+    edge = reads(run, edge, unused + [0x0038, 0x00FC, 0x013C, 0x01FC, 0x1000])
 
     # Writes and read-back, then the defaults again
     patterns = [(regmap.FE_LATENCY, 0xA5), (regmap.GAIN_HIGH, 0x5A5A_A5A5), (regmap.MIN_POWER, 0x0123_4567),
@@ -926,9 +1007,24 @@ def registers():
     edge = reads(run, edge, [regmap.CONTROL, regmap.FE_LATENCY, regmap.GAIN_HIGH, regmap.MIN_POWER, regmap.DEBUG_ADDR,
                              register(regmap.CTX_STREAM_ID), register(regmap.PKT_STREAM_ID),
                              register(regmap.EPOCH_TRIM), register(regmap.DETECT_CONTROL)])
+    edge = stepping_registers(run, edge)
     run.end = edge + 300
     run.transmitters.append(Signal([plan.tx], [other], seed=22))
     return run
+
+
+def stepping_registers(run, edge):
+    """REVISION and a write to it, then FE_LATENCY written at, just above and far above the limit, and with
+    the limit in bits 7:0 under set upper bits, each read back."""
+    limit = regmap.LATENCY_LIMITS[run.channels]
+    edge = reads(run, edge, [regmap.REVISION])
+    for address, value in [(regmap.REVISION, 0xFFFF_FF5A), (regmap.FE_LATENCY, limit),
+                           (regmap.FE_LATENCY, limit + 1), (regmap.FE_LATENCY, 0xFF),
+                           (regmap.FE_LATENCY, 0x0001_FF00 | limit)]:
+        run.write(edge, address, value)
+        run.read(edge + 60, address)
+        edge += 120
+    return edge
 
 
 def captures(block):
@@ -983,6 +1079,56 @@ def check_gain_step(block):
     gains = [hop.gain for hop in steps]
     yield gains == [1, 2, 1, 0], f'gain steps {gains}'
     yield all(estimated(hop) for hop in captures(block)), 'an edge without an estimate'
+
+
+def check_late_latency(run, block, edges):
+    """The attenuation steps 0, 2, 0, every edge gives an estimate but those of a gain change at two channels,
+    and an A0 block, whose detectors follow the 200 written while the front end follows the stored limit,
+    shows a difference at the ports."""
+    steps = {hop.edge: hop.gain for hop in block.all_hops if hop.gain is not None}
+    gains = [gain for _, gain in sorted(steps.items())]
+    yield gains == [2, 0], f'gain steps {gains}'
+    expected = ['mixed' if run.channels > 1 and hop.edge in steps else 'estimate' for hop in captures(block)]
+    outcomes = ['estimate' if estimated(hop) else hop.estimate for hop in captures(block)]
+    yield outcomes == expected, f'estimates {outcomes}'
+    prediction = stepping_prediction(run, 'A0', regmap.LATENCY_LIMITS[run.channels])
+    run.prediction = observable_differences(block, prediction)
+    yield run.prediction, 'an A0 block would pass this case'
+
+
+def stepping_prediction(run, stepping, front_end_latency):
+    """The model at another stepping on the same stimulus, with the front end held at the given latency.
+
+    The margin checks at the end of the run may refuse its outcome, which is
+    still what that block would do.
+    """
+    saved = run.stepping, run.front_end_latency
+    run.stepping, run.front_end_latency = stepping, front_end_latency
+    block = Block(run)
+    try:
+        block.simulate()
+    except ModelError:
+        pass
+    finally:
+        run.stepping, run.front_end_latency = saved
+    return block
+
+
+def observable_differences(block, other):
+    """What the bench would see differ between two blocks: hop strobes, gain steps and estimates."""
+    out = []
+    for mine, theirs in zip(block.all_hops, other.all_hops):
+        if (mine.channel, mine.edge) != (theirs.channel, theirs.edge):
+            out.append(f'channel {theirs.channel} hop strobe after edge {theirs.edge + 2}, '
+                       f'expected after {mine.edge + 2}')
+            break
+        if mine.gain != theirs.gain:
+            out.append(f'gain step {theirs.gain} at the hop of edge {theirs.edge}, expected {mine.gain}')
+        if estimated(mine) != estimated(theirs) or (estimated(mine) and mine.estimate[0] != theirs.estimate[0]):
+            show = [hop.estimate[0] if estimated(hop) else hop.estimate for hop in (theirs, mine)]
+            out.append(f'channel {theirs.channel} estimate {show[0]} at the hop of edge {theirs.edge}, '
+                       f'expected {show[1]}')
+    return out
 
 
 def check_overrun(block):
@@ -1065,10 +1211,11 @@ CHECKS = {
 
 RUN_CHECKS = {
     'detector_offsets': check_detector_offsets,
+    'late_latency': check_late_latency,
 }
 
 CASES = [workload, hop_lanes, epoch_edges, channel_enable, context_errors, short_dwells, gain_step, overrun,
-         detector_offsets, registers]
+         detector_offsets, registers, late_latency]
 
 
 # Two-carrier derivative
@@ -1365,7 +1512,7 @@ def dual_gain_step():
 
     # Three quiet dwells follow, with channel 1 hopping GAIN_AHEAD samples
     # before channel 0. Channel 1's request falls to 0 at its second edge, and
-    # its next hop lowers the attenuation 22 samples before channel 0's hop,
+    # its next hop lowers the attenuation 37 samples before channel 0's hop,
     # so channel 0's edge there has the change in its blocks before k_h and
     # gives no estimate. Their entries draw from a generator of their own, so
     # that the dwells before them keep their draws.
@@ -1439,6 +1586,37 @@ def dual_gain_jump():
         edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
         edge = reads(run, edge, [regmap.GAIN_STEP, register(regmap.GAIN_REQUEST), register(regmap.LAST_TRIM)])
     run.transmitters.append(Signal([plan.tx, other.tx], seed=43))
+    return run
+
+
+def dual_late_latency():
+    """FE_LATENCY written above the limit while channel 0's tone steps the attenuation from 0 to 2 and back to 0,
+    with channel 1 on a quiet carrier hopping in the same cycles."""
+    rng = np.random.default_rng(1414)
+    run = Run('late_latency', 10_400, channels=DUAL)
+    plans = [Plan(rng), Plan(rng)]
+    quiet, loud = LATE_TONES
+    amplitudes = [[quiet, quiet, loud, loud, quiet, quiet, quiet, quiet, quiet], [quiet] * 9]
+    entries = [plan.run_of(1200, [2048] * len(levels), amplitudes=levels) for plan, levels in zip(plans, amplitudes)]
+    tune(rng, *plans)
+
+    # The derivative stores 27. Each change then lands inside the blocks of
+    # both channels' edges at its hop, which give no estimate, and 69 samples
+    # before the reference blocks of the dwells after it start. A detector
+    # that took the 200 written would give those edges estimates and scale
+    # the reference blocks by the old attenuation.
+    run.write(20, regmap.CONTROL, 0x3)
+    run.write(80, regmap.GAIN_HIGH, GAIN_STEP_HIGH)
+    run.write(140, regmap.FE_LATENCY, LATE_LATENCY)
+    run.read(200, regmap.FE_LATENCY)
+    edge = publish(run, 260, entries[0]) + 3
+    publish(run, edge, entries[1], stream=CONTEXT_STREAM + 1)
+    edge = 0
+    for index in range(1, len(amplitudes[0])):
+        edge = max(edge, hop_edge(1200 + 2048 * index) + 160)
+        edge = reads(run, edge, [regmap.GAIN_STEP] + both(regmap.GAIN_REQUEST))
+    reads(run, edge, both(regmap.LAST_TRIM) + [regmap.FE_LATENCY])
+    run.transmitters.append(Signal([plan.tx for plan in plans], seed=47))
     return run
 
 
@@ -1590,7 +1768,7 @@ def dual_registers():
     edge = reads(run, edge, [register(offset, channel) for channel in range(DUAL) for offset in channel_offsets])
     unused = [register(offset, DUAL) for offset in (regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID,
                                                     regmap.LIST_STATUS, regmap.HOP_COUNT, regmap.LAST_ESTIMATE)]
-    edge = reads(run, edge, unused + [0x0034, 0x00FC, 0x017C, 0x01FC, 0x1000])
+    edge = reads(run, edge, unused + [0x0038, 0x00FC, 0x017C, 0x01FC, 0x1000])
 
     patterns = [(regmap.FE_LATENCY, 0xA5), (register(regmap.DETECT_CONTROL, 1), 0),
                 (register(regmap.PKT_STREAM_ID, 1), 0xFEDC_BA98), (register(regmap.EPOCH_TRIM, 1), 0x8000_0001),
@@ -1638,6 +1816,7 @@ def dual_registers():
                  + [register(offset, channel) for channel in range(DUAL)
                     for offset in (regmap.CTX_STREAM_ID, regmap.PKT_STREAM_ID, regmap.EPOCH_TRIM,
                                    regmap.DETECT_CONTROL)])
+    edge = stepping_registers(run, edge)
     run.end = edge + 300
     run.transmitters.append(Signal([plan.tx for plan in plans], seed=42))
     return run
@@ -1781,10 +1960,12 @@ DUAL_CHECKS = {
 
 DUAL_RUN_CHECKS = {
     'detector_offsets': check_dual_detector_offsets,
+    'late_latency': check_late_latency,
 }
 
 DUAL_CASES = [dual_workload, dual_hop_lanes, dual_epoch_edges, dual_channel_enable, dual_context_errors,
-              dual_short_dwells, dual_gain_step, dual_gain_jump, dual_overrun, dual_detector_offsets, dual_registers]
+              dual_short_dwells, dual_gain_step, dual_gain_jump, dual_overrun, dual_detector_offsets, dual_registers,
+              dual_late_latency]
 
 
 def remove_case(directory):
@@ -1808,6 +1989,7 @@ def main():
         sets.append((Path(args.out) / 'dual', DUAL_CASES, DUAL_CHECKS, DUAL_RUN_CHECKS))
     failed = False
     for out, cases, checks, run_checks in sets:
+        run_channels = DUAL if out.name == 'dual' else 1
         for make in cases:
             name = make.__name__.removeprefix('dual_')
             if args.names and name not in args.names:
@@ -1815,7 +1997,10 @@ def main():
             label = name if out.name != 'dual' else f'dual/{name}'
             # A case that fails loses its old files, so that its bench run cannot pass on them
             try:
-                run, block, records, edges = build(make)
+                builds = [build(make, stepping) for stepping in steppings_of(make, run_channels)]
+                run, block, records, edges = builds[0]
+                if len(builds) > 1:
+                    records = merge_steppings(builds)
             except ModelError as error:
                 print(f'{label}: {error}', file=sys.stderr)
                 failed = True
@@ -1838,6 +2023,8 @@ def main():
                   f'{estimates} estimates (largest error {offset_error(edges)}), {len(block.packets)} packets, '
                   f'least overrun margin {min((m for m, _ in block.margins), default=None)}')
             if args.summary:
+                for difference in getattr(run, 'prediction', []):
+                    print(f'  stepping A0: {difference}')
                 offsets = {id(hop): offset for hop, offset in edges}
                 for hop in block.all_hops:
                     print(f'  ch{hop.channel} edge {hop.edge} pair {hop.pair} lane {hop.lane} epoch {hop.epoch:#x}'
