@@ -232,8 +232,30 @@ Mutants
 -------
 
 The sign-off mutant check runs every bench run on each mutant that it draws.
-The draw follows the RTL, so release 1.2's narrower detector and new sine
-table gave a new draw (mutant runs at the release 1.2 RTL):
+Release 1.3 adds ``REVISION``, the latency clamp and the new cases, and the
+draw at commit 7ed2cc2 (``signoff run ... --only mutants``, each level in its
+own folder) left the survivors below. Every one is a mutant of an earlier
+draw on the same line, and its cover is the one given in the release 1.2
+table after this one: the number of the one-channel ``freq_loaded_q`` mutant
+moved from 100 to 101 with the new lines of ``reg_file.sv``.
+
+==========  =====================  =====================================================
+Level       Caught                 Survivors
+==========  =====================  =====================================================
+A0          main 26 of 30,         3, 15, 19, 25; control 101 (``make loaded-proof``)
+            control 18 of 20       and 113 (``make gate-proof``)
+A1          main 26 of 30,         3, 15, 19, 25; control 92 (``hop_lane`` loaded in
+            control 18 of 20       every cycle, as 108 at two channels below) and 101
+two         main 28 of 30,         3 and 16, as in release 1.0; control 97 (``make
+channels    control 19 of 20       gate-proof``)
+==========  =====================  =====================================================
+
+The draw put no mutant into the clamp's compare or into ``REVISION``. Its
+mutant 98 at one channel inverts the address match of the new
+``FE_LATENCY`` write enable, and ``registers`` catches it in A0 and A1. The
+clamp itself is checked by ``registers`` and ``late_latency``, which fail on a
+build without it (section Steppings). The release 1.2 draw follows
+(mutant runs at the release 1.2 RTL), since its covers still hold:
 
 ==========  =====================  =====================================================
 Level       Caught                 Survivors and what covers them
