@@ -16,6 +16,7 @@ platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 macros="RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+defines=$(python3 -c 'import json, sys; print(" ".join("-D " + name for name in json.load(open(sys.argv[1])).get("defines") or []))' "$design")
 
 libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 lib_flags="--lib $libs"
@@ -27,7 +28,7 @@ for macro in $macros; do
 done
 
 # Reference from the RTL, macros as black boxes
-gatesyn ref --top $top $lib_flags $box_flags --remove-port scan_out \
+gatesyn ref --top $top $lib_flags $box_flags $defines --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl
 
 # The netlist without its scan outputs
