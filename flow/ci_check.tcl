@@ -30,14 +30,38 @@ if {$::env(CHECK_ENDPOINTS)} {
   with_output_to_variable messages { check_setup -verbose }
 }
 set asynchronous {core_rst_n reg_rst_n}
+
+# The spare flops have their clock pins tied low until a fix uses one, so
+# they are the only registers allowed to have no clock.
+proc tied_spare_clock {pin} {
+  if {![regexp {^(spare_\d+_\w+)/CLK$} $pin -> name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set heading ""
 foreach line [split $messages \n] {
+  set item [string trim $line]
   if {[regexp {^Warning: (.*)} $line -> heading]} {
-    if {![string match *missing*set_input_delay* $heading]} {
+    if {![string match *missing*set_input_delay* $heading] && ![string match *unclocked* $heading]} {
       lappend failures "timing: $heading"
     }
-  } elseif {[string match *missing*set_input_delay* $heading] && [string trim $line] ni [concat $asynchronous {""}]} {
-    lappend failures "timing: [string trim $line] has no input delay"
+  } elseif {$item eq ""} {
+    continue
+  } elseif {[string match *missing*set_input_delay* $heading] && $item ni $asynchronous} {
+    lappend failures "timing: $item has no input delay"
+  } elseif {[string match *unclocked* $heading] && ![tied_spare_clock $item]} {
+    lappend failures "timing: $item has no clock"
   }
 }
 

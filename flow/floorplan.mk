@@ -18,6 +18,7 @@ endif
 
 export MAKE_TRACKS = $(FLOW_SETTINGS)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS)revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)macros.tcl
 

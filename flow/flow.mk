@@ -47,7 +47,7 @@ define content_stamp
 endef
 
 .PHONY: synth floorplan place place-timing flow-ci check-floorplan early placed-image power-sources FORCE
-.PHONY: route route-reports routed-image check-floorplan-final signoff
+.PHONY: route route-reports routed-image spares-image check-floorplan-final signoff
 FORCE:
 
 # Synthesis
@@ -82,15 +82,15 @@ endef
 FLOORPLAN_SETTINGS := flow/floorplan.mk
 PLACE_SETTINGS := flow/place.mk
 
-$(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc,$(FLOORPLAN_SETTINGS) flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl))
+$(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc,$(FLOORPLAN_SETTINGS) flow/tracks.tcl flow/fastroute.tcl flow/revision_ties.tcl flow/scan_swap.tcl))
 $(eval $(call flow_step,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS) flow/macros.tcl))
 $(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS)))
 $(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS) flow/pdn.tcl))
 $(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/scan_stitch.tcl))
 $(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/pins.tcl flow/pins_release_1_0.txt))
-$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS)))
+$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/spares.tcl))
 $(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/place_repair.tcl))
-$(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS)))
+$(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/revision_partners.tcl))
 
 # Results that a step writes beside its database
 $(FLOW_RESULTS)/1_synth.sdc: $(FLOW_RESULTS)/1_synth.odb
@@ -173,7 +173,7 @@ FINAL_SPEF := $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spe
 FINAL_REPORTS := $(FLOW_BUILD)/6_final_clocks.txt $(FLOW_BUILD)/6_final_timing_func.txt $(FLOW_BUILD)/6_final_timing_shift.txt \
 	$(FLOW_BUILD)/6_final_area.txt $(FLOW_BUILD)/6_final_drc.txt
 
-route: $(FLOW_RESULTS)/6_final.gds $(FINAL_REPORTS) routed-image
+route: $(FLOW_RESULTS)/6_final.gds $(FINAL_REPORTS) routed-image spares-image
 
 route-reports: $(FINAL_REPORTS)
 
@@ -228,6 +228,12 @@ routed-image: $(FLOW_BUILD)/routed.png
 
 $(FLOW_BUILD)/routed.png: $(FLOW_RESULTS)/6_final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+
+# Spare cells marked on the routed layout
+spares-image: $(FLOW_BUILD)/spares.png
+
+$(FLOW_BUILD)/spares.png: $(FLOW_RESULTS)/6_final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_SPARES=1 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl
 
 check-floorplan-final: $(FLOW_RESULTS)/6_final.def
 	CHECK_DEF=$< CHECK_UTIL_MIN=52.5 CHECK_UTIL_MAX=53.5 $(LAYOUT_RUN) scripts/check_floorplan.tcl

@@ -127,13 +127,20 @@ place_edge [dict get $fifo low] $south_banks south
 # Nets still pass the table between the two stretches: the FIFO high half's
 # write data and control, the header bits of its read data and the packet
 # handshake's fan-out, about 65 by the data flow and 165 in the first
-# placement. Metal1 to Metal4 are closed over the table, so the table stands
-# 40 um off the east edge, and that channel holds about 100 tracks on Metal2
-# and Metal4 at the global router's reserves. Route-6 had the table flush and
-# overflowed at both of its ends. With two channels the parser spreads to
-# both sides of the table and about twice as many nets pass its east end:
-# dual-route-3 left 1,042 tracks of overflow in a 40 um channel, so the
-# channel is 80 um wide there.
+# placement. Metal1 to Metal4 are closed over the table. Route-6 had the
+# table flush and overflowed at both of its ends, and a routing channel of
+# 40 um east of it, kept free of cells, still overflowed (330 tracks in
+# route-20), since over 100 nets crossed it against about 100 tracks. With
+# one channel the table therefore stands 120 um off the east edge, and that
+# strip is standard-cell area, where the framer's cells that serve both
+# stretches sit. Below the table about 7 of the 20 upright tracks of a 7.2 um
+# gcell column stay free between the cells, so the strip's 16 columns carry
+# over 100 nets across beside their own wiring.
+#
+# With two channels the parser spreads to both sides of the table and about
+# twice as many nets pass its east end: dual-route-3 left 1,042 tracks of
+# overflow in a 40 um channel, so the table stands 80 um off the edge and
+# that channel is kept free of cells.
 set upper_pins 0
 set lower_pins 0
 foreach bterm [$::block getBTerms] {
@@ -154,8 +161,8 @@ set fifo_high_south [expr {double([[[dict get $fifo high] getBBox] yMin]) / $::d
 lassign [size_of $hop_table] table_width table_height
 set free_edge [expr {$fifo_high_south - $fifo_low_north - $table_height}]
 set table_south [expr {$fifo_low_north + $free_edge * $lower_pins / ($upper_pins + $lower_pins)}]
-set channel_width [expr {$channels == 1 ? 40.0 : 80.0}]
-place_at $hop_table [expr {$::core_east - $channel_width - $table_width}] $table_south R0
+set east_strip [expr {$channels == 1 ? 120.0 : 80.0}]
+place_at $hop_table [expr {$::core_east - $east_strip - $table_width}] $table_south R0
 
 # Keep-outs
 # Every macro keeps 10 um clear around it for access to its pins, and the
@@ -176,13 +183,15 @@ foreach inst [concat $hop_table [dict values $fifo] $bank_insts] {
   keep_out $inst 10.0
 }
 
-# The placer keeps logic out of the channel beside the hop table, so that its
-# tracks stay free for the nets that pass the table. The nets that pass its
-# west end turn at its corners, where route-7 overflowed by 7 tracks, so the
-# same holds for 40 um west of the table. Repair buffers may still stand in
-# both.
+# With two channels the placer keeps logic out of the channel beside the hop
+# table, so that its tracks stay free for the nets that pass the table. The
+# nets that pass the table's west end turn at its corners, where route-7
+# overflowed by 7 tracks, so logic stays out of 40 um west of the table too.
+# Repair buffers may still stand in both.
 set table_box [$hop_table getBBox]
-set channel_blockage [odb::dbBlockage_create $::block [$table_box xMax] [$table_box yMin] [$::core xMax] [$table_box yMax]]
-$channel_blockage setSoft
+if {$channels == 2} {
+  set channel_blockage [odb::dbBlockage_create $::block [$table_box xMax] [$table_box yMin] [$::core xMax] [$table_box yMax]]
+  $channel_blockage setSoft
+}
 set west_blockage [odb::dbBlockage_create $::block [expr {[$table_box xMin] - [ord::microns_to_dbu 40.0]}] [$table_box yMin] [$table_box xMin] [$table_box yMax]]
 $west_blockage setSoft

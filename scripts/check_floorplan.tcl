@@ -130,11 +130,11 @@ dict for {inst plan} $expected {
   if {[string match *u_fifo_* $name] && $core_east - $x2 >= $site_width} {
     fail [format "macro %s stands %.2f um off the east core edge" $name [expr {$core_east - $x2}]]
   }
-  # The hop table leaves a routing channel to the east edge, 40 um wide with
-  # one channel and 80 um with two.
-  set table_channel [expr {$channels == 1 ? 40.0 : 80.0}]
-  if {$edge eq "east" && abs($core_east - $x2 - $table_channel) >= $site_width} {
-    fail [format "hop table %s stands %.2f um off the east core edge, not %.0f um" $name [expr {$core_east - $x2}] $table_channel]
+  # The hop table stands off the east edge by a strip of standard cells, 120
+  # um wide with one channel, and by a routing channel of 80 um with two.
+  set table_offset [expr {$channels == 1 ? 120.0 : 80.0}]
+  if {$edge eq "east" && abs($core_east - $x2 - $table_offset) >= $site_width} {
+    fail [format "hop table %s stands %.2f um off the east core edge, not %.0f um" $name [expr {$core_east - $x2}] $table_offset]
   }
   if {[string match *u_bank_* $name] && ($x1 - $core_west < 400.0)} {
     fail [format "pre-trigger bank %s starts %.1f um from the west core edge, inside the free 450 um" $name [expr {$x1 - $core_west}]]
@@ -289,9 +289,10 @@ proc clock_port {inst} {
   return ""
 }
 
+# The spare flops are scan flops outside the chains until a fix uses one.
 set scan_flops {}
 foreach inst $cells {
-  if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -333,6 +334,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
   while {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "SCD"} {
     set flop [[lindex $loads 0] getInst]
     set name [$flop getName]
+    if {![dict exists $scan_flops $name]} {
+      fail "chain $chain reaches $name, which is not one of the chained flops"
+      break
+    }
     if {[dict get $scan_flops $name]} {
       fail "flop $name is in two chains"
       break
@@ -370,6 +375,181 @@ if {$unchained} {
   fail "$unchained scan flops are in no chain"
 }
 
+# Spare cells
+# The plan's group, one at each point of a grid of equal tiles over the core:
+# 4 x 4 with one channel, 5 x 4 with two. Five of a group's tielo cells hold
+# its spare inputs, at most 8 each, and every spare output is open.
+set group_cells {
+  inv_1 2 nand2_1 2 nor2_1 2 and2_1 2 or2_1 2 mux2_1 1 xor2_1 1
+  a21oi_1 1 o21ai_1 1 sdfrbpq_1 1 tiehi 1 tielo 6
+}
+set holding_ties 5
+set holding_fanout 8
+set group_count [expr {$channels == 1 ? 16 : 20}]
+set partner_gap_limit 10.0
+set spares_by_group {}
+set partners {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^spare_revision_(\d+)$} $name -> bit]} {
+    dict set partners $bit $inst
+  } elseif {[regexp {^spare_(\d+)_(\w+?)_(\d+)$} $name -> group type index] && [dict exists $group_cells $type]} {
+    if {$master ne "sg13g2_$type"} {
+      fail "spare $name is a $master"
+    }
+    dict lappend spares_by_group $group [list $type $inst]
+  } else {
+    fail "spare $name does not name its group and cell"
+  }
+}
+if {[dict size $spares_by_group] != $group_count} {
+  fail "[dict size $spares_by_group] spare groups were found, not $group_count"
+}
+
+proc load_count {inst} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+  }
+  return $loads
+}
+
+set spare_cells {}
+dict for {group members} $spares_by_group {
+  set counts {}
+  foreach member $members {
+    dict incr counts [lindex $member 0]
+  }
+  dict for {type count} $group_cells {
+    set found [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+    if {$found != $count} {
+      fail "spare group $group holds $found $type, not $count"
+    }
+  }
+
+  # Holding ties, the group's tielo cells with loads
+  set holding {}
+  set holding_nets {}
+  foreach member $members {
+    lassign $member type inst
+    if {$type ne "tielo" || [load_count $inst] == 0} continue
+    lappend holding $inst
+    lappend holding_nets [[$inst findITerm L_LO] getNet]
+    if {[load_count $inst] > $holding_fanout} {
+      fail "spare [$inst getName] holds [load_count $inst] inputs, over $holding_fanout"
+    }
+  }
+  if {[llength $holding_nets] != $holding_ties} {
+    fail "spare group $group has [llength $holding_nets] holding ties, not $holding_ties"
+  }
+
+  foreach member $members {
+    lassign $member type inst
+    if {$inst in $holding} continue
+    lappend spare_cells [list $type $inst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ni $holding_nets} {
+        fail "spare input [$inst getName]/[[$iterm getMTerm] getName] is not tied to a holding tie of its group"
+      }
+    }
+    if {[load_count $inst]} {
+      fail "spare [$inst getName] drives a load"
+    }
+    if {[$inst findITerm CLK] ne "NULL" && [clock_port $inst] ne ""} {
+      fail "spare [$inst getName] is clocked from [clock_port $inst]"
+    }
+  }
+}
+
+# Partner ties of the revision code, one of the other polarity beside each
+# revision tie, with its output open
+set partner_gaps {}
+foreach inst $cells {
+  if {![regexp {u_revision\.g_bit\\?\[(\d+)\\?\]\.g_(low|high)\.u_tie$} [$inst getName] -> bit level]} continue
+  set want [expr {$level eq "low" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  if {![dict exists $partners $bit]} {
+    fail "revision bit $bit has no partner tie"
+    continue
+  }
+  set partner [dict get $partners $bit]
+  if {[[$partner getMaster] getName] ne $want} {
+    fail "spare_revision_$bit is a [[$partner getMaster] getName], not $want"
+  }
+  if {[load_count $partner]} {
+    fail "spare_revision_$bit drives a load"
+  }
+  lassign [box_um $inst] ax1 ay1 ax2 ay2
+  lassign [box_um $partner] bx1 by1 bx2 by2
+  set gap [expr {max(0.0, max($bx1 - $ax2, $ax1 - $bx2)) + max(0.0, max($by1 - $ay2, $ay1 - $by2))}]
+  lappend partner_gaps $gap
+  if {$gap > $partner_gap_limit} {
+    fail [format "spare_revision_%d stands %.2f um from its revision tie" $bit $gap]
+  }
+}
+if {[llength $partner_gaps] != 8} {
+  fail "[llength $partner_gaps] revision ties with partners were found, not 8"
+}
+
+# Reach of the spares
+# Every other row is sampled each 10 um, outside the macros and their
+# keep-outs, and the distance from each sample to the centre of the nearest
+# spare of each type is taken, along the axes (as wires run) and straight.
+set spare_points {}
+foreach entry $spare_cells {
+  lassign $entry type inst
+  lassign [box_um $inst] x1 y1 x2 y2
+  dict lappend spare_points $type [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+set keep_outs [lmap inst $macros {
+  lassign [box_um $inst] x1 y1 x2 y2
+  list [expr {$x1 - 10}] [expr {$y1 - 10}] [expr {$x2 + 10}] [expr {$y2 + 10}]
+}]
+set samples {}
+set row_index 0
+foreach row [$block getRows] {
+  if {[incr row_index] % 2} continue
+  set box [$row getBBox]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  for {set x [expr {[um [$box xMin]] + 5.0}]} {$x < [um [$box xMax]]} {set x [expr {$x + 10.0}]} {
+    set inside 0
+    foreach zone $keep_outs {
+      lassign $zone zx1 zy1 zx2 zy2
+      if {$x > $zx1 && $x < $zx2 && $y > $zy1 && $y < $zy2} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend samples [list $x $y]
+    }
+  }
+}
+set reach {}
+dict for {type points} $spare_points {
+  set worst_axes {0.0 0 0}
+  set worst_straight 0.0
+  foreach sample $samples {
+    lassign $sample x y
+    set axes 1e9
+    set straight 1e9
+    foreach point $points {
+      lassign $point px py
+      set axes [expr {min($axes, abs($px - $x) + abs($py - $y))}]
+      set straight [expr {min($straight, hypot($px - $x, $py - $y))}]
+    }
+    if {$axes > [lindex $worst_axes 0]} {
+      set worst_axes [list $axes $x $y]
+    }
+    set worst_straight [expr {max($worst_straight, $straight)}]
+  }
+  lassign $worst_axes axes x y
+  lappend reach [format "%s %.0f (%.0f straight) from (%.0f, %.0f)" $type $axes $worst_straight $x $y]
+}
+
 # Routing layers and the grid
 set config [read [open flow/config.mk]]
 foreach {variable want} {MIN_ROUTING_LAYER Metal1 MAX_ROUTING_LAYER Metal5} {
@@ -399,6 +579,9 @@ foreach net [$block getNets] {
 
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, %d channels, %d macros, chains %s" \
   [expr {$core_east - $core_west}] [expr {$core_north - $core_south}] $utilization $channels [llength $macros] $lengths]
+puts [format "spares: %d groups, %d cells in them, revision partners %.2f um or less from their ties" \
+  [dict size $spares_by_group] [llength [concat {*}[dict values $spares_by_group]]] [tcl::mathfunc::max 0.0 {*}$partner_gaps]]
+puts "spares: largest distance in um from a row point to the nearest spare of each type, over [llength $samples] points: [join $reach {, }]"
 foreach item $open {
   puts "OPEN $item (listed in signoff/pending)"
 }
