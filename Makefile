@@ -13,6 +13,7 @@ all: place
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/a1.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
@@ -95,12 +96,14 @@ coverage:
 # The carry into bit 29 takes 2^29 events, far more than a top-level run gives.
 COUNTERS_RTL ?= rtl/reg_file.sv
 COUNTERS_BUILD ?= build/counters
+COUNTERS_CELLS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 
 .PHONY: counters-bench
 
 counters-bench:
 	mkdir -p $(COUNTERS_BUILD)
-	printf '%s\n' $(abspath $(COUNTERS_RTL) tb/reg_file_counters_tb.sv) > $(COUNTERS_BUILD)/files.f
+	printf '%s\n' $(COUNTERS_CELLS) $(abspath rtl/revision_code.sv $(COUNTERS_RTL) tb/reg_file_counters_tb.sv) \
+	  > $(COUNTERS_BUILD)/files.f
 	$(SIMULATE_UNIT) $(COUNTERS_BUILD)/files.f reg_file_counters_tb > $(COUNTERS_BUILD)/sim.log 2>&1; \
 	  status=$$?; grep -m5 'BENCH' $(COUNTERS_BUILD)/sim.log; exit $$status
 
