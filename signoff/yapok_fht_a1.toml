@@ -30,6 +30,11 @@ sdc = ["constraints/shift.sdc"]
 start = "$base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
+# A1 built from A0's RTL must fail the late-latency case
+[[fault]]
+patch = "tests/faults/a1_built_as_a0.patch"
+fails = "bench:test=late_latency"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
