@@ -17,39 +17,52 @@ include flow/a1.mk
 include scripts/checks.mk
 include flow/handoff.mk
 
-# Whole sign-off of every level: both revisions of the released block, then
-# the two-carrier derivative, each followed by the project's own checks.
+# Whole sign-off of every level: the base of the released block (stepping
+# A0), its ECO revision at 145.6 MHz and stepping A1, then the two-carrier
+# derivative, each followed by the project's own checks.
 # Every check runs, and any failure fails the target. SIGNOFF_FLAGS=--record
 # records the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-revisions signoff-derivative
+.PHONY: signoff-revisions signoff-a1 signoff-derivative
+SIGNOFF_THREADS ?= 8
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory sweep || status=1; \
 	$(MAKE) --no-print-directory signoff-revisions LEVEL=yapok_fht || status=1; \
+	$(MAKE) --no-print-directory signoff-a1 LEVEL=yapok_fht || status=1; \
 	$(MAKE) --no-print-directory signoff-derivative LEVEL=yapok_fht_dual || status=1; \
 	exit $$status
 
 signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
 	status=0; \
-	signoff run signoff/yapok_fht.toml --out build/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/yapok_fht_eco.toml --out build/signoff-eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/yapok_fht.toml --out build/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/yapok_fht_eco.toml --out build/signoff-eco -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
 	exit $$status
 
+# Stepping A1, with the metal-only check's own test and the own checks on its
+# layout
+signoff-a1: a1
+	status=0; \
+	signoff run signoff/yapok_fht_a1.toml --out build/yapok_fht_a1/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k a1-compare-test || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(A1_RESULTS) CHECKS_BUILD=build/checks-a1 || status=1; \
+	exit $$status
+
 # The derivative is also timed at 145.6 MHz, as a measurement with no floor.
 signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks timing-145 CHECK_STAGE=6_final || status=1; \
 	exit $$status
 
-# Release runs of the two cells that are released, the base of yapok_fht and
-# yapok_fht_dual, on the layouts that make signoff built. The release bars
+# Release runs of the layouts that are released, the base of yapok_fht
+# (stepping A0), stepping A1 and yapok_fht_dual, on the layouts that make
+# signoff built. The release bars
 # compare the figures with runs/signoff.csv, so they run after a recording
 # run, and not in one. The ECO revision is not released while an item is open.
 .PHONY: release
@@ -57,6 +70,7 @@ signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 release:
 	status=0; \
 	signoff run signoff/yapok_fht.toml --release --out build/signoff-release -j 7 || status=1; \
+	signoff run signoff/yapok_fht_a1.toml --release --out build/yapok_fht_a1/signoff-release -j 7 || status=1; \
 	signoff run signoff/yapok_fht_dual.toml --release --out build/yapok_fht_dual/signoff-release -j 7 || status=1; \
 	exit $$status
 

@@ -25,6 +25,6 @@ source [file join [file dirname [info script]] ring_margin.tcl]
 set ::env(CAP_MARGIN) 20
 set ::env(SLEW_MARGIN) 60
 
-# Register paths keep 0.3 ns of setup slack for the later 4% clock rise, as
-# they do behind the clock tree.
-set ::env(SETUP_SLACK_MARGIN) 0.3
+# Register paths keep 0.3 ns of setup slack for the later 4% clock rise, and
+# the repair aims 0.05 ns above it, as it does behind the clock tree.
+set ::env(SETUP_SLACK_MARGIN) 0.35

@@ -3,10 +3,17 @@
 # Revisions
 # Each revision is written into a folder of its own by a make call of its own,
 # with HANDOFF_VARIANT naming its results: the base at 140 MHz and the ECO
-# revision at 145.6 MHz, which also hands over its round records.
-# The two-carrier derivative's views go into a folder named after its cell.
-HANDOFF_REVISIONS ?= base eco dual
+# revision at 145.6 MHz, which also hands over its round records, and
+# stepping A1, the metal-only change on the base, with the record of its
+# stage. The two-carrier derivative's views go into a folder named after its
+# cell.
+HANDOFF_REVISIONS ?= base eco a1 dual
 HANDOFF_VARIANT ?= base
+ifeq ($(HANDOFF_VARIANT),a1)
+HANDOFF_FLOW ?= $(A1_FLOW_BUILD)
+HANDOFF_SIGNOFF ?= build/yapok_fht_a1/signoff-full
+HANDOFF_STEP_RECORD ?= $(A1_RECORDS)/record.txt
+endif
 HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_ROOT ?= build/handoff
 
@@ -46,7 +53,8 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 
 HANDOFF_ENV = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) $(if $(HANDOFF_CORE_PERIOD),CORE_PERIOD=$(HANDOFF_CORE_PERIOD))
-HANDOFF_RECORD_VIEWS := $(if $(HANDOFF_RECORDS),$(HANDOFF_DIR)/records/rounds.txt)
+HANDOFF_RECORD_VIEWS := $(if $(HANDOFF_RECORDS),$(HANDOFF_DIR)/records/rounds.txt) \
+	$(if $(HANDOFF_STEP_RECORD),$(HANDOFF_DIR)/records/a1.txt)
 
 # One layout session with its log kept: $(call handoff_session,SCRIPT,LOG)
 handoff_session = $(LAYOUT_RUN) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
@@ -55,7 +63,7 @@ handoff_session = $(LAYOUT_RUN) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-handoff-base handoff-eco: handoff-%:
+handoff-base handoff-eco handoff-a1: handoff-%:
 	$(MAKE) --no-print-directory handoff-revision HANDOFF_VARIANT=$*
 	python3 scripts/compare_lef.py $(HANDOFF_ROOT)/$*/yapok_fht.lef flow/pins_release_1_0.txt
 
@@ -79,6 +87,13 @@ $(HANDOFF_DIR)/records/rounds.txt: $(HANDOFF_RECORDS)/rounds.txt
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	cp $(HANDOFF_RECORDS)/records/round_*.txt $(dir $@)
+	cp $< $@
+endif
+
+# Record of stepping A1's metal-only stage
+ifneq ($(HANDOFF_STEP_RECORD),)
+$(HANDOFF_DIR)/records/a1.txt: $(HANDOFF_STEP_RECORD)
+	mkdir -p $(dir $@)
 	cp $< $@
 endif
 

@@ -182,7 +182,9 @@ delay_root core_clk $root_delay
 # net is also tried with one buffer more than the way needs: with none, the
 # derivative's front-end strobe group (dual-route-5) came out 0.17 ns early
 # on every net near it, and its flops led the mean by 0.52 ns as routed, over
-# the 0.5 ns that port registers may keep from it.
+# the 0.5 ns that port registers may keep from it. With one buffer more, a
+# sample group of the derivative with spares still came out 0.2 ns early and
+# led by 0.507 ns, so two more are tried as well.
 set flop_pins [flop_clock_pins core_clk]
 set clock_mean [mean_of [lmap pin $flop_pins { clock_arrival core_clk $pin slow }]]
 set nets [tree_nets]
@@ -223,7 +225,7 @@ dict for {group_name group} $::held_groups {
   set best ""
   foreach guess [lrange [lsort -real -index 0 $guesses] 0 11] {
     lassign $guess - net point
-    foreach extra {0 1} {
+    foreach extra {0 1 2} {
       set cells [build_tap $name $net $point $iterms $extra]
       estimate_parasitics -placement
       set arrival [routed_arrival [measured_arrival $measured] $point $iterms]
@@ -278,9 +280,11 @@ estimate_parasitics -placement
 # Timing repair
 # Port budgets count from the mean clock arrival once the tree is built, so
 # the constraints are read again before the repair. Register paths keep
-# 0.3 ns of setup slack for the later 4% clock rise.
+# 0.3 ns of setup slack for the later 4% clock rise, and the repair aims 0.05
+# ns above that, since routing and extraction took 14 ps from the
+# derivative's worst path after a repair aimed at 0.3 ns.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup_margin 0.35 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
