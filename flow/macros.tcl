@@ -139,8 +139,10 @@ place_edge [dict get $fifo low] $south_banks south
 #
 # With two channels the parser spreads to both sides of the table and about
 # twice as many nets pass its east end: dual-route-3 left 1,042 tracks of
-# overflow in a 40 um channel, so the table stands 80 um off the edge and
-# that channel is kept free of cells.
+# overflow in a 40 um channel, and an 80 um channel kept free of cells still
+# left 38 with release 1.3's spares (about 205 nets crossing). At 7 free
+# tracks a column that takes 29 columns, so the table stands 210 um off the
+# edge, and the strip is standard-cell area as with one channel.
 set upper_pins 0
 set lower_pins 0
 foreach bterm [$::block getBTerms] {
@@ -161,7 +163,7 @@ set fifo_high_south [expr {double([[[dict get $fifo high] getBBox] yMin]) / $::d
 lassign [size_of $hop_table] table_width table_height
 set free_edge [expr {$fifo_high_south - $fifo_low_north - $table_height}]
 set table_south [expr {$fifo_low_north + $free_edge * $lower_pins / ($upper_pins + $lower_pins)}]
-set east_strip [expr {$channels == 1 ? 120.0 : 80.0}]
+set east_strip [expr {$channels == 1 ? 120.0 : 210.0}]
 place_at $hop_table [expr {$::core_east - $east_strip - $table_width}] $table_south R0
 
 # Keep-outs
@@ -183,15 +185,9 @@ foreach inst [concat $hop_table [dict values $fifo] $bank_insts] {
   keep_out $inst 10.0
 }
 
-# With two channels the placer keeps logic out of the channel beside the hop
-# table, so that its tracks stay free for the nets that pass the table. The
-# nets that pass the table's west end turn at its corners, where route-7
-# overflowed by 7 tracks, so logic stays out of 40 um west of the table too.
-# Repair buffers may still stand in both.
+# The nets that pass the table's west end turn at its corners, where route-7
+# overflowed by 7 tracks, so the placer keeps logic out of 40 um west of the
+# table. Repair buffers may still stand there.
 set table_box [$hop_table getBBox]
-if {$channels == 2} {
-  set channel_blockage [odb::dbBlockage_create $::block [$table_box xMax] [$table_box yMin] [$::core xMax] [$table_box yMax]]
-  $channel_blockage setSoft
-}
 set west_blockage [odb::dbBlockage_create $::block [expr {[$table_box xMin] - [ord::microns_to_dbu 40.0]}] [$table_box yMin] [$table_box xMin] [$table_box yMax]]
 $west_blockage setSoft

@@ -131,8 +131,8 @@ dict for {inst plan} $expected {
     fail [format "macro %s stands %.2f um off the east core edge" $name [expr {$core_east - $x2}]]
   }
   # The hop table stands off the east edge by a strip of standard cells, 120
-  # um wide with one channel, and by a routing channel of 80 um with two.
-  set table_offset [expr {$channels == 1 ? 120.0 : 80.0}]
+  # um wide with one channel and 210 um with two.
+  set table_offset [expr {$channels == 1 ? 120.0 : 210.0}]
   if {$edge eq "east" && abs($core_east - $x2 - $table_offset) >= $site_width} {
     fail [format "hop table %s stands %.2f um off the east core edge, not %.0f um" $name [expr {$core_east - $x2}] $table_offset]
   }

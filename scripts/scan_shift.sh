@@ -19,8 +19,10 @@ mkdir -p "$work"
 count=$(awk '$1 == "chain"' "$chains" | wc -l)
 [ "$count" -eq 8 ] || fail "$chains lists $count chains, not 8"
 listed=$(awk '$1 == "chain" {sum += $3} END {print sum}' "$chains")
-found=$(grep -c '^ sg13g2_sdf' "$netlist")
-[ "$listed" -eq "$found" ] || fail "$chains chains $listed flops, the netlist holds $found scan flops"
+# The spare flops stay off the chains until a metal fix stitches them in.
+found=$(grep '^ sg13g2_sdf' "$netlist" | grep -vc '^ sg13g2_sdf[a-z0-9_]* spare_')
+spares=$(grep -c '^ sg13g2_sdf[a-z0-9_]* spare_' "$netlist")
+[ "$listed" -eq "$found" ] || fail "$chains chains $listed flops, the netlist holds $found scan flops besides $spares spares"
 lengths=$(awk '$1 == "chain" {printf "+length%d=%d ", $2, $3}' "$chains")
 
 # The netlist's top and its hop strobe width, for the bench
