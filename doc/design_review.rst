@@ -231,8 +231,9 @@ of release 1.3.
      - moderate
      - The plan names the nets that pass. The table stands 40 um off the east
        edge, and soft blockages keep logic out of that channel and of 40 um
-       west of the table.
-     - global route of run route-14
+       west of the table. From release 1.3 the table stands 120 um off the
+       edge and the strip holds cells (route-21).
+     - global route of runs route-14 and route-21
    * - R4-2
      - Five packet output registers (``pkt_data[6]``, ``[9]``, ``[14]``,
        ``[43]``, ``[49]``) were placed on the far side of the table, 480 to

@@ -434,7 +434,7 @@ it except what follows.
   release 1.2; release 1.1 held 67,100 at 55.7%).
 * The front end has a second strobe, ``fe_hop_strobe[1]``, so the west edge
   carries 31 pins. The other interfaces and their edges are unchanged.
-* The hop table stands 80 um off the east edge, about 835 to 954 um from the
+* The hop table stands 210 um off the east edge, about 835 to 954 um from the
   die's south edge, and the stream pins are split around it as in the
   released block: ``pkt_data[63:32]`` and the packet handshake above it,
   ``pkt_data[31:0]`` and then the context stream below it.

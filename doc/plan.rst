@@ -792,9 +792,9 @@ FIFO high half         702.8 x     north edge, east end    R0, pins face south
                        137.0
 FIFO low half          702.8 x     south edge, east end    MX, pins face north
                        137.0
-hop table              784.5 x     east edge, 40 um off,   R0, pins face south
-                       118.8       y about 624 to 742,
-                                   x 860 to 1,645
+hop table              784.5 x     120 um off the east     R0, pins face south
+                       118.8       edge, y about 624 to
+                                   742, x 780 to 1,565
 =====================  ==========  ======================  ==========================
 
 Positions are from the west and south core edges. Data flows from west to
@@ -806,7 +806,7 @@ pair sit on opposite edges, so each is about half the core height (about 450
 um) from the control between them, and the band between them is free of
 macros.
 
-The hop table sits flush with the east edge between the FIFO halves. Its
+The hop table sits near the east edge between the FIFO halves. Its
 rows are rarely read by the scheduler, which captures them in a register at
 the table's pins, and its writer is the context parser. The table's pins face
 south, so the parser sits below it. The east edge is free only above and
@@ -829,20 +829,28 @@ about 65 nets by the data flow and 165 in the first placement of this
 floorplan. Metal1 to Metal4 are closed over the table and Metal5 runs
 across it, so these nets pass at its ends. The first layout of this floorplan
 (run route-6) had the table flush with the edge and overflowed at both ends,
-in the ring margin too, as route-1 had done with 545 tracks. The table
-therefore stands 40 um off the east edge. That channel holds about 100
-vertical tracks on Metal2 and Metal4 at the global router's reserves, and the
-placer keeps logic out of it and out of 40 um west of the table by soft
-blockages, so the nets can turn round the table's ends. It is the one signal
-channel between a macro and the core edge. Routing obstructions close the
-ring margin on the layers that run along each edge, so no signal runs there,
-and pins reach the core straight across it.
+in the ring margin too, as route-1 had done with 545 tracks. Releases 1.0 to
+1.2 then kept a 40 um channel free of cells east of the table. It held about
+100 vertical tracks on Metal2 and Metal4 at the global router's reserves,
+while about 105 nets crossed it, and release 1.2's global route left 330
+tracks of overflow there (route-20). From release 1.3 the table stands 120 um
+off the east edge, and that strip is standard-cell area, where the framer's
+cells that serve both stretches sit. Below the table about 7 of the 20
+upright tracks of a 7.2 um gcell column stay free between the cells, so the
+strip's 16 columns carry the crossing nets beside their own wiring. The
+global route then leaves 2 tracks (route-21), at the table's north-west
+corner, where pre-trigger bank 1's pin nets climb round the table's west end,
+and no signal channel runs between a macro and the core edge. The placer
+keeps logic out of 40 um west of the table by a soft blockage, so the nets
+can turn round the table's west end. Routing obstructions close the ring
+margin on the layers that run along each edge, so no signal runs there, and
+pins reach the core straight across it.
 
 The free 450 um at the west end of the north edge carries the register port
 pins, with the register port below them, and the same stretch of the south
 edge carries the test pins. Macros abut or stand at least 40 um apart (the
-banks stand 115 um from the FIFO halves, and bank 1 stands about 190 um from
-the table), none is rotated, so their Metal4 supply pins stay vertical. Every
+banks stand 115 um from the FIFO halves, and bank 1 stands about 190 um above
+the table, whose west end now lies under the bank's east end), none is rotated, so their Metal4 supply pins stay vertical. Every
 macro keeps 10 um clear of cells around it for access to its pins. The macro
 script snaps each macro down onto the row grid, so the north macros stand up
 to 3.8 um below the core's north edge.
@@ -1169,8 +1177,8 @@ FIFO high half         702.8 x     north edge, east end,     R0, pins face south
                        137.0       x 1,408 to 2,111
 FIFO low half          702.8 x     south edge, east end,     MX, pins face north
                        137.0       x 1,408 to 2,111
-hop table              784.5 x     east edge, 80 um off,     R0, pins face south
-                       118.8       x 1,247 to 2,031
+hop table              784.5 x     210 um off the east       R0, pins face south
+                       118.8       edge, x 1,117 to 1,901
 =====================  ==========  ========================  ==========================
 
 The banks of a pair abut, since both are written by the same pre-trigger
@@ -1178,15 +1186,18 @@ control and read by the framer through the same multiplexer, and each pair
 stands 125 um from its FIFO half. The hop table keeps the released block's
 place between the FIFO halves, with the free east edge split in proportion
 to the stream pins above and below it (35 and 99), which puts its south edge
-about 816 um above the core's south edge. Its channel to the east edge is
-80 um wide, twice the released block's. With two channels the scheduler sits
-at the table's height west of it and draws the context parser, which writes
-the table from below, partly above the table, so about twice as many nets
-pass the table's east end. The first layout on the frozen outline with a 40
-um channel left 1,042 tracks of global-route overflow there, and 80 um left
-80 (run record *dual-route-1*). The channel and 40 um west of the table are
-kept free of logic by soft blockages, the ring margin is closed to signal
-wires, and the register port and test pins take the free 450 um at the west
+about 816 um above the core's south edge. With two channels the scheduler
+sits at the table's height west of it and draws the context parser, which
+writes the table from below, partly above the table, so about twice as many
+nets pass the table's east end. The first layout on the frozen outline with a
+40 um channel left 1,042 tracks of global-route overflow there, and 80 um
+left 80 (run record *dual-route-1*). Releases 1.0 to 1.2 kept that 80 um
+channel free of cells, and with release 1.3's spares it left 38 tracks, with
+about 205 nets crossing. The table therefore stands 210 um off the east edge
+(29 gcell columns at about 7 free tracks each), and the strip is
+standard-cell area as in the released block. The global route then leaves 4
+tracks (dual-route-8). The 40 um west of the table is kept free of logic by a
+soft blockage, the ring margin is closed to signal wires, and the register port and test pins take the free 450 um at the west
 ends of the north and south edges, as in the released block.
 
 Clock tree, gates and scan
