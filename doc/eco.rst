@@ -193,3 +193,43 @@ and margins. The sign-off reads the last round's database, so with one round
 every round is signed off. More rounds would each need a sign-off of their
 own. ``ECO_BASE_RESULTS`` and ``ECO_FLOW_BUILD`` point the ECO at
 another base or work folder, for trials on a copy.
+
+Metal-only stepping A1
+======================
+
+Stepping A1 is a change of function made on the routed base in metal alone
+(*Yapok-FHT design plan*, section Steppings and spare cells). ``make a1``
+copies the base's routed database, DEF and SDC into its own work folder,
+with their SHA-256 sums, and ``flow/a1_patch.tcl`` then makes the change:
+
+1. It finds the objects of the change by query: the eight held write-data
+   flops of the register port, the kept ``fe_latency_write`` net, the eight
+   ``FE_LATENCY`` flops (and which of them holds its bit inverted), and
+   revision bit 0's tie cell with its partner.
+2. It takes each of the clamp's 15 gates from the nearest unused spare of its
+   type, disconnects the spare's inputs from their holding tie, and connects
+   it as the gate list at the top of the script says. Each flop's D pin moves
+   from its old net to the gate that takes that net.
+3. It moves the load of revision bit 0 from the tie-low cell to its tie-high
+   partner.
+4. It destroys the wires of every net whose pins changed, routes them again
+   with the incremental global route and the detailed router (antennas
+   cured in metal alone), and stops if any cell was added, removed, moved or
+   resized, or if a routing, antenna or wiring fault is left.
+
+The stock final report and GDS merge then run on the result as a flow variant
+of its own. ``scripts/compare_def.py`` holds A1's components, pins, supply
+nets, die and rows to the base's DEF, checks that the nets whose pins changed
+are those the stage lists, and reports the layers of every net whose wiring
+changed; ``make a1-compare-test`` shows it failing on a DEF with one spare
+moved by a site. The stage also times both modes at both corners before and
+after the change, and proves the layout's netlist equal to the A1 RTL and
+different from the A0 RTL. Its record is ``records/a1.txt`` in the hand-off.
+
+The sign-off of ``yapok_fht_a1`` uses the base's limits at 140 MHz, its
+``[frozen]`` table starts from the base's routed DEF and keeps the base
+layers (every cell's master and place, fill included), ports, pins, pin order,
+outline and clock tree, and its synthesized netlist is that of the A1 RTL, so
+the equivalence check proves the metal change equal to the new RTL. A planted
+fault builds A1 from A0's RTL in a copy, where the ``late_latency`` run must
+fail.

@@ -324,16 +324,29 @@ routes over the block only on TopMetal2.
 Revisions
 ---------
 
-Two revisions are delivered, each with its own set of views, built by ``make
-handoff`` into ``build/handoff/base`` and ``build/handoff/eco``.
+Three layouts of ``yapok_fht`` are delivered, each with its own set of
+views, built by ``make handoff`` into ``build/handoff/base``,
+``build/handoff/eco`` and ``build/handoff/a1``.
 
-==========  ==========  ======================================================
-Revision    core_clk    What it is
-==========  ==========  ======================================================
-base        140 MHz     the first stepping, the routed base database
-ECO         145.6 MHz   the second stepping, a timing ECO on the base database
-                        that may resize, buffer and move standard cells only
-==========  ==========  ======================================================
+==========  ==========  ========  ==============================================
+Revision    core_clk    REVISION  What it is
+==========  ==========  ========  ==============================================
+base (A0)   140 MHz     0xA0      the first stepping, the routed all-layer base
+ECO         145.6 MHz   0xA0      the second stepping, a timing ECO on the base
+                                  database that may resize, buffer and move
+                                  standard cells only
+A1          140 MHz     0xA1      the metal-only stepping on the base's layers,
+                                  with the ``FE_LATENCY`` clamp
+==========  ==========  ========  ==============================================
+
+A1 keeps every cell of the base, with its master and place, fill included,
+and changes only Metal1 to Metal5 and Via1 to Via4. Its masks below Metal1
+are the base's, so a wafer of the base can be finished as A1. Its abstract,
+pin order, power grid and clock tree are the base's. Its netlist, SPEF and
+GDS differ in the changed nets, and its timing models are written from its
+own database. Its record
+(``records/a1.txt``) lists the spare cells used, the nets changed, the layers
+touched and the timing before and after the change.
 
 The ECO keeps the RTL, the netlist function, the floorplan, the pins, the
 SRAM placement, the power grid and the clock tree of the base (*Timing ECO
