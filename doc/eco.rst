@@ -195,7 +195,7 @@ own. ``ECO_BASE_RESULTS`` and ``ECO_FLOW_BUILD`` point the ECO at
 another base or work folder, for trials on a copy.
 
 Metal-only stepping A1
-======================
+----------------------
 
 Stepping A1 is a change of function made on the routed base in metal alone
 (*Yapok-FHT design plan*, section Steppings and spare cells). ``make a1``
