@@ -246,8 +246,8 @@ A0          main 26 of 30,         3, 15, 19, 25; control 101 (``make loaded-pro
             control 18 of 20       and 113 (``make gate-proof``)
 A1          main 26 of 30,         3, 15, 19, 25; control 92 (``hop_lane`` loaded in
             control 18 of 20       every cycle, as 108 at two channels below) and 101
-two         main 28 of 30,         3 and 16, as in release 1.0; control 97 (``make
-channels    control 19 of 20       gate-proof``)
+two         main 28 of 30,         3 and 16, as in release 1.0; control 97
+channels    control 19 of 20       (``make gate-proof``)
 ==========  =====================  =====================================================
 
 The draw put no mutant into the clamp's compare or into ``REVISION``. Its
