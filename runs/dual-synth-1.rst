@@ -1,5 +1,5 @@
 dual-synth-1: the two-carrier derivative's synthesis and placement, by unit
-==========================================================================
+===========================================================================
 
 The derivative ``yapok_fht_dual`` (the RTL at ``CHANNELS`` = 2) was
 synthesized with the project's synthesis script at 140 MHz, slow corner, at
@@ -39,7 +39,7 @@ left out. The placed columns are the netlist of ``3_place.odb``, after scan,
 placement repair and port buffers, before the clock tree.
 
 =========================  ===========  ==========  ===========  ==========
-Unit                       Derivative,  Derivative, Released,    Released,
+Unit                       Derivative,  Derivative  Released,    Released,
                            synthesized  placed      synthesized  placed
 =========================  ===========  ==========  ===========  ==========
 channel 0: nco_mixer       6,844        7,093       6,963        7,331

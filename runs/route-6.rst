@@ -1,5 +1,5 @@
-route-6 to route-13: the frozen outline, the hop table channel and the clock roots
-==================================================================================
+route-6  to route-13: the frozen outline, the hop table channel and the clock roots
+===================================================================================
 
 These runs took the block from the outline that the sizing factor 1.3 gave
 (signoff-4, 51.6% utilization, die 1,934,031 um² against the limit of
@@ -78,7 +78,7 @@ failed::
 The tree hook measured this tap at 0.708 ns on the placement estimate, which
 now reads clock nets heavy, and routing brought it 0.14 ns further ahead.
 
-route-11 and route-12. The SRAM taps aim at 0.65 ns (route-11, the same tap
+route-11  and route-12. The SRAM taps aim at 0.65 ns (route-11, the same tap
 routed to 0.853 ns) and then 0.6 ns (route-12, every SRAM clock pin 0.62 to
 0.72 ns ahead, passed). Route-12 overflowed one Metal2 track in the same
 gcell under the strap as route-9.
@@ -120,20 +120,20 @@ On route-13::
 Results
 -------
 
-=======  =========  ==========  ===========  ===========  ========  =======  ===========
-Run      Cells      Util. (%)   Setup slow   Hold fast    Overflow  Router   Clock check
-=======  =========  ==========  ===========  ===========  ========  =======  ===========
-route-5  33,042     51.6        +0.740 *     +0.082 *     5         0        fails 0.432
-route-6  36,137     55.4        +0.590 *     +0.070 *     25        0        passes
-route-7  32,838     52.7        +0.553 *     +0.080 *     7         0        passes
-route-8  33,191     52.8        +0.602 *     +0.049 *     1         0        not run
-route-9  33,581     53.1        +0.517       +0.073       1         0        passes
-route-10 33,581     53.1        not run      not run      0         0        fails 0.851
-route-11 n/a        n/a         not run      not run      0         0        fails 0.853
-route-12 33,116     53.1        +0.715       +0.069       1         0        passes
-route-13 33,114     53.0        +0.692       +0.067       0         0        passes
-route-14 33,115     53.1        +0.682       +0.061       0         0        passes
-=======  =========  ==========  ===========  ===========  ========  =======  ===========
+========  =========  ==========  ===========  ===========  ========  =======  ===========
+Run       Cells      Util. (%)   Setup slow   Hold fast    Overflow  Router   Clock check
+========  =========  ==========  ===========  ===========  ========  =======  ===========
+route-5   33,042     51.6        +0.740 *     +0.082 *     5         0        fails 0.432
+route-6   36,137     55.4        +0.590 *     +0.070 *     25        0        passes
+route-7   32,838     52.7        +0.553 *     +0.080 *     7         0        passes
+route-8   33,191     52.8        +0.602 *     +0.049 *     1         0        not run
+route-9   33,581     53.1        +0.517       +0.073       1         0        passes
+route-10  33,581     53.1        not run      not run      0         0        fails 0.851
+route-11  n/a        n/a         not run      not run      0         0        fails 0.853
+route-12  33,116     53.1        +0.715       +0.069       1         0        passes
+route-13  33,114     53.0        +0.692       +0.067       0         0        passes
+route-14  33,115     53.1        +0.682       +0.061       0         0        passes
+========  =========  ==========  ===========  ===========  ========  =======  ===========
 
 Slack in ns, functional mode. Figures marked * are the flow's nominal
 extraction read at both corners, about 0.4 ns better than sign-off at the

@@ -1,5 +1,5 @@
 signoff-5: the frozen outline and the clock roots, before the ring margin fix
-============================================================================
+=============================================================================
 
 Route-13 (runs record *route-6*) was signed off whole from the working tree,
 with ``make signoff``, while the ring margin fix was being written::
