@@ -1076,14 +1076,16 @@ tiles), each moved to the nearest place in rows free of macros and their
 keep-out. With tiles of 421 x 264 um, no point of a tile lies more than 342
 um (Manhattan, 249 um straight) from its grid point, which bounds the distance
 from any point of the standard-cell area to the nearest spare of each type. A
-group moved off a macro adds the distance it moved, and the layout's own
-figure is in the run record. A gate put into a path adds two such legs, up to
+group moved off a macro adds the distance it moved. On the routed base the
+largest distance from any row point to the nearest spare of a type is 342
+(OR2) to 364 um (XOR2) Manhattan, 248 to 266 um straight (run route-21). A gate put into a path adds two such legs, up to
 about 0.3 ns of wire, so a fix is timed on its own layout: A1's sign-off
 times the rewired layout, and the path it changes (the ``FE_LATENCY`` write
 from the register port's held data) has several nanoseconds of slack. The 16
 groups take 3,861 um², and the 8 tie cells beside the revision code 58 um²,
-0.22% of the core. Release 1.2's base routed at 53.20%, so the spares land it
-at about 53.42%, inside the band of 52.5 to 53.5%. The derivative carries the
+0.22% of the core. Release 1.2's base routed at 53.20%, so the spares would
+land it at about 53.42%, inside the band of 52.5 to 53.5%; with the hop
+table's new place it routes at 53.35% (route-21). The derivative carries the
 same group on a 5 x 4 grid of its larger core (tiles of 422 x 329 um, at most
 376 um Manhattan from a grid point), 20 groups and 4,827 um², 0.17% of its
 core.
