@@ -188,6 +188,16 @@ equivalence-ci: $(CI_NETLIST)
 early-ci: $(CI_DEF)
 	signoff run $(CONFIG) --early $< --out $(LEVEL_BUILD)/ci/signoff-early
 
+# The ECO revision's constraints on the base's placement, and stepping A1's
+# on its synthesized netlist, since CI places neither
+.PHONY: early-eco-ci early-a1-ci
+
+early-eco-ci: $(CI_DEF) $(ECO_DESIGN)
+	signoff run signoff/yapok_fht_eco.toml --early $< --out build/ci/signoff-early-eco
+
+early-a1-ci: $(A1_SYNTH)
+	signoff run signoff/yapok_fht_a1.toml --early $< --out build/yapok_fht_a1/ci/signoff-early
+
 check-floorplan-ci: $(CI_DEF)
 	CHECK_DEF=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl
 

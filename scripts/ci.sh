@@ -58,6 +58,8 @@ step function-a1 verdict $OUT/function-a1.txt signoff run signoff/yapok_fht_a1.t
 step flow make flow-ci
 step equivalence make equivalence-ci
 step early verdict $OUT/early.txt make early-ci
+step early-eco verdict $OUT/early-eco.txt make early-eco-ci
+step early-a1 verdict $OUT/early-a1.txt make early-a1-ci
 step floorplan make check-floorplan-ci
 
 # The two-carrier derivative, the same checks on its own level
