@@ -3,10 +3,11 @@ Yapok-FHT integration notes
 
 Yapok-FHT reaches the chip as one hard block, ``yapok_fht``, in IHP SG13G2.
 It is a flat layout with one channel and five SRAMs, and it keeps Metal1 to
-TopMetal1 for itself. In release 1.2 its routed layout holds 34,010 standard
+TopMetal1 for itself. In release 1.3 its routed layout holds 34,286 standard
 cells, which counts every placed cell but fill, antenna diodes and the SRAMs
-(logic, buffers and tie cells), the flow's figure of run route-20 (36,473 in
-release 1.1 and 33,178 in release 1.0). A
+(logic, buffers, tie cells and 360 spare cells), the flow's figure of run
+route-21 (34,010 in release 1.2, 36,473 in release 1.1 and 33,178 in release
+1.0). Three layouts of it are delivered (section Revisions). A
 two-carrier derivative, ``yapok_fht_dual``, is delivered beside it as a
 block of its own (section Two-carrier derivative). The chip connects to its
 signal pins at the die edge, feeds its supply from TopMetal2 onto the block's
@@ -374,6 +375,40 @@ revision passes every sign-off check at 145.6 MHz but the frozen check,
 which the sign-off command cannot run on a layout that equals its start;
 the project's checksum comparison and SRAM and grid check stand in for it
 (run record *signoff-7*).
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 prepares the released block for late changes in metal alone and
+makes the first one. The outline, the pins and their order, the power grid
+and the register map's existing registers are release 1.2's, and ``make
+handoff`` again finds each abstract of ``yapok_fht`` equal to release 1.0's
+pin table.
+
+* ``REVISION`` (0x0034, read-only) gives the stepping code in bits 7:0: 0xA0
+  for the base and the ECO revision, 0xA1 for stepping A1 and for the
+  derivative. Software that must know whether ``FE_LATENCY`` is clamped reads
+  it. A read of 0x0034 returned 0 before.
+* Stepping A1 clamps ``FE_LATENCY``: a write above 59 (27 in the derivative)
+  stores the limit, and a read returns it. The base stores any value, as
+  before. The limit itself is unchanged, and the front end's real latency must
+  stay within it in every stepping (*Yapok-FHT design plan*, section Gain
+  step).
+* The base carries 16 groups of 22 spare cells on a 4 x 4 grid, and a tie
+  cell of the other polarity beside each of the revision code's eight, 360
+  cells and 3,919 um² in all. They hold no state and drive nothing, and they
+  are in the GDS, the netlist and the SPEF like any other cell.
+* A1 is the base with different metal: it changes Metal1 to Metal5 and Via1
+  to Via4, and no other mask. Its record lists the 15 spare cells and 38
+  nets that the change uses.
+* The hop table stands 120 um off the east edge (80 um further west than in
+  release 1.2), so the strip east of it holds the framer's cells and no
+  signal channel runs between a macro and the core edge. The pins do not
+  move. In the derivative it stands 210 um off the edge.
+* Size and timing at 140 MHz (sign-off, run signoff-13): 34,336 placed cells
+  with the spares, 53.35% utilization, setup +0.821 ns at the slow corner
+  and hold +0.068 ns at the fast one. Power at the workload's activity is
+  52.7 mW (release 1.2: 53.1 mW).
 
 Changes in release 1.2
 ----------------------
