@@ -668,3 +668,83 @@ tree.
      - 0 (router and KLayout)
      - 1,468,945 (52.90%)
      - ``signoff-12.rst``
+   * - route-21
+     - 9053331
+     - GDS, release 1.3 RTL with spares, hop table 120 um off the east edge
+     - +0.737 (flow)
+     - 0.000
+     - +0.067 (fast)
+     - 2 tracks
+     - 0 (router)
+     - 563,014 (53.35%)
+     - ``route-21.rst``
+   * - dual-route-8
+     - 8b06630
+     - GDS, derivative with spares, hop table 210 um off the east edge
+     - +0.685 (flow)
+     - 0.000
+     - +0.049 (fast)
+     - 4 tracks
+     - 0 (router)
+     - 991,149 (53.12%)
+     - ``route-21.rst``
+   * - a1-1
+     - 8b06630
+     - A1's metal-only stage on route-21's base, proved equal to the A1 RTL
+     - +0.737 (flow)
+     - 0.000
+     - +0.067 (fast)
+     - n/a (incremental)
+     - 0 (router)
+     - 563,014 (53.35%)
+     - ``a1-1.rst``
+   * - eco-4
+     - 8b06630
+     - ECO round at 145.6 MHz on route-21's base, 0 changes
+     - +0.462 (flow)
+     - 0.000
+     - +0.083 (fast)
+     - n/a
+     - n/a
+     - unchanged
+     - ``signoff-13.rst``
+   * - signoff-13 base
+     - 8b06630
+     - sign-off of A0, SIGNOFF PASS (29 passed), clean checkout
+     - +0.821
+     - 0.000
+     - +0.068 (fast)
+     - 2 tracks
+     - 0 (router and KLayout)
+     - 563,286 (53.35%)
+     - ``signoff-13.rst``
+   * - signoff-13 ECO
+     - 8b06630
+     - sign-off at 145.6 MHz, SIGNOFF OPEN on the frozen 'tool:' row
+     - +0.547
+     - 0.000
+     - +0.068 (fast)
+     - 2 tracks
+     - 0 (router and KLayout)
+     - 563,286 (53.35%)
+     - ``signoff-13.rst``
+   * - signoff-13 A1
+     - 290ce6e
+     - sign-off of A1, SIGNOFF PASS (31 passed, frozen and faults included)
+     - +0.822
+     - 0.000
+     - +0.068 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 563,286 (53.35%)
+     - ``signoff-13.rst``
+   * - signoff-13 dual
+     - 8b06630
+     - sign-off of the derivative, SIGNOFF PASS (29 passed)
+     - +0.765
+     - 0.000
+     - +0.044 (fast)
+     - 4 tracks
+     - 0 (router and KLayout)
+     - 991,350 (53.12%)
+     - ``signoff-13.rst``
