@@ -528,7 +528,7 @@ of release 1.3.
        stepping, which release 1.3 asks for, and A1 uses 15 of them and a
        partner tie. The plan states their purpose, number and area, and the
        utilization counts them.
-     - A1's sign-off (spares used, base layers unchanged)
+     - signoff-13 A1 (base layers held, 15 spares used), passes
    * - S-2
      - The plan did not say which stepping each delivered layout is, nor what
        the 145.6 MHz revision reads in ``REVISION``.
@@ -536,7 +536,7 @@ of release 1.3.
      - The plan names the three layouts of release 1.3: A0 and A1 at 140 MHz,
        and the timing ECO at 145.6 MHz on A0's layout with A0's netlist, which
        reads 0xA0.
-     - reading; the ECO's sign-off proves it equal to A0's netlist
+     - reading; signoff-13 ECO proves it equal to A0's netlist
    * - S-3
      - With a real front-end latency of 100 samples and one channel, A1 stores
        59 and normalizes the samples from 59 to 99 after each gain increase
@@ -546,19 +546,19 @@ of release 1.3.
      - The limit stays a requirement on the front end in both steppings, and
        the plan says what A1's detectors do above it. The clamp only makes a
        wrong setting visible on a read.
-     - reading; ``gain_step`` with the late-latency case
+     - reading; ``late_latency``, passes on A1, fails on A0
    * - S-4
      - The distance bound was straight-line, a fix adds two legs, and the
        0.3 ns claim did not follow.
      - moderate
      - The plan gives the Manhattan bound (342 um), and a fix is timed on its
        own layout.
-     - A1's sign-off slack
+     - a1-1 (timing before and after), signoff-13 A1 slack +0.822 ns
    * - S-5
      - One tie cell held 32 spare inputs, over the library's fanout limit of 8.
      - moderate
      - Five holding tie cells a group, at most 8 inputs each.
-     - the sign-off's fanout check on A0
+     - signoff-13 electrical (fanout), passes
    * - S-6
      - The spare flop was not a scan flop, and the plan did not say how a fix
        would clock it.
@@ -566,14 +566,14 @@ of release 1.3.
      - The spare flop is a scan flop; the plan says that a fix connects its
        clock to a leaf within the fanout limit and its scan pins into a chain.
        Until used it is the one flop outside the chains.
-     - reading; the floorplan check counts the spares off the chains
+     - floorplan check of route-21, passes; scan shift check counts them apart
    * - S-7
      - Nothing checked that A1 is metal-only, and a rebuilt A0 matches the
        taped-out one only if the flow repeats exactly.
      - moderate
      - A1 is a script on A0's routed layout, and its sign-off holds the base
        layers, ports, pins, outline and clock tree to A0's routed DEF.
-     - A1's sign-off (frozen)
+     - signoff-13 A1 frozen, passes; ``make a1-compare-test`` fails as it must
    * - S-8
      - One group covers a fix of a one- or two-bit field only.
      - minor
