@@ -218,6 +218,14 @@ run and failed in ``late_latency``: its detectors placed the changes 200
 samples after the hop, so both channels gave estimates at the two hops that
 change the attenuation, and a strobe of channel 1 came one edge late.
 
+The sign-off of stepping A1 plants the same change as a fault
+(``tests/faults/a1_built_as_a0.patch``, the top's ``STEPPING`` held at 0
+under the A1 define) and requires the bench to fail on it. In signoff-13 the
+fault's report named the ``registers`` run's first failure (``FE_LATENCY``
+read 0xA5 where 59 was due) and no result of ``late_latency``, so the fault
+is held to the bench as a whole; the ``late_latency`` failure above is the
+manual run's.
+
 The failure in A0 comes from the 141 samples in which the detector and the
 front end disagree. A front end that followed A0's own register would apply
 the changes at 2\ *p* + 200, and then A0 gives the same estimates as A1: the
