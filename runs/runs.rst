@@ -748,3 +748,33 @@ tree.
      - 0 (router and KLayout)
      - 991,350 (53.12%)
      - ``signoff-13.rst``
+   * - release-4 base
+     - 35132fe
+     - release run of A0 on signoff-13's layout, PASS (30 passed)
+     - +0.821
+     - 0.000
+     - +0.068 (fast)
+     - 2 tracks
+     - 0 (router and KLayout)
+     - 563,286 (53.35%)
+     - ``signoff-13.rst``
+   * - release-4 A1
+     - 35132fe
+     - release run of A1 on signoff-13's layout, PASS (32 passed)
+     - +0.822
+     - 0.000
+     - +0.068 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 563,286 (53.35%)
+     - ``signoff-13.rst``
+   * - release-4 dual
+     - 35132fe
+     - release run of the derivative on signoff-13's layout, PASS (30 passed)
+     - +0.765
+     - 0.000
+     - +0.044 (fast)
+     - 4 tracks
+     - 0 (router and KLayout)
+     - 991,350 (53.12%)
+     - ``signoff-13.rst``

@@ -77,3 +77,16 @@ margin; on the base and the derivative also the floorplan check and the
 clock check. The derivative meets 145.6 MHz with +0.410 ns and +0.049 ns of
 hold in the flow's reading. The sweep fails on the 2 edges of sweep-2 with
 the same figures (the detector is unchanged), as listed.
+
+Release runs
+------------
+
+After the rows were merged and committed (35132fe), each checkout took that
+commit and ran its part of ``make release``: ``signoff run ... --release`` on
+the layouts above, side by side with five threads each. All three passed with
+the release bars and the recorded figures: the base SIGNOFF PASS (30 passed,
+19 minutes), A1 SIGNOFF PASS (32 passed, 20 minutes) and the derivative
+SIGNOFF PASS (30 passed, 29 minutes). The lock was compared in each. ``make
+handoff`` then wrote the views of all four in the same checkouts, and found
+the abstracts of the base, the ECO revision and A1 equal to release 1.0's pin
+table.
