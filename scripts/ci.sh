@@ -53,8 +53,10 @@ step model $PYTHON model/test_model.py
 step eco-limits eco_limits
 step function verdict $OUT/function.txt signoff run signoff/yapok_fht.toml \
   --only lock,design,bench,coverage,mutants --out $OUT/signoff-function -j 8
+# Stepping A1 differs from A0 only in the register file, so its mutant draw,
+# which took about 4 minutes here, runs in make signoff and not in CI.
 step function-a1 verdict $OUT/function-a1.txt signoff run signoff/yapok_fht_a1.toml \
-  --only lock,design,bench,coverage,mutants --out $OUT/signoff-function-a1 -j 8
+  --only lock,design,bench,coverage --out $OUT/signoff-function-a1 -j 8
 step flow make flow-ci
 step equivalence make equivalence-ci
 step early verdict $OUT/early.txt make early-ci
