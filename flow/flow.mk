@@ -31,10 +31,20 @@ SYNTH_NETLIST := $(SYNTH_BUILD)/$(TOP_MODULE).v
 
 include tools/tools.mk
 
-# RTL as the level's design file lists it
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
-export RTL_DEFINES
+# RTL and defines as the level's design file lists them
+# Both are set here for the level alone and never taken from the caller, so a
+# nested make of another level (stepping A1 from the A0 build) synthesizes
+# with its own defines.
+override RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+override RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
+unexport RTL_DEFINES
+
+# Revision code that the level's netlist must carry
+ifeq ($(LEVEL),yapok_fht)
+LEVEL_REVISION := A0
+else
+LEVEL_REVISION := A1
+endif
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -53,12 +63,17 @@ FORCE:
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
+# The defines that synthesis is given are part of the stamp, so a netlist
+# built with other defines is never kept.
 $(FLOW_STAMPS)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) lists none"; exit 1; }
-	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl constraints/flow.sdc constraints/func.sdc)
+	@mkdir -p $(FLOW_STAMPS)
+	@echo "level $(LEVEL) defines $(RTL_DEFINES) revision $(LEVEL_REVISION)" > $(FLOW_STAMPS)/synth.values
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) $(FLOW_STAMPS)/synth.values tools/synth.tcl constraints/flow.sdc constraints/func.sdc scripts/check_revision.py)
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum
-	$(SYNTHESIZE) $(SYNTH_BUILD) $(TOP_MODULE) constraints/flow.sdc $(RTL_FILES) > $(SYNTH_BUILD).log 2>&1 || { tail -20 $(SYNTH_BUILD).log; exit 1; }
+	RTL_DEFINES="$(RTL_DEFINES)" $(SYNTHESIZE) $(SYNTH_BUILD) $(TOP_MODULE) constraints/flow.sdc $(RTL_FILES) > $(SYNTH_BUILD).log 2>&1 || { tail -20 $(SYNTH_BUILD).log; exit 1; }
+	python3 scripts/check_revision.py $@ $(LEVEL_REVISION) || { mv $@ $@.wrong; exit 1; }
 
 # Netlist into the flow
 $(FLOW_STAMPS)/1_synth.sum: FORCE | $(SYNTH_NETLIST)
