@@ -24,6 +24,26 @@ the checks ran (37 minutes). All routed DEFs equal those of the working
 builds of route-21, dual-route-8 and a1-1 (SHA-256 ``0323d38d9fa62160``,
 ``2d8613f013fd51e1`` and ``5af4f80d7bea8e71``).
 
+A1's sign-off here is not what a clean ``make signoff`` of this commit gives.
+The A1 stage starts ``make synth LEVEL=yapok_fht_a1`` from the A0 build, which
+exported its own, empty list of defines, so the nested synthesis built A0's
+netlist. This checkout's ``build/yapok_fht_a1/synth`` still held A1's netlist
+from an earlier synthesis, and the synthesis stamp did not record the defines,
+so it was kept and the run passed. A clean ``make signoff`` of f762dc7 failed
+A1 on ``gatesim`` (the netlist read ``REVISION`` 0xA0 and stored
+``FE_LATENCY`` unclamped in the runs ``registers``, ``resets`` and
+``late_latency``) and on ``equiv`` (9 of 4,460 registers, the ``fe_latency``
+bits, differ between the A1 layout and the synthesized netlist). The A1
+layout was right, since ``make a1`` proves it equal to the A1 RTL and
+different from the A0 RTL; the fix (commit fb16846) gives each level its own
+defines and checks the netlist's revision code.
+
+The placed-cell figures are the sign-off's: 34,336 in the base, the ECO
+revision and A1, and 61,365 in the derivative. The README's table gave the
+derivative 61,328 under this run's name, which is the flow's own count of its
+working build; the two counts differ in what they include, which was not
+looked into, and the table now gives the sign-off's figure.
+
 ===============================  ================  ================  ================  ================
 Figure                           yapok_fht base    yapok_fht ECO     yapok_fht A1      yapok_fht_dual
                                  (A0)
