@@ -92,3 +92,10 @@ max = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 1885000
+
+# power at the workload, at the signed-off period: at least 20% under release
+# 1.3's 52.7 mW (run signoff-13), of which the registers' internal power is
+# 31.5 mW and the clock network's 10.7 mW
+[[goal]]
+figure = "power_mw"
+max = 42.0

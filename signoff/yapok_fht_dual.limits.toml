@@ -94,3 +94,9 @@ max = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 2912000
+
+# power at the workload, at the signed-off period: at least 20% under release
+# 1.3's 94.2 mW (run signoff-13)
+[[goal]]
+figure = "power_mw"
+max = 75.0
