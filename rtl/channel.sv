@@ -96,6 +96,7 @@ module channel #(
   decimator u_decimator (
     .clk          (gated_clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .output_phase (output_phase),
     .mix_i        (mix_i),
     .mix_q        (mix_q),
@@ -116,6 +117,7 @@ module channel #(
   ) u_dwell_tracker (
     .clk            (gated_clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .stage_phase0   (stage_phase0),
     .stage_phase1   (stage_phase1),
     .stage_word     (stage_word),

@@ -10,6 +10,7 @@ module context_parser #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   // pins
   input  logic [63:0]               ctx_data,
@@ -126,6 +127,9 @@ module context_parser #(
   logic [63:0] push_data;
   logic        publish;
   logic        drop;
+  logic        in_reset_q;
+  logic        parse_load;
+  logic        parse_clk;
 
   assign push = beat_valid_q & (state_q == ROWS);
 
@@ -135,7 +139,27 @@ module context_parser #(
   assign publish = beat_valid_q & beat_last_q & (state_q == ROWS) & final_q;
   assign drop = beat_valid_q & beat_last_q & ~publish;
 
+  // Packet state, loaded by a registered beat
+  // The gate is also open in reset. A reset that is low from power-up has no
+  // falling edge, so simulation applies it to these flops only at a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset_q <= 1'b1;
+    end else begin
+      in_reset_q <= 1'b0;
+    end
+  end
+
+  assign parse_load = beat_valid_q | in_reset_q;
+
+  clock_gate u_parse_gate (
+    .clk       (clk),
+    .enable    (parse_load),
+    .test_mode (test_mode),
+    .gated_clk (parse_clk)
+  );
+
+  always_ff @(posedge parse_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= HEADER;
     end else if (beat_valid_q) begin
@@ -152,7 +176,7 @@ module context_parser #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parse_clk) begin
     if (beat_valid_q) begin
       carry_q <= second_word;
     end
@@ -185,6 +209,8 @@ module context_parser #(
   logic [2:0]       buffer_count_q;
   logic [2:0]       buffer_count_next;
   logic             pop;
+  logic             buffer_load;
+  logic             buffer_clk;
 
   assign table_write = buffer_count_q != 3'd0;
   assign table_write_row = buffer_row_q[buffer_read_q];
@@ -192,7 +218,17 @@ module context_parser #(
   assign pop = table_write & table_write_grant;
   assign buffer_count_next = buffer_count_q + 3'(push) - 3'(pop);
 
-  always_ff @(posedge clk) begin
+  // Buffered rows, loaded by a push
+  assign buffer_load = push;
+
+  clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (buffer_load),
+    .test_mode (test_mode),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (push) begin
       buffer_data_q[buffer_write_q] <= push_data;
       buffer_row_q[buffer_write_q] <= row_q;

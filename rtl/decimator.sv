@@ -8,6 +8,7 @@
 module decimator (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // pair number of sample_pair, mod 8
   input  logic [2:0]       output_phase,
@@ -196,14 +197,45 @@ module decimator (
     end
   end
 
+  // Odd line, loaded at phases 6 and 7 or cleared
+  logic odd_line_load;
+  logic odd_line_clk;
+
+  assign odd_line_load = (phase[2:1] == 2'b11) || clear_history;
+
+  clock_gate u_odd_line_gate (
+    .clk       (clk),
+    .enable    (odd_line_load),
+    .test_mode (test_mode),
+    .gated_clk (odd_line_clk)
+  );
+
+  // Even line, loaded at phases 2 and 3 or cleared
+  logic even_line_load;
+  logic even_line_clk;
+
+  assign even_line_load = (phase[2:1] == 2'b01) || clear_history;
+
+  clock_gate u_even_line_gate (
+    .clk       (clk),
+    .enable    (even_line_load),
+    .test_mode (test_mode),
+    .gated_clk (even_line_clk)
+  );
+
   // I and Q alternate in both lines. The odd line moves after I is read at
   // phase 6, so Q finds its taps in the same places at 7.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge odd_line_clk) begin
     if (clear_history) begin
       odd_line <= '0;
-      even_line <= '0;
     end else if (phase[2:1] == 2'b11) begin
       odd_line <= {odd_line[8:0], cic_value};
+    end
+  end
+
+  always_ff @(posedge even_line_clk) begin
+    if (clear_history) begin
+      even_line <= '0;
     end else if (phase[2:1] == 2'b01) begin
       even_line <= {even_line[4:0], cic_value};
     end
@@ -251,6 +283,22 @@ module decimator (
   always_ff @(posedge clk) begin
     inner_q <= inner;
     outer_q <= outer;
+  end
+
+  // Output sample, loaded at phases 7 and 0
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = (phase == 3'd7) || (phase == 3'd0);
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (phase == 3'd7) begin
       i_value <= halfband_value;
     end
@@ -297,7 +345,20 @@ module decimator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Edge epoch, loaded at a hop and when its group is emitted
+  logic epoch_load;
+  logic epoch_clk;
+
+  assign epoch_load = hop_fire || ((phase == 3'd0) && current_valid);
+
+  clock_gate u_epoch_gate (
+    .clk       (clk),
+    .enable    (epoch_load),
+    .test_mode (test_mode),
+    .gated_clk (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
     if (hop_fire) begin
       current_epoch <= hop_epoch;
       current_active <= hop_active;

@@ -11,6 +11,7 @@ module dwell_tracker #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // channel NCO in stage A and the pair's samples in stage B
   input  logic [15:0]      stage_phase0,
@@ -155,6 +156,22 @@ module dwell_tracker #(
 
   always_ff @(posedge clk) begin
     square_first <= square;
+  end
+
+  // Power, fall and fractions, loaded in the second cycle of a block
+  logic power_load;
+  logic power_clk;
+
+  assign power_load = second_cycle;
+
+  clock_gate u_power_gate (
+    .clk       (clk),
+    .enable    (power_load),
+    .test_mode (test_mode),
+    .gated_clk (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
     if (second_cycle) begin
       power <= square_first + square;
       fall <= power - square_first - square;
@@ -177,7 +194,21 @@ module dwell_tracker #(
   assign power_own_end = edge_count == POWER_OWN_END;
   assign counted = !second_cycle && !frozen && !power_mark && (skip_count == '0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reference and low blocks, loaded in the first cycle of a block and at
+  // the two marks
+  logic reference_load;
+  logic reference_clk;
+
+  assign reference_load = !second_cycle || power_own_end || power_mark;
+
+  clock_gate u_reference_gate (
+    .clk       (clk),
+    .enable    (reference_load),
+    .test_mode (test_mode),
+    .gated_clk (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk or negedge rst_n) begin
     if (!rst_n) begin
       frozen <= 1'b1;
       skip_count <= '0;
@@ -199,7 +230,7 @@ module dwell_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reference_clk) begin
     if (power_own_end) begin
       reference <= '0;
     end else if (counted && power > reference) begin
@@ -241,7 +272,7 @@ module dwell_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reference_clk) begin
     if (!second_cycle) begin
       within_three <= reaches;
       within_seven <= fall_seven >= twice_gap[33:0];
@@ -253,10 +284,14 @@ module dwell_tracker #(
   logic [5:0]      low_history;
   logic [4:0][2:0] fraction_history;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reference_clk) begin
     if (!second_cycle) begin
       low_history <= {low_history[4:0], low_now};
-    end else begin
+    end
+  end
+
+  always_ff @(posedge power_clk) begin
+    if (second_cycle) begin
       fraction_history <= {fraction_history[3:0], fraction};
     end
   end
@@ -289,6 +324,21 @@ module dwell_tracker #(
   assign delivering = delivery_count != '0;
   assign search_start = !second_cycle && !delivering
                         && (edge_count == POWER_MARK || edge_count == POWER_MARK - 6'd1);
+
+  // Search, request and estimate registers, loaded from a hop until its
+  // estimate is delivered
+  logic edge_load;
+  logic edge_clk;
+
+  assign edge_load = hop_fire || stage_mark || (edge_count != '0) || (search_count != '0) || delivering;
+
+  clock_gate u_edge_gate (
+    .clk       (clk),
+    .enable    (edge_load),
+    .test_mode (test_mode),
+    .gated_clk (edge_clk)
+  );
+
   assign offset_now = search_start ? {edge_count == POWER_MARK, hop_lane} : hop_offset;
 
   always_comb begin
@@ -323,7 +373,7 @@ module dwell_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     if (stage_mark) begin
       hop_lane <= stage_lane;
     end
@@ -335,7 +385,7 @@ module dwell_tracker #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge edge_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_count <= '0;
       found <= 1'b0;
@@ -387,7 +437,7 @@ module dwell_tracker #(
     compare_sum = {1'b0, compare_left} + {1'b0, ~compare_right} + 33'(compare_carry);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     if (check_minimum) begin
       minimum_ok <= compare_sum[32];
       request <= 3'd7;
@@ -457,11 +507,18 @@ module dwell_tracker #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      estimate_valid <= 1'b0;
+    end else begin
+      estimate_valid <= (delivery_count == 4'd1) && minimum_ok && mixed_ok;
+    end
+  end
+
+  always_ff @(posedge edge_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_active <= 1'b0;
       armed <= 1'b0;
       pending <= 1'b0;
       delivery_count <= '0;
-      estimate_valid <= 1'b0;
       gain_request <= '0;
       trim_on <= 1'b0;
       last_delta <= '0;
@@ -481,7 +538,6 @@ module dwell_tracker #(
       end else if (delivering) begin
         delivery_count <= delivery_count - 4'd1;
       end
-      estimate_valid <= (delivery_count == 4'd1) && minimum_ok && mixed_ok;
       if ((delivery_count == 4'd1) && minimum_ok && mixed_ok) begin
         gain_request <= request;
         trim_on <= trim_enable;

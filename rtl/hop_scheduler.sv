@@ -10,6 +10,7 @@ module hop_scheduler #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   // lists
   output logic [CHANNELS-1:0][7:0]  list_tail,
@@ -88,6 +89,8 @@ module hop_scheduler #(
   logic [COUNT_BITS-1:0] open_count;
   logic [COUNT_BITS-1:0] mature_count;
   logic [COUNT_BITS-1:0] publish_entries;
+  logic                 queue_load;
+  logic                 queue_clk;
 
   // Four places are enough, because an accepted packet has at least four
   // beats and so publications are at least four cycles apart.
@@ -111,7 +114,17 @@ module hop_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Queue places, loaded by a publication
+  assign queue_load = publish_valid;
+
+  clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (queue_load),
+    .test_mode (test_mode),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (publish_valid) begin
       queue_channel_q[queue_write_q] <= publish_channel;
       queue_count_q[queue_write_q] <= publish_count;
@@ -207,6 +220,20 @@ module hop_scheduler #(
   assign table_read = table_read_q;
   assign table_read_row = table_read_row_q;
 
+  // Gates open during reset
+  // The list and hop gates are also open while reset_held_q is set, from the
+  // reset to the first edge after it, for the reason given at the channel
+  // gate below.
+  logic reset_held_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held_q <= 1'b1;
+    end else begin
+      reset_held_q <= 1'b0;
+    end
+  end
+
   // per channel
   logic [CHANNELS-1:0]      fire;
   logic [CHANNELS-1:0]      active_next;
@@ -264,6 +291,14 @@ module hop_scheduler #(
     logic                   starved;
     logic                   starved_pulse_q;
 
+    logic                   hop_due;
+    logic                   list_load;
+    logic                   list_clk;
+    logic                   entry_load;
+    logic                   entry_clk;
+    logic                   hop_load;
+    logic                   hop_clk;
+
     // epoch counter and distance to the head entry
     assign detector_trim = estimate_valid[c] ? 48'(signed'(trim_value[c])) : 48'd0;
     assign register_trim = register_trim_valid[c] ? 48'(signed'(register_trim_value[c])) : 48'd0;
@@ -292,7 +327,22 @@ module hop_scheduler #(
     assign matured = mature_valid & (mature_channel == 2'(c));
     assign head_next = head_q + OFFSET_BITS'(fire[c]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A hop needs a compared head entry that is due, so due_q & compare_q
+    // covers every fire and comes straight from flops. The gates take it to
+    // stay off the hop decision, which is the critical path.
+    assign hop_due = due_q & compare_q;
+
+    // List pointers and counts, loaded by a hop or a publication
+    assign list_load = hop_due | publish_valid | open_valid | mature_valid | reset_held_q;
+
+    clock_gate u_list_gate (
+      .clk       (clk),
+      .enable    (list_load),
+      .test_mode (test_mode),
+      .gated_clk (list_clk)
+    );
+
+    always_ff @(posedge list_clk or negedge rst_n) begin
       if (!rst_n) begin
         head_q <= '0;
         tail_q <= '0;
@@ -341,7 +391,17 @@ module hop_scheduler #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Next-entry registers, loaded by a table row
+    assign entry_load = capture_here;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (capture_here & capture_time_q) begin
         head_time_q <= capture_data_q[63:16];
         head_phase_q <= capture_data_q[15:0];
@@ -390,14 +450,32 @@ module hop_scheduler #(
       if (!rst_n) begin
         hop_fire_q <= 1'b0;
         hop_lane_q <= 1'b0;
-        hop_epoch_q <= '0;
         late_pulse_q <= 1'b0;
       end else begin
         hop_fire_q <= fire[c];
         late_pulse_q <= fire[c] & late_q;
-        // E + lane is T itself unless the hop is late
         if (fire[c]) begin
           hop_lane_q <= lane_q;
+        end
+      end
+    end
+
+    // Hop epoch and dwell end, loaded at a hop
+    assign hop_load = hop_due | hop_fire_q | reset_held_q;
+
+    clock_gate u_hop_gate (
+      .clk       (clk),
+      .enable    (hop_load),
+      .test_mode (test_mode),
+      .gated_clk (hop_clk)
+    );
+
+    always_ff @(posedge hop_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hop_epoch_q <= '0;
+      end else begin
+        // E + lane is T itself unless the hop is late
+        if (fire[c]) begin
           hop_epoch_q <= late_q ? epoch_q : head_time_q;
         end
       end
@@ -409,7 +487,7 @@ module hop_scheduler #(
     assign dwell_over = dwell_left[47] | (dwell_left == 48'd0);
     assign starved = armed_q & dwell_over & ~eligible;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hop_clk) begin
       if (hop_fire_q) begin
         dwell_end_q <= head_time_q + 48'(head_dwell_q);
       end

@@ -9,6 +9,7 @@ module packet_framer #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   // captures
   input  logic [CHANNELS-1:0]       capture_valid,
@@ -120,6 +121,16 @@ module packet_framer #(
   logic [CHANNEL_BITS-1:0]   pkt_channel;
   logic                      pop;
   logic                      output_free;
+
+  logic                      in_reset;
+  logic                      frame_load;
+  logic                      frame_clk;
+  logic                      drain_load;
+  logic                      drain_clk;
+  logic                      queue_load;
+  logic                      queue_clk;
+  logic                      output_load;
+  logic                      output_clk;
 
   // Round-robin choice, starting after the channel of the previous packet
   always_comb begin
@@ -236,16 +247,37 @@ module packet_framer #(
   // Bank reads
   assign read_active = |read_enable;
 
+  // Open in reset
+  // Every gate here with reset flops behind it is also open in reset. A reset
+  // that is low from power-up has no falling edge, so simulation applies it
+  // to those flops only at a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // Framing registers, loaded from a packet start to its last FIFO write
+  // Waiting covers the start, which is taken only in IDLE. The read and
+  // return terms lie inside SAMPLES, and are kept so that the gate does not
+  // rest on the sequencer's timing.
+  assign frame_load = in_reset || state != IDLE || |waiting || read_active || return_valid[1] || fifo_write;
+
+  clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_load),
+    .test_mode (test_mode),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_left <= 9'd0;
       read_pointer <= 8'd0;
       read_bank_q <= 1'b0;
       read_odd <= 1'b0;
-      read_enable <= '0;
-      read_last <= 1'b0;
-      return_valid <= 2'b00;
-      return_last <= 2'b00;
     end else begin
       if (start) begin
         read_left <= next_count;
@@ -261,6 +293,16 @@ module packet_framer #(
           read_pointer <= read_pointer + 8'd1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= '0;
+      read_last <= 1'b0;
+      return_valid <= 2'b00;
+      return_last <= 2'b00;
+    end else begin
       for (int index = 0; index < CHANNELS; index++) begin
         read_enable[index] <= read_issue && channel == CHANNEL_BITS'(index);
       end
@@ -281,7 +323,7 @@ module packet_framer #(
   assign packet_size = 16'(current_count) + 16'd4;
   assign header_word = {4'b0001, 2'b00, 2'(channel), 2'b00, 2'b01, current_number, packet_size};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (state == HEADER_0) begin
       beat_high <= header_word;
       beat_low <= current_stream_id;
@@ -302,12 +344,18 @@ module packet_framer #(
     if (!rst_n) begin
       odd_word <= 1'b0;
       fifo_write <= 1'b0;
-      packet_number <= '0;
     end else begin
       fifo_write <= header_write || (return_valid[1] && (odd_word || return_last[1]));
       if (return_valid[1]) begin
         odd_word <= !odd_word && !return_last[1];
       end
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_number <= '0;
+    end else begin
       for (int index = 0; index < CHANNELS; index++) begin
         if (state == HEADER_0 && fifo_space && channel == CHANNEL_BITS'(index)) begin
           packet_number[index] <= current_number + 4'd1;
@@ -325,22 +373,41 @@ module packet_framer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_reserved <= 9'd0;
-      fifo_write_pointer <= 8'd0;
-      fifo_read_pointer <= 8'd0;
       fifo_count <= 9'd0;
       fifo_read_d1 <= 1'b0;
       in_flight <= 3'd0;
     end else begin
       fifo_reserved <= fifo_reserved + 9'(reserve) - 9'(pop);
-      if (fifo_write) begin
-        fifo_write_pointer <= fifo_write_pointer + 8'd1;
-      end
-      if (fifo_read) begin
-        fifo_read_pointer <= fifo_read_pointer + 8'd1;
-      end
       fifo_count <= fifo_count + 9'(fifo_write) - 9'(fifo_read);
       fifo_read_d1 <= fifo_read;
       in_flight <= in_flight + 3'(fifo_read) - 3'(pop);
+    end
+  end
+
+  // Write pointer, behind the framing gate
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write_pointer <= 8'd0;
+    end else if (fifo_write) begin
+      fifo_write_pointer <= fifo_write_pointer + 8'd1;
+    end
+  end
+
+  // FIFO read side, loaded by a read and in the cycle after it
+  assign drain_load = in_reset || fifo_read || fifo_read_d1;
+
+  clock_gate u_drain_gate (
+    .clk       (clk),
+    .enable    (drain_load),
+    .test_mode (test_mode),
+    .gated_clk (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_read_pointer <= 8'd0;
+    end else if (fifo_read) begin
+      fifo_read_pointer <= fifo_read_pointer + 8'd1;
     end
   end
 
@@ -382,7 +449,7 @@ module packet_framer #(
 
   // The word here is accounted for when the next one arrives, by which time
   // it has moved on. That keeps pkt_ready out of the packet state.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drain_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_loaded <= 1'b0;
       packet_start <= 1'b1;
@@ -415,7 +482,17 @@ module packet_framer #(
   assign queue_push = fifo_word_move && !bypass;
   assign queue_pop = output_free && !queue_empty;
 
-  always_ff @(posedge clk) begin
+  // Queue entries, loaded by a moved word
+  assign queue_load = fifo_word_move;
+
+  clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (queue_load),
+    .test_mode (test_mode),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (fifo_word_move) begin
       queue_data[queue_write_index] <= fifo_word;
       queue_last[queue_write_index] <= fifo_word_last;
@@ -444,14 +521,35 @@ module packet_framer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pkt_valid <= 1'b0;
-      pkt_data <= 64'd0;
-      pkt_last <= 1'b0;
-      pkt_channel <= '0;
       packet_count_pulse <= '0;
     end else begin
       if (output_free) begin
         pkt_valid <= !queue_empty || capture_held;
       end
+      for (int index = 0; index < CHANNELS; index++) begin
+        packet_count_pulse[index] <= pop && pkt_last && pkt_channel == CHANNEL_BITS'(index);
+      end
+    end
+  end
+
+  // Output register, loaded while a word is held or queued
+  // The enable leaves out output_free, so that pkt_ready does not reach the
+  // gate from the pin. The gate opens for a few stalled cycles more.
+  assign output_load = in_reset || capture_held || !queue_empty;
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_data <= 64'd0;
+      pkt_last <= 1'b0;
+      pkt_channel <= '0;
+    end else begin
       if (queue_pop) begin
         pkt_data <= queue_data[queue_read_index];
         pkt_last <= queue_last[queue_read_index];
@@ -460,9 +558,6 @@ module packet_framer #(
         pkt_data <= fifo_word;
         pkt_last <= fifo_word_last;
         pkt_channel <= fifo_word_channel;
-      end
-      for (int index = 0; index < CHANNELS; index++) begin
-        packet_count_pulse[index] <= pop && pkt_last && pkt_channel == CHANNEL_BITS'(index);
       end
     end
   end

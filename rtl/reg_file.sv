@@ -9,6 +9,7 @@ module reg_file #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   // accesses from the register port
   input  logic                      access_valid,
@@ -119,6 +120,13 @@ module reg_file #(
   logic [CHANNELS-1:0][COUNTERS-1:0]       channel_count_clear;
   logic                      ctx_accept_clear;
   logic                      ctx_drop_clear;
+  logic                      reset_held;
+  logic                      config_load;
+  logic                      config_clk;
+  logic                      counter_load;
+  logic                      counter_clk;
+  logic                      capture_load;
+  logic                      capture_clk;
 
   // Decode
   // Addresses that are not a multiple of 4 match nothing.
@@ -149,8 +157,32 @@ module reg_file #(
     assign latency_value = access_wdata[7:0];
   end
 
-  // Global settings
+  // Gates open during reset
+  // Every gate below is also open while reset_held is set, from the reset
+  // to the first edge after it. Their flops then take the reset value in
+  // simulation when the reset is already low as the clock starts.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held <= 1'b1;
+    end else begin
+      reset_held <= 1'b0;
+    end
+  end
+
+  // Configuration registers, loaded by a register write
+  // The gate opens for every access, which keeps the port's held write flag
+  // off its enable.
+  assign config_load = access_valid || reset_held;
+
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_load),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
+  // Global settings
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_enable <= '0;
       gain_high <= 32'h1000_0000;
@@ -176,19 +208,16 @@ module reg_file #(
   end
 
   // Channel settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < CHANNELS; index++) begin
         ctx_stream_id[index] <= 32'h0000_0100 + 32'(index);
         pkt_stream_id[index] <= 32'h0000_0200 + 32'(index);
         register_trim_value[index] <= 32'd0;
         trim_enable[index] <= 1'b1;
-        epoch_high[index] <= 16'd0;
       end
-      register_trim_valid <= '0;
     end else begin
       for (int index = 0; index < CHANNELS; index++) begin
-        register_trim_valid[index] <= write_strobe && channel_hit[index] && channel_offset == EPOCH_TRIM_OFFSET;
         if (write_strobe && channel_hit[index]) begin
           case (channel_offset)
             CTX_STREAM_ID_OFFSET: ctx_stream_id[index] <= access_wdata;
@@ -198,6 +227,39 @@ module reg_file #(
             default: ;
           endcase
         end
+      end
+    end
+  end
+
+  // Trim strobes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_trim_valid <= '0;
+    end else begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        register_trim_valid[index] <= write_strobe && channel_hit[index] && channel_offset == EPOCH_TRIM_OFFSET;
+      end
+    end
+  end
+
+  // Capture registers, loaded by a read or a hop table row
+  assign capture_load = access_done || debug_capture || reset_held;
+
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_load),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  // Upper epoch bits, held by a read of EPOCH_LO
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < CHANNELS; index++) begin
+        epoch_high[index] <= 16'd0;
+      end
+    end else begin
+      for (int index = 0; index < CHANNELS; index++) begin
         if (read_strobe && channel_hit[index] && channel_offset == EPOCH_LO_OFFSET) begin
           epoch_high[index] <= epoch[index][47:32];
         end
@@ -229,7 +291,18 @@ module reg_file #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Event counters, loaded by an event or a clear
+  assign counter_load = |channel_count_pulse || |channel_count_clear || ctx_accept_count_pulse || ctx_drop_count_pulse
+                        || ctx_accept_clear || ctx_drop_clear || reset_held;
+
+  clock_gate u_counter_gate (
+    .clk       (clk),
+    .enable    (counter_load),
+    .test_mode (test_mode),
+    .gated_clk (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_count <= '0;
       ctx_accept_count <= 32'd0;
@@ -272,7 +345,6 @@ module reg_file #(
       debug_read <= 1'b0;
       debug_pending <= 1'b0;
       debug_capture <= 1'b0;
-      debug_row_data <= 64'd0;
     end else begin
       if (debug_write) begin
         debug_read <= 1'b1;
@@ -281,6 +353,14 @@ module reg_file #(
       end
       debug_pending <= debug_read && debug_grant;
       debug_capture <= debug_pending;
+    end
+  end
+
+  // Row kept for DEBUG_DATA reads
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      debug_row_data <= 64'd0;
+    end else begin
       if (debug_capture) begin
         debug_row_data <= debug_pins;
       end

@@ -172,6 +172,7 @@ module yapok_fht #(
   ) u_hop_scheduler (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .test_mode           (test_mode),
     .list_tail           (list_tail),
     .list_free           (list_free),
     .list_used           (list_used),
@@ -212,6 +213,7 @@ module yapok_fht #(
   ) u_context_parser (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .test_mode          (test_mode),
     .ctx_data           (ctx_data),
     .ctx_valid          (ctx_valid),
     .ctx_last           (ctx_last),
@@ -309,6 +311,7 @@ module yapok_fht #(
   ) u_packet_framer (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .test_mode          (test_mode),
     .capture_valid      (capture_valid),
     .capture_bank       (capture_bank),
     .capture_count      (capture_count),
@@ -355,6 +358,7 @@ module yapok_fht #(
   ) u_reg_file (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
+    .test_mode              (test_mode),
     .access_valid           (access_valid),
     .access_write           (access_write),
     .access_address         (access_address),

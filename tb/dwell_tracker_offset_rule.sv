@@ -27,6 +27,7 @@ module dwell_tracker_offset_rule (
   dwell_tracker u_dwell_tracker (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (1'b0),
     .stage_phase0   (stage_phase0),
     .stage_phase1   (stage_phase1),
     .stage_word     (stage_word),

@@ -45,6 +45,7 @@ module hop_scheduler_gate #(
   ) u_hop_scheduler (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (1'b0),
     .list_tail           (list_tail),
     .list_free           (list_free),
     .list_used           (list_used),

@@ -42,6 +42,7 @@ module hop_scheduler_loaded (
   ) u_hop_scheduler (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (1'b0),
     .list_tail           (list_tail),
     .list_free           (list_free),
     .list_used           (list_used),

@@ -49,6 +49,7 @@ module reg_file_counters_tb;
   ) dut (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .test_mode              (1'b0),
     .access_valid           (access_valid),
     .access_write           (access_write),
     .access_address         (access_address),
