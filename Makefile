@@ -42,6 +42,7 @@ signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
+	$(MAKE) --no-print-directory -k load-gate-proof load-gate-fault || status=1; \
 	exit $$status
 
 # Stepping A1, with the metal-only check's own test and the own checks on its
@@ -51,6 +52,7 @@ signoff-a1: a1
 	signoff run signoff/yapok_fht_a1.toml --out build/yapok_fht_a1/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k a1-compare-test || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(A1_RESULTS) CHECKS_BUILD=build/checks-a1 || status=1; \
+	$(MAKE) --no-print-directory load-gate-proof LEVEL=yapok_fht_a1 || status=1; \
 	exit $$status
 
 # The derivative is also timed at 145.6 MHz, as a measurement with no floor.
@@ -58,6 +60,7 @@ signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks timing-145 CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory load-gate-proof || status=1; \
 	exit $$status
 
 # Release runs of the layouts that are released, the base of yapok_fht
@@ -116,7 +119,7 @@ COUNTERS_CELLS := $(addprefix $(KIT_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg
 
 counters-bench:
 	mkdir -p $(COUNTERS_BUILD)
-	printf '%s\n' $(COUNTERS_CELLS) $(abspath rtl/revision_code.sv $(COUNTERS_RTL) tb/reg_file_counters_tb.sv) \
+	printf '%s\n' $(COUNTERS_CELLS) $(abspath rtl/clock_gate.sv rtl/revision_code.sv $(COUNTERS_RTL) tb/reg_file_counters_tb.sv) \
 	  > $(COUNTERS_BUILD)/files.f
 	$(SIMULATE_UNIT) $(COUNTERS_BUILD)/files.f reg_file_counters_tb > $(COUNTERS_BUILD)/sim.log 2>&1; \
 	  status=$$?; grep -m5 'BENCH' $(COUNTERS_BUILD)/sim.log; exit $$status
@@ -168,6 +171,47 @@ gate-proof:
 	cp -r rtl tb $(GATE_BUILD)_m97/
 	patch -s -d $(GATE_BUILD)_m97 -p1 < $(MUTANT_CASES)/m97_hop_scheduler.patch
 	$(call expect,mutant 97 against the gate rule,fail,(cd $(GATE_BUILD)_m97 && sby -f tb/hop_scheduler_gate.sby prove_two))
+
+# Load gates
+# Each unit with load gates is synthesized alone and proved equal to its RTL
+# with every load gate held open, from a reset and with every input free, so
+# no gate is closed on a cycle on which one of its registers loads. Units are
+# given the level's parameters. The fault is a gate that closes a cycle early,
+# and its proof must end in a difference, not in an error or a time-out.
+LOAD_GATE_BUILD = $(LEVEL_BUILD)/load-gates
+LOAD_GATE_FAULT := tests/faults/load_gate_early.patch
+LOAD_GATE_COMMON = context_parser:CHANNELS=$(1),LIST_SIZE=$(2) hop_scheduler:CHANNELS=$(1),LIST_SIZE=$(2) \
+	packet_framer:CHANNELS=$(1) decimator
+LOAD_GATE_UNITS_yapok_fht := reg_file:CHANNELS=1,LIST_SIZE=128,STEPPING=0 dwell_tracker:SHARED_GAIN=0 \
+	$(call LOAD_GATE_COMMON,1,128)
+LOAD_GATE_UNITS_yapok_fht_a1 := reg_file:CHANNELS=1,LIST_SIZE=128,STEPPING=1 dwell_tracker:SHARED_GAIN=0 \
+	$(call LOAD_GATE_COMMON,1,128)
+LOAD_GATE_UNITS_yapok_fht_dual := reg_file:CHANNELS=2,LIST_SIZE=64,STEPPING=1 dwell_tracker:SHARED_GAIN=1 \
+	$(call LOAD_GATE_COMMON,2,64)
+
+.PHONY: load-gate-proof load-gate-fault
+
+$(LOAD_GATE_BUILD)/open/design.json: $(RTL_FILES) $(DESIGN_JSON) scripts/open_gates.py
+	rm -rf $(LOAD_GATE_BUILD)/open
+	python3 scripts/open_gates.py $(DESIGN_JSON) $(LOAD_GATE_BUILD)/open
+
+load-gate-proof: $(LOAD_GATE_BUILD)/open/design.json
+	status=0; \
+	for unit in $(LOAD_GATE_UNITS_$(LEVEL)); do \
+	  top=$${unit%%:*}; rest=$${unit#$$top}; parameters=$$(echo $${rest#:} | tr , ' '); \
+	  $(call prove_unit_gates,$$top,$(LOAD_GATE_BUILD)/$$top,$(LOAD_GATE_BUILD)/open/rtl,rtl,$$parameters) || status=1; \
+	done; \
+	exit $$status
+
+load-gate-fault: $(LOAD_GATE_BUILD)/open/design.json
+	rm -rf $(LOAD_GATE_BUILD)/fault
+	mkdir -p $(LOAD_GATE_BUILD)/fault
+	cp -r rtl $(LOAD_GATE_BUILD)/fault/
+	patch -s -d $(LOAD_GATE_BUILD)/fault -p1 < $(LOAD_GATE_FAULT)
+	$(call prove_unit_gates,decimator,$(LOAD_GATE_BUILD)/fault/proof,$(LOAD_GATE_BUILD)/open/rtl,$(LOAD_GATE_BUILD)/fault/rtl) \
+	  && status=0 || status=$$?; \
+	  [ $$status -eq $(PROOF_DIFFERS) ] || { echo "load-gate-fault: the proof ended with $$status, not a difference ($(PROOF_DIFFERS))"; exit 1; }; \
+	  echo "load-gate-fault: the gate that closes a cycle early is found"
 
 # CI: the flow through placement and the checks on it
 # The keep-outs hold only once the cells are legalized, so the checks read
