@@ -25,3 +25,23 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 >> $report
 report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 2 -fields {fanout cap slew} -digits 3 >> $report
+
+# Clock gate enables, in function
+# Each enable is timed against the gate's own clock pin, which sits a level
+# or more above the flops that it clocks.
+if {$mode eq "func"} {
+  set gate_pins {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *] {
+    lappend gate_pins [get_pins "[get_full_name $cell]/GATE"]
+  }
+  if {[llength $gate_pins] == 0} {
+    error "no clock gate enable pin found"
+  }
+  set gate_path [lindex [find_timing_paths -to $gate_pins -path_delay max -group_path_count 1] 0]
+  if {$gate_path eq ""} {
+    error "no timed path reaches a clock gate enable"
+  }
+  puts [format "final mode %-5s corner %-4s gate enables %d, setup WNS %7.3f" $mode $corner [llength $gate_pins] \
+    [get_property $gate_path slack]]
+  report_checks -to $gate_pins -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3 >> $report
+}

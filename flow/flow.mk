@@ -103,7 +103,7 @@ $(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macr
 $(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_RESULTS)/2_1_floorplan.sdc,$(FLOORPLAN_SETTINGS) flow/pdn.tcl))
 $(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/scan_stitch.tcl))
 $(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/pins.tcl flow/pins_release_1_0.txt))
-$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/spares.tcl))
+$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/global_place.tcl flow/macro_ties.tcl flow/spares.tcl))
 $(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/place_repair.tcl))
 $(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc,$(PLACE_SETTINGS) flow/revision_partners.tcl))
 
@@ -213,7 +213,8 @@ $(FLOW_BUILD)/6_final_timing_%.txt: $(FINAL_SPEF) flow/final_timing.tcl constrai
 	done > $@.log 2>&1 || true
 	grep '^final ' $@.log > $@.new
 	cat $@.new
-	test `wc -l < $@.new` -eq 2
+	test `grep -c ' setup WNS .* hold WNS ' $@.new` -eq 2
+	test $* != func || test `grep -c ' gate enables ' $@.new` -eq 2
 	mv $@.new $@
 
 $(FLOW_BUILD)/6_final_area.txt: $(FLOW_RESULTS)/6_final.odb flow/report_area.tcl

@@ -10,8 +10,9 @@ endif
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SETTINGS)place_repair.tcl
 
-# Spares
-# The groups are placed once the chains are stitched and the cells spread,
-# and the revision code's partner ties once the cells are legal.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)spares.tcl
+# SRAM tie-offs and spares
+# The SRAMs' tied pins share tie cells, and the spare groups are placed, once
+# the chains are stitched and the cells spread. The revision code's partner
+# ties follow once the cells are legal.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS)revision_partners.tcl
