@@ -2,6 +2,17 @@
 
 source [file join [file dirname [file normalize [info script]]] func.sdc]
 
+# FE_LATENCY write path
+# Stepping A1 clamps FE_LATENCY with spare gates that stand up to about 340 um
+# from the register, which adds up to 1.3 ns to the crossing from the register
+# port. The flow holds that path to 5.3 ns, so that a metal change there stays
+# under the 6.8 ns bound of the sign-off's modes. The derivative has no
+# metal stepping and its register file is u_core.u_reg_file, so it keeps 6.8.
+set fe_latency_pins [get_pins -quiet u_reg_file.fe_latency*/D]
+if {[llength $fe_latency_pins] > 0} {
+  set_max_delay 5.3 -ignore_clock_latency -from [get_clocks reg_clk] -to $fe_latency_pins
+}
+
 # Test ports
 # The flow leaves the test inputs free, so that it also builds and repairs
 # the scan paths that the shift mode times at 25 MHz. All test ports, chain 7
