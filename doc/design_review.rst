@@ -18,11 +18,12 @@ plan was reviewed once in the same way (F-2 to F-10), and its testbench's
 author found F-11. Release 1.2 narrowed the detector's arithmetic for area,
 and the changed section had one review of its own in the same way (G-1 to
 G-6). Release 1.3's section *Steppings and spare cells* and its change to the
-section *Gain step* had one review in the same way (S-1 to S-9). Each fix below is in the specification. The last column names the testbench run (``+test=NAME``) or the
+section *Gain step* had one review in the same way (S-1 to S-9), and release
+1.4's section *Power at the workload* had one too (P-1 to P-6). Each fix below is in the specification. The last column names the testbench run (``+test=NAME``) or the
 layout run that shows the fix holds, with its result at commit 07a8c9b of the
 RTL, for D-1 to D-4 at commit 7621a7f, for F-1 to F-11 at commit 3ff4e0a,
-for G-1 to G-6 at the commit of release 1.2, and for S-1 to S-9 at the commit
-of release 1.3.
+for G-1 to G-6 at the commit of release 1.2, for S-1 to S-9 at the commit
+of release 1.3, and for P-1 to P-6 at the commit of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -584,3 +585,57 @@ of release 1.3.
      - minor
      - The reset value is 16, or the limit where that is lower.
      - reading; no three-channel build is made
+   * - P-1
+     - The proof holds every load gate open, so it seems to leave the enables
+       unchecked: an enable tied to 0 would pass it.
+     - serious (as read)
+     - No fault in the method, but the text did not say it: only the RTL
+       copy has its enables tied to 1, each unit's netlist keeps its gates
+       and enables, and the proof reads each gate as its flops' enable from a
+       reset on, with the unit's inputs free. The plan now says so and names
+       the fault check.
+     - ``make load-gate-proof`` passes for every unit at both cells'
+       parameters; ``make load-gate-fault`` (odd-line gate closing a cycle
+       early) ends in a difference
+   * - P-2
+     - The hop gate opens on the registered due-and-compare term, taken to be
+       high only from the cycle after the hop decision, so the hop epoch and
+       the dwell end would miss their load.
+     - serious (as read)
+     - No fault: the fire term is the due flag AND an eligibility term that
+       contains the compare-valid flag, so the AND of the two is high in the
+       very cycle of every hop. The plan now states it.
+     - ``make load-gate-proof``; every hop of every bench run, whose epoch
+       reaches the packets' timestamps
+   * - P-3
+     - The parser's buffer gate opens only on a push; if the buffer's
+       pointers or count sat behind it, a row granted in a cycle without a
+       beat would never leave, and the stream would stall at four rows.
+     - moderate
+     - No fault in the RTL: only the row data and addresses are gated, and
+       the pointers and count stay on the free-running clock. The plan now
+       says which registers the gate covers.
+     - ``make load-gate-proof``; ``+test=context_errors``,
+       ``+test=workload``
+   * - P-4
+     - The derivative's estimate (24 mW saved, about 70 mW) does not follow
+       from the table: the second channel's gates add 6.04 mW, so 21.7 mW
+       and 72.5 mW, 2.5 mW under the goal.
+     - moderate
+     - Figures restated, with the note that a gate stops only the tree below
+       it. The measured power decides.
+     - the derivative's sign-off power at the workload
+   * - P-5
+     - Release 1.4 changes the base layers but keeps the codes 0xA0 and
+       0xA1, so it is unclear which base A1 and the timing ECO are built on.
+     - moderate
+     - Release 1.3 was not taped out: release 1.4's base replaces it as A0,
+       and A1 and the ECO are built on it. Stated in the plan.
+     - A1's sign-off with its frozen compare against release 1.4's A0
+   * - P-6
+     - With every gate open in ``test_mode``, no scan pattern observes a load
+       gate's enable, so a stuck enable passes scan test.
+     - minor
+     - Kept: the specification requires every gate to pass the clock in
+       ``test_mode``. Listed as a weakness of the test plan.
+     - none; listed

@@ -571,8 +571,10 @@ document.
 
 Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper. Each
 channel gate covers that channel's NCO, mixer, decimator and detector. The
-epoch counters, the scheduler and the pre-trigger control stay on the ungated
-clock. Each bank gate is fed from the trunk, not from the channel gate.
+epoch counters, the scheduler's hop decision and the pre-trigger control stay
+on the ungated clock. Each bank gate is fed from the trunk, not from the
+channel gate. Since release 1.4 the register groups that load on a condition
+sit behind load gates of their own (section *Power at the workload*).
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop, stitched by
 location into eight chains after the first global placement. Chain 7 holds the
@@ -779,7 +781,10 @@ um) at the ends, the nearest to 20 um that keep the core origin on the site,
 row and track grids, so the die is 1,725.12 x 1,092.42 um (1,884,557 um²).
 Utilization is counted as standard cells (no fill, decap or tap) plus macros
 over the core area, on the routed layout, and must land within half a point
-of 53%, which is 548,142 to 565,910 um² of standard cells.
+of 53%, which is 548,142 to 565,910 um² of standard cells. Tied SRAM pins
+(BIST inputs, bit masks, a FIFO half's unused write port) share tie cells,
+up to eight neighbouring pins of one macro a tie, since a tie for each of
+them took about 7,300 um² in the base (run *route-22*).
 
 =====================  ==========  ======================  ==========================
 Macro                  Size (um)   Place                   Orientation
@@ -1080,8 +1085,12 @@ group moved off a macro adds the distance it moved. On the routed base the
 largest distance from any row point to the nearest spare of a type is 342
 (OR2) to 364 um (XOR2) Manhattan, 248 to 266 um straight (run route-21). A gate put into a path adds two such legs, up to
 about 0.3 ns of wire, so a fix is timed on its own layout: A1's sign-off
-times the rewired layout, and the path it changes (the ``FE_LATENCY`` write
-from the register port's held data) has several nanoseconds of slack. The 16
+times the rewired layout. The path it changes, the ``FE_LATENCY`` write from
+the register port's held data, is a crossing under the 6.8 ns bound, and on
+release 1.4's first layout A1's OR2 spare with its wires took 1.2 ns of it
+and missed by 0.092 ns (run *route-22*). The flow therefore holds that path
+to 5.3 ns, which leaves 1.5 ns for gates and wire of a metal change; the
+sign-off modes keep the 6.8 ns bound. The 16
 groups take 3,861 um², and the 8 tie cells beside the revision code 58 um²,
 0.22% of the core. Release 1.2's base routed at 53.20%, so the spares would
 land it at about 53.42%, inside the band of 52.5 to 53.5%; with the hop
@@ -1102,6 +1111,195 @@ resize it (the tree builder stops on a marked flop), and the timing ECO at
 145.6 MHz may not touch a spare either. The spares are named ``spare_G_TYPE_N`` (group
 *G*, cell type, index), and the revision code's partners
 ``spare_revision_B`` (bit *B*).
+
+Power at the workload
+---------------------
+
+Power is judged at the workload run of the testbench (``+test=workload``), at
+140 MHz and the typical corner, with the activity of the final netlist.
+Release 1.3 took 52.7 mW in the released block and 94.2 mW in the derivative
+(run *signoff-13*). The specification's goals are 42.0 mW and 75.0 mW, at
+least 20% less, with the function, the testbench and its cases unchanged.
+``scripts/unit_power.py`` splits a sign-off's power by unit and by group from
+its instance report. Registers count their internal power, the clock network
+its buffers and gates, and the SRAMs their own. For the released block:
+
+======================  =====  =========  =============  =======  ====  =========
+Unit                    Flops  Registers  Combinational  Clock    SRAM  Total
+                               (mW)       (mW)           network        (mW)
+======================  =====  =========  =============  =======  ====  =========
+decimator               1,097  8.99       2.68                          11.67
+detector                665    5.66       3.50                          9.15
+NCO and mixer           396    3.91       3.89                          7.80
+register file           558    3.30       0.00                          3.30
+scheduler               488    2.80       0.04                          2.83
+context parser          434    2.50       0.00                          2.50
+framer                  419    2.20       0.09                    0.10  2.38
+pre-trigger             152    0.83       0.03           0.01     0.13  1.00
+input stage             52     0.57       0.07                          0.63
+gain tracker            65     0.40       0.02                          0.42
+register port           130    0.35       0.00                          0.35
+clock tree                                               10.67          10.67
+other                   18     0.01                                     0.02
+total                   4,474  31.52      10.31          10.69    0.22  52.74
+======================  =====  =========  =============  =======  ====  =========
+
+The 18 other flops are the reset synchronizer and the 16 spare flops. In the
+derivative each channel's units take about what they take here, the register
+file 4.97 mW, the scheduler 4.76 mW and the clock tree 18.71 mW, 94.18 mW in
+all. Two thirds of the power is the registers' clock pins and the tree that
+drives them. A register that holds its value still takes about 5.9 µW of
+internal power at 140 MHz (the register file's 3.30 mW over 558 flops, whose
+data seldom change), and its share of the tree about 2.4 µW more (10.67 mW
+over 4,373 clock pins). Until release 1.3 only the channel gate and the bank
+gates stopped any of it.
+
+Load gates
+~~~~~~~~~~
+
+Release 1.4 puts a clock gate in front of each group of registers that loads
+on a stated condition and holds otherwise. Each gate is a ``clock_gate``
+wrapper named ``u_GROUP_gate`` and enabled by a signal ``GROUP_load``, the OR
+of every condition on which a register of the group is assigned. The
+registers keep their own conditions as written, so a gate that is open too
+often costs power and never function, and a gate that is closed on a cycle
+when a register must load is a fault. ``make load-gate-proof`` synthesizes
+each unit that has load gates on its own, with the level's parameters, and
+proves that netlist, with its gates and their enables, equal to a copy of the
+unit's RTL in which every load gate's enable is tied to 1. Both start from a
+reset, and every input of the unit is free, so the proof covers more than the
+block can do. It reads each gate as the enable of its flops, so a gate that
+is closed on a cycle when one of its registers would load makes the two
+differ. The fault check ``make load-gate-fault`` shows it: the decimator's
+odd-line gate made to close after phase 6, one cycle before the line's last
+load, ends the proof in a difference. The channel gate and the bank gates
+switch function, not power, and are not held open in that proof.
+
+The open share is the share of workload cycles with the enable high, counted
+in a simulation of the workload. The estimate of each saving is the gated
+flops times (1 − open share) times 8.3 µW, the register's and its tree's
+share above. It leaves out the data and combinational power that stays, and
+the gate's own.
+
+==================  =====================  ========================================  ======  ======  =========
+Unit                Gate                   Opens on                                  Flops   Open    Estimate
+                                                                                                     (mW)
+==================  =====================  ========================================  ======  ======  =========
+register file       ``u_config_gate``      a register access, or reset               170     0.09%   1.41
+register file       ``u_counter_gate``     an event pulse or a clear, or reset       224     0.11%   1.86
+register file       ``u_capture_gate``     an access done or a debug capture, or     80      0.09%   0.66
+                                           reset
+scheduler           ``u_queue_gate``       a publish                                 40      0.01%   0.33
+scheduler           ``u_list_gate``        a due hop, a publish, an open or a        38      0.09%   0.32
+                                           matured list slot, or reset
+scheduler           ``u_entry_gate``       a table row captured for the channel      128     0.10%   1.06
+scheduler           ``u_hop_gate``         a due hop, the cycle after a hop, or      96      0.10%   0.80
+                                           reset
+context parser      ``u_parse_gate``       a registered beat, or reset               70      0.13%   0.58
+context parser      ``u_buffer_gate``      a row pushed into the write buffer        288     0.10%   2.39
+framer              ``u_frame_gate``       a packet in progress, a waiting           95      11.7%   0.70
+                                           capture or a FIFO write, or reset
+framer              ``u_drain_gate``       a FIFO read, or reset                     19      11.5%   0.14
+framer              ``u_queue_gate``       a word moved toward the output            132     5.8%    1.03
+framer              ``u_output_gate``      a word waiting or held for the output,    66      5.8%    0.52
+                                           or reset
+decimator           ``u_odd_line_gate``    output phases 6 and 7, or a flush         180     25.0%   1.12
+decimator           ``u_even_line_gate``   output phases 2 and 3, or a flush         108     25.0%   0.67
+decimator           ``u_output_gate``      output phases 7 and 0                     48      25.0%   0.30
+decimator           ``u_epoch_gate``       a hop, or an output group emitted         97      0.1%    0.80
+detector            ``u_power_gate``       the second cycle of a block               79      50.0%   0.33
+detector            ``u_reference_gate``   the first cycle of a block, or the        49      50.1%   0.20
+                                           search's start and end
+detector            ``u_edge_gate``        a hop, a search or an estimate in         54      2.3%    0.44
+                                           progress
+==================  =====================  ========================================  ======  ======  =========
+
+That is 20 load gates and 2,061 flops in the released block, an estimated
+15.7 mW, which would bring it to about 37 mW. The derivative has the
+scheduler's list, entry and hop gates and the decimator's and detector's
+gates once per channel, 30 load gates and about 2,940 flops, an estimated
+21.7 mW, to about 72.5 mW, 2.5 mW under its goal before the gates' own power.
+The open shares come from the released block's workload and were the same
+for both channels of the derivative. The estimate takes a gated flop's share
+of the whole tree, while a gate stops only the buffers below it, so the
+measured saving can be smaller.
+
+Each group's enable is built from register outputs through a few levels of
+logic (a decode of the output phase or a block count, an OR of a few pulses).
+None is built from the hop decision, from an SRAM read or from a wide sum. The
+scheduler's gates take the AND of two registers, the due flag and the
+compare-valid flag. A hop fires in a cycle only when both are set (the fire
+term is the due flag AND an eligibility term that contains the compare-valid
+flag), so the AND is high in every cycle in which a hop fires and the hop
+registers load, and the gates stay off the hop strobe's own path. The parser's
+write buffer gates only its row data and row addresses, which load on a push
+alone; its pointers and count change when a row drains into the table and
+stay on the free-running clock.
+
+"Or reset" is a one-bit register per unit that is set by the unit's reset and
+cleared at the first clock after it, so that the gate is open in the cycle
+that leaves reset. A reset that is low from power-up has no falling edge, and
+a simulator applies an asynchronous reset behind a closed gate only at a
+clock edge, which left such registers unknown in the testbench. The channel
+gate is held open in reset for the same reason.
+
+What stays on the free-running clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that load on most cycles stay ungated, since a gate would be open
+on those cycles anyway and adds its own power. These are the NCO phase
+accumulators and the mixer pipeline (every cycle), the decimator's first two
+half-rate stages and the shared I and Q adder's histories (every cycle, since
+I and Q take turns), the detector's mixer and triangle filter (every cycle),
+the input stage and its port registers, the epoch counters, the scheduler's
+hop decision, strobe and lane registers (the path of the 4-cycle latency), the
+stream handshake and bank-state levels of the framer and the parser's beat
+registers at the pins, and the registers that take an SRAM output on every
+cycle (the hop table's capture and debug registers, the FIFO read data). The
+register port on ``reg_clk`` keeps its 130 flops ungated (0.35 mW), and so do
+``FE_LATENCY`` and its clamp, which stepping A1 changes in metal. About 2,400
+flops stay on the free-running clock in the released block.
+
+Several of these could be gated if their load condition were narrowed, such
+as the SRAM capture registers (128 flops, loading only after a read) and the
+decimator's last sums (67 flops, read at two phases of eight). That changes
+what the registers hold on the cycles where nothing reads them, which the
+proof above would no longer cover, so release 1.4 leaves them as they are.
+
+Gates in the tree and in test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each load gate is a sink of the ``core_clk`` tree like a flop, and the tree
+builder gives it a subtree of its own behind it, in leaf clusters of at most
+eight. The decimator's and detector's gates sit behind the channel gate. The
+builder balances gated and free branches, so a gate's clock pin arrives
+earlier than its flops' by about the depth of its subtree, one or two buffer
+levels, and its enable has that much less time than a path between flops. At
+the slow corner the enables, a register and a few gates each, need about 1 ns
+of the cycle. The flow's final timing report gives the worst enable slack of
+every gate (``gate enables``), and the enables are register paths under the
+0.3 ns floor of the timing plan.
+
+Every load gate takes ``test_mode`` on the cell's test enable, as the channel
+and bank gates do, so in ``test_mode`` and in scan shift every gate passes the
+clock and every flop shifts and captures on every edge. Scan capture therefore
+never sees a gate closed. Behind a load gate the register's own hold
+multiplexer stays, so a capture cycle loads what the RTL computes. The price
+is that no scan pattern observes a gate's enable: a stuck enable is found by
+function, not by scan.
+
+Release 1.3 was not taped out, so release 1.4's base with its load gates
+replaces it as stepping A0 with the same code 0xA0, stepping A1 is the same
+metal change built on release 1.4's base, and the timing ECO at 145.6 MHz is
+built on release 1.4's base too. ``FE_LATENCY``, which A1 changes, stays on
+the free-running clock.
+
+A gated register that software reads (the configuration, the counters,
+``LAST_TRIM`` and ``LAST_ESTIMATE``) needs no clock to be read, and a register
+write reaches its group because the configuration gate opens on every access
+that the port delivers, before the address is decoded. The register port's
+crossing delivers an access as a one-cycle ``access_valid`` in ``core_clk``,
+so the write lands on the edge after the gate opened.
 
 Two-carrier derivative
 ----------------------
@@ -1205,7 +1403,8 @@ ends of the north and south edges, as in the released block.
 Clock tree, gates and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative has six clock gates: one per channel and one per bank. Nine
+The derivative has six function gates, one per channel and one per bank,
+and 30 load gates (section *Power at the workload*). Nine
 SRAM clock pins or bank gates hang on early taps (four bank gates, the hop
 table and both ports of each FIFO half), and the 29 front-end port flops are
 tapped in groups of eight, as in the released block. The root delay chain is

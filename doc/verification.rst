@@ -236,6 +236,52 @@ request (estimates are at least about 65 pairs apart) or after a ``CONTROL``
 write (about 40 cycles each), so even at 255 we found no pattern with five
 changes pending, and no run tries to lose a change.
 
+Load gates
+----------
+
+Release 1.4 puts the register groups behind load gates (*Yapok-FHT design
+plan*, section Power at the workload), and the function does not change, so
+the bench and its cases are release 1.3's. Every run passes on the RTL at A0,
+at A1 and in the derivative (``signoff run ... --only lock,design,bench`` on
+commit 7da3529's RTL: offset error 4 samples, hop latency 2 cycles, 8 cycles a
+sample at all three).
+
+Each gate is checked by a proof, not by the bench. ``make load-gate-proof``
+synthesizes every unit that has load gates on its own and proves the netlist
+equal to the unit's RTL with each load gate's enable tied to 1, from a reset,
+with every input free and the gates read as enables of their flops. It
+passes for the register file, the scheduler, the context parser, the framer,
+the decimator and the detector, at one channel and at two (3.5 minutes a
+level). ``make load-gate-fault`` plants a decimator gate that closes after
+output phase 6, one cycle before the odd halfband line's last load at phase
+7, and the proof ends in a difference, as it must:
+
+.. code-block:: text
+
+   gate proof: decimator  exit 1: Verdict: NOT-EQUIVALENT
+   load-gate-fault: the gate that closes a cycle early is found
+
+The same fault is hard to find from the top: a proof of the whole block from
+its pins against the opened RTL searched for 13 minutes without an answer
+and was stopped, since a channel becomes active only after a context packet
+and a hop. The unit proofs' free inputs reach the line in a few cycles. The
+whole-block proof of the unfaulted netlist did pass (4 minutes).
+
+The earlier unit proofs (``make offset-proof``, ``make gate-proof``, ``make
+loaded-proof``) read ``tb/clock_gate_open.sv``, a gate that passes the clock,
+in place of the wrapper, since the proof above shows that a load gate never
+stops a load. Their results and step counts are as in release 1.3, and the
+controls fail as before.
+
+A unit whose gated registers have an asynchronous reset holds its gates open
+until the first clock after the reset. Without that, the first RTL of the
+scheduler, register file, parser and framer failed every bench run: the
+bench holds ``core_rst_n`` low from time 0, a simulator sees no falling edge
+there, and registers behind a closed gate kept random values. Silicon clears
+them without a clock, so this hold-open matters to simulation only, and the
+sign-off's mutant check proves a mutant that removes it equal to the RTL
+(mutant 103 below).
+
 Mutants
 -------
 
