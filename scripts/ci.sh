@@ -5,22 +5,18 @@ cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 OUT=build/ci
 mkdir -p $OUT
-passed=0
-failed=0
-failures=()
+rm -f $OUT/results.txt
 
+# Each step's outcome is one line of results.txt, so that the two groups
+# below can run side by side.
 step() {
   local name=$1
   shift
-  echo "=== $name"
   if "$@" > $OUT/$name.log 2>&1; then
-    passed=$((passed + 1))
-    echo "pass $name"
+    echo "pass $name" >> $OUT/results.txt
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name"
-    tail -30 $OUT/$name.log
+    echo "FAIL $name" >> $OUT/results.txt
+    { echo "=== $name failed"; tail -30 $OUT/$name.log; } >> $OUT/failures.txt
   fi
 }
 
@@ -48,33 +44,45 @@ eco_limits() {
   ! $PYTHON scripts/check_eco_limits.py signoff/yapok_fht.limits.toml $OUT/loosened.limits.toml
 }
 
-step cases cases_current
-step model $PYTHON model/test_model.py
-step eco-limits eco_limits
-step function verdict $OUT/function.txt signoff run signoff/yapok_fht.toml \
-  --only lock,design,bench,coverage,mutants --out $OUT/signoff-function -j 8
-# Stepping A1 differs from A0 only in the register file, so its mutant draw,
-# which took about 4 minutes here, runs in make signoff and not in CI.
-step function-a1 verdict $OUT/function-a1.txt signoff run signoff/yapok_fht_a1.toml \
-  --only lock,design,bench,coverage --out $OUT/signoff-function-a1 -j 8
-step flow make flow-ci
-step equivalence make equivalence-ci
-step early verdict $OUT/early.txt make early-ci
-step early-eco verdict $OUT/early-eco.txt make early-eco-ci
-step early-a1 verdict $OUT/early-a1.txt make early-a1-ci
-step floorplan make check-floorplan-ci
+# The released block and its steppings
+base_steps() {
+  step cases cases_current
+  step model $PYTHON model/test_model.py
+  step eco-limits eco_limits
+  step function verdict $OUT/function.txt signoff run signoff/yapok_fht.toml \
+    --only lock,design,bench,coverage,mutants --out $OUT/signoff-function -j 6
+  # Stepping A1 differs from A0 only in the register file, so its mutant draw,
+  # which took about 4 minutes here, runs in make signoff and not in CI.
+  step function-a1 verdict $OUT/function-a1.txt signoff run signoff/yapok_fht_a1.toml \
+    --only lock,design,bench,coverage --out $OUT/signoff-function-a1 -j 6
+  step flow make flow-ci NUM_CORES=6
+  step equivalence make equivalence-ci
+  step load-gates make load-gate-proof
+  step early verdict $OUT/early.txt make early-ci
+  step early-eco verdict $OUT/early-eco.txt make early-eco-ci
+  step early-a1 verdict $OUT/early-a1.txt make early-a1-ci
+  step floorplan make check-floorplan-ci
+}
 
 # The two-carrier derivative, the same checks on its own level
-step function-dual verdict $OUT/function-dual.txt signoff run signoff/yapok_fht_dual.toml \
-  --only lock,design,bench,coverage,mutants --out $OUT/signoff-function-dual -j 8
-step flow-dual make flow-ci LEVEL=yapok_fht_dual
-step equivalence-dual make equivalence-ci LEVEL=yapok_fht_dual
-step early-dual verdict $OUT/early-dual.txt make early-ci LEVEL=yapok_fht_dual
-step floorplan-dual make check-floorplan-ci LEVEL=yapok_fht_dual
+dual_steps() {
+  step function-dual verdict $OUT/function-dual.txt signoff run signoff/yapok_fht_dual.toml \
+    --only lock,design,bench,coverage,mutants --out $OUT/signoff-function-dual -j 6
+  step flow-dual make flow-ci LEVEL=yapok_fht_dual NUM_CORES=6
+  step equivalence-dual make equivalence-ci LEVEL=yapok_fht_dual
+  step load-gates-dual make load-gate-proof LEVEL=yapok_fht_dual
+  step early-dual verdict $OUT/early-dual.txt make early-ci LEVEL=yapok_fht_dual
+  step floorplan-dual make check-floorplan-ci LEVEL=yapok_fht_dual
+}
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
+rm -f $OUT/failures.txt
+base_steps &
+dual_steps &
+wait
+
+cat $OUT/results.txt
+[ -f $OUT/failures.txt ] && cat $OUT/failures.txt
+passed=$(grep -c '^pass ' $OUT/results.txt)
+failed=$(grep -c '^FAIL ' $OUT/results.txt)
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
