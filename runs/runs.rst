@@ -778,3 +778,53 @@ tree.
      - 0 (router and KLayout)
      - 991,350 (53.12%)
      - ``signoff-13.rst``
+   * - route-22
+     - 7da3529
+     - routed, release 1.4's RTL with load gates, base
+     - +0.535
+     - 0.000
+     - +0.060 (fast)
+     - not recorded
+     - 0 (router)
+     - 570,852 (53.8%, over the band)
+     - ``route-22.rst``
+   * - route-24
+     - b8cdf9f
+     - routed, SRAM ties shared and held, base; A1 on it misses by 0.092 ns
+     - +0.620
+     - 0.000
+     - +0.069 (fast)
+     - not recorded
+     - 0 (router)
+     - 565,797 (53.49%)
+     - ``route-22.rst``
+   * - route-25
+     - 364197e
+     - routed, FE_LATENCY write path held to 5.3 ns in the flow, base
+     - +0.582
+     - 0.000
+     - +0.072 (fast)
+     - 8 tracks
+     - 0 (router)
+     - 563,375 (53.36%)
+     - ``route-22.rst``
+   * - dual-route-10
+     - b8cdf9f
+     - routed, load gates and shared SRAM ties, derivative
+     - +0.424
+     - 0.000
+     - +0.070 (fast)
+     - 1 track
+     - 0 (router)
+     - 984,042 (52.85%)
+     - ``route-22.rst``
+   * - a1-2
+     - 364197e
+     - A1's metal change on route-25, 15 spares, 38 nets
+     - +0.585
+     - 0.000
+     - +0.072 (fast)
+     - n/a
+     - 0 (router)
+     - 563,375
+     - ``a1-2.rst``
