@@ -95,3 +95,9 @@ max = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 1885000
+
+# power at the workload: the base's goal of 42.0 mW, scaled by the clock
+# (7.142857 / 6.868132), since the workload's switching rises with it
+[[goal]]
+figure = "power_mw"
+max = 43.7
