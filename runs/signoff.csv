@@ -2,64 +2,64 @@ name,figure,value
 yapok_fht,bench_cycles_per_sample,8
 yapok_fht,bench_hop_latency_cycles,2
 yapok_fht,bench_offset_error_samples,4
-yapok_fht,cell_area_um2,563286
+yapok_fht,cell_area_um2,563701
 yapok_fht,core_area_um2,1.77682e+06
 yapok_fht,die_area_um2,1.88456e+06
 yapok_fht,excepted_endpoints,1098
 yapok_fht,exceptions,14
-yapok_fht,hold_slack_ns,0.06757
+yapok_fht,hold_slack_ns,0.070933
 yapok_fht,max_delays_ns,6.8
 yapok_fht,period_ns,7.14286
-yapok_fht,power_mw,52.7371
-yapok_fht,setup_slack_ns,0.821265
-yapok_fht,synth_cells,29288
-yapok_fht,timed_endpoints,24221
-yapok_fht,wire_length_um,1.77842e+06
+yapok_fht,power_mw,39.6722
+yapok_fht,setup_slack_ns,0.662964
+yapok_fht,synth_cells,29194
+yapok_fht,timed_endpoints,24277
+yapok_fht,wire_length_um,1.83985e+06
 yapok_fht_a1,bench_cycles_per_sample,8
 yapok_fht_a1,bench_hop_latency_cycles,2
 yapok_fht_a1,bench_offset_error_samples,4
-yapok_fht_a1,cell_area_um2,563286
+yapok_fht_a1,cell_area_um2,563701
 yapok_fht_a1,core_area_um2,1.77682e+06
 yapok_fht_a1,die_area_um2,1.88456e+06
 yapok_fht_a1,excepted_endpoints,1098
 yapok_fht_a1,exceptions,14
-yapok_fht_a1,hold_slack_ns,0.067575
+yapok_fht_a1,hold_slack_ns,0.070823
 yapok_fht_a1,max_delays_ns,6.8
 yapok_fht_a1,period_ns,7.14286
-yapok_fht_a1,power_mw,52.742
-yapok_fht_a1,setup_slack_ns,0.821871
-yapok_fht_a1,synth_cells,29137
-yapok_fht_a1,timed_endpoints,24221
-yapok_fht_a1,wire_length_um,1.78517e+06
+yapok_fht_a1,power_mw,39.6747
+yapok_fht_a1,setup_slack_ns,0.666526
+yapok_fht_a1,synth_cells,29065
+yapok_fht_a1,timed_endpoints,24277
+yapok_fht_a1,wire_length_um,1.84857e+06
 yapok_fht_dual,bench_cycles_per_sample,8
 yapok_fht_dual,bench_hop_latency_cycles,2
 yapok_fht_dual,bench_offset_error_samples,4
-yapok_fht_dual,cell_area_um2,991350
+yapok_fht_dual,cell_area_um2,984227
 yapok_fht_dual,core_area_um2,2.77695e+06
 yapok_fht_dual,die_area_um2,2.91131e+06
 yapok_fht_dual,excepted_endpoints,1578
 yapok_fht_dual,exceptions,14
-yapok_fht_dual,hold_slack_ns,0.044158
+yapok_fht_dual,hold_slack_ns,0.066474
 yapok_fht_dual,max_delays_ns,6.8
 yapok_fht_dual,period_ns,7.14286
-yapok_fht_dual,power_mw,94.1837
-yapok_fht_dual,setup_slack_ns,0.765491
-yapok_fht_dual,synth_cells,53197
-yapok_fht_dual,timed_endpoints,40298
-yapok_fht_dual,wire_length_um,2.91618e+06
+yapok_fht_dual,power_mw,72.6578
+yapok_fht_dual,setup_slack_ns,0.521772
+yapok_fht_dual,synth_cells,53481
+yapok_fht_dual,timed_endpoints,40374
+yapok_fht_dual,wire_length_um,2.99155e+06
 yapok_fht_eco,bench_cycles_per_sample,8
 yapok_fht_eco,bench_hop_latency_cycles,2
 yapok_fht_eco,bench_offset_error_samples,4
-yapok_fht_eco,cell_area_um2,563286
+yapok_fht_eco,cell_area_um2,563701
 yapok_fht_eco,core_area_um2,1.77682e+06
 yapok_fht_eco,die_area_um2,1.88456e+06
 yapok_fht_eco,excepted_endpoints,1098
 yapok_fht_eco,exceptions,14
-yapok_fht_eco,hold_slack_ns,0.06757
+yapok_fht_eco,hold_slack_ns,0.070933
 yapok_fht_eco,max_delays_ns,6.8
 yapok_fht_eco,period_ns,6.86813
-yapok_fht_eco,power_mw,54.8313
-yapok_fht_eco,setup_slack_ns,0.54654
-yapok_fht_eco,synth_cells,29288
-yapok_fht_eco,timed_endpoints,24221
-yapok_fht_eco,wire_length_um,1.77842e+06
+yapok_fht_eco,power_mw,41.2436
+yapok_fht_eco,setup_slack_ns,0.388239
+yapok_fht_eco,synth_cells,29194
+yapok_fht_eco,timed_endpoints,24277
+yapok_fht_eco,wire_length_um,1.83985e+06
