@@ -376,6 +376,41 @@ which the sign-off command cannot run on a layout that equals its start;
 the project's checksum comparison and SRAM and grid check stand in for it
 (run record *signoff-7*).
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 cuts the power at the workload by gating the clocks of register
+groups that load on a condition. Release 1.3 was not taped out, so release
+1.4 replaces it: its base is stepping A0 (0xA0), A1 is the same metal change
+on release 1.4's base (0xA1), and the ECO revision is built on release 1.4's
+base. The function, the register map, the outline, the pins and their order
+and the power grid are release 1.3's, and ``make handoff`` again finds each
+abstract of ``yapok_fht`` equal to release 1.0's pin table.
+
+* 20 load gates in the released block and 30 in the derivative, each a
+  ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper (``u_GROUP_gate``),
+  as listed in *Yapok-FHT design plan*, section Power at the workload. They
+  are in the netlist, the GDS and the SPEF like any cell, and the timing
+  models include their clock paths.
+* Test mode: every load gate takes ``test_mode`` on its test enable, so with
+  ``test_mode`` at 1 every gate passes the clock, in shift and in capture, as
+  the channel and bank gates already did. Scan patterns and the chain order
+  do not change, and no scan pattern observes a gate's enable.
+* Power at the workload, 140 MHz, typical corner: 39.7 mW in the base and
+  A1 (release 1.3: 52.7 mW), 41.2 mW in the ECO revision at 145.6 MHz (54.8
+  mW) and 72.7 mW in the derivative (94.2 mW), from sign-off run
+  *signoff-14*. The clock network takes 7.7 mW of the base's, against 10.7
+  mW before.
+* Size and timing at 140 MHz (signoff-14): 33,715 placed cells with the
+  spares (release 1.3: 34,336), 53.38% utilization, setup +0.663 ns at the
+  slow corner and hold +0.071 ns at the fast one; the derivative 60,903
+  cells, 52.86%, +0.522 ns and +0.067 ns. The clock tree's mean insertion
+  delay at the slow corner rose from 1.69 to 1.83 ns in the base and from
+  2.13 to 2.33 ns in the derivative (run record *route-22*), and the timing
+  models carry it.
+* The tied SRAM pins share tie cells, up to eight neighbouring pins a tie,
+  where each had its own before. This changes no function and no pin.
+
 Changes in release 1.3
 ----------------------
 
