@@ -107,5 +107,9 @@ spread, fast (ns)           0.202           0.204           0.200           0.18
 ==========================  ==============  ==============  ==============  ==============
 
 Every SRAM clock pin keeps its advance within 0.55 to 0.85 ns of its flops
-at the slow corner (the project's clock check passes on both). The spread
+at the slow corner (the project's clock check passes on both). The clock
+network's power at the workload fell from 10.7 to 7.7 mW in the base and from
+18.7 to 13.1 mW in the derivative, although it has 88 and 35 buffers more,
+because the buffers behind a closed gate do not switch (sign-off figures,
+*signoff-14* and ``runs/power-base.txt``, ``runs/power-dual.txt``). The spread
 includes the front-end port flops, which lead the mean by 0.25 ns by design.

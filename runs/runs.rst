@@ -828,3 +828,63 @@ tree.
      - 0 (router)
      - 563,375
      - ``a1-2.rst``
+   * - signoff-14 base
+     - 364197e
+     - make signoff-revisions in a clean checkout, SIGNOFF PASS (29 passed), 39.7 mW
+     - +0.663
+     - 0.000
+     - +0.071 (fast)
+     - 8 tracks
+     - 0 (router and KLayout)
+     - 563,701 (53.38%)
+     - ``signoff-14.rst``
+   * - eco-5
+     - 364197e
+     - ECO round at 145.6 MHz on signoff-14's base, 0 instances changed, proved equal
+     - +0.307 (flow)
+     - 0.000
+     - +0.072 (fast)
+     - n/a
+     - 0 (router)
+     - 563,701
+     - ``signoff-14.rst``
+   * - signoff-14 ECO
+     - fc600f8
+     - ECO revision sign-off with its power goal, SIGNOFF OPEN (frozen, tool), 41.2 mW
+     - +0.388
+     - 0.000
+     - +0.071 (fast)
+     - 8 tracks
+     - 0 (router and KLayout)
+     - 563,701 (53.38%)
+     - ``signoff-14.rst``
+   * - signoff-14 A1
+     - 364197e
+     - make signoff-a1 in a clean checkout, SIGNOFF PASS (31 passed), 39.7 mW
+     - +0.667
+     - 0.000
+     - +0.071 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 563,701 (53.38%)
+     - ``signoff-14.rst``
+   * - signoff-14 dual
+     - 364197e
+     - make signoff-derivative in a clean checkout, SIGNOFF PASS (29 passed), 72.7 mW
+     - +0.522
+     - 0.000
+     - +0.067 (fast)
+     - 1 track
+     - 0 (router and KLayout)
+     - 984,227 (52.86%)
+     - ``signoff-14.rst``
+   * - release-5
+     - fc600f8
+     - release runs of A0, A1 and the derivative on signoff-14's layouts, PASS (30, 32, 30 passed)
+     - +0.663, +0.667, +0.522
+     - 0.000
+     - +0.071, +0.071, +0.067 (fast)
+     - as signoff-14
+     - 0 (router and KLayout)
+     - as signoff-14
+     - ``signoff-14.rst``

@@ -90,6 +90,22 @@ load-gate-fault`` ended in a difference, as it must. The derivative meets
 of channel 0's mixer; release 1.3: +0.410 ns). The sweep fails on the 2 edges
 of sweep-2 with the same figures, as listed.
 
+Release runs
+------------
+
+The three checkouts were then brought to commit fc600f8 (the merged figures;
+no stage's inputs changed, so no layout was built again), and ``make
+release``'s three runs passed the release bars on the same layouts
+(release-5): the base SIGNOFF PASS (30 passed), A1 SIGNOFF PASS (32 passed)
+and the derivative SIGNOFF PASS (30 passed). The ECO's sign-off at fc600f8,
+with its power goal, ended SIGNOFF OPEN on the frozen check alone (goals 5 of
+5, 41.2 mW, setup +0.388 ns at 6.868 ns). ``make handoff`` then wrote the
+views of all four in the same checkouts; each LEF of ``yapok_fht`` matches
+release 1.0's pin table, and ``runs/handoff-1.4.txt`` lists every view's
+SHA-256. The views themselves are not committed: the GDS, netlists and SPEF
+may not be, and the rest carry the writing tool's stamp, so they are built
+again by ``make handoff``.
+
 Mutants
 -------
 
