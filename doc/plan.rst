@@ -1144,11 +1144,31 @@ other                   18     0.01                                     0.02
 total                   4,474  31.52      10.31          10.69    0.22  52.74
 ======================  =====  =========  =============  =======  ====  =========
 
-The 18 other flops are the reset synchronizer and the 16 spare flops. In the
-derivative each channel's units take about what they take here, the register
-file 4.97 mW, the scheduler 4.76 mW and the clock tree 18.71 mW, 94.18 mW in
-all. Two thirds of the power is the registers' clock pins and the tree that
-drives them. A register that holds its value still takes about 5.9 µW of
+The 18 other flops are the reset synchronizer and the 16 spare flops. The
+derivative, by the same script on its signoff-13 run:
+
+======================  =====  =========  =============  =======  ====  =========
+Unit                    Flops  Registers  Combinational  Clock    SRAM  Total
+                               (mW)       (mW)           network        (mW)
+======================  =====  =========  =============  =======  ====  =========
+decimators (2)          2,194  17.48      5.26                          22.73
+detectors (2)           1,350  11.23      7.38                          18.62
+NCOs and mixers (2)     792    7.56       7.42                          14.99
+register file           838    4.97       0.00                          4.97
+scheduler               815    4.67       0.09                          4.76
+framer                  428    2.32       0.18                    0.29  2.80
+context parser          433    2.51       0.00                          2.51
+pre-trigger (2)         304    1.64       0.08           0.02     0.26  1.97
+input stage             77     0.81       0.07                          0.88
+gain trackers (2)       130    0.81       0.04                          0.85
+register port           130    0.35       0.00                          0.35
+clock tree                                               18.71          18.71
+other                   22     0.01                      0.02           0.03
+total                   7,513  54.37      20.53          18.74    0.55  94.18
+======================  =====  =========  =============  =======  ====  =========
+
+In both cells two thirds of the power is the registers' clock pins and the
+tree that drives them. A register that holds its value still takes about 5.9 µW of
 internal power at 140 MHz (the register file's 3.30 mW over 558 flops, whose
 data seldom change), and its share of the tree about 2.4 µW more (10.67 mW
 over 4,373 clock pins). Until release 1.3 only the channel gate and the bank
