@@ -61,6 +61,7 @@ signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks timing-145 CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory load-gate-proof || status=1; \
+	$(MAKE) --no-print-directory -k minimum-proof edge-gate-proof starved-proof || status=1; \
 	exit $$status
 
 # Release runs of the layouts that are released, the base of yapok_fht
@@ -171,6 +172,39 @@ gate-proof:
 	cp -r rtl tb $(GATE_BUILD)_m97/
 	patch -s -d $(GATE_BUILD)_m97 -p1 < $(MUTANT_CASES)/m97_hop_scheduler.patch
 	$(call expect,mutant 97 against the gate rule,fail,(cd $(GATE_BUILD)_m97 && sby -f tb/hop_scheduler_gate.sby prove_two))
+
+# Two-channel mutants of release 1.4 behind the load gates, property proofs
+# Mutant 6 is proved equal where the estimate reads it, and a shadow that keeps
+# its value must fail. Mutants 96 and 103 are applied to patched copies, which
+# must fail the edge gate rule and the starved rule. Each of these runs must end
+# in a failed assertion (exit status 2), since an error would also fail.
+SBY_FAILED := [ $$? -ne 2 ]
+MUTANT_FAULTS := tests/faults
+MINIMUM_BUILD ?= build/minimum_proof
+EDGE_GATE_BUILD ?= build/edge_gate_proof
+STARVED_BUILD ?= build/starved_proof
+
+.PHONY: minimum-proof edge-gate-proof starved-proof
+
+minimum-proof:
+	sby -f -j 2 tb/dwell_tracker_minimum.sby prove_one prove_two cover --prefix $(MINIMUM_BUILD)
+	$(call expect,shadow of mutant 6 that keeps its value,fail,sby -f tb/dwell_tracker_minimum.sby holding --prefix $(MINIMUM_BUILD); $(SBY_FAILED))
+
+edge-gate-proof:
+	sby -f -j 2 tb/dwell_tracker_edge_gate.sby prove cover --prefix $(EDGE_GATE_BUILD)
+	rm -rf $(EDGE_GATE_BUILD)_m96
+	mkdir -p $(EDGE_GATE_BUILD)_m96
+	cp -r rtl tb $(EDGE_GATE_BUILD)_m96/
+	patch -s -d $(EDGE_GATE_BUILD)_m96 -p1 < $(MUTANT_FAULTS)/m96_dwell_tracker.patch
+	$(call expect,mutant 96 against the edge gate rule,fail,(cd $(EDGE_GATE_BUILD)_m96 && sby -f tb/dwell_tracker_edge_gate.sby prove; $(SBY_FAILED)))
+
+starved-proof:
+	sby -f -j 2 tb/hop_scheduler_starved.sby prove_one prove_two cover --prefix $(STARVED_BUILD)
+	rm -rf $(STARVED_BUILD)_m103
+	mkdir -p $(STARVED_BUILD)_m103
+	cp -r rtl tb $(STARVED_BUILD)_m103/
+	patch -s -d $(STARVED_BUILD)_m103 -p1 < $(MUTANT_FAULTS)/m103_hop_scheduler.patch
+	$(call expect,mutant 103 against the starved rule,fail,(cd $(STARVED_BUILD)_m103 && sby -f tb/hop_scheduler_starved.sby bmc_two; $(SBY_FAILED)))
 
 # Load gates
 # Each unit with load gates is synthesized alone and proved equal to its RTL
