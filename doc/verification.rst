@@ -271,7 +271,10 @@ The earlier unit proofs (``make offset-proof``, ``make gate-proof``, ``make
 loaded-proof``) read ``tb/clock_gate_open.sv``, a gate that passes the clock,
 in place of the wrapper, since the proof above shows that a load gate never
 stops a load. Their results and step counts are as in release 1.3, and the
-controls fail as before.
+controls fail as before. ``make counters-bench`` (which reads the real gate
+wrapper and the kit's cell), ``make mutant-proofs`` and ``make
+reset-rule-proof`` also pass on release 1.4's RTL, with their controls
+failing.
 
 A unit whose gated registers have an asynchronous reset holds its gates open
 until the first clock after the reset. Without that, the first RTL of the
@@ -286,6 +289,72 @@ Mutants
 -------
 
 The sign-off mutant check runs every bench run on each mutant that it draws.
+Release 1.4's draws (signoff-14, on commit 364197e) reached the new gate
+logic: at one channel mutants 24 and 31 (the detector's reference and edge
+enables) and 97 (the scheduler's list enable) were caught by ``hop_lanes``,
+103 (the scheduler's hold-open in reset stuck at 0) was proved equal to the
+RTL by the check itself, and 11 (a load gate's test pin) was set aside as a
+scan-mode change.
+
+==========  =====================  =====================================================
+Level       Caught                 Survivors
+==========  =====================  =====================================================
+A0          main 27 of 30,         4, 15, 25; control 102
+            control 19 of 20
+A1          main 27 of 30,         4, 15, 25; control 92 and 102
+            control 18 of 20
+two         main 28 of 30,         4 and 6; control 96, 99 and 103
+channels    control 17 of 20
+==========  =====================  =====================================================
+
+At one channel every survivor is a mutant of an earlier draw on the same
+line, with the cover that the tables below give: 4 is the accepted-packet
+counter's bit 29 (release 1.3's 3, ``make counters-bench``), 15 the register
+side's core reset synchronizer (``make reset-rule-proof``), 25 the mixer's
+low product bit (``make mutant-proofs``), 102 ``freq_loaded_q`` (``make
+loaded-proof``), and A1's 92 ``hop_lane`` loaded in every cycle (reasoning,
+as in release 1.3).
+
+At two channels 4 is release 1.0's bank ``A_REN`` survivor, and 99 is the
+old 97 (``tests/cases/mutants/m97_hop_scheduler.patch`` applies 60 lines
+lower and gives the same file), which ``make gate-proof`` fails at step 19.
+The other three are new. Each is written as a patch under ``tests/faults/``,
+and the locked bench passes on each, also from all-ones and random start
+states. Only 103 is hidden by a load gate.
+
+=======  ================================  ===========================  ==========================================
+Mutant   Change                            Outcome                      Shown by
+=======  ================================  ===========================  ==========================================
+6        ``minimum_ok`` inverted at its    equal to the RTL where it    ``make minimum-proof``: proved at one and
+         register's output, so its hold    is read: it is read only at  two channels; a shadow that keeps its value
+         path turns it over on every       delivery count 1, an odd     fails at step 95, and the covers reach
+         gated edge                        35 edges after its load      reads of both values
+96       ``delivery_count`` without        power only at two channels:  ``make edge-gate-proof``: the edge gate's
+         reset                             a count left from before a   enable stays low from a reset until the
+                                           reset holds the edge gate    first hop or mark, proved on the RTL; the
+                                           open for up to 15 cycles     patched copy fails at step 2
+                                           and blocks no estimate, as
+                                           ``mixed_ok`` resets to 0
+103      the dwell end loaded when         a real change: with two      ``make starved-proof``: the dwell end is
+         ``hop_fire_q`` is low; behind     entries due close together,  that of the entry that started the dwell,
+         the hop gate it reloads while     ``STARVED_COUNT`` counts a   proved at one and two channels; the
+         the next entry is due but not     starved dwell that the RTL   patched copy fails at step 25 (bounded
+         yet eligible                      does not                     run)
+=======  ================================  ===========================  ==========================================
+
+With the hop gate held open, mutant 103 fails ``short_dwells``
+(``STARVED_COUNT`` reads 0 where 1 is due), so the gate is what hides it; the
+locked cases have no pair of entries due within the 8-pair spacing of each
+other inside a dwell. Weaknesses of these checks: ``make minimum-proof``
+models mutant 6 inside its check rather than reading the patch, and
+``make starved-proof`` checks channel 0 only, reads internal signals
+(eligibility, the head registers, ``armed_q``) and largely mirrors the RTL's
+own starved logic, and it finds the mutant in a bounded run only. At one
+channel mutant 96's change does alter function (the equivalence check finds
+it, and the bench fails from an all-ones start), and at two channels its
+equal function rests on the reasoning above, since the equivalence check did
+not finish.
+
 Release 1.3 adds ``REVISION``, the latency clamp and the new cases, and the
 draw at commit 7ed2cc2 (``signoff run ... --only mutants``, each level in its
 own folder) left the survivors below. Every one is a mutant of an earlier
