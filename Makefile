@@ -1,7 +1,8 @@
 # Yapok-FHT build: model cases, sign-off runs and the layout flow
 
 SHELL := /bin/bash
-# yapok_fht, the released block, or yapok_fht_dual, the two-carrier derivative
+# yapok_fht, the released block, yapok_fht_dual, the two-carrier derivative,
+# or yapok_fht_fast, the 160 MHz grade
 LEVEL ?= yapok_fht
 CONFIG := signoff/$(LEVEL).toml
 SIGNOFF := signoff run $(CONFIG)
@@ -220,6 +221,7 @@ LOAD_GATE_UNITS_yapok_fht := reg_file:CHANNELS=1,LIST_SIZE=128,STEPPING=0 dwell_
 	$(call LOAD_GATE_COMMON,1,128)
 LOAD_GATE_UNITS_yapok_fht_a1 := reg_file:CHANNELS=1,LIST_SIZE=128,STEPPING=1 dwell_tracker:SHARED_GAIN=0 \
 	$(call LOAD_GATE_COMMON,1,128)
+LOAD_GATE_UNITS_yapok_fht_fast := $(LOAD_GATE_UNITS_yapok_fht_a1)
 LOAD_GATE_UNITS_yapok_fht_dual := reg_file:CHANNELS=2,LIST_SIZE=64,STEPPING=1 dwell_tracker:SHARED_GAIN=1 \
 	$(call LOAD_GATE_COMMON,2,64)
 

@@ -8,8 +8,9 @@ source [file join [file dirname [file normalize [info script]]] func.sdc]
 # port. The flow holds that path to 5.3 ns, so that a metal change there stays
 # under the 6.8 ns bound of the sign-off's modes. The derivative has no
 # metal stepping and its register file is u_core.u_reg_file, so it keeps 6.8.
+# The 160 MHz grade builds the clamp from its RTL and keeps its own 6.2.
 set fe_latency_pins [get_pins -quiet u_reg_file.fe_latency*/D]
-if {[llength $fe_latency_pins] > 0} {
+if {[llength $fe_latency_pins] > 0 && $crossing_bound > 6.5} {
   set_max_delay 5.3 -ignore_clock_latency -from [get_clocks reg_clk] -to $fe_latency_pins
 }
 

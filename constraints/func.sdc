@@ -3,13 +3,20 @@
 # core_clk
 # The second stepping sets CORE_PERIOD to 6.868132 ns (145.6 MHz). Setup
 # uncertainty stays at 3% of the first stepping's period, which is the
-# stricter of the two.
+# stricter of the two. The 160 MHz grade (SPEED_GRADE=fast) is a layout of
+# its own, so its period, uncertainty and crossing bounds follow its clock.
 set core_period 7.142857
-if {[info exists ::env(CORE_PERIOD)]} {
+set setup_uncertainty [expr {0.03 * 7.142857}]
+set crossing_bound 6.8
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "fast"} {
+  set core_period 6.25
+  set setup_uncertainty [expr {0.03 * $core_period}]
+  set crossing_bound 6.2
+} elseif {[info exists ::env(CORE_PERIOD)]} {
   set core_period $::env(CORE_PERIOD)
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup [expr {0.03 * 7.142857}] [get_clocks core_clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # reg_clk
@@ -67,7 +74,7 @@ set_output_delay {*}$reg_edge -min 0.0 $reg_outputs
 # Reset pins
 # Both resets assert asynchronously and are released through a synchronizer
 # in their own domain, so the pins only keep a bound of one core_clk period.
-set_max_delay 6.8 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # The synchronizer absorbs any hold miss on the asynchronous reset pins.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
@@ -75,13 +82,13 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 # The request level enters a two-flop synchronizer, and the held address,
 # data and direction are read only once the synchronized request is seen,
 # so these paths keep a bound of one core_clk period and no clock relation.
-set_max_delay 6.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # Hold is not timed between asynchronous clocks on the synchronized request.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # Register port crossing, core_clk to reg_clk
 # The acknowledge level enters a two-flop synchronizer, and the read data is
 # captured only after the synchronized acknowledge, under the same bound.
-set_max_delay 6.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Hold is not timed between asynchronous clocks on the synchronized acknowledge.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -7,6 +7,12 @@ create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup [expr {0.03 * $shift_period}] [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk reg_clk}]
 
+# Crossing bound, one core_clk period of the functional mode
+set crossing_bound 6.8
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "fast"} {
+  set crossing_bound 6.2
+}
+
 # Test inputs
 # test_mode opens every clock gate and takes each reset straight from its pin.
 set_case_analysis 1 [get_ports test_mode]
@@ -59,10 +65,10 @@ set_input_delay {*}$reg_edge -min 0.0 [get_ports scan_en] -add_delay
 # synchronizers, so the paths between the two domains' registers keep the
 # functional bound and no clock relation. The bound names the registers, not
 # the clocks, because scan_en carries an input delay on both clocks, and its
-# 20 ns of tester time would otherwise fall under the 6.8 ns bound too.
+# 20 ns of tester time would otherwise fall under the crossing bound too.
 set core_registers [all_registers -clock core_clk]
 set reg_registers [all_registers -clock reg_clk]
-set_max_delay 6.8 -ignore_clock_latency -from $reg_registers -to $core_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $reg_registers -to $core_registers
 # Hold is not timed on this crossing, as in function. Both domains are
 # clocked from one tester edge here, so a capture cycle across it must be
 # masked by the test patterns.
@@ -70,6 +76,6 @@ set_false_path -hold -from $reg_registers -to $core_registers
 
 # Register port crossing, core_clk to reg_clk
 # The acknowledge level and the read data cross under the same bound.
-set_max_delay 6.8 -ignore_clock_latency -from $core_registers -to $reg_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to $reg_registers
 # Hold is not timed on this crossing either, under the same masking.
 set_false_path -hold -from $core_registers -to $reg_registers

@@ -1,8 +1,14 @@
 # Yapok-FHT layout settings for OpenROAD-flow-scripts
 
-# The released block or the two-carrier derivative, as the build's LEVEL names
+# The level that the build's LEVEL names. The 160 MHz grade is the top
+# yapok_fht in results of its own, and its constraints follow its clock.
 LEVEL ?= yapok_fht
+ifeq ($(LEVEL),yapok_fht_fast)
+export DESIGN_NAME = yapok_fht
+export SPEED_GRADE = fast
+else
 export DESIGN_NAME = $(LEVEL)
+endif
 export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM = ihp-sg13g2
 

@@ -2,9 +2,10 @@
 
 # Level
 # The released block yapok_fht builds in build/, and the two-carrier
-# derivative yapok_fht_dual in a folder of its own. One set of scripts serves
-# both, and they read the channel count from the design. Stepping A1 is only
-# synthesized here: its layout is the metal change on the A0 base.
+# derivative yapok_fht_dual and the 160 MHz grade yapok_fht_fast in folders of
+# their own. One set of scripts serves every level, and they read the channel
+# count from the design. Stepping A1 is only synthesized here: its layout is
+# the metal change on the A0 base.
 LEVEL ?= yapok_fht
 export LEVEL
 
@@ -17,8 +18,11 @@ DESIGN_JSON := design_dual.json
 else ifeq ($(LEVEL),yapok_fht_a1)
 LEVEL_BUILD := build/yapok_fht_a1
 DESIGN_JSON := design_a1.json
+else ifeq ($(LEVEL),yapok_fht_fast)
+LEVEL_BUILD := build/yapok_fht_fast
+DESIGN_JSON := design_fast.json
 else
-$(error LEVEL is yapok_fht, yapok_fht_a1 or yapok_fht_dual, not $(LEVEL))
+$(error LEVEL is yapok_fht, yapok_fht_a1, yapok_fht_dual or yapok_fht_fast, not $(LEVEL))
 endif
 
 FLOW_BUILD := $(LEVEL_BUILD)/flow
@@ -38,6 +42,14 @@ include tools/tools.mk
 override RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 override RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 unexport RTL_DEFINES
+
+# Speed grade, which the constraints read
+ifeq ($(LEVEL),yapok_fht_fast)
+export SPEED_GRADE := fast
+else
+override SPEED_GRADE :=
+unexport SPEED_GRADE
+endif
 
 # Revision code that the level's netlist must carry
 ifeq ($(LEVEL),yapok_fht)
@@ -68,7 +80,7 @@ synth: $(SYNTH_NETLIST)
 $(FLOW_STAMPS)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) lists none"; exit 1; }
 	@mkdir -p $(FLOW_STAMPS)
-	@echo "level $(LEVEL) defines $(RTL_DEFINES) revision $(LEVEL_REVISION)" > $(FLOW_STAMPS)/synth.values
+	@echo "level $(LEVEL) defines $(RTL_DEFINES) revision $(LEVEL_REVISION) grade $(SPEED_GRADE)" > $(FLOW_STAMPS)/synth.values
 	$(call content_stamp,$(RTL_FILES) $(DESIGN_JSON) $(FLOW_STAMPS)/synth.values tools/synth.tcl constraints/flow.sdc constraints/func.sdc scripts/check_revision.py)
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum

@@ -4,7 +4,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS)pins.tcl
-ifeq ($(LEVEL),yapok_fht)
+ifneq ($(filter yapok_fht yapok_fht_fast,$(LEVEL)),)
 export PIN_PLAN = $(FLOW_SETTINGS)pins_release_1_0.txt
 endif
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
