@@ -65,6 +65,16 @@ signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k minimum-proof edge-gate-proof starved-proof || status=1; \
 	exit $$status
 
+# Released levels against release 1.4
+# The grade must leave A0, the ECO revision, A1 and the derivative as release
+# 1.4 built them, so their netlists and routed DEFs are held to its checksums.
+RELEASED_SUMS := runs/release-1.4.sha256
+
+.PHONY: released-check
+
+released-check:
+	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict
+
 # Release runs of the layouts that are released, the base of yapok_fht
 # (stepping A0), stepping A1 and yapok_fht_dual, on the layouts that make
 # signoff built. The release bars
