@@ -158,6 +158,18 @@ module dwell_tracker #(
     square_first <= square;
   end
 
+`ifdef YAPOK_GRADE_FAST
+  // The 160 MHz grade takes P(k - 1) - I^2 a cycle early, beside
+  // square_first, so only one subtraction follows the square. The cycle
+  // before a second cycle is always a first cycle, in which power holds,
+  // because the block phase follows the free-running pair count.
+  logic [31:0] fall_first;
+
+  always_ff @(posedge clk) begin
+    fall_first <= power - square;
+  end
+`endif
+
   // Power, fall and fractions, loaded in the second cycle of a block
   logic power_load;
   logic power_clk;
@@ -174,7 +186,11 @@ module dwell_tracker #(
   always_ff @(posedge power_clk) begin
     if (second_cycle) begin
       power <= square_first + square;
+`ifdef YAPOK_GRADE_FAST
+      fall <= fall_first - square;
+`else
       fall <= power - square_first - square;
+`endif
     end
   end
 
