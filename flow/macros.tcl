@@ -71,7 +71,11 @@ proc place_at {inst x y orient} {
 # One edge band
 # The FIFO half sits flush with the east end, and the pre-trigger banks of the
 # band start 450 um from the west edge, abutted from west to east, which
-# leaves room for the register port or the test pins. Where that would leave
+# leaves room for the register port or the test pins. The register port's
+# pins end where the north bank starts, and about 50 of their nets then come
+# down beside the bank's corner, which left 8 tracks of overflow there in the
+# base (route-22). The 160 MHz grade keeps the base's pins and starts its
+# banks 50 um further east, so those nets come down clear of the bank. Where that would leave
 # the banks and the FIFO less than 40 um apart, the banks move east to abut
 # the FIFO. Pins face the core, so macros on the north edge are R0 and those
 # on the south edge MX. No macro is turned, so that the Metal4 supply pins
@@ -94,13 +98,18 @@ proc place_edge {fifo_half bank_list edge} {
     set bank_y $core_south
   }
   set fifo_x [place_at $fifo_half [expr {$core_east - $fifo_width}] $fifo_y $orient]
-  set bank_x [expr {$core_west + 450.0}]
+  set bank_x [expr {$core_west + $::bank_start}]
   if {$fifo_x - ($bank_x + $banks_width) < 40.0} {
     set bank_x [expr {$fifo_x - $banks_width}]
   }
   foreach bank $bank_list {
     set bank_x [expr {[place_at $bank $bank_x $bank_y $orient] + [lindex [size_of $bank] 0]}]
   }
+}
+
+set ::bank_start 450.0
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) eq "fast"} {
+  set ::bank_start 500.0
 }
 
 # Pre-trigger banks by edge
