@@ -1457,3 +1457,127 @@ Power
 The grid is the released block's, laid over the derivative's outline, and the
 feed points are taken from its own TopMetal1 straps where the chip's TopMetal2
 straps will cross them. Static drop must stay within 3% per rail.
+
+Faster speed grade
+------------------
+
+The grade ``yapok_fht_fast`` is the one-channel block for a digitizer whose
+ADC runs at 320 MS/s, so ``core_clk`` runs at 160 MHz (6.25 ns). It is the top
+``yapok_fht`` with stepping A1's function, built from its own design file
+(``design_fast.json``) with the defines ``YAPOK_STEPPING_A1`` and
+``YAPOK_GRADE_FAST``, and laid out on all layers in a folder of its own
+(``build/yapok_fht_fast``). Everything in the sections above holds for it,
+except where this section says otherwise. A channel still takes 8 cycles a
+sample (20 MS/s at 160 MHz), the hop latency stays within 4 cycles, and the
+register port (40 MHz) and scan shift (25 MHz) keep their clocks.
+
+``REVISION`` reads 0xA1, as in stepping A1 and the derivative. The code names
+the function's stepping, which the testbench and the software read, and the
+chip tells its grades apart by its own identification. A later metal change
+on the grade would need a code of its own, and the testbench would change
+with it.
+
+Released levels
+~~~~~~~~~~~~~~~
+
+A0, the ECO revision, A1 and the derivative keep release 1.4's layout
+netlists and routed DEFs byte for byte, so that A1's spares, the ECO's count of
+changed instances and the delivered masks stay valid. Any RTL change for the
+grade's timing is made under ``YAPOK_GRADE_FAST`` in the one RTL, and is
+tested and proved like the rest. The constraints read the grade from
+``SPEED_GRADE`` and give the other levels their own values unchanged.
+``make released-check`` compares the four levels' routed DEFs and layout
+netlists with release 1.4's checksums (``runs/release-1.4.sha256``) and runs in
+``make signoff``.
+
+Budgets at 160 MHz
+~~~~~~~~~~~~~~~~~~
+
+The specification's shares of the period give these budgets. Setup
+uncertainty is 3% of the grade's own period, and every crossing and reset
+input keeps a bound of 6.2 ns, under one period.
+
+========================  ==============  ==============  =========================
+Path                      140 MHz         160 MHz         Note
+========================  ==============  ==============  =========================
+period                    7.143 ns        6.25 ns
+setup uncertainty         0.214 ns        0.1875 ns       3% of the period
+front end, outside (65%)  4.643 ns        4.063 ns
+front end, inside         2.286 ns        2.0 ns          less uncertainty
+streams, outside (45%)    3.214 ns        2.813 ns
+streams, inside           3.714 ns        3.25 ns         less uncertainty
+register port, inside     14.25 ns        14.25 ns        60% of 25 ns less 0.75
+crossing bound            6.8 ns          6.2 ns          one period or less
+power at the workload     42.0 mW         48.0 mW         scaled by the clock
+========================  ==============  ==============  =========================
+
+Release 1.4's worst path arrives about 6.27 ns after its clock at the slow
+corner (signoff-14: +0.663 ns at 140 MHz), against 6.06 ns at 160 MHz, so
+every path within about 0.2 ns of the worst must gain. The SRAM reads lose
+0.87 ns of their 140 MHz margin. Counted with the capture flop's setup, the
+FIFO read keeps 0.16 ns and the pre-trigger read 0.29 ns before the clock
+advance at the macros, and 0.86 to 0.99 ns with the advance of 0.7 ns. The
+tree therefore keeps the full advance (0.55 to 0.85 ns, section *Clock tree*),
+and the address and data side, with over 4 ns of slack at 140 MHz, pays for
+it. The phase accumulator's one-cycle loop needs about 2.9 ns.
+
+The fixes go in this order: floorplan and tree first, then RTL retiming under
+the grade's define only where a 160 MHz report shows logic depth that layout
+can't remove. The trial of release 1.4's RTL at 160 MHz and the fixes it led
+to are in the run record *fast-1*.
+
+RTL under the grade's define
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's only failing register paths end at the detector's fall
+register. The fall of block *k* is P(*k* - 1) - I² - Q², loaded in the
+block's second cycle, where Q² comes straight from the 16 x 16 square of
+``scaled``. That is a multiplier followed by a three-operand subtraction,
+about 5.5 ns of logic in 27 cells, with no placement that shortens it. The
+grade computes P(*k* - 1) - I² in the block's first cycle into a register of
+its own (``fall_first``), beside ``square_first``, so that one two-operand
+subtraction follows the square. The power register only loads in a second
+cycle, and the block phase follows the pair count, which runs on the
+ungated clock and changes in every cycle, so the cycle before a second cycle
+is always a first cycle and ``fall_first`` holds exactly P(*k* - 1) - I². The
+fall and everything after it are unchanged, cycle for cycle. The change costs
+32 flops loaded in every cycle.
+
+The flow also starts ``test_mode`` at the clock edge in the grade. It is held
+in both modes, so no sign-off mode times it, but the flow times it so that
+both sides of the test multiplexers are repaired, and at the grade's 6.2 ns
+crossing bound its way from the south edge to the register port's flops
+missed by 0.6 ns behind 13 large buffers.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.4's ``core_clk`` tree has 793 buffers and 23 gates for 4,462 flops,
+6 to 12 cells from the pin to a sink, and a mean insertion of 1.83 ns at the
+slow corner (route-22). The 5% derate applies to the part of the launch and
+capture clock paths that they do not share, so a shallower tree also returns
+setup margin. Leaf clusters stay at most eight sinks, the kit's fanout limit,
+so at least four buffer levels remain, and levels are cut above the leaves.
+The load, channel and bank gates stay beside their flops, and every SRAM clock
+pin keeps its early tap and an advance of 0.55 to 0.85 ns, which the project's
+clock check reports for each macro. The tree's gates, buffers, levels,
+insertion and spread at both corners, clock-pin slew and the clock network's
+power are reported before and after against route-22.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the base's outline, grid, SRAM orientation and pin order,
+so the chip can take either grade in the same place. Its routed utilization
+must land within 52.5 to 53.5%. Outside that band the outline is derived
+again at 53% and 1.6:1, with every pin in the base's order on its edge, and
+the grid and its feed points with it. Either way ``make handoff`` compares
+the grade's LEF pin order with the base's pin plan.
+
+The base's global route leaves 8 tracks of overflow over pre-trigger bank 1's
+north-west corner (route-22), where about 50 register port input nets and
+their port buffers come down from the north edge. The register port's pins
+end at x 450 um on the north edge, where the bank starts, so those nets have
+no room beside the bank. In the grade both banks start 50 um further east,
+so the pins' nets come down clear of the bank, and the banks still stand
+over 60 um from the FIFO halves.
