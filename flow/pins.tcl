@@ -45,16 +45,30 @@ set split [expr {$fifo_north + ($table_south - $fifo_north) * [llength $packet_l
 
 # The released block keeps the pins of release 1.0, where the chip has
 # planned them. The derivative's pins are placed by interface.
+# The 160 MHz grade keeps the plan's order on a larger outline. Its ring
+# margins are the base's, so each pin keeps its place from the die's south
+# and west edges, and the pins above the hop table keep their place from the
+# north edge, beside the FIFO's high half.
 if {[info exists ::env(PIN_PLAN)]} {
   set plan [open $::env(PIN_PLAN)]
+  set die [$block getDieArea]
+  set die_width [ord::dbu_to_microns [$die xMax]]
+  set die_height [ord::dbu_to_microns [$die yMax]]
   set placed 0
   while {[gets $plan line] >= 0} {
+    if {[regexp {die ([\d.]+) x ([\d.]+) um} $line -> plan_width plan_height]} {
+      set taller [expr {$die_height - $plan_height}]
+      continue
+    }
     if {[regexp {^#} $line] || [llength $line] != 9 || [lindex $line 0] eq "edge"} {
       continue
     }
     lassign $line edge order name direction layer x y
     if {$edge eq "face"} {
       continue
+    }
+    if {$edge eq "east" && $name in $packet_high} {
+      set y [expr {$y + $taller}]
     }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
     incr placed

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Compare a block's LEF with a pin plan: outline, pins, their layers and places.
 
-Usage: compare_lef.py LEF PLAN
+Usage: compare_lef.py [--order] LEF PLAN
 
 PLAN is a pin table as make handoff writes it (flow/handoff_pins.tcl), for
 example the released block's flow/pins_release_1_0.txt. Antenna figures are
-not compared, since they follow the logic behind each pin.
+not compared, since they follow the logic behind each pin. With --order, a
+block on another outline is compared by the edge, order, direction and layer
+of each pin only.
 """
 
 import re
@@ -60,15 +62,65 @@ def read_plan(path):
     return size, pins
 
 
+def edge_of(rect, size):
+    layer, x, y, width, height = rect
+    if x - width / 2 <= TOLERANCE:
+        return 'west'
+    if x + width / 2 >= size[0] - TOLERANCE:
+        return 'east'
+    if y - height / 2 <= TOLERANCE:
+        return 'south'
+    if y + height / 2 >= size[1] - TOLERANCE:
+        return 'north'
+    return 'inside'
+
+
+def order(pins, size):
+    """Pins by edge, from the south-west corner along each edge."""
+    edges = {}
+    for pin, found in pins.items():
+        rect = sorted(found['rects'])[0]
+        edge = edge_of(rect, size)
+        place = rect[2] if edge in ('west', 'east') else rect[1]
+        edges.setdefault(edge, []).append((place, pin, found['direction'], rect[0]))
+    return {edge: [entry[1:] for entry in sorted(entries)] for edge, entries in edges.items()}
+
+
+def compare_order(lef_size, lef_pins, plan_size, plan_pins):
+    faults = []
+    have = order(lef_pins, lef_size)
+    wanted = order(plan_pins, plan_size)
+    for edge in sorted(set(have) | set(wanted)):
+        if have.get(edge, []) != wanted.get(edge, []):
+            found = [entry[0] for entry in have.get(edge, [])]
+            planned = [entry[0] for entry in wanted.get(edge, [])]
+            first = next((i for i, pair in enumerate(zip(found, planned)) if pair[0] != pair[1]),
+                         min(len(found), len(planned)))
+            faults.append(f'{edge} edge: {len(found)} pins, planned {len(planned)}; '
+                          f'first difference at place {first + 1}')
+    return faults
+
+
 def same(a, b):
     return a[0] == b[0] and all(abs(p - q) <= TOLERANCE for p, q in zip(a[1:], b[1:]))
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    by_order = '--order' in arguments
+    arguments = [argument for argument in arguments if argument != '--order']
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    lef_size, lef_pins = read_lef(sys.argv[1])
-    plan_size, plan_pins = read_plan(sys.argv[2])
+    lef_size, lef_pins = read_lef(arguments[0])
+    plan_size, plan_pins = read_plan(arguments[1])
+    if by_order:
+        faults = compare_order(lef_size, lef_pins, plan_size, plan_pins)
+        print(f'outline {lef_size[0]} x {lef_size[1]} um, {len(lef_pins)} pins, by edge and order '
+              f'against {arguments[1]}')
+        for fault in faults:
+            print(f'DIFFERS {fault}')
+        print('LEF keeps the pin plan\'s order' if not faults else f'{len(faults)} differences')
+        return 1 if faults else 0
     faults = []
     if any(abs(a - b) > TOLERANCE for a, b in zip(lef_size, plan_size)):
         faults.append(f'outline {lef_size[0]} x {lef_size[1]} um, planned {plan_size[0]} x {plan_size[1]} um')
@@ -88,7 +140,7 @@ def main():
             faults.append(f'{pin}: shapes {have}, planned {wanted}')
         shapes += len(have)
     print(f'outline {lef_size[0]} x {lef_size[1]} um, {len(lef_pins)} pins with {shapes} shapes, '
-          f'against {sys.argv[2]}')
+          f'against {arguments[1]}')
     for fault in faults:
         print(f'DIFFERS {fault}')
     print('LEF matches the pin plan' if not faults else f'{len(faults)} differences')

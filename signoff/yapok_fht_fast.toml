@@ -65,8 +65,8 @@ modes = ["func"]
 reason = "the core reset holds the register port's acknowledge while the core is in reset; it enters reg_clk through a reset synchronizer of its own (u_reg_port.u_core_running_sync)"
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
-# straps, printed by flow/power_sources.tcl (make power-sources) from the
-# base's floorplan, which the grade keeps.
+# straps, printed by flow/power_sources.tcl (make power-sources
+# LEVEL=yapok_fht_fast) from the grade's own floorplan.
 [power]
 workload = "test=workload"
 sources.VDD = [
