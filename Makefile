@@ -20,12 +20,13 @@ include flow/handoff.mk
 
 # Whole sign-off of every level: the base of the released block (stepping
 # A0), its ECO revision at 145.6 MHz and stepping A1, then the two-carrier
-# derivative, each followed by the project's own checks.
+# derivative and the 160 MHz grade, each followed by the project's own
+# checks, and the released levels against release 1.4's checksums.
 # Every check runs, and any failure fails the target. SIGNOFF_FLAGS=--record
 # records the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-revisions signoff-a1 signoff-derivative
+.PHONY: signoff-revisions signoff-a1 signoff-derivative signoff-fast
 SIGNOFF_THREADS ?= 8
 
 signoff:
@@ -34,6 +35,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revisions LEVEL=yapok_fht || status=1; \
 	$(MAKE) --no-print-directory signoff-a1 LEVEL=yapok_fht || status=1; \
 	$(MAKE) --no-print-directory signoff-derivative LEVEL=yapok_fht_dual || status=1; \
+	$(MAKE) --no-print-directory signoff-fast LEVEL=yapok_fht_fast || status=1; \
+	$(MAKE) --no-print-directory released-check || status=1; \
 	exit $$status
 
 signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
@@ -75,6 +78,34 @@ RELEASED_SUMS := runs/release-1.4.sha256
 released-check:
 	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict
 
+# The check must fail on a base synthesized and laid out with the grade's
+# define, built in a copy of the repository at the commit checked out.
+RELEASED_FAULT := build/released-fault
+
+.PHONY: released-check-fault
+
+released-check-fault:
+	rm -rf $(RELEASED_FAULT)
+	mkdir -p $(RELEASED_FAULT)
+	git archive HEAD | tar -x -C $(RELEASED_FAULT)
+	patch -s -d $(RELEASED_FAULT) -p1 < tests/faults/base_grade_define.patch
+	$(MAKE) -C $(RELEASED_FAULT) --no-print-directory build/flow/results/ihp-sg13g2/yapok_fht/base/6_final.v > $(RELEASED_FAULT).log 2>&1 \
+	  || { tail -20 $(RELEASED_FAULT).log; exit 1; }
+	cd $(RELEASED_FAULT) && grep -e ' build/synth/yapok_fht.v' -e ' build/flow/results/ihp-sg13g2/yapok_fht/base/' $(RELEASED_SUMS) \
+	  | sha256sum --check > ../released-fault.txt 2>&1; status=$$?; cat ../released-fault.txt; \
+	  [ $$status -ne 0 ] && [ `grep -c ': FAILED$$' ../released-fault.txt` -eq 3 ] \
+	  || { echo "released-check-fault: the base built with the grade's define was not told apart"; exit 1; }
+	@echo "released-check-fault: the base built with the grade's define fails the check"
+
+# The 160 MHz grade, with its own checks, the load-gate proof at its
+# parameters and the proof of its retimed detector fall
+signoff-fast: $(FLOW_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory load-gate-proof || status=1; \
+	exit $$status
+
 # Release runs of the layouts that are released, the base of yapok_fht
 # (stepping A0), stepping A1 and yapok_fht_dual, on the layouts that make
 # signoff built. The release bars
@@ -87,6 +118,7 @@ release:
 	signoff run signoff/yapok_fht.toml --release --out build/signoff-release -j 7 || status=1; \
 	signoff run signoff/yapok_fht_a1.toml --release --out build/yapok_fht_a1/signoff-release -j 7 || status=1; \
 	signoff run signoff/yapok_fht_dual.toml --release --out build/yapok_fht_dual/signoff-release -j 7 || status=1; \
+	signoff run signoff/yapok_fht_fast.toml --release --out build/yapok_fht_fast/signoff-release -j 7 || status=1; \
 	exit $$status
 
 # Reference model and its cases
