@@ -320,6 +320,14 @@ early-eco-ci: $(CI_DEF) $(ECO_DESIGN)
 early-a1-ci: $(A1_SYNTH)
 	signoff run signoff/yapok_fht_a1.toml --early $< --out build/yapok_fht_a1/ci/signoff-early
 
+# The 160 MHz grade's constraints on its synthesized netlist, since CI does
+# not place it
+.PHONY: early-fast-ci
+
+early-fast-ci:
+	$(MAKE) --no-print-directory synth LEVEL=yapok_fht_fast
+	signoff run signoff/yapok_fht_fast.toml --early build/yapok_fht_fast/synth/yapok_fht.v --out build/yapok_fht_fast/ci/signoff-early
+
 check-floorplan-ci: $(CI_DEF)
 	CHECK_DEF=$< $(LAYOUT_RUN) scripts/check_floorplan.tcl
 

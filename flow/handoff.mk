@@ -6,8 +6,8 @@
 # revision at 145.6 MHz, which also hands over its round records, and
 # stepping A1, the metal-only change on the base, with the record of its
 # stage. The two-carrier derivative's views go into a folder named after its
-# cell.
-HANDOFF_REVISIONS ?= base eco a1 dual
+# cell, and the 160 MHz grade's into one named after its level.
+HANDOFF_REVISIONS ?= base eco a1 dual fast
 HANDOFF_VARIANT ?= base
 ifeq ($(HANDOFF_VARIANT),a1)
 HANDOFF_FLOW ?= $(A1_FLOW_BUILD)
@@ -22,7 +22,7 @@ HANDOFF_CORE_PERIOD ?= 6.868132
 HANDOFF_SIGNOFF ?= build/signoff-eco
 HANDOFF_RECORDS ?= $(HANDOFF_FLOW)/reports/ihp-sg13g2/$(LEVEL)/eco
 endif
-ifeq ($(LEVEL),yapok_fht_dual)
+ifneq ($(filter yapok_fht_dual yapok_fht_fast,$(LEVEL)),)
 HANDOFF_SIGNOFF ?= $(LEVEL_BUILD)/signoff-full
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/$(LEVEL)
 endif
@@ -69,6 +69,12 @@ handoff-base handoff-eco handoff-a1: handoff-%:
 
 handoff-dual:
 	$(MAKE) --no-print-directory handoff-revision LEVEL=yapok_fht_dual HANDOFF_VARIANT=base
+
+# The grade stands on an outline of its own, so its pins are held to the
+# base's order on each edge.
+handoff-fast:
+	$(MAKE) --no-print-directory handoff-revision LEVEL=yapok_fht_fast HANDOFF_VARIANT=base
+	python3 scripts/compare_lef.py --order $(HANDOFF_ROOT)/yapok_fht_fast/yapok_fht_fast.lef flow/pins_release_1_0.txt
 
 handoff-revision: $(HANDOFF_DIR)/SHA256SUMS
 

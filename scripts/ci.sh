@@ -75,9 +75,17 @@ dual_steps() {
   step floorplan-dual make check-floorplan-ci LEVEL=yapok_fht_dual
 }
 
+# The 160 MHz grade, whose layout runs in make signoff
+fast_steps() {
+  step function-fast verdict $OUT/function-fast.txt signoff run signoff/yapok_fht_fast.toml \
+    --only lock,design,bench --out $OUT/signoff-function-fast -j 4
+  step early-fast verdict $OUT/early-fast.txt make early-fast-ci
+}
+
 rm -f $OUT/failures.txt
 base_steps &
 dual_steps &
+fast_steps &
 wait
 
 cat $OUT/results.txt
@@ -85,4 +93,4 @@ cat $OUT/results.txt
 passed=$(grep -c '^pass ' $OUT/results.txt)
 failed=$(grep -c '^FAIL ' $OUT/results.txt)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]
