@@ -159,14 +159,15 @@ module dwell_tracker #(
   end
 
 `ifdef YAPOK_GRADE_FAST
-  // The 160 MHz grade takes P(k - 1) - I^2 a cycle early, beside
-  // square_first, so only one subtraction follows the square. The cycle
-  // before a second cycle is always a first cycle, in which power holds,
-  // because the block phase follows the free-running pair count.
+  // The 160 MHz grade keeps power - square_first in a register of its own,
+  // so only one subtraction follows the square in the fall. It is loaded at
+  // every edge with the value that the difference takes at that edge, which
+  // in a second cycle is the old square_first, so it stays exact however the
+  // channel gate stops and restarts the clock.
   logic [31:0] fall_first;
 
   always_ff @(posedge clk) begin
-    fall_first <= power - square;
+    fall_first <= second_cycle ? square_first : power - square;
   end
 `endif
 
