@@ -315,6 +315,25 @@ low product bit (``make mutant-proofs``), 102 ``freq_loaded_q`` (``make
 loaded-proof``), and A1's 92 ``hop_lane`` loaded in every cycle (reasoning,
 as in release 1.3).
 
+A0 and A1 draw the same mutants, and their control figures differ only by
+mutant 92. The check takes a survivor out of the count when its own proof
+shows that the mutant changes no output, or changes only reads that no output
+uses. Each such proof runs under a limit of processor time that the command
+sets itself (12 s for the read analysis and 20 s for the equivalence proof in
+these runs). On A0 the read analysis of 92 finishes inside it (7.1 s in
+signoff-14), so 92 is set aside and A0 counts 19 of 20. A1 differs from A0
+only by its latency clamp and revision code, but its search takes another
+course from the first step and has not finished in any A1 run that we read.
+In signoff-14's A1 run the search stopped at the limit after 3.2 s of its own
+time, the equivalence proof ended without a result, and 92 survived. A rerun
+of the A1 draw at commit a4bbf50 (``--only mutants``, four threads, on a
+lightly loaded machine) got to 8.5 s of the same search before the limit and
+gave 18 of 20 again. The machine's load changes only how far the search gets,
+and A1's control figure of 18 of 20 has repeated in signoff-13, signoff-14 and
+the rerun. On A0 a stricter second proof decides whether 92 counts as set
+aside or as proved equivalent. It finished in signoff-13 but not in
+signoff-14, and either way 92 leaves A0's count.
+
 At two channels 4 is release 1.0's bank ``A_REN`` survivor, and 99 is the
 old 97 (``tests/cases/mutants/m97_hop_scheduler.patch`` applies 60 lines
 lower and gives the same file), which ``make gate-proof`` fails at step 19.
