@@ -23,7 +23,11 @@ section *Gain step* had one review in the same way (S-1 to S-9), and release
 layout run that shows the fix holds, with its result at commit 07a8c9b of the
 RTL, for D-1 to D-4 at commit 7621a7f, for F-1 to F-11 at commit 3ff4e0a,
 for G-1 to G-6 at the commit of release 1.2, for S-1 to S-9 at the commit
-of release 1.3, and for P-1 to P-6 at the commit of release 1.4.
+of release 1.3, and for P-1 to P-6 at the commit of release 1.4. The plan of the
+160 MHz grade (section *Faster speed grade*) came with five faults found
+before it was written down (T-1 to T-5), and its section had one review in
+the same way (T-6 to T-21), whose rows are covered at the commit of release
+1.5.
 
 .. list-table::
    :header-rows: 1
@@ -639,3 +643,155 @@ of release 1.3, and for P-1 to P-6 at the commit of release 1.4.
      - Kept: the specification requires every gate to pass the clock in
        ``test_mode``. Listed as a weakness of the test plan.
      - none; listed
+   * - T-1
+     - A retimed detector register in the shared RTL resynthesizes A0, so
+       the ECO's count is taken against another base and A1's spares no
+       longer sit on A0's masks, while both still read 0xA0 and 0xA1.
+     - serious
+     - The released levels keep release 1.4's netlists and routed DEFs byte
+       for byte, and the grade's RTL change sits under its own define.
+     - ``make released-check`` in ``make signoff`` (signoff-15);
+       ``make released-check-fault``
+   * - T-2
+     - The SRAM read margins at 160 MHz were quoted without the flop's
+       setup: the FIFO read keeps 0.16 ns before the clock advance, so a
+       shallower tree that trims the advance fails it.
+     - moderate
+     - 0.16 to 0.29 ns before the advance, 0.86 to 0.99 ns with it, and the
+       tree keeps the full advance.
+     - sign-off setup at the slow corner on every SRAM read, and the clock
+       check's advance of each macro (signoff-15)
+   * - T-3
+     - Larger leaf clusters break the kit's fanout limit of 8, which holds
+       on clocks too.
+     - moderate
+     - Leaf clusters stay at most eight sinks.
+     - sign-off's electrical check, and the tree's figures in signoff-15
+   * - T-4
+     - The grade is a new layout but reads 0xA1, so ``REVISION`` cannot tell
+       it from the 140 MHz A1.
+     - moderate
+     - Kept with its reason: the code names the function's stepping; the
+       chip identifies the grade.
+     - ``+test=registers`` and ``+test=resets`` read 0xA1 at the grade
+   * - T-5
+     - The limits file's header said every other target was the base's, but
+       the outline's goal is not in it.
+     - minor
+     - The header says the outline joins at the level's first routed area.
+     - ``signoff validate`` on the file
+   * - T-6
+     - No requirement or limits carry the grade, and its RTL change goes into
+       the sources of the released levels.
+     - moderate (as read)
+     - No fault: the grade's targets are its locked limits, which the plan
+       now names, and the define with the checksum check (T-1) keeps the
+       released levels.
+     - ``make released-check`` (signoff-15)
+   * - T-7
+     - A shallower tree cannot keep the SRAM advance (the FIFO taps already
+       leave the pin) and returns only 0.015 to 0.03 ns a level through the
+       derate; the plan also said four levels where eight-sink clusters need
+       five.
+     - moderate
+     - The tree keeps the base's rules, with the reason in the plan. A trial
+       with buffers further apart gave a deeper tree and was dropped.
+     - run tree-1 (record fast-1); the tree's figures in signoff-15
+   * - T-8
+     - ``fall_first`` loaded as P − square held the fall only where the cycle
+       before a second cycle was a first cycle. A channel gate that stops
+       after a second cycle and restarts on one breaks that (200 − M against
+       800 − M in the review's case); nothing reads that fall, but the plan's
+       claim was false. Its power was not given.
+     - moderate
+     - ``fall_first`` now takes the difference's new value at every edge
+       (the old ``square_first`` in a second cycle), so it equals power −
+       ``square_first`` after every edge. Cost stated, about 0.3 mW.
+     - ``make fall-proof`` and its failing controls; the bench at the grade
+   * - T-9
+     - Release 1.4 leaves almost no room under 53.5% on the base's outline,
+       so the grade will miss the band, and a new outline contradicts "either
+       grade in the same place".
+     - moderate
+     - The grade's outline is derived again from its first routed area, and
+       the plan says the chip reserves the grade's larger footprint.
+     - fast-2 (54.0% on the base's core); fast-3 and signoff-15 (53.3%)
+   * - T-10
+     - The ``FE_LATENCY`` write path keeps only 0.9 ns under 6.2 ns for a
+       metal change, where A1's clamp took 1.2 ns.
+     - moderate (as read)
+     - Not adopted: that bound was kept for A1's clamp in spares, which the
+       grade has in its RTL; the grade keeps the 6.2 ns bound alone.
+     - reading
+   * - T-11
+     - ``test_mode`` misses the 6.2 ns bound in the flow and the plan gives no
+       fix.
+     - moderate
+     - The grade's flow gives ``test_mode`` no input delay (it is held in
+       every mode); the 118 flow-only misses went.
+     - fast-2 (no endpoint under 0.1 ns at global route)
+   * - T-12
+     - The SRAMs' minimum period and pulse width are not given.
+     - moderate (as read)
+     - No fault: the Liberty gives only a pulse width of 0.4 ns, against
+       3.125 ns a half period; stated in the plan.
+     - sign-off's clock checks at the grade
+   * - T-13
+     - Static IR drop at 160 MHz is not shown, and the bank straps move with
+       the banks.
+     - moderate
+     - The grid is laid by the same script over the grade's outline, with
+       its own feed points; the plan says so.
+     - sign-off's IR-drop check at the grade's workload (signoff-15)
+   * - T-14
+     - Detector accuracy at 320 MS/s is not covered if the carrier plan
+       stays in MHz.
+     - moderate (as read)
+     - The detector works in samples; the plan states the grade's frequency
+       plan as fractions of the sample rate, for which the sweep's figures
+       hold. F-2 stays open.
+     - ``make sweep`` (in samples); the locked cases at the grade
+   * - T-15
+     - The ECO keeps 0.214 ns of setup uncertainty, the grade uses 0.1875 ns.
+     - minor
+     - Each level carries its limits' value; the plan says which.
+     - the limits files
+   * - T-16
+     - The SRAM read margins use the Liberty's first slew column and the
+       middle of the advance window.
+     - minor
+     - Restated at the bottom of the window with the clock derate: 0.56 to
+       0.69 ns.
+     - sign-off setup on every SRAM read (signoff-15)
+   * - T-17
+     - Fast-corner figures for the SRAM advance and hold are missing.
+     - minor
+     - The clock check prints each macro's advance at both corners, and
+       sign-off checks hold at the fast corner.
+     - the clock check and sign-off hold at the fast corner (signoff-15)
+   * - T-18
+     - The retimed path has no timing figure.
+     - minor
+     - Given in the run record.
+     - fast-2 (fall paths over 0.5 ns at global route); signoff-15
+   * - T-19
+     - Moving the banks puts 50 um more of bank 1 over the hop table, next to
+       the table's north-west corner.
+     - minor
+     - Overflow at that corner is reported with the rest.
+     - fast-3 (2 tracks, at the table's north-west and south-east corners)
+   * - T-20
+     - The interface and power text do not name the grade, and a metal
+       change's code on it is unclear.
+     - minor
+     - The interface names the grade's clock and code, and the plan says a
+       functional change on the grade is a new stepping with its own code.
+     - reading
+   * - T-21
+     - A core reset that falls just before a ``reg_clk`` edge can let that
+       edge raise ``reg_ack``, with read data that the reset is clearing.
+     - minor (every level)
+     - Kept: the released levels cannot change. The interface now says that
+       a core reset asserted within a setup time of a ``reg_clk`` edge may
+       let that edge complete the acknowledge, with undefined data.
+     - reading; listed as a weakness

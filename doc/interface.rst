@@ -17,7 +17,7 @@ register.
 =====================  =====  =====  ==========  =================================================
 Port                   Dir    Width  Clock       Use
 =====================  =====  =====  ==========  =================================================
-``core_clk``           in     1                  core clock, 140 MHz
+``core_clk``           in     1                  core clock, 140 MHz (160 MHz in the fast grade)
 ``core_rst_n``         in     1      async       core reset, active low
 ``fe_sample``          in     24     core_clk    two IF samples, lane 0 in bits 11:0
 ``fe_hop_strobe``      out    CH     core_clk    one-cycle pulse per hop of channel *ch*
@@ -158,7 +158,10 @@ Resets
 ~~~~~~
 
 * ``core_rst_n`` alone resets the core side: registers, counters, lists,
-  channels, captures and the FIFO. While it is low ``reg_ack`` does not rise. An
+  channels, captures and the FIFO. While it is low ``reg_ack`` does not rise.
+  The reset asserts asynchronously, so one that falls within a setup time
+  before a ``reg_clk`` edge may still let that edge raise ``reg_ack``, and
+  ``reg_rdata`` is then undefined for that access. An
   access that the core had not executed when the reset came is executed once
   after the reset ends. One that it had executed has its effect on registers
   that the reset then clears, so it counts as not done. Either way the master
@@ -240,7 +243,7 @@ Address    Name                    Access  Reset        Content
 0x0028     ``DEBUG_ADDR``          RW      0            bits 7:0: hop table row; a write starts a read (rows 2\ *e* and 2\ *e* + 1 hold entry *e*, and channel *ch* owns entries *ch* · ``LIST_SIZE`` on)
 0x002C     ``DEBUG_DATA_HI``       RO      0            bits 63:32 of the row read
 0x0030     ``DEBUG_DATA_LO``       RO      0            bits 31:0 of the row read
-0x0034     ``REVISION``            RO      see content  bits 7:0: stepping code, 0xA0 (A0), 0xA1 (A1 and the derivative)
+0x0034     ``REVISION``            RO      see content  bits 7:0: stepping code, 0xA0 (A0), 0xA1 (A1, the derivative and the fast grade)
 =========  ======================  ======  ===========  ====================================================
 
 The row read that a ``DEBUG_ADDR`` write starts has completed before any later

@@ -1466,36 +1466,43 @@ ADC runs at 320 MS/s, so ``core_clk`` runs at 160 MHz (6.25 ns). It is the top
 ``yapok_fht`` with stepping A1's function, built from its own design file
 (``design_fast.json``) with the defines ``YAPOK_STEPPING_A1`` and
 ``YAPOK_GRADE_FAST``, and laid out on all layers in a folder of its own
-(``build/yapok_fht_fast``). Everything in the sections above holds for it,
-except where this section says otherwise. A channel still takes 8 cycles a
-sample (20 MS/s at 160 MHz), the hop latency stays within 4 cycles, and the
-register port (40 MHz) and scan shift (25 MHz) keep their clocks.
+(``build/yapok_fht_fast``). Its targets are the specification's limits for
+the grade (``signoff/yapok_fht_fast.limits.toml``). Everything in the
+sections above holds for it, except where this section says otherwise. A
+channel still takes 8 cycles a sample (20 MS/s at 160 MHz), the hop latency
+stays within 4 cycles, and the register port (40 MHz) and scan shift (25 MHz)
+keep their clocks. The detector works in samples, so a frequency plan given
+as fractions of the sample rate behaves as in the sections above, and the
+accuracy figures of the model's sweep hold in samples.
 
 ``REVISION`` reads 0xA1, as in stepping A1 and the derivative. The code names
 the function's stepping, which the testbench and the software read, and the
-chip tells its grades apart by its own identification. A later metal change
-on the grade would need a code of its own, and the testbench would change
-with it.
+chip tells its grades apart by its own identification. A metal change on the
+grade that changes its function would be a new stepping with a code of its
+own, which the testbench would then expect.
 
 Released levels
 ~~~~~~~~~~~~~~~
 
-A0, the ECO revision, A1 and the derivative keep release 1.4's layout
-netlists and routed DEFs byte for byte, so that A1's spares, the ECO's count of
-changed instances and the delivered masks stay valid. Any RTL change for the
-grade's timing is made under ``YAPOK_GRADE_FAST`` in the one RTL, and is
-tested and proved like the rest. The constraints read the grade from
-``SPEED_GRADE`` and give the other levels their own values unchanged.
-``make released-check`` compares the four levels' routed DEFs and layout
-netlists with release 1.4's checksums (``runs/release-1.4.sha256``) and runs in
-``make signoff``.
+A0, the ECO revision, A1 and the derivative keep release 1.4's synthesized
+netlists, layout netlists and routed DEFs byte for byte, so that A1's spares,
+the ECO's count of changed instances and the delivered masks stay valid. Any
+RTL change for the grade's timing is made under ``YAPOK_GRADE_FAST`` in the
+one RTL, and is tested and proved like the rest. The constraints read the
+grade from ``SPEED_GRADE`` and give the other levels their own values
+unchanged. ``make released-check`` compares the four levels with release
+1.4's checksums (``runs/release-1.4.sha256``) and runs in ``make signoff``,
+and ``make released-check-fault`` shows that a base built with the grade's
+define fails it.
 
 Budgets at 160 MHz
 ~~~~~~~~~~~~~~~~~~
 
 The specification's shares of the period give these budgets. Setup
-uncertainty is 3% of the grade's own period, and every crossing and reset
-input keeps a bound of 6.2 ns, under one period.
+uncertainty is 3% of the grade's own period, as the grade's limits give it
+(the ECO revision keeps the first stepping's 0.214 ns, which its own limits
+carry), and every crossing and reset input keeps a bound of 6.2 ns, under one
+period.
 
 ========================  ==============  ==============  =========================
 Path                      140 MHz         160 MHz         Note
@@ -1514,12 +1521,16 @@ power at the workload     42.0 mW         48.0 mW         scaled by the clock
 Release 1.4's worst path arrives about 6.27 ns after its clock at the slow
 corner (signoff-14: +0.663 ns at 140 MHz), against 6.06 ns at 160 MHz, so
 every path within about 0.2 ns of the worst must gain. The SRAM reads lose
-0.87 ns of their 140 MHz margin. Counted with the capture flop's setup, the
-FIFO read keeps 0.16 ns and the pre-trigger read 0.29 ns before the clock
-advance at the macros, and 0.86 to 0.99 ns with the advance of 0.7 ns. The
-tree therefore keeps the full advance (0.55 to 0.85 ns, section *Clock tree*),
-and the address and data side, with over 4 ns of slack at 140 MHz, pays for
-it. The phase accumulator's one-cycle loop needs about 2.9 ns.
+0.87 ns of their 140 MHz margin. Counted with the capture flop's setup and
+the first slew column of the Liberty, the FIFO read keeps 0.16 ns and the
+pre-trigger read 0.29 ns before the clock advance at the macros, and 0.86 to
+0.99 ns with an advance of 0.7 ns. At the bottom of the advance window (0.55
+ns) and with the 5% derate on the unshared clock paths (about 0.15 ns) that
+is still 0.56 to 0.69 ns. The tree therefore keeps the full advance, and the
+address and data side, with over 4 ns of slack at 140 MHz, pays for it. The
+macros' only clock limit in the Liberty is a pulse width of 0.4 ns, against
+3.125 ns for each half of the period. The phase accumulator's one-cycle loop
+needs about 2.9 ns.
 
 The fixes go in this order: floorplan and tree first, then RTL retiming under
 the grade's define only where a 160 MHz report shows logic depth that layout
@@ -1530,54 +1541,81 @@ RTL under the grade's define
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trial's only failing register paths end at the detector's fall
-register. The fall of block *k* is P(*k* - 1) - I² - Q², loaded in the
+register. The fall of block *k* is P(*k* − 1) − I² − Q², loaded in the
 block's second cycle, where Q² comes straight from the 16 x 16 square of
 ``scaled``. That is a multiplier followed by a three-operand subtraction,
-about 5.5 ns of logic in 27 cells, with no placement that shortens it. The
-grade computes P(*k* - 1) - I² in the block's first cycle into a register of
-its own (``fall_first``), beside ``square_first``, so that one two-operand
-subtraction follows the square. The power register only loads in a second
-cycle, and the block phase follows the pair count, which runs on the
-ungated clock and changes in every cycle, so the cycle before a second cycle
-is always a first cycle and ``fall_first`` holds exactly P(*k* - 1) - I². The
-fall and everything after it are unchanged, cycle for cycle. The change costs
-32 flops loaded in every cycle.
+about 5.5 ns of logic in 27 cells, which no placement shortens. The grade
+keeps power − ``square_first`` in a register of its own (``fall_first``), so
+that one two-operand subtraction follows the square. It is loaded at every
+edge of the detector's clock with the value that the difference takes at
+that edge: power − square in a first cycle, where power holds and
+``square_first`` takes the square, and the old ``square_first`` in a second
+cycle, where power takes ``square_first`` + square. After every edge it
+equals power − ``square_first``, however the channel gate stops and restarts
+the clock, so the fall and everything after it are unchanged, cycle for
+cycle. The first-cycle path (the square, a subtraction and a multiplexer) is
+the same depth as the new fall path. The change costs 32 scan flops loaded in
+every cycle and a 32-bit subtractor and multiplexer, about 2,000 um² and 0.3
+mW. ``make fall-proof`` proves the equality.
 
-The flow also starts ``test_mode`` at the clock edge in the grade. It is held
-in both modes, so no sign-off mode times it, but the flow times it so that
-both sides of the test multiplexers are repaired, and at the grade's 6.2 ns
+The flow also gives ``test_mode`` no input delay in the grade. It is held in
+both modes, so no sign-off mode times it, but the flow times it so that both
+sides of the test multiplexers are repaired, and at the grade's 6.2 ns
 crossing bound its way from the south edge to the register port's flops
-missed by 0.6 ns behind 13 large buffers.
+missed by 0.6 ns behind 13 large buffers (fast-1). The ``FE_LATENCY`` write
+path keeps only the 6.2 ns bound: the 5.3 ns flow bound of the base leaves
+room for stepping A1's clamp in spare gates, which the grade has in its RTL.
 
 Clock tree
 ~~~~~~~~~~
 
-Release 1.4's ``core_clk`` tree has 793 buffers and 23 gates for 4,462 flops,
-6 to 12 cells from the pin to a sink, and a mean insertion of 1.83 ns at the
-slow corner (route-22). The 5% derate applies to the part of the launch and
-capture clock paths that they do not share, so a shallower tree also returns
-setup margin. Leaf clusters stay at most eight sinks, the kit's fanout limit,
-so at least four buffer levels remain, and levels are cut above the leaves.
-The load, channel and bank gates stay beside their flops, and every SRAM clock
-pin keeps its early tap and an advance of 0.55 to 0.85 ns, which the project's
-clock check reports for each macro. The tree's gates, buffers, levels,
-insertion and spread at both corners, clock-pin slew and the clock network's
-power are reported before and after against route-22.
+Release 1.4's ``core_clk`` tree has 793 buffers and 23 gates for 4,377
+clock pins, 6 to 12 cells from the pin to a sink, and a mean insertion of
+1.83 ns at the slow corner (route-22). Leaf clusters stay at most eight sinks,
+the kit's fanout limit, so at least five levels lie above the flops (8^4 is
+under 4,400). The insertion is set by the SRAMs, not by the levels: the
+FIFO taps leave the pin and arrive at about 1.2 ns, and the root chain holds
+every flop back until the taps lead by 0.55 to 0.85 ns. A tree with fewer
+levels would only lengthen the root chain. The 5% derate on the clock paths
+that launch and capture do not share then returns about 0.015 to 0.03 ns a
+level, too little to count on, and no failing path in the trial depended on
+the tree. The grade therefore keeps the base's tree rules. A trial with
+clock buffers up to 400 um apart (run tree-1, in the record *fast-1*) gave
+more buffers and deeper paths, and was dropped. The load, channel and bank gates stay beside
+their flops, every SRAM clock pin keeps its early tap, and the project's
+clock check reports each macro's advance at both corners. The tree's gates,
+buffers, levels, insertion and spread at both corners, clock-pin slew and
+the clock network's power are in *signoff-15* against route-22.
 
 Floorplan
 ~~~~~~~~~
 
-The grade keeps the base's outline, grid, SRAM orientation and pin order,
-so the chip can take either grade in the same place. Its routed utilization
-must land within 52.5 to 53.5%. Outside that band the outline is derived
-again at 53% and 1.6:1, with every pin in the base's order on its edge, and
-the grid and its feed points with it. Either way ``make handoff`` compares
-the grade's LEF pin order with the base's pin plan.
+The grade routed at 54.0% of the base's core (fast-2), over the band of 52.5
+to 53.5%, since synthesis at 6.25 ns and the repair at 160 MHz add about
+11,300 um² of standard cells. Its outline is therefore derived again like the
+base's, from that routed area at 53% and 1.6:1: (574,686 + 384,691) um² /
+0.53 = 1,810,145 um², rounded up to 3,551 sites by 281 rows, a core of
+1,704.48 x 1,062.18 um and, with the base's ring margins, a die of 1,744.80 x
+1,099.98 um (1,919,245 um²). For a routed utilization of 52.5 to 53.5%
+the standard cells must then take 565,803 to 583,908 um².
 
-The base's global route leaves 8 tracks of overflow over pre-trigger bank 1's
-north-west corner (route-22), where about 50 register port input nets and
+Every pin keeps the base's edge and order. The ring margins are the base's,
+so each pin keeps its place from the die's south and west edges, and the
+packet pins above the hop table keep theirs from the north edge, beside the
+FIFO's high half. ``make handoff`` compares the grade's LEF with the base's
+pin plan by edge and order. The footprint is 19.7 um wider and 7.6 um taller
+than the base's, so the chip reserves the grade's outline where it may take
+either grade. The grid is laid by the same script over the new outline, and
+its feed points are taken from its own straps. The Metal5 straps over the
+SRAMs follow the macros.
+
+The base's global route leaves 8 tracks of overflow over pre-trigger bank
+1's north-west corner (route-22), where about 50 register port input nets and
 their port buffers come down from the north edge. The register port's pins
-end at x 450 um on the north edge, where the bank starts, so those nets have
-no room beside the bank. In the grade both banks start 50 um further east,
-so the pins' nets come down clear of the bank, and the banks still stand
-over 60 um from the FIFO halves.
+end 450 um from the core's west edge, where the bank starts, so those nets
+have no room beside the bank. In the grade both banks start 50 um further
+east, so the pins' nets come down clear of the bank, and the banks still
+stand 85 um from the FIFO halves on the wider core. The bank's pin edge then
+lies 136 um over the hop table's west end instead of 87 um, next to the
+table's north-west corner, where nets turn round the table's end; the
+overflow there is reported with the rest.
