@@ -36,7 +36,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-a1 LEVEL=yapok_fht || status=1; \
 	$(MAKE) --no-print-directory signoff-derivative LEVEL=yapok_fht_dual || status=1; \
 	$(MAKE) --no-print-directory signoff-fast LEVEL=yapok_fht_fast || status=1; \
-	$(MAKE) --no-print-directory released-check || status=1; \
 	exit $$status
 
 signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_DESIGN)
@@ -47,6 +46,8 @@ signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
 	$(MAKE) --no-print-directory -k load-gate-proof load-gate-fault || status=1; \
+	$(MAKE) --no-print-directory released-check RELEASED_FILES=build/synth/ || status=1; \
+	$(MAKE) --no-print-directory released-check RELEASED_FILES=build/flow/ || status=1; \
 	exit $$status
 
 # Stepping A1, with the metal-only check's own test and the own checks on its
@@ -57,6 +58,7 @@ signoff-a1: a1
 	$(MAKE) --no-print-directory -k a1-compare-test || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(A1_RESULTS) CHECKS_BUILD=build/checks-a1 || status=1; \
 	$(MAKE) --no-print-directory load-gate-proof LEVEL=yapok_fht_a1 || status=1; \
+	$(MAKE) --no-print-directory released-check RELEASED_FILES=build/yapok_fht_a1/ || status=1; \
 	exit $$status
 
 # The derivative is also timed at 145.6 MHz, as a measurement with no floor.
@@ -66,17 +68,23 @@ signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks timing-145 CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory load-gate-proof || status=1; \
 	$(MAKE) --no-print-directory -k minimum-proof edge-gate-proof starved-proof || status=1; \
+	$(MAKE) --no-print-directory released-check RELEASED_FILES=build/yapok_fht_dual/ || status=1; \
 	exit $$status
 
 # Released levels against release 1.4
 # The grade must leave A0, the ECO revision, A1 and the derivative as release
 # 1.4 built them, so their netlists and routed DEFs are held to its checksums.
+# Each part of the sign-off checks the files of its own levels, which
+# RELEASED_FILES picks by path.
 RELEASED_SUMS := runs/release-1.4.sha256
+RELEASED_FILES ?= build/
 
 .PHONY: released-check
 
 released-check:
-	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict
+	grep -v '^#' $(RELEASED_SUMS) | grep -F ' $(RELEASED_FILES)' > $(RELEASED_SUMS:runs/%=build/%).picked
+	test -s $(RELEASED_SUMS:runs/%=build/%).picked
+	sha256sum --check --strict $(RELEASED_SUMS:runs/%=build/%).picked
 
 # The check must fail on a base synthesized and laid out with the grade's
 # define, built in a copy of the repository at the commit checked out.
