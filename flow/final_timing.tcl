@@ -45,3 +45,22 @@ if {$mode eq "func"} {
     [get_property $gate_path slack]]
   report_checks -to $gate_pins -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 3 >> $report
 }
+
+# Clock pin slew
+# The highest slew at any clock pin of a register, SRAM or clock gate
+set clock_pins 0
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -hierarchical *] {
+  if {![get_property $pin is_clock]} continue
+  incr clock_pins
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+if {$clock_pins == 0} {
+  error "no clock pin found"
+}
+puts [format "final mode %-5s corner %-4s clock pins %d, slew max %.3f at %s" $mode $corner $clock_pins $worst_slew $worst_pin]

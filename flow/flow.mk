@@ -227,6 +227,7 @@ $(FLOW_BUILD)/6_final_timing_%.txt: $(FINAL_SPEF) flow/final_timing.tcl constrai
 	cat $@.new
 	test `grep -c ' setup WNS .* hold WNS ' $@.new` -eq 2
 	test $* != func || test `grep -c ' gate enables ' $@.new` -eq 2
+	test `grep -c ' clock pins ' $@.new` -eq 2
 	mv $@.new $@
 
 $(FLOW_BUILD)/6_final_area.txt: $(FLOW_RESULTS)/6_final.odb flow/report_area.tcl
