@@ -249,6 +249,78 @@ starved-proof:
 	patch -s -d $(STARVED_BUILD)_m103 -p1 < $(MUTANT_FAULTS)/m103_hop_scheduler.patch
 	$(call expect,mutant 103 against the starved rule,fail,(cd $(STARVED_BUILD)_m103 && sby -f tb/hop_scheduler_starved.sby bmc_two; $(SBY_FAILED)))
 
+# Reset sequence of the 160 MHz grade
+# At the grade's period of 6.25 ns the testbench's reg_clk of 25 ns is exactly
+# four core_clk cycles, so every reg_clk edge falls at the same point of a
+# core_clk cycle. The sequence then waits without end for an edge in the other
+# half, and the sign-off's resets run ends on its watchdog. We run the sequence
+# at 6.2 and 6.3 ns instead, where the two clocks drift, on the RTL and on the
+# final netlist, and keep a run at 6.25 ns that must end on that watchdog.
+# NETLIST can name another netlist of the grade.
+FAST_DESIGN := design_fast.json
+FAST_RESETS_BUILD := build/yapok_fht_fast/fast-resets
+FAST_RESETS_RESULTS := build/yapok_fht_fast/flow/results/ihp-sg13g2/yapok_fht_fast/base
+FAST_RESETS_PERIODS := 6.2 6.3
+FAST_RESETS_HANG := 6.25
+FAST_RESETS_FAULT := tests/faults/reg_port_ack_in_core_reset.patch
+NETLIST ?= $(FAST_RESETS_BUILD)/netlist/6_final.v
+
+fast_design = $(shell python3 -c 'import json; design = json.load(open("$(FAST_DESIGN)")); print(" ".join($(1)))')
+fast_bench_list = $(addprefix +incdir+,$(abspath $(call fast_design,design["bench"]["inc"]))) \
+	$(addprefix +define+,$(call fast_design,design["bench"]["defines"])) $(abspath $(call fast_design,design["bench"]["files"]))
+fast_rtl_list = $(addprefix +incdir+,$(abspath $(call fast_design,design["inc"]))) \
+	$(addprefix +define+,$(call fast_design,design["defines"])) $(abspath $(addprefix $(1)/,$(call fast_design,design["files"])))
+
+# Known hang: the watchdog alone failed (exit 3), after the first trim write
+# started in core_clk half 0
+FAST_RESETS_HUNG = grep '^resets: ' $(1) | tail -1 | grep -q 'into cycle 0 of a trim write started in core_clk half 0'
+run_resets = SIMULATE_GATES="$(SIMULATE_GATES)" bash scripts/resets_run.sh "$(1)" $(2) $(3) $(4)
+
+.PHONY: fast-resets fast-resets-fault
+
+$(FAST_RESETS_BUILD)/netlist/6_final.v: $(FAST_RESETS_RESULTS)/6_final.odb flow/write_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+# The kit's cell models set a precision of 10 ps, which rounds the half period
+# of 3.125 ns and hides the hang. The design and the testbench are given 1 ps,
+# as in the sign-off's runs.
+$(FAST_RESETS_BUILD)/timescale.sv:
+	mkdir -p $(dir $@)
+	printf '`timescale 1ns/1ps\n' > $@
+
+fast-resets: $(FAST_RESETS_BUILD)/timescale.sv $(filter $(FAST_RESETS_BUILD)/%,$(NETLIST))
+	printf '%s\n' $(GATE_MODELS) $(abspath $<) $(call fast_rtl_list,$(CURDIR)) $(fast_bench_list) > $(FAST_RESETS_BUILD)/rtl.f
+	printf '%s\n' $(GATE_MODELS) $(abspath $< $(NETLIST)) $(fast_bench_list) > $(FAST_RESETS_BUILD)/netlist.f
+	status=0; \
+	for design in rtl netlist; do \
+	  for period in $(FAST_RESETS_PERIODS); do \
+	    $(call run_resets,$$design,$(FAST_RESETS_BUILD)/$$design.f,$$period,$(FAST_RESETS_BUILD)/$$design-$$period.log) || status=1; \
+	  done; \
+	  $(call run_resets,$$design,$(FAST_RESETS_BUILD)/$$design.f,$(FAST_RESETS_HANG),$(FAST_RESETS_BUILD)/$$design-$(FAST_RESETS_HANG).log); \
+	  [ $$? -eq 3 ] && $(call FAST_RESETS_HUNG,$(FAST_RESETS_BUILD)/$$design-$(FAST_RESETS_HANG).log) \
+	    || { echo "fast-resets: the $$design run at $(FAST_RESETS_HANG) ns did not end on the known hang"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || { echo "fast-resets: FAIL"; exit 1; }; \
+	echo "fast-resets: pass, RTL and netlist pass at $$(echo $(FAST_RESETS_PERIODS) | sed 's/ / and /g') ns and hang at $(FAST_RESETS_HANG) ns"
+
+# The fault is a register port that takes the core's acknowledge during a core
+# reset. The RTL run at 6.2 ns must end in the testbench's check of reg_ack
+# during a core reset, not in an error or on the watchdog.
+fast-resets-fault: $(FAST_RESETS_BUILD)/timescale.sv
+	rm -rf $(FAST_RESETS_BUILD)/fault
+	mkdir -p $(FAST_RESETS_BUILD)/fault
+	cp -r rtl $(FAST_RESETS_BUILD)/fault/
+	patch -s -d $(FAST_RESETS_BUILD)/fault -p1 < $(FAST_RESETS_FAULT)
+	printf '%s\n' $(GATE_MODELS) $(abspath $<) $(call fast_rtl_list,$(abspath $(FAST_RESETS_BUILD)/fault)) $(fast_bench_list) \
+	  > $(FAST_RESETS_BUILD)/fault/rtl.f
+	$(call run_resets,fault,$(FAST_RESETS_BUILD)/fault/rtl.f,$(firstword $(FAST_RESETS_PERIODS)),$(FAST_RESETS_BUILD)/fault/rtl-$(firstword $(FAST_RESETS_PERIODS)).log) \
+	  && status=0 || status=$$?; \
+	  [ $$status -eq 1 ] || { echo "fast-resets-fault: the run ended with $$status, not a failed check (1)"; exit 1; }; \
+	  grep -q '^BENCH FAIL edge [0-9]*: reg_ack rose at .* while the core is in reset' $(FAST_RESETS_BUILD)/fault/rtl-$(firstword $(FAST_RESETS_PERIODS)).log \
+	    || { echo "fast-resets-fault: the run failed, but not on reg_ack during a core reset"; exit 1; }; \
+	  echo "fast-resets-fault: the acknowledge during a core reset is found"
+
 # Load gates
 # Each unit with load gates is synthesized alone and proved equal to its RTL
 # with every load gate held open, from a reset and with every input free, so
