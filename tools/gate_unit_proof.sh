@@ -5,7 +5,8 @@
 # its RTL in OPEN_DIR, whose load gates are held open. Each gate is read as
 # the enable of its flops, every input is free, and both sides start from a
 # reset. NAME=VALUE pairs are the unit's parameters. Exit 0 equal, 1 different,
-# anything else no answer.
+# anything else no answer. UNIT_DEFINES holds the level's defines and
+# UNIT_THREADS the threads of each tool (4 if unset).
 set -uo pipefail
 top=$1
 work=$2
@@ -16,6 +17,11 @@ parameters=""
 for pair in "$@"; do
   parameters="$parameters -G $pair"
 done
+defines=""
+for name in ${UNIT_DEFINES:-}; do
+  defines="$defines -D $name"
+done
+threads=${UNIT_THREADS:-4}
 
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -36,10 +42,10 @@ work=$(realpath "$work")
 open_files=$(ls "$open_dir"/*.sv)
 rtl_files=$(ls "$rtl_dir"/*.sv)
 
-gatesyn ref --top "$top" $lib_flags $box_flags $parameters -o "$work/in/ref.v" \
+gatesyn ref --top "$top" $lib_flags $box_flags $parameters $defines -o "$work/in/ref.v" \
   --findings "$work/in/findings.txt" $open_files > "$work/ref.log" 2>&1 || { tail "$work/ref.log"; exit 4; }
-gatesyn --top "$top" $lib_flags $box_flags $parameters --same-polarity --registers keep --period 7143 \
-  --threads 4 -o "$work/in/net.v" $rtl_files > "$work/synth.log" 2>&1 || { tail "$work/synth.log"; exit 4; }
+gatesyn --top "$top" $lib_flags $box_flags $parameters $defines --same-polarity --registers keep --period 7143 \
+  --threads $threads -o "$work/in/net.v" $rtl_files > "$work/synth.log" 2>&1 || { tail "$work/synth.log"; exit 4; }
 grep -q sg13g2_slgcp "$work/in/net.v" || { echo "gate proof: $top has no clock gate in its netlist"; exit 4; }
 
 cat > "$work/job.yaml" <<YAML
@@ -57,12 +63,12 @@ constants: {test_mode: 0}
 reset: {rst_n: 0}
 reset_cycles: 2
 clock_gates: as_enables
-threads: 4
+threads: $threads
 budget_wall_s: 900
 YAML
 
 cd "$work"
 eqcheck --config job.yaml > eqcheck.log 2>&1
 code=$?
-echo "gate proof: $top $* exit $code: $(grep -m1 -o 'Verdict: [A-Z-]*' eqcheck.log)"
+echo "gate proof: $top $* ${UNIT_DEFINES:-} exit $code: $(grep -m1 -o 'Verdict: [A-Z-]*' eqcheck.log)"
 exit $code

@@ -35,9 +35,10 @@ tools-check:
 
 # Equivalence of a layout netlist with the RTL of the level: $(call prove_equal,NETLIST,WORK)
 prove_equal = bash tools/equivalence.sh $(1) $(2) $(LEVEL) $(DESIGN_JSON)
-# A unit's load gates against its RTL with them held open:
-# $(call prove_unit_gates,TOP,WORK,OPEN_RTL_DIR,RTL_DIR,PARAMETERS)
-prove_unit_gates = bash tools/gate_unit_proof.sh $(1) $(2) $(3) $(4) $(5)
+# A unit's load gates against its RTL with them held open, under the level's
+# defines: $(call prove_unit_gates,TOP,WORK,OPEN_RTL_DIR,RTL_DIR,PARAMETERS)
+UNIT_THREADS ?= 4
+prove_unit_gates = UNIT_DEFINES="$(RTL_DEFINES)" UNIT_THREADS=$(UNIT_THREADS) bash tools/gate_unit_proof.sh $(1) $(2) $(3) $(4) $(5)
 
 # Equivalence of a mutated unit with the RTL: $(call prove_mutant,PATCH,TOP,WORK[,reset])
 prove_mutant = bash tools/mutant_equivalence.sh $(1) $(2) $(3) $(4)
