@@ -217,6 +217,24 @@ starved-proof:
 	patch -s -d $(STARVED_BUILD)_m103 -p1 < $(MUTANT_FAULTS)/m103_hop_scheduler.patch
 	$(call expect,mutant 103 against the starved rule,fail,(cd $(STARVED_BUILD)_m103 && sby -f tb/hop_scheduler_starved.sby bmc_two; $(SBY_FAILED)))
 
+# Retimed fall of the 160 MHz grade, a property proof
+# The fall is proved equal to the other levels' difference with pair_odd from
+# the scheduler's phase counter. With pair_odd free, and on a copy that loads
+# fall_first only in second cycles, the proof must end in a failed assertion.
+FALL_BUILD ?= build/fall_proof
+FALL_FAULT := $(MUTANT_FAULTS)/fall_first_second.patch
+
+.PHONY: fall-proof
+
+fall-proof:
+	sby -f -j 2 tb/dwell_tracker_fall.sby prove cover --prefix $(FALL_BUILD)
+	$(call expect,fall with pair_odd free,fail,sby -f tb/dwell_tracker_fall.sby free_pair --prefix $(FALL_BUILD); $(SBY_FAILED))
+	rm -rf $(FALL_BUILD)_fault
+	mkdir -p $(FALL_BUILD)_fault
+	cp -r rtl tb $(FALL_BUILD)_fault/
+	patch -s -d $(FALL_BUILD)_fault -p1 < $(FALL_FAULT)
+	$(call expect,fall_first loaded only in second cycles,fail,(cd $(FALL_BUILD)_fault && sby -f tb/dwell_tracker_fall.sby prove; $(SBY_FAILED)))
+
 # Load gates
 # Each unit with load gates is synthesized alone and proved equal to its RTL
 # with every load gate held open, from a reset and with every input free, so
