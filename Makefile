@@ -330,6 +330,27 @@ fast-resets-fault: $(FAST_RESETS_BUILD)/timescale.sv
 	  grep -q '^BENCH FAIL edge [0-9]*: reg_ack rose at .* while the core is in reset' $(FAST_RESETS_BUILD)/fault/rtl-$(firstword $(FAST_RESETS_PERIODS)).log \
 	    || { echo "fast-resets-fault: the run failed, but not on reg_ack during a core reset"; exit 1; }; \
 	  echo "fast-resets-fault: the acknowledge during a core reset is found"
+# Retimed fall of the 160 MHz grade, a property proof
+# The fall is proved equal to the other levels' difference with pair_odd
+# free, so the block phase may repeat, as it does to the detector's registers
+# when the channel gate stops and restarts the clock. Two copies must end in a
+# failed assertion: the grade's first version, which loaded P - square in
+# every cycle, and one that holds fall_first in second cycles.
+FALL_BUILD ?= build/fall_proof
+FALL_FAULTS := fall_first_every_cycle fall_first_held
+
+.PHONY: fall-proof
+
+fall-proof:
+	sby -f -j 2 tb/dwell_tracker_fall.sby prove paired cover --prefix $(FALL_BUILD)
+	for fault in $(FALL_FAULTS); do \
+	  rm -rf $(FALL_BUILD)_$$fault; \
+	  mkdir -p $(FALL_BUILD)_$$fault; \
+	  cp -r rtl tb $(FALL_BUILD)_$$fault/; \
+	  patch -s -d $(FALL_BUILD)_$$fault -p1 < $(MUTANT_FAULTS)/$$fault.patch || exit 1; \
+	done
+	$(call expect,fall_first as P - square in every cycle,fail,(cd $(FALL_BUILD)_fall_first_every_cycle && sby -f tb/dwell_tracker_fall.sby prove; $(SBY_FAILED)))
+	$(call expect,fall_first held in second cycles,fail,(cd $(FALL_BUILD)_fall_first_held && sby -f tb/dwell_tracker_fall.sby prove; $(SBY_FAILED)))
 
 # Load gates
 # Each unit with load gates is synthesized alone and proved equal to its RTL
