@@ -113,7 +113,7 @@ signoff-fast: $(FLOW_RESULTS)/6_final.gds
 	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory load-gate-proof || status=1; \
-	$(MAKE) --no-print-directory -k fast-resets fast-resets-fault || status=1; \
+	$(MAKE) --no-print-directory -k fast-resets fast-resets-fault fall-proof || status=1; \
 	exit $$status
 
 # Release runs of the layouts that are released, the base of yapok_fht
