@@ -888,3 +888,53 @@ tree.
      - 0 (router and KLayout)
      - as signoff-14
      - ``signoff-14.rst``
+   * - fast-1
+     - a4bbf50
+     - the grade's trial: release 1.4's RTL (A1) at 160 MHz on the base's floorplan, to global route
+     - −0.61 (global route; −0.228 on register paths)
+     - −50.43
+     - n/r
+     - 4 tracks
+     - n/a
+     - 54.0% (flow)
+     - ``fast-1.rst``
+   * - fast-2
+     - 67181d3
+     - fall_first, test_mode from the clock edge, banks 50 um east; routed on the base's outline, over the band
+     - +0.404 (global route)
+     - 0.000
+     - n/r
+     - 1 track
+     - n/r
+     - 574,686 (54.0%)
+     - ``fast-1.rst``
+   * - fast-3
+     - 1b7e222
+     - the grade's own outline at 53%, to GDS
+     - +0.440
+     - 0.000
+     - +0.068 (fast)
+     - 2 tracks
+     - 0 (router)
+     - 580,855 (53.33%)
+     - ``fast-1.rst``
+   * - tree-1
+     - 1b7e222
+     - clock buffers up to 400 um apart on fast-3's placement, dropped (deeper tree)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/r
+     - ``fast-1.rst``
+   * - fast-4
+     - c78f624
+     - exact fall_first, to GDS at 6 threads, and a sign-off run (all else passed; resets run open)
+     - +0.503 (sign-off)
+     - 0.000
+     - +0.060 (fast, sign-off)
+     - 3 tracks
+     - 0 (router and KLayout)
+     - 574,379 (52.97%)
+     - ``fast-1.rst``
