@@ -181,3 +181,24 @@ DRC after detailed routing          0               0
 The 3 tracks lie at the hop table's north-west and south-east corners, where
 the nets that pass the table's ends turn, and none at pre-trigger bank 1. The clock
 check passes.
+
+A sign-off run on fast-4 (``signoff run signoff/yapok_fht_fast.toml``, 8
+threads) passed every check but four and the record: setup +0.503 ns and
+hold +0.060 ns, 46.24 mW at the workload against 48.0 mW, DRC and LVS clean,
+IR drop within its limit. The bench's resets run did not end, and coverage
+and the mutant draw, which need every run to pass, stopped on it, as did the
+gate-level resets runs:
+
+.. code-block:: text
+
+   resets: register port reset 17 ns into cycle 0 of a trim write started in core_clk half 0: aborted, applied 0 times
+   BENCH FAIL edge 799999: watchdog: the run did not finish in time
+
+The run waits for a ``reg_clk`` edge in the second half of a ``core_clk``
+cycle. At 6.25 ns, 25 ns is exactly four periods, so every ``reg_clk`` edge
+falls 4 ns into a cycle and the wait never ends; at 7.142857 ns the same run
+ends at 214 us. The testbench is locked, so these items are listed in
+``signoff/pending``, and ``make fast-resets`` runs the sequence at 6.2 and 6.3
+ns on the grade's RTL and final netlist, where the two clocks drift (it
+passes, and its run at 6.25 ns ends on the same watchdog). The record check
+failed only because ``runs/signoff.csv`` had no row for the level yet.
