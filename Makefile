@@ -197,11 +197,12 @@ OFFSET_BUILD ?= build/offset_proof
 offset-proof:
 	sby -f -j 2 tb/dwell_tracker_offset_rule.sby --prefix $(OFFSET_BUILD)
 
-# Mutant 13 under the plan's reset rule, a property proof
+# Mutant 13 under the plan's reset rule, a property proof, also at the 160 MHz
+# grade's clocks
 .PHONY: reset-rule-proof
 
 reset-rule-proof:
-	sby -f tb/reg_port_reset_rule.sby --prefix build/reset_rule
+	sby -f -j 2 tb/reg_port_reset_rule.sby --prefix build/reset_rule
 
 # Mutant 102 under the plan's next-entry rule, a property proof
 LOADED_BUILD ?= build/loaded_proof
@@ -351,6 +352,24 @@ fall-proof:
 	done
 	$(call expect,fall_first as P - square in every cycle,fail,(cd $(FALL_BUILD)_fall_first_every_cycle && sby -f tb/dwell_tracker_fall.sby prove; $(SBY_FAILED)))
 	$(call expect,fall_first held in second cycles,fail,(cd $(FALL_BUILD)_fall_first_held && sby -f tb/dwell_tracker_fall.sby prove; $(SBY_FAILED)))
+
+# Write data of an accepted register port request at the 160 MHz grade, a
+# property proof
+# A copy whose held_wdata loads in every reg_clk cycle must fail it, because a
+# register port reset lets the master drive new data while the core still
+# executes the write.
+HELD_BUILD ?= build/held_proof
+HELD_FAULT := $(MUTANT_FAULTS)/held_wdata_every_cycle.patch
+
+.PHONY: held-proof
+
+held-proof:
+	sby -f -j 2 tb/reg_port_held.sby --prefix $(HELD_BUILD)
+	rm -rf $(HELD_BUILD)_fault
+	mkdir -p $(HELD_BUILD)_fault
+	cp -r rtl tb $(HELD_BUILD)_fault/
+	patch -s -d $(HELD_BUILD)_fault -p1 < $(HELD_FAULT)
+	$(call expect,held_wdata loaded in every reg_clk cycle,fail,(cd $(HELD_BUILD)_fault && sby -f tb/reg_port_held.sby prove; $(SBY_FAILED)))
 
 # Load gates
 # Each unit with load gates is synthesized alone and proved equal to its RTL

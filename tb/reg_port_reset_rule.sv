@@ -95,8 +95,13 @@ module reg_port_reset_rule (
     end
 
     // 25 ns against 7.143 ns (6.868 ns after the clock rise): at most 4 core_clk rising edges
-    // between two reg_clk rising edges
+    // between two reg_clk rising edges. At 160 MHz exactly 4 periods fit in 25 ns, so a core_clk
+    // a little fast of its nominal gives 5.
+`ifdef YAPOK_GRADE_FAST
+    assume (core_since_reg <= 3'd5);
+`else
     assume (core_since_reg <= 3'd4);
+`endif
 
     // minimum lengths: 4 sampling edges of the pin's own clock
     if (started && core_rst_pin && !core_pin_q)
