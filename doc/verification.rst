@@ -768,3 +768,224 @@ this design. None of the three has a proof: the macros are black boxes in the
 equivalence check. The released block's proof of mutant 99 covers the
 detector with one channel only, so the derivative's mutants 96 and 98 (the
 same line) are unproved; they are in the control draw, which passes.
+
+Faster speed grade
+------------------
+
+The grade ``yapok_fht_fast`` is stepping A1's function at 160 MHz
+(*Yapok-FHT design plan*, section Faster speed grade). Its design file builds
+the RTL with ``YAPOK_STEPPING_A1`` and ``YAPOK_GRADE_FAST`` and the bench with
+``YAPOK_STEPPING_A1``, so the bench plays A1's 12 runs and expects A1's
+function, with ``core_clk`` at 6.25 ns (``+period_ns=6.25``) and ``reg_clk``
+at 25 ns as before. The only RTL under the grade's define is the detector's
+fall, which takes P(*k* − 1) − I² a cycle early into ``fall_first``. All runs
+below are on the RTL of commit 67181d3, and the later commits change no RTL.
+
+Bench
+~~~~~
+
+The grade's bench run at commit 67181d3 (``signoff run
+signoff/yapok_fht_fast.toml --only lock,design,bench``, 3 threads, 22 s for
+the bench) passed the lock and design checks and 11 of the 12 runs. The
+``resets`` run failed:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 22 s
+           fail run/test=resets: BENCH FAIL edge 799999: watchdog: the run did not finish in time, after: resets: register port reset 17 ns into cycle 0 of a trim write started in core_clk half 0: aborted, applied 0 times
+   figures: bench_offset_error_samples=4 bench_hop_latency_cycles=2 bench_cycles_per_sample=8
+
+==========================  =====  ==============================================
+Figure                      Value  Run
+==========================  =====  ==============================================
+``offset_error_samples``    4      ``workload`` (5 in ``gain_step``, as at A1)
+``hop_latency_cycles``      2      ``workload``
+``cycles_per_sample``       8.000  ``workload``
+==========================  =====  ==============================================
+
+The failure comes from the testbench's clocks, not from the RTL. The bench's
+``reg_clk`` rises at 16.5 ns and then every 25 ns, which is exactly four
+periods of ``core_clk`` at 6.25 ns, so every ``reg_clk`` edge comes 0.875 ns
+after a ``core_clk`` edge. The part of ``resets`` that cuts a trim write
+started in either half of a ``core_clk`` cycle waits for a ``reg_clk`` edge in
+the second half (``reg_edge_in_core_half``). That edge never comes, and the
+run stops at the 5 ms watchdog. At 7.143 ns the two clocks slide half a
+period against each other at every ``reg_clk`` edge. With the same build and
+``+period_ns=6.26`` the ``resets`` run passed. With 6.2501 it still hung,
+because the bench's 1 ps time step rounds the half period back to 3.125 ns.
+The testbench is locked, so the run stays failed at the grade until the bench
+moves ``reg_clk`` against ``core_clk`` when the periods are in a ratio of 4.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Both checks start with every bench run, so both stopped at ``resets`` (the
+grade's coverage and mutant runs at commit 67181d3, 3 threads, 23 s and
+26 s). Neither gave a figure, and the mutant check drew no mutant:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 22 s
+           error run: run test=resets of yapok_fht_tb does not pass: BENCH FAIL edge 799999: watchdog: the run did not finish in time, ...
+   ERROR mutants      0 of 1 items passed, 25 s
+           error run: with no mutant on, run test=resets of yapok_fht_tb does not pass on the RTL as Yosys reads it: BENCH FAIL edge 799999: ...
+
+To see what the draw holds, we ran both checks on a copy of the repository
+whose design file gives ``core_clk`` 6.26 ns, the only change. These are not
+the grade's figures, and they are named "the 6.26 ns copy" here.
+
+====================  ==========================================  ===============
+Check                 Result on the 6.26 ns copy                  Bar
+====================  ==========================================  ===============
+lines                 99.5% (1,652 of 1,660)                      90%
+branches              97.5% (850 of 872)                          90%
+mutants, main draw    26 of 30 caught, 1 proved equal, 3 set      85%
+                      aside (86.7%), 4 min 16 s
+mutants, control      19 of 20 caught, 4 proved equal, 1 set      70%
+                      aside (95%)
+====================  ==========================================  ===============
+
+No mutant of that draw lies in the grade's own lines (``fall_first`` and the
+fall's load). The detector's lines that it reached (the triangle's rounding,
+the low-block test, the reference and edge enables) were caught, and control
+92, ``hop_lane`` loaded in every cycle, was proved equal by the check itself.
+Five mutants survived:
+
+========  ==========================================  ===========================================
+Mutant    Change                                      Cover
+========  ==========================================  ===========================================
+4         ``CTX_ACCEPT_COUNT`` increment, bit 29      ``make counters-bench``, as for A1's 4, not
+          stuck at 0 (``reg_file.sv:323``)            run to the end (see below)
+8         ``held_wdata`` loaded in every ``reg_clk``  new, ``make held-proof`` (below)
+          cycle (``reg_port.sv:105``)
+15        first stage of                              ``make reset-rule-proof``, which passes,
+          ``u_reg_port.u_core_running_sync`` never    also at the grade's clocks
+          reset
+25        bit 3 of lane 0's Q low product in          ``make mutant-proofs``, as for A1's 25, not
+          ``nco_mixer``'s sum                         run
+102       ``freq_loaded_q`` set by the time row       ``make loaded-proof``, which passes
+          (control)
+========  ==========================================  ===========================================
+
+``make loaded-proof`` passed in 34 s (the proof in 5 s, the covers at steps
+14, 15 and 23). The scheduler and the mixer are the same RTL at every level
+and take no define, so ``make mutant-proofs`` still stands from release 1.4.
+We did not run it here, because its synthesis and proof take 4 threads.
+``make counters-bench`` ran for 30 minutes without output and was stopped, so
+it gives no result for this RTL. It is the same ``reg_file`` as at A1.
+
+Mutant 15's proof assumes at most 4 ``core_clk`` edges between two
+``reg_clk`` edges, which holds at 140 MHz. At 160 MHz exactly four periods fit
+in 25 ns, so a ``core_clk`` a little fast of its nominal gives 5. The task
+``prove_fast`` of ``tb/reg_port_reset_rule.sby`` allows 5 and passes (1 s).
+With 6 or more the proof fails, as it does without the rule.
+
+Mutant 8 is new, and it is a real change. The master holds ``reg_wdata``
+until ``reg_ack`` and may drive new data once ``reg_rst_n`` is low. The core
+takes a write's data at the fourth ``core_clk`` edge after the accept, and a
+register port reset after the first of those edges does not stop the write
+(*Yapok-FHT interface*, section Resets). On the mutant ``held_wdata`` takes
+the master's new data at the next ``reg_clk`` edge, and the write carries it
+whenever that edge comes before the core's fourth. At 140 MHz that is the case
+for about half the phases, and the ``resets`` run finds it. We applied the
+change to a copy, and stepping A1's bench check (``signoff run
+signoff/yapok_fht_a1.toml --only bench``) failed there:
+
+.. code-block:: text
+
+   BENCH FAIL edge 6456: trim write cut by a register port reset in cycle 3 applied 1048575 times
+
+At 6.25 ns the fourth edge never comes later than 25 ns after the accept, and
+on the 6.26 ns copy it comes later only for phases within 0.04 ns of a
+coincidence, which the run did not reach, so every grade run passed on the
+same change. A ``core_clk`` a little slow of
+160 MHz, or a first synchronizer stage that resolves late, still shows it in
+silicon.
+
+``make held-proof`` covers it. The checker ``tb/reg_port_held_check.sv`` is
+bound into ``reg_port`` inside the harness of the reset-rule proof, at the
+grade's clock rule of at most 5 ``core_clk`` edges in a ``reg_clk`` period.
+It adds the master's rule (``reg_req``, ``reg_we``, ``reg_addr`` and
+``reg_wdata`` held until ``reg_ack`` unless ``reg_rst_n`` is low) and at least
+3 ``core_clk`` edges in a ``reg_clk`` period, and asserts that every write the
+core executes carries the data that was on ``reg_wdata`` at its accept. The
+proof (abc pdr) passes in 16 s, and the cover reaches a write executed while
+``reg_rst_n`` is low at step 43. The cover takes yices, since z3 had not
+reached step 40 after 13 minutes and the design holds no wide sum. On a copy
+with ``tests/faults/held_wdata_every_cycle.patch`` the proof fails at step
+91, as it must. The shadow is loaded like ``held_wdata`` itself, so the proof
+mostly shows the master and clock rules under which the mutant is seen.
+
+Retimed fall
+~~~~~~~~~~~~
+
+``make fall-proof`` proves the grade's fall equal to the difference that the
+other levels compute. The checker ``tb/dwell_tracker_fall_check.sv`` is bound
+into ``dwell_tracker`` and keeps a shadow loaded like ``fall``, in a second
+cycle, with ``power - square_first - square``. From its first load on it
+asserts that the shadow equals ``fall`` in every cycle, through later resets
+too, since neither register has a reset. The harness
+``tb/dwell_tracker_phase.sv`` drives ``pair_odd`` as the top does, from bit 0
+of a copy of the scheduler's ``output_phase_q``: a 3-bit counter that the
+core reset sets to 6 and that counts in every cycle. Every other input is free
+after a reset in step 0 (``tb/dwell_tracker_free.sv`` with ``SHARED_GAIN`` 0,
+as at the grade), and the detector is read with ``YAPOK_GRADE_FAST``.
+
+The fall is a 32-bit difference, so the proofs run on z3. abc pdr (with
+aigsmt z3) had not converged after 9 minutes and was stopped. smtbmc z3 proves
+the fall by k-induction at depth 6, since the fall depends only on the two
+cycles before its load. The whole target took 16 s (sby at 2 threads).
+
+============================================  ========  ===========================
+Task                                          Result    Step and time
+============================================  ========  ===========================
+``prove``, ``pair_odd`` from the counter      pass      k-induction at depth 6, 10 s
+``cover``                                     reached   both covers at step 5, 8 s
+``free_pair``, ``pair_odd`` free              fail      step 5, 2 s
+``prove`` on a copy with                      fail      step 4, 1 s
+``tests/faults/fall_first_second.patch``
+============================================  ========  ===========================
+
+The covers show a load after the first whose value differs from the shadow's,
+and a load that changes the power. With ``pair_odd`` free two second cycles
+can follow each other, and the second then takes ``fall_first`` from a cycle
+in which the power was loaded. The fault loads ``fall_first`` only in second
+cycles, so the fall takes the power and I² of the block before. Both controls
+end in a failed assertion (exit status 2).
+
+Load gates at the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before commit 9103134 the unit load-gate proofs were synthesized and read
+without the level's defines, so at the grade ``make load-gate-proof`` proved
+A1's detector, without ``fall_first``. The proof script (see ``tools/``) now
+takes the level's defines from its design file, for the unit's synthesis and
+for its reference with the gates held open, and the grade's detector netlist
+and reference both hold ``fall_first``. ``make load-gate-proof LEVEL=yapok_fht_fast
+UNIT_THREADS=3`` proved all six units equal in 4 min 29 s:
+
+==================  ===================================  ========
+Unit                Parameters                           Result
+==================  ===================================  ========
+``reg_file``        CHANNELS 1, LIST_SIZE 128,           equal
+                    STEPPING 1
+``dwell_tracker``   SHARED_GAIN 0                        equal
+``context_parser``  CHANNELS 1, LIST_SIZE 128            equal
+``hop_scheduler``   CHANNELS 1, LIST_SIZE 128            equal
+``packet_framer``   CHANNELS 1                           equal
+``decimator``                                            equal
+==================  ===================================  ========
+
+A0 and the derivative have no defines, so their proofs are unchanged. A1's
+only define reaches only the top, which no unit proof reads, and A1's proof
+passed again after the change (all six units equal, 5 min 6 s).
+``make load-gate-fault`` still ends in a difference.
+
+Not run at the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's coverage and mutant checks gave no figure, and its bench fails
+in ``resets``, as above. The 6.26 ns copy's figures stand in for none of
+them. ``make mutant-proofs`` was not run, and ``make counters-bench`` was
+stopped without a result. Gate-level runs, equivalence and every layout
+check of the grade are outside this section.
