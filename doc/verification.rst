@@ -778,8 +778,12 @@ the RTL with ``YAPOK_STEPPING_A1`` and ``YAPOK_GRADE_FAST`` and the bench with
 ``YAPOK_STEPPING_A1``, so the bench plays A1's 12 runs and expects A1's
 function, with ``core_clk`` at 6.25 ns (``+period_ns=6.25``) and ``reg_clk``
 at 25 ns as before. The only RTL under the grade's define is the detector's
-fall, which takes P(*k* − 1) − I² a cycle early into ``fall_first``. All runs
-below are on the RTL of commit 67181d3, and the later commits change no RTL.
+``fall_first``, which keeps power − ``square_first`` so that one subtraction
+follows the square in the fall. The bench, coverage, mutant and load-gate
+runs below were made on the RTL of commit 67181d3, whose ``fall_first`` took
+power − square in every cycle. Commit 392a83b made it exact behind a stopped
+channel gate (design review T-8), and the fall proof and the sign-off of
+*signoff-15* are on that RTL.
 
 Bench
 ~~~~~
@@ -925,33 +929,38 @@ into ``dwell_tracker`` and keeps a shadow loaded like ``fall``, in a second
 cycle, with ``power - square_first - square``. From its first load on it
 asserts that the shadow equals ``fall`` in every cycle, through later resets
 too, since neither register has a reset. The harness
-``tb/dwell_tracker_phase.sv`` drives ``pair_odd`` as the top does, from bit 0
-of a copy of the scheduler's ``output_phase_q``: a 3-bit counter that the
-core reset sets to 6 and that counts in every cycle. Every other input is free
-after a reset in step 0 (``tb/dwell_tracker_free.sv`` with ``SHARED_GAIN`` 0,
-as at the grade), and the detector is read with ``YAPOK_GRADE_FAST``.
+``tb/dwell_tracker_phase.sv`` either leaves ``pair_odd`` free, so that the
+block phase may repeat as it does to the detector's registers when the
+channel gate stops and restarts the clock, or drives it as the top does, from
+bit 0 of a copy of the scheduler's ``output_phase_q`` (a 3-bit counter that
+the core reset sets to 6 and that counts in every cycle). Every other input
+is free after a reset in step 0 (``tb/dwell_tracker_free.sv`` with
+``SHARED_GAIN`` 0, as at the grade), and the detector is read with
+``YAPOK_GRADE_FAST``.
 
 The fall is a 32-bit difference, so the proofs run on z3. abc pdr (with
 aigsmt z3) had not converged after 9 minutes and was stopped. smtbmc z3 proves
 the fall by k-induction at depth 6, since the fall depends only on the two
-cycles before its load. The whole target took 16 s (sby at 2 threads).
+cycles before its load. The whole target took 50 s (sby at 2 threads, at
+commit 599e58e):
 
 ============================================  ========  ===========================
-Task                                          Result    Step and time
+Task                                          Result    Run
 ============================================  ========  ===========================
-``prove``, ``pair_odd`` from the counter      pass      k-induction at depth 6, 10 s
-``cover``                                     reached   both covers at step 5, 8 s
-``free_pair``, ``pair_odd`` free              fail      step 5, 2 s
-``prove`` on a copy with                      fail      step 4, 1 s
-``tests/faults/fall_first_second.patch``
+``prove``, ``pair_odd`` free                  pass      k-induction at depth 6
+``paired``, ``pair_odd`` from the counter     pass      k-induction at depth 6
+``cover``                                     reached   both covers
+``prove`` on a copy with                      fail      failed assertion
+``tests/faults/fall_first_every_cycle.patch``
+``prove`` on a copy with                      fail      failed assertion
+``tests/faults/fall_first_held.patch``
 ============================================  ========  ===========================
 
-The covers show a load after the first whose value differs from the shadow's,
-and a load that changes the power. With ``pair_odd`` free two second cycles
-can follow each other, and the second then takes ``fall_first`` from a cycle
-in which the power was loaded. The fault loads ``fall_first`` only in second
-cycles, so the fall takes the power and I² of the block before. Both controls
-end in a failed assertion (exit status 2).
+The first copy is the grade's first version, which loaded power − square in
+every cycle: it holds the fall only where a first cycle comes before each
+second cycle, and with ``pair_odd`` free two second cycles can follow each
+other. The second copy holds ``fall_first`` in second cycles and fails for the
+same reason. Both controls end in a failed assertion (exit status 2).
 
 Load gates at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -980,6 +989,34 @@ A0 and the derivative have no defines, so their proofs are unchanged. A1's
 only define reaches only the top, which no unit proof reads, and A1's proof
 passed again after the change (all six units equal, 5 min 6 s).
 ``make load-gate-fault`` still ends in a difference.
+
+Resets at periods near the grade's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench's ``resets`` run, its coverage and its mutant draw are listed
+in ``signoff/pending`` at the grade. ``make fast-resets`` stands in for the
+run: it plays the bench's ``resets`` run with the simulator on the grade's RTL
+and on its final layout netlist at 6.2 and 6.3 ns, where the two clocks drift,
+and holds a run at 6.25 ns to the known stop on the watchdog. The kit's cell
+models set a 10 ps time step, which rounds the half period and lets the
+clocks drift even at 6.25 ns, so the check puts a 1 ps time step after them,
+as the sign-off's bench has. On the layout of fast-4 at commit c78f624:
+
+.. code-block:: text
+
+   resets on rtl at 6.2 ns: pass in 1 s, 8 phases, 104 core resets, 8 hop strobes, 5 packets, 90 context beats, 579 acknowledges
+   resets on rtl at 6.3 ns: pass in 1 s, 8 phases, 104 core resets, ...
+   resets on rtl at 6.25 ns: FAIL on the watchdog in 16 s, last step: register port reset 17 ns into cycle 0 of a trim write started in core_clk half 0
+   resets on netlist at 6.2 ns: pass in 2 s, ...
+   resets on netlist at 6.3 ns: pass in 2 s, ...
+   resets on netlist at 6.25 ns: FAIL on the watchdog in 23 s, last step: ...
+   fast-resets: pass, RTL and netlist pass at 6.2 and 6.3 ns and hang at 6.25 ns
+
+``make fast-resets-fault`` applies ``tests/faults/reg_port_ack_in_core_reset.patch``
+(``acknowledge_taken`` without ``core_running``) and must fail on ``reg_ack``
+rising during a core reset, which it does (15 failed checks). The runs start
+from unknown values in the simulator, not from the sign-off's three random
+starts and all ones, and the fault runs on the RTL only.
 
 Not run at the grade
 ~~~~~~~~~~~~~~~~~~~~
