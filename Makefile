@@ -106,14 +106,14 @@ released-check-fault:
 	@echo "released-check-fault: the base built with the grade's define fails the check"
 
 # The 160 MHz grade, with its own checks, the load-gate proof at its
-# parameters, the proof of its retimed detector fall and the resets run at
-# periods near its own
+# parameters, the proof of its retimed detector fall, the resets run at
+# periods near its own, and the register port's proofs at its clock ratio
 signoff-fast: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory load-gate-proof || status=1; \
-	$(MAKE) --no-print-directory -k fast-resets fast-resets-fault fall-proof || status=1; \
+	$(MAKE) --no-print-directory -k fast-resets fast-resets-fault fall-proof held-proof reset-rule-proof || status=1; \
 	exit $$status
 
 # Release runs of the layouts that are released, the base of yapok_fht
