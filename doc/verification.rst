@@ -904,7 +904,8 @@ on the 6.26 ns copy it comes later only for phases within 0.04 ns of a
 coincidence, which the run did not reach, so every grade run passed on the
 same change. A ``core_clk`` a little slow of
 160 MHz, or a first synchronizer stage that resolves late, still shows it in
-silicon.
+silicon. Stepping A1's draw, which ``signoff/pending`` names in place of the
+grade's, therefore does not stand in for this line.
 
 ``make held-proof`` covers it. The checker ``tb/reg_port_held_check.sv`` is
 bound into ``reg_port`` inside the harness of the reset-rule proof, at the
@@ -944,17 +945,17 @@ the fall by k-induction at depth 6, since the fall depends only on the two
 cycles before its load. The whole target took 50 s (sby at 2 threads, at
 commit 599e58e):
 
-============================================  ========  ===========================
-Task                                          Result    Run
-============================================  ========  ===========================
-``prove``, ``pair_odd`` free                  pass      k-induction at depth 6
-``paired``, ``pair_odd`` from the counter     pass      k-induction at depth 6
-``cover``                                     reached   both covers
-``prove`` on a copy with                      fail      failed assertion
+==============================================  ========  ===========================
+Task                                            Result    Run
+==============================================  ========  ===========================
+``prove``, ``pair_odd`` free                    pass      k-induction at depth 6
+``paired``, ``pair_odd`` from the counter       pass      k-induction at depth 6
+``cover``                                       reached   both covers
+``prove`` on a copy with                        fail      failed assertion
 ``tests/faults/fall_first_every_cycle.patch``
-``prove`` on a copy with                      fail      failed assertion
+``prove`` on a copy with                        fail      failed assertion
 ``tests/faults/fall_first_held.patch``
-============================================  ========  ===========================
+==============================================  ========  ===========================
 
 The first copy is the grade's first version, which loaded power − square in
 every cycle: it holds the fall only where a first cycle comes before each
@@ -989,6 +990,37 @@ A0 and the derivative have no defines, so their proofs are unchanged. A1's
 only define reaches only the top, which no unit proof reads, and A1's proof
 passed again after the change (all six units equal, 5 min 6 s).
 ``make load-gate-fault`` still ends in a difference.
+
+Runs on the exact ``fall_first``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the bench, coverage and mutant checks, the load-gate proof and the
+register port's proofs again at commit acaca54, on the RTL of commit 392a83b,
+and ``make fall-proof`` with them (42 s). Every result is the one given above,
+with the same figures, except for those in this table. On the 6.26 ns copy
+the draw held the same 30 and 20 mutants with the same outcomes, and the
+copy's coverage and mutant checks also fail their pending rows, since nothing
+fails under them there. With ``held_wdata`` loaded in every ``reg_clk``
+cycle, stepping A1's bench check still failed on the same line, and all 12
+grade runs passed on the 6.26 ns copy.
+
+==============================  =========================  ==============================
+Run                             Commit 67181d3             Commit acaca54
+==============================  =========================  ==============================
+bench, ``resets`` stopped       FAIL, 22 s                 OPEN under its pending row,
+                                                           33 s
+coverage and mutants            ERROR, 23 s and 26 s       OPEN under their pending rows,
+                                                           37 s and 45 s
+branches, 6.26 ns copy          850 of 872                 852 of 874, both arms of
+                                                           ``fall_first``'s multiplexer
+                                                           covered
+mutant draw, 6.26 ns copy       4 min 16 s                 5 min 12 s
+load-gate proof at the grade    4 min 29 s                 5 min 16 s
+``make held-proof``             proof 16 s, fault fails    proof 31 s, fault fails at
+                                at step 91                 step 55
+``make fall-proof``             (first version)            50 s at 599e58e, 42 s here,
+                                                           each control at step 5
+==============================  =========================  ==============================
 
 Resets at periods near the grade's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
