@@ -196,7 +196,7 @@ gate-level resets runs:
 
 The run waits for a ``reg_clk`` edge in the second half of a ``core_clk``
 cycle. At 6.25 ns, 25 ns is exactly four periods, so every ``reg_clk`` edge
-falls 4 ns into a cycle and the wait never ends; at 7.142857 ns the same run
+falls 0.875 ns after a ``core_clk`` edge and the wait never ends; at 7.142857 ns the same run
 ends at 214 us. The testbench is locked, so these items are listed in
 ``signoff/pending``, and ``make fast-resets`` runs the sequence at 6.2 and 6.3
 ns on the grade's RTL and final netlist, where the two clocks drift (it
