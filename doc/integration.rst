@@ -376,6 +376,28 @@ which the sign-off command cannot run on a layout that equals its start;
 the project's checksum comparison and SRAM and grid check stand in for it
 (run record *signoff-7*).
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds a third cell, the 160 MHz grade ``yapok_fht_fast`` (section
+*160 MHz grade*), for a digitizer whose ADC runs at 320 MS/s. A0, the ECO
+revision, A1 and the derivative are release 1.4's layouts unchanged: their
+synthesized netlists, layout netlists and routed DEFs equal release 1.4's
+byte for byte (``make released-check``, run signoff-15), so their views are
+release 1.4's. The constraints and scripts that all cells share now take the
+grade from the level, and give the other cells their own values.
+
+* The grade is stepping A1's function with ``core_clk`` at 6.25 ns and
+  ``REVISION`` 0xA1. Its only RTL change is a register in the detector's
+  power path that shortens one path, with the function unchanged cycle for
+  cycle.
+* It has an outline of its own, 19.7 um wider and 7.6 um taller than the
+  released block's, with every pin on the same edge in the same order.
+* Its views are written by ``make handoff-fast`` into
+  ``build/handoff/yapok_fht_fast``, under file names that start with the
+  level's name. The cell inside is ``yapok_fht``, so a chip takes one grade
+  or the other, not both.
+
 Changes in release 1.4
 ----------------------
 
@@ -535,4 +557,53 @@ missed by 0.070 ns at 9 endpoints in channel 1's detector mixer), but no
 145.6 MHz revision of it is signed off or delivered. At 140 MHz it has +0.686
 ns of setup and +0.035 ns of hold slack and draws 94.0 mW at the workload's
 activity (run signoff-12; release 1.1: 102.9 mW).
+
+160 MHz grade
+-------------
+
+``yapok_fht_fast`` is the released block's design with stepping A1's
+function, laid out for ``core_clk`` at 160 MHz (6.25 ns). Everything in the
+sections above holds for it except what follows, and the figures are those of
+run signoff-15.
+
+* The die is 1,744.80 x 1,099.98 um (1,919,245 um²), with the same ring
+  margins as the released block (20.16 um at the west and east edges, 18.90 um
+  at the north and south edges), so the core is 1,704.48 x 1,062.18 um. The
+  routed layout holds 34,755 standard cells (574,379 um²) at 52.97%
+  utilization.
+* The pins are the released block's, in the same order on the same edges.
+  Each keeps its place from the die's south and west edges, and the 35 packet
+  pins above the hop table (``pkt_data[63:32]``, ``pkt_valid``,
+  ``pkt_last``, ``pkt_ready``) keep theirs from the north edge, so they stand
+  7.56 um higher than in the released block, and every north-edge pin stands
+  7.56 um higher with the edge. ``yapok_fht_fast.pins`` gives every pin.
+* The pre-trigger banks start 50 um further east than in the released block.
+  The hop table keeps its 120 um from the east edge. Grid, straps and pitch
+  are the released block's, laid over the larger outline, with 88 VDD and
+  69 VSS feed points at the same rows.
+* Clocks and port budgets at 160 MHz:
+
+  ==============================  ===========  ===========
+  Ports                           Outside      Inside
+  ==============================  ===========  ===========
+  ``fe_*`` (65%)                  4.063 ns     2.0 ns
+  ``ctx_*`` and ``pkt_*`` (45%)   2.813 ns     3.25 ns
+  ``reg_*`` (40% of ``reg_clk``)  10.0 ns      14.25 ns
+  scan ports in shift             20.0 ns      18.8 ns
+  ==============================  ===========  ===========
+
+  Setup uncertainty on ``core_clk`` is 0.1875 ns (3% of 6.25 ns), and the
+  register port's crossings and the reset inputs are bounded to 6.2 ns.
+  ``reg_clk`` stays at 25 ns and scan shift at 40 ns.
+* The timing models have the same three corners (``slow_1p08V_125C``,
+  ``typ_1p20V_25C`` and ``fast_1p32V_m40C``). The clock reaches the
+  registers at 1.94 ns on average at the slow corner (0.82 ns at the fast
+  one), against 1.83 ns in the released block.
+* At 160 MHz it has +0.503 ns of setup and +0.060 ns of hold slack and draws
+  46.2 mW at the workload's activity, against a goal of 48.0 mW (the released
+  block's 42.0 mW scaled by the clock). Static IR drop is 0.12%.
+* Its sign-off is OPEN, not PASS: the testbench's ``resets`` run cannot end
+  when ``reg_clk`` is exactly four ``core_clk`` periods (*Yapok-FHT
+  verification*, section Faster speed grade), and the coverage and mutant
+  checks need that run. Every other check passes.
 

@@ -52,10 +52,17 @@ set spreads {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set nominal ""
 
+# Files are named after the delivery, which is the cell's name but for the
+# 160 MHz grade, whose views carry the level's name.
+set prefix [[ord::get_db_block] getName]
+if {[info exists ::env(HANDOFF_PREFIX)]} {
+  set prefix $::env(HANDOFF_PREFIX)
+}
+
 # The sign-off's files are taken when they were extracted from this database,
 # that is, after it was written.
 foreach {corner spread} $spreads {
-  set target $out_dir/[[ord::get_db_block] getName]_$corner.spef
+  set target $out_dir/${prefix}_$corner.spef
   set signoff_spef $::env(HANDOFF_SIGNOFF)/parasitics/$corner.spef
   if {[file exists $signoff_spef] && [file mtime $signoff_spef] > [file mtime $::env(HANDOFF_ODB)]} {
     puts "parasitics $corner: sign-off extraction $signoff_spef"
