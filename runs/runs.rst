@@ -938,3 +938,53 @@ tree.
      - 0 (router and KLayout)
      - 574,379 (52.97%)
      - ``fast-1.rst``
+   * - signoff-15 base
+     - 1fb5d37
+     - make sweep signoff-revisions in a clean checkout, SIGNOFF PASS (29 passed), layout release 1.4's byte for byte
+     - +0.663
+     - 0.000
+     - +0.071 (fast)
+     - 8 tracks
+     - 0 (router and KLayout)
+     - 563,701 (53.38%)
+     - ``signoff-15.rst``
+   * - signoff-15 ECO
+     - 1fb5d37
+     - ECO revision sign-off, SIGNOFF OPEN (frozen, tool), 41.2 mW
+     - +0.388
+     - 0.000
+     - +0.071 (fast)
+     - 8 tracks
+     - 0 (router and KLayout)
+     - 563,701 (53.38%)
+     - ``signoff-15.rst``
+   * - signoff-15 A1
+     - 1fb5d37
+     - make signoff-a1 in a clean checkout, SIGNOFF PASS (31 passed), 39.7 mW
+     - +0.667
+     - 0.000
+     - +0.071 (fast)
+     - n/a
+     - 0 (router and KLayout)
+     - 563,701 (53.38%)
+     - ``signoff-15.rst``
+   * - signoff-15 dual
+     - 1fb5d37
+     - make signoff-derivative in a clean checkout, SIGNOFF PASS (29 passed), 72.7 mW, layout release 1.4's byte for byte
+     - +0.522
+     - 0.000
+     - +0.066 (fast)
+     - 1 track
+     - 0 (router and KLayout)
+     - 984,227 (52.86%)
+     - ``signoff-15.rst``
+   * - signoff-15 fast
+     - 1fb5d37
+     - make signoff-fast in a clean checkout, SIGNOFF OPEN (25 passed; resets run at the 4:1 clock ratio), 46.2 mW
+     - +0.503
+     - 0.000
+     - +0.060 (fast)
+     - 3 tracks
+     - 0 (router and KLayout)
+     - 574,379 (52.97%)
+     - ``signoff-15.rst``

@@ -63,3 +63,19 @@ yapok_fht_eco,setup_slack_ns,0.388239
 yapok_fht_eco,synth_cells,29194
 yapok_fht_eco,timed_endpoints,24277
 yapok_fht_eco,wire_length_um,1.83985e+06
+yapok_fht_fast,bench_cycles_per_sample,8
+yapok_fht_fast,bench_hop_latency_cycles,2
+yapok_fht_fast,bench_offset_error_samples,4
+yapok_fht_fast,cell_area_um2,574379
+yapok_fht_fast,core_area_um2,1.81046e+06
+yapok_fht_fast,die_area_um2,1.91925e+06
+yapok_fht_fast,excepted_endpoints,1098
+yapok_fht_fast,exceptions,14
+yapok_fht_fast,hold_slack_ns,0.059799
+yapok_fht_fast,max_delays_ns,6.2
+yapok_fht_fast,period_ns,6.25
+yapok_fht_fast,power_mw,46.2443
+yapok_fht_fast,setup_slack_ns,0.50261
+yapok_fht_fast,synth_cells,29867
+yapok_fht_fast,timed_endpoints,24437
+yapok_fht_fast,wire_length_um,1.88074e+06
