@@ -602,8 +602,10 @@ run signoff-15.
 * At 160 MHz it has +0.503 ns of setup and +0.060 ns of hold slack and draws
   46.2 mW at the workload's activity, against a goal of 48.0 mW (the released
   block's 42.0 mW scaled by the clock). Static IR drop is 0.12%.
-* Its sign-off is OPEN, not PASS: the testbench's ``resets`` run cannot end
-  when ``reg_clk`` is exactly four ``core_clk`` periods (*Yapok-FHT
-  verification*, section Faster speed grade), and the coverage and mutant
-  checks need that run. Every other check passes.
+* It is not signed off. Its sign-off is OPEN and its release run fails,
+  both on the testbench's ``resets`` run, which cannot end when ``reg_clk`` is
+  exactly four ``core_clk`` periods (*Yapok-FHT verification*, section Faster
+  speed grade), and on the coverage and mutant checks, which need that run.
+  Every other check passes. In silicon the two clocks are asynchronous and
+  their phases drift, and the same sequence passes at 6.2 and 6.3 ns.
 

@@ -988,3 +988,13 @@ tree.
      - 0 (router and KLayout)
      - 574,379 (52.97%)
      - ``signoff-15.rst``
+   * - release-6
+     - e8f2539
+     - release runs of A0, A1, the derivative and the grade on signoff-15's layouts: PASS (30, 32, 30 passed); the grade FAIL (26 passed; the resets run, coverage, mutants, gate-level resets)
+     - +0.663, +0.667, +0.522, +0.503
+     - 0.000
+     - +0.071, +0.071, +0.066, +0.060 (fast)
+     - as signoff-15
+     - 0 (router and KLayout)
+     - as signoff-15
+     - ``signoff-15.rst``

@@ -156,3 +156,28 @@ its cover is the reasoning in *Yapok-FHT verification* (section Mutants).
 ``make handoff-fast`` wrote the grade's views into
 ``build/handoff/yapok_fht_fast`` and found its LEF in the base's pin order
 on every edge (``runs/handoff-1.5.txt``).
+
+Release runs
+------------
+
+The four checkouts were then brought to commit e8f2539 (the merged figures)
+and ran the release bars side by side, each its own level's part of ``make
+release`` at 4 threads (release-6): the base SIGNOFF PASS (30 passed), A1
+SIGNOFF PASS (32 passed), the derivative SIGNOFF PASS (30 passed). The grade's
+release run ended SIGNOFF FAIL, 26 passed, on bench, coverage, mutants and
+gatesim, the items that its sign-off lists as open, since the release bars
+take no pending row:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 578 s
+           fail run/test=resets: BENCH FAIL edge 799999: watchdog: the run did not finish in time, ...
+   ERROR coverage     1 of 2 items passed, 586 s
+   ERROR mutants      0 of 1 items passed, 1179 s
+   FAIL  gatesim      22 of 24 items passed, 1259 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL yapok_fht_fast (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
+
+Every other check of the grade, the record against ``runs/signoff.csv``
+among them, passed. The ECO revision has no release run while its frozen
+item is open.
