@@ -420,22 +420,20 @@ module dwell_tracker #(
   // Gain request and MIN_POWER
   // Both take the frozen reference at zero attenuation, R0 = min(R 4^s,
   // 2^32 - 1) with s the reference attenuation. One comparator walks it in
-  // eight cycles from count 38: R0 >= MIN_POWER first, then R0 / 4^a rounded
-  // up against GAIN_HIGH for a = 0 to 6. The request is the first a that
-  // fits, else 7. The walk starts two counts after the reference freezes, so
-  // that a MIN_POWER or GAIN_HIGH write near a hop is taken in the same cycle
-  // as in release 1.1.
+  // eight cycles from count 38: R0 >= MIN_POWER first, then R0 <= GAIN_HIGH 4^a
+  // for a = 0 to 6. The request is the first a that fits, else 7. GAIN_HIGH is
+  // taken once, at count 38 with MIN_POWER, and shifted two bits a step, so a
+  // write during the walk cannot mix two values in one request.
   logic        check_minimum;
   logic        check_request;
   logic [2:0]  exponent;
   logic [45:0] reference_scaled;
   logic [31:0] reference_zero;
-  logic [31:0] reference_shifted;
-  logic [31:0] reference_rest;
-  logic [31:0] compare_left;
   logic [31:0] compare_right;
   logic        compare_carry;
   logic [32:0] compare_sum;
+  logic [31:0] gain_limit;
+  logic        gain_limit_over;
   logic        minimum_ok;
   logic        request_found;
   logic [2:0]  request;
@@ -446,12 +444,9 @@ module dwell_tracker #(
     exponent = 3'(REQUEST_FIRST - edge_count);
     reference_scaled = {14'd0, reference} << {reference_shift, 1'b0};
     reference_zero = (reference_scaled[45:32] != '0) ? 32'hffff_ffff : reference_scaled[31:0];
-    reference_shifted = reference_zero >> {exponent, 1'b0};
-    reference_rest = reference_zero & ~(32'hffff_ffff << {exponent, 1'b0});
-    compare_left = check_minimum ? reference_zero : reference_shifted;
-    compare_right = check_minimum ? min_power : gain_high;
-    compare_carry = check_minimum || (reference_rest != '0);
-    compare_sum = {1'b0, compare_left} + {1'b0, ~compare_right} + 33'(compare_carry);
+    compare_right = check_minimum ? min_power : gain_limit;
+    compare_carry = check_minimum;
+    compare_sum = {1'b0, reference_zero} + {1'b0, ~compare_right} + 33'(compare_carry);
   end
 
   always_ff @(posedge edge_clk) begin
@@ -459,9 +454,21 @@ module dwell_tracker #(
       minimum_ok <= compare_sum[32];
       request <= 3'd7;
       request_found <= 1'b0;
-    end else if (check_request && !request_found && !compare_sum[32]) begin
+    end else if (check_request && !request_found && (gain_limit_over || !compare_sum[32])) begin
       request <= exponent;
       request_found <= 1'b1;
+    end
+  end
+
+  // GAIN_HIGH 4^a, with a flag once it passes 2^32 - 1
+  // It follows the count alone, so that it stays in step with the exponent.
+  always_ff @(posedge edge_clk) begin
+    if (edge_count == MINIMUM_CHECK) begin
+      gain_limit <= gain_high;
+      gain_limit_over <= 1'b0;
+    end else if ((edge_count <= REQUEST_FIRST) && (edge_count >= REQUEST_LAST)) begin
+      gain_limit <= {gain_limit[29:0], 2'b00};
+      gain_limit_over <= gain_limit_over || (gain_limit[31:30] != 2'b00);
     end
   end
 

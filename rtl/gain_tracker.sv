@@ -27,9 +27,11 @@ module gain_tracker (
   logic [DEPTH-1:0]      entry_valid;
   logic [DEPTH-1:0][2:0] entry_step;
   logic [DEPTH-1:0][7:0] entry_due;
+  logic [DEPTH-1:0]      entry_odd;
   logic [DEPTH-1:0]      next_valid;
   logic [DEPTH-1:0][2:0] next_step;
   logic [DEPTH-1:0][7:0] next_due;
+  logic [DEPTH-1:0]      next_odd;
   logic [6:0]            half_latency;
   logic                  push;
   logic                  pop;
@@ -38,7 +40,9 @@ module gain_tracker (
 
   // Lane 1 of pair p sees a change of pair s from p = s + floor(L/2) on, and
   // lane 0 one pair later when L is odd. The pair in stage B in the cycle
-  // after this one was in sample_pair one cycle ago, hence the 1.
+  // after this one was in sample_pair one cycle ago, hence the 1. Each entry
+  // keeps the whole latency that it was queued with, so a FE_LATENCY write
+  // while it waits gives the old point or, for later changes, the new one.
   assign half_latency = fe_latency[7:1];
   assign push = gain_change && (gain_step != newest_step);
   assign pop = entry_valid[0] && (entry_due[0] == pair_count);
@@ -49,10 +53,12 @@ module gain_tracker (
     next_valid = entry_valid;
     next_step = entry_step;
     next_due = entry_due;
+    next_odd = entry_odd;
     if (pop) begin
       next_valid = {1'b0, entry_valid[DEPTH-1:1]};
       next_step = {3'd0, entry_step[DEPTH-1:1]};
       next_due = {8'd0, entry_due[DEPTH-1:1]};
+      next_odd = {1'b0, entry_odd[DEPTH-1:1]};
     end
     slot = DEPTH - 1;
     for (int index = DEPTH - 1; index >= 0; index--) begin
@@ -64,6 +70,7 @@ module gain_tracker (
       next_valid[slot] = 1'b1;
       next_step[slot] = gain_step;
       next_due[slot] = pair_count + {1'b0, half_latency} + 8'd1;
+      next_odd[slot] = fe_latency[0];
     end
   end
 
@@ -74,6 +81,7 @@ module gain_tracker (
       entry_valid <= '0;
       entry_step <= '0;
       entry_due <= '0;
+      entry_odd <= '0;
       gain_lane0 <= '0;
       gain_lane1 <= '0;
     end else begin
@@ -84,8 +92,9 @@ module gain_tracker (
       entry_valid <= next_valid;
       entry_step <= next_step;
       entry_due <= next_due;
+      entry_odd <= next_odd;
       gain_lane1 <= lane1_step;
-      gain_lane0 <= fe_latency[0] ? gain_lane1 : lane1_step;
+      gain_lane0 <= (pop && entry_odd[0]) ? gain_lane1 : lane1_step;
     end
   end
 

@@ -1,6 +1,7 @@
 // Register port handshake between reg_clk and core_clk. The reg_clk side
-// takes a request once reg_req has been seen low and the core's acknowledge
-// has dropped, holds address, data and direction, and raises a request level.
+// takes a request once reg_req has been seen low and the core has dropped its
+// acknowledge and finished any access, holds address, data and direction, and
+// raises a request level.
 // The core side executes one access per request level and answers with an
 // acknowledge level, which the reg_clk side turns into reg_ack and reg_rdata.
 module reg_port (
@@ -33,6 +34,7 @@ module reg_port (
   logic        core_running;
   logic        request_seen;
   logic        acknowledge_seen;
+  logic        executing_seen;
   logic        acknowledge_taken;
   logic        armed;
   logic        accept;
@@ -85,7 +87,18 @@ module reg_port (
     .q     (acknowledge_seen)
   );
 
-  assign accept = reg_reset_n && armed && request_seen && !request_level && !acknowledge_seen;
+  // An access that a reg_clk reset aborts can still be executing in the core,
+  // for example a DEBUG_ADDR write waiting for its row read. Its acknowledge
+  // level never rises, so the port waits for the executing flag to drop
+  // before it takes the next request and changes the held registers.
+  synchronizer u_executing_sync (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (executing),
+    .q     (executing_seen)
+  );
+
+  assign accept = reg_reset_n && armed && request_seen && !request_level && !acknowledge_seen && !executing_seen;
   assign acknowledge_taken = request_level && acknowledge_seen && core_running;
 
   // A request held through a reset is the aborted one, so armed follows the
@@ -150,7 +163,7 @@ module reg_port (
       executing <= 1'b0;
       acknowledge_level <= 1'b0;
     end else begin
-      access_valid <= core_request && !executed && !access_valid;
+      access_valid <= core_request && !executed && !access_valid && !executing;
       if (access_valid) begin
         executing <= 1'b1;
       end else if (access_done) begin

@@ -49,18 +49,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_level", "u_reg_port.acknowledge_level"]
-reason = "request and acknowledge levels of the register port handshake, each through a two-flop synchronizer"
+from = ["u_reg_port.request_level", "u_reg_port.acknowledge_level", "u_reg_port.executing"]
+reason = "request and acknowledge levels of the register port handshake and the core's executing flag, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.held_write", "u_reg_port.held_address", "u_reg_port.held_wdata"]
-reason = "held from the accepted request until its acknowledge, and read in core_clk only after the synchronized request level"
+reason = "held from the accepted request until the core has finished it, also when a register port reset aborts it (the port takes no request while the synchronized executing flag is set), and read in core_clk from the synchronized request level until the access finishes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.read_data"]
-reason = "loaded before the acknowledge level rises, and captured in reg_clk only after the synchronized acknowledge"
+reason = "loaded when an access finishes, before its acknowledge level rises, and not again until the next accepted request executes; captured in reg_clk only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
