@@ -21,7 +21,7 @@ include flow/handoff.mk
 # Whole sign-off of every level: the base of the released block (stepping
 # A0), its ECO revision at 145.6 MHz and stepping A1, then the two-carrier
 # derivative and the 160 MHz grade, each followed by the project's own
-# checks, and the released levels against release 1.4's checksums.
+# checks.
 # Every check runs, and any failure fails the target. SIGNOFF_FLAGS=--record
 # records the figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -46,8 +46,6 @@ signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
 	$(MAKE) --no-print-directory -k load-gate-proof load-gate-fault || status=1; \
-	$(MAKE) --no-print-directory released-check RELEASED_FILES=build/synth/ || status=1; \
-	$(MAKE) --no-print-directory released-check RELEASED_FILES=build/flow/ || status=1; \
 	exit $$status
 
 # Stepping A1, with the metal-only check's own test and the own checks on its
@@ -58,7 +56,6 @@ signoff-a1: a1
 	$(MAKE) --no-print-directory -k a1-compare-test || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(A1_RESULTS) CHECKS_BUILD=build/checks-a1 || status=1; \
 	$(MAKE) --no-print-directory load-gate-proof LEVEL=yapok_fht_a1 || status=1; \
-	$(MAKE) --no-print-directory released-check RELEASED_FILES=build/yapok_fht_a1/ || status=1; \
 	exit $$status
 
 # The derivative is also timed at 145.6 MHz, as a measurement with no floor.
@@ -68,14 +65,14 @@ signoff-derivative: $(FLOW_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks timing-145 CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory load-gate-proof || status=1; \
 	$(MAKE) --no-print-directory -k minimum-proof edge-gate-proof starved-proof || status=1; \
-	$(MAKE) --no-print-directory released-check RELEASED_FILES=build/yapok_fht_dual/ || status=1; \
 	exit $$status
 
 # Released levels against release 1.4
-# The grade must leave A0, the ECO revision, A1 and the derivative as release
-# 1.4 built them, so their netlists and routed DEFs are held to its checksums.
-# Each part of the sign-off checks the files of its own levels, which
-# RELEASED_FILES picks by path.
+# Release 1.5 had to leave A0, the ECO revision, A1 and the derivative as
+# release 1.4 built them, so their netlists and routed DEFs were held to its
+# checksums. The RTL of release 1.6 changes every level, so the check is no
+# longer part of the sign-off; it passes at release 1.5's commit. RELEASED_FILES
+# picks the files of one part by path.
 RELEASED_SUMS := runs/release-1.4.sha256
 RELEASED_FILES ?= build/
 
