@@ -296,6 +296,11 @@ foreach name $order {
 }
 close $table
 
+# Wiring faults of the base
+# The change is judged by the count of faults above the base's, since a fault
+# of the base on a net that the change does not touch stays as it was.
+set faults_base [check_wiring -verbose]
+
 # Edits
 set cells_before [cell_states]
 set pins_before [net_pins]
@@ -438,7 +443,8 @@ if {[file exists $record/route_drc.rpt]} {
   close $in
 }
 set antennas [check_antennas -report_file $record/antennas.rpt]
-set faults [check_wiring]
+set faults_after [check_wiring -verbose]
+set faults [expr {max(0, $faults_after - $faults_base)}]
 
 # Timing after the change
 extract_corners $record/parasitics_after
@@ -455,6 +461,7 @@ puts $summary "cells    [dict size $cells_after], none added, removed, moved or 
 puts $summary "spares   [join [lmap {type count} $used { string cat "$count $type" }] {, }]"
 puts $summary "nets     [dict size $touched] with changed pins, all routed again"
 puts $summary "routing  $violations violations, $antennas antenna violations and $faults wiring faults left"
+puts $summary "wiring   $faults_base faults in the base, $faults_after after the change"
 close $summary
 
 if {$violations > 0 || $antennas > 0 || $faults > 0} {
