@@ -113,7 +113,7 @@ signoff-fast: $(FLOW_RESULTS)/6_final.gds
 	signoff run signoff/$(LEVEL).toml --out $(LEVEL_BUILD)/signoff-full -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k route-reports check-floorplan-final own-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory load-gate-proof || status=1; \
-	$(MAKE) --no-print-directory -k fast-resets fast-resets-fault fall-proof held-proof reset-rule-proof || status=1; \
+	$(MAKE) --no-print-directory -k fast-resets fast-resets-fault fall-proof held-proof aborted-proof reset-rule-proof || status=1; \
 	exit $$status
 
 # Release runs of the layouts that are released, the base of yapok_fht
@@ -370,6 +370,22 @@ held-proof:
 	cp -r rtl tb $(HELD_BUILD)_fault/
 	patch -s -d $(HELD_BUILD)_fault -p1 < $(HELD_FAULT)
 	$(call expect,held_wdata loaded in every reg_clk cycle,fail,(cd $(HELD_BUILD)_fault && sby -f tb/reg_port_held.sby prove; $(SBY_FAILED)))
+
+# Register port accesses across a register port reset, a property proof. The
+# reach task and the copy with the fault must both end in a failed assertion.
+ABORTED_BUILD ?= build/aborted_proof
+ABORTED_FAULT := $(MUTANT_FAULTS)/reg_port_accept_while_executing.patch
+
+.PHONY: aborted-proof
+
+aborted-proof:
+	sby -f -j 2 tb/reg_port_aborted.sby prove --prefix $(ABORTED_BUILD)
+	$(call expect,an access after one that reg_rst_n cut,fail,sby -f tb/reg_port_aborted.sby reach --prefix $(ABORTED_BUILD); $(SBY_FAILED))
+	rm -rf $(ABORTED_BUILD)_fault
+	mkdir -p $(ABORTED_BUILD)_fault
+	cp -r rtl tb $(ABORTED_BUILD)_fault/
+	patch -s -d $(ABORTED_BUILD)_fault -p1 < $(ABORTED_FAULT)
+	$(call expect,a port that takes a request while the core executes one,fail,(cd $(ABORTED_BUILD)_fault && sby -f tb/reg_port_aborted.sby prove; $(SBY_FAILED)))
 
 # Load gates
 # Each unit with load gates is synthesized alone and proved equal to its RTL

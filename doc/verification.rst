@@ -595,6 +595,37 @@ only while both rows are held) fails at step 14, in the cycle after the time
 row is captured. The sign-off mutant check runs only the bench, so its report
 still lists the mutant as a survivor.
 
+Register port across a reset
+----------------------------
+
+``reg_rst_n`` can cut an access that the core still executes, such as a
+``DEBUG_ADDR`` write that waits for its table row, and the port must then take
+no new request until that access finishes. ``make aborted-proof`` checks this
+on ``reg_port``, which is the same at every level. The checker
+``tb/reg_port_aborted_check.sv`` is bound into the port inside the harness of
+the reset-rule proof, so both resets last at least 4 edges of their own clock
+and a ``reg_clk`` period holds at most 5 ``core_clk`` edges. The checker adds
+a minimum of 3 edges a period. Its model of the register file raises
+``access_done`` once for each ``access_valid``, any number of cycles later,
+and drops the access at a core reset. The master is free. The checker
+asserts that:
+
+* no ``access_valid`` comes while an earlier access is in flight,
+* ``held_write``, ``held_address`` and ``held_wdata`` keep the values that the
+  core took at ``access_valid`` until that access's ``access_done``,
+* ``read_data`` does not change while the acknowledge level is high.
+
+The last two are the reasons that the sign-off gives for the crossings of
+``held_*`` and ``read_data``. The proof (abc pdr) passes in 75 to 90 s. The
+task ``reach`` must end in a failed assertion, and it does (at steps 114 to
+125 in our runs), on a trace in which an access cut by ``reg_rst_n`` finishes
+after the reset and the next access follows it.
+``tests/faults/reg_port_accept_while_executing.patch`` puts back the port of
+release 1.5, which took the next request while the core still executed an
+aborted one, and on that copy the proof fails. It also fails on release 1.5's
+RTL itself. The engine does not always stop on the same claim, and runs on
+the old port have ended on each of the three, between steps 103 and 122.
+
 Two-carrier derivative
 ----------------------
 
