@@ -288,8 +288,7 @@ module hop_scheduler #(
     logic [47:0]            hop_end;
     logic [47:0]            dwell_left;
     logic                   dwell_over;
-    logic [47:0]            hop_left;
-    logic                   hop_over;
+    logic                   over_q;
     logic                   ended_q;
     logic                   armed_q;
     logic                   starved;
@@ -485,31 +484,33 @@ module hop_scheduler #(
       end
     end
 
-    // Dwell end, loaded at the hop and checked at every pair from the hop pair
-    // on. The hop pair's own epoch is hop_epoch_q less the lane, as a late hop
-    // fires on lane 0, so the cycle after the hop compares both the hop pair
-    // and the next one. A trim on the pair after the hop then cannot hide a
+    // Dwell end, checked at every pair from the hop pair on. The head
+    // registers still hold the entry that fired until the second pair after
+    // the hop, so the hop pair and the next one compare with its end directly,
+    // and dwell_end_q takes over from there. While an entry is eligible the
+    // current dwell can no longer starve, so the comparator is free to look at
+    // the head entry then. A trim on the pair after the hop cannot hide a
     // dwell that had already ended.
     assign hop_end = head_time_q + 48'(head_dwell_q);
-    assign dwell_left = dwell_end_q + ~epoch_q;
+    assign dwell_left = ((eligible | hop_fire_q) ? hop_end : dwell_end_q) + ~epoch_q;
     assign dwell_over = dwell_left[47] | (dwell_left == 48'd0);
-    assign hop_left = dwell_end_q + ~hop_epoch_q + 48'(hop_lane_q);
-    assign hop_over = hop_left[47] | (hop_left == 48'd0);
     assign starved = armed_q & (dwell_over | ended_q) & ~eligible;
 
     always_ff @(posedge hop_clk) begin
-      if (fire[c]) begin
+      if (hop_fire_q) begin
         dwell_end_q <= hop_end;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        over_q <= 1'b0;
         ended_q <= 1'b0;
         armed_q <= 1'b0;
         starved_pulse_q <= 1'b0;
       end else begin
-        ended_q <= hop_fire_q & (hop_over | dwell_over);
+        over_q <= dwell_over;
+        ended_q <= hop_fire_q & (over_q | dwell_over);
         armed_q <= hop_fire_q ? active_q : (armed_q & ~fire[c] & ~dwell_over & ~ended_q);
         starved_pulse_q <= starved;
       end
