@@ -27,13 +27,14 @@ set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_inputs
 set_input_delay {*}$core_edge -min 0.0 $test_inputs
 set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_outputs
 set_output_delay {*}$core_edge -min 0.0 $test_outputs
-# test_mode is held in both modes, and only the flow times it. At the 160 MHz
-# grade's crossing bound its way from the south edge to the register port
-# took a chain of 13 large buffers and still missed by 0.6 ns (run fast-1), so
-# the grade starts it at the clock edge.
-if {$crossing_bound < 6.5} {
-  set_input_delay {*}$core_edge -max 0.0 [get_ports test_mode]
-}
+# test_mode is held in both modes, and only the flow times it, so it starts
+# at the clock edge. Through the reset bypasses it reaches the register
+# port's held registers under the 6.8 ns crossing bound, where a quarter
+# period of input delay cost a chain of six inverters on each of 49 data
+# pins and steered the repair behind global route (run fix-1). At the 160 MHz
+# grade's bound the same way took 13 large buffers and still missed by 0.6 ns
+# (run fast-1).
+set_input_delay {*}$core_edge -max 0.0 [get_ports test_mode]
 
 # scan_en in shift
 # The tester drives both clock pins and scan_en from one edge, so scan_en may
