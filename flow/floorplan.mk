@@ -11,11 +11,11 @@ ifeq ($(LEVEL),yapok_fht_dual)
 export DIE_AREA = 0 0 2151.36 1353.24
 export CORE_AREA = 20.16 18.90 2131.20 1334.34
 else ifeq ($(LEVEL),yapok_fht_fast)
-# Sized from the routed area of its first layout on the base's outline (run
-# fast-2), which lay over the band: 3,551 sites by 281 rows (1,704.48 x
-# 1,062.18 um), the base's ring margins
-export DIE_AREA = 0 0 1744.80 1099.98
-export CORE_AREA = 20.16 18.90 1724.64 1081.08
+# Sized from the routed area of its layout of release 1.6's RTL on release
+# 1.5's outline, which lay over the band (run fix-1): 3,561 sites by 283 rows
+# (1,709.28 x 1,069.74 um), the base's ring margins
+export DIE_AREA = 0 0 1749.60 1107.54
+export CORE_AREA = 20.16 18.90 1729.44 1088.64
 else
 # Frozen at RTL freeze: 3,510 sites by 279 rows (1,684.80 x 1,054.62 um)
 export DIE_AREA = 0 0 1725.12 1092.42
