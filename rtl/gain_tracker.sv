@@ -35,6 +35,7 @@ module gain_tracker (
   logic [6:0]            half_latency;
   logic                  push;
   logic                  pop;
+  logic [7:0]            overdue;
   logic [2:0]            lane1_step;
   int                    slot;
 
@@ -43,9 +44,13 @@ module gain_tracker (
   // after this one was in sample_pair one cycle ago, hence the 1. Each entry
   // keeps the whole latency that it was queued with, so a FE_LATENCY write
   // while it waits gives the old point or, for later changes, the new one.
+  // A lower latency can make an entry due before the one ahead of it, so the
+  // head is taken once its due pair has come, not only on it. Due pairs lie
+  // at most 128 pairs ahead, which the sign of the distance covers.
   assign half_latency = fe_latency[7:1];
   assign push = gain_change && (gain_step != newest_step);
-  assign pop = entry_valid[0] && (entry_due[0] == pair_count);
+  assign overdue = pair_count - entry_due[0];
+  assign pop = entry_valid[0] && !overdue[7];
   assign lane1_step = pop ? entry_step[0] : gain_lane1;
 
   // queue update
