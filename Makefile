@@ -260,6 +260,49 @@ starved-proof:
 	patch -s -d $(STARVED_BUILD)_m103 -p1 < $(MUTANT_FAULTS)/m103_hop_scheduler.patch
 	$(call expect,mutant 103 against the starved rule,fail,(cd $(STARVED_BUILD)_m103 && sby -f tb/hop_scheduler_starved.sby bmc_two; $(SBY_FAILED)))
 
+# Gain request against the plan's rule with GAIN_HIGH written during the walk,
+# a property proof. The copy that reads GAIN_HIGH at each step must fail it.
+# Each task runs alone, since a task that fails left sby waiting for a job
+# slot that its stopped induction engine never gave back.
+REQUEST_BUILD ?= build/request_proof
+REQUEST_FAULT := $(MUTANT_FAULTS)/gain_high_per_step.patch
+
+.PHONY: request-proof
+
+request-proof:
+	for task in prove_one prove_two cover; do \
+	  sby -f -j 2 tb/dwell_tracker_request.sby $$task --prefix $(REQUEST_BUILD) || exit 1; \
+	done
+	rm -rf $(REQUEST_BUILD)_fault
+	mkdir -p $(REQUEST_BUILD)_fault
+	cp -r rtl tb $(REQUEST_BUILD)_fault/
+	patch -s -d $(REQUEST_BUILD)_fault -p1 < $(REQUEST_FAULT)
+	$(call expect,GAIN_HIGH read at each step of the walk,fail,(cd $(REQUEST_BUILD)_fault && sby -f -j 2 tb/dwell_tracker_request.sby prove_one; $(SBY_FAILED)))
+
+# Unit bench of the gain tracker with FE_LATENCY written while changes wait
+# The copy that reads FE_LATENCY bit 0 at the pop must fail one of its checks.
+GAIN_TRACKER_BUILD ?= build/gain_tracker_bench
+GAIN_TRACKER_FAULT := $(MUTANT_FAULTS)/fe_latency_bit0_at_pop.patch
+GAIN_TRACKER_FAULT_RUN = $(SIMULATE_UNIT) $(GAIN_TRACKER_BUILD)/fault/files.f gain_tracker_latency_tb > $(GAIN_TRACKER_BUILD)/fault/sim.log 2>&1
+GAIN_TRACKER_CHECK_FAILED = grep -q '^BENCH FAIL cycle' $(GAIN_TRACKER_BUILD)/fault/sim.log
+
+.PHONY: gain-tracker-bench
+
+gain-tracker-bench:
+	mkdir -p $(GAIN_TRACKER_BUILD)
+	printf '%s\n' $(abspath rtl/gain_tracker.sv tb/gain_tracker_latency_tb.sv) > $(GAIN_TRACKER_BUILD)/files.f
+	$(SIMULATE_UNIT) $(GAIN_TRACKER_BUILD)/files.f gain_tracker_latency_tb > $(GAIN_TRACKER_BUILD)/sim.log 2>&1; \
+	  status=$$?; grep -m5 'BENCH' $(GAIN_TRACKER_BUILD)/sim.log; exit $$status
+	rm -rf $(GAIN_TRACKER_BUILD)/fault
+	mkdir -p $(GAIN_TRACKER_BUILD)/fault
+	cp -r rtl $(GAIN_TRACKER_BUILD)/fault/
+	patch -s -d $(GAIN_TRACKER_BUILD)/fault -p1 < $(GAIN_TRACKER_FAULT)
+	printf '%s\n' $(abspath $(GAIN_TRACKER_BUILD)/fault/rtl/gain_tracker.sv tb/gain_tracker_latency_tb.sv) \
+	  > $(GAIN_TRACKER_BUILD)/fault/files.f
+	$(call expect,FE_LATENCY bit 0 read at the pop,fail,$(GAIN_TRACKER_FAULT_RUN) || ! $(GAIN_TRACKER_CHECK_FAILED))
+	grep -m3 '^BENCH FAIL cycle' $(GAIN_TRACKER_BUILD)/fault/sim.log
+	grep -o 'BENCH FAIL [0-9]* checks failed' $(GAIN_TRACKER_BUILD)/fault/sim.log
+
 # Reset sequence of the 160 MHz grade
 # At the grade's period of 6.25 ns the testbench's reg_clk of 25 ns is exactly
 # four core_clk cycles, so every reg_clk edge falls at the same point of a
