@@ -285,6 +285,49 @@ them without a clock, so this hold-open matters to simulation only, and the
 sign-off's mutant check proves a mutant that removes it equal to the RTL
 (mutant 103 below).
 
+Register writes during a gain request
+-------------------------------------
+
+A ``GAIN_HIGH`` write can land while a detector walks its gain request, and
+a ``FE_LATENCY`` write while a gain change waits in the gain tracker. The
+locked bench cannot place a write inside either window to the cycle, so two
+unit checks cover them (*Yapok-FHT design plan*, section Gain step). Both
+fail on the RTL of release 1.5.
+
+``make request-proof`` binds ``tb/dwell_tracker_request_check.sv`` into
+``dwell_tracker``, with every input free after a reset, at one and at two
+channels. In each cycle of the walk (counts 38 to 31) the checker works out
+the plan's request for *R*\ :sub:`0` and the ``GAIN_HIGH`` value of that
+cycle, and at count 30 it asserts that ``request`` is one of those requests.
+With ``GAIN_HIGH`` constant that is exactly the plan's request, and with any
+number of writes during the walk it is the request for one of the values
+written. A walk that overlaps a delivery is skipped by the RTL and is not
+checked. The square of the power stage is cut free, so the reference can take
+any value and the mixer and filter drop out of the proof. Both proofs pass by
+k-induction at depth 20 on z3 (under a minute for the target), and the cover
+reaches a write that changes the request during a walk at step 18. On a copy with
+``tests/faults/gain_high_per_step.patch``, which reads ``GAIN_HIGH`` afresh at
+each step, the proof fails at step 18.
+
+``make gain-tracker-bench`` runs ``tb/gain_tracker_latency_tb.sv`` on
+``gain_tracker`` alone in the simulator. Its model places each change by the
+``FE_LATENCY`` value *L* of its push cycle: lane 1 takes the change
+floor(*L* / 2) + 2 cycles after the push, and lane 0 in the same cycle for an
+even *L* or one cycle later for an odd one. Both lanes are checked in every
+cycle. The bench first writes the other parity in each cycle from a change's
+push to its pop, then runs 100,000 cycles of random strobes and writes under
+the one-channel rules (strobes at least 8 cycles apart, ``FE_LATENCY`` up to
+59) and 100,000 under the two-channel rules (two such strobe streams, up to
+27). It passes in about a second, with about 6,400 writes landing while a
+change waits. On a copy with ``tests/faults/fe_latency_bit0_at_pop.patch``,
+which reads bit 0 at the pop, it fails at the first write of the other parity.
+
+The bench gives no strobe whose change would be due at or before the one
+queued ahead of it. A write that lowers ``FE_LATENCY`` between two changes can
+do that (by 15 or more, with strobes 8 pairs apart), and because the queue
+pops only its head, at its due pair, the later change then waits until the
+8-bit pair counter comes round again.
+
 Mutants
 -------
 
