@@ -278,11 +278,23 @@ request-proof:
 	$(call expect,GAIN_HIGH read at each step of the walk,fail,(cd $(REQUEST_BUILD)_fault && sby -f -j 2 tb/dwell_tracker_request.sby prove_one; $(SBY_FAILED)))
 
 # Unit bench of the gain tracker with FE_LATENCY written while changes wait
-# The copy that reads FE_LATENCY bit 0 at the pop must fail one of its checks.
+# Two faulty copies must each fail one of its checks: one reads FE_LATENCY
+# bit 0 at the pop, and one takes the queue's head only on its exact due pair.
 GAIN_TRACKER_BUILD ?= build/gain_tracker_bench
-GAIN_TRACKER_FAULT := $(MUTANT_FAULTS)/fe_latency_bit0_at_pop.patch
-GAIN_TRACKER_FAULT_RUN = $(SIMULATE_UNIT) $(GAIN_TRACKER_BUILD)/fault/files.f gain_tracker_latency_tb > $(GAIN_TRACKER_BUILD)/fault/sim.log 2>&1
-GAIN_TRACKER_CHECK_FAILED = grep -q '^BENCH FAIL cycle' $(GAIN_TRACKER_BUILD)/fault/sim.log
+
+# $(call gain_tracker_fault,PATCH,DESCRIPTION)
+define gain_tracker_fault
+	rm -rf $(GAIN_TRACKER_BUILD)/$(1)
+	mkdir -p $(GAIN_TRACKER_BUILD)/$(1)
+	cp -r rtl $(GAIN_TRACKER_BUILD)/$(1)/
+	patch -s -d $(GAIN_TRACKER_BUILD)/$(1) -p1 < $(MUTANT_FAULTS)/$(1).patch
+	printf '%s\n' $(abspath $(GAIN_TRACKER_BUILD)/$(1)/rtl/gain_tracker.sv tb/gain_tracker_latency_tb.sv) \
+	  > $(GAIN_TRACKER_BUILD)/$(1)/files.f
+	$(call expect,$(2),fail,$(SIMULATE_UNIT) $(GAIN_TRACKER_BUILD)/$(1)/files.f gain_tracker_latency_tb \
+	  > $(GAIN_TRACKER_BUILD)/$(1)/sim.log 2>&1 || ! grep -q '^BENCH FAIL cycle' $(GAIN_TRACKER_BUILD)/$(1)/sim.log)
+	grep -m3 '^BENCH FAIL cycle' $(GAIN_TRACKER_BUILD)/$(1)/sim.log
+	grep -o 'BENCH FAIL [0-9]* checks failed' $(GAIN_TRACKER_BUILD)/$(1)/sim.log
+endef
 
 .PHONY: gain-tracker-bench
 
@@ -291,15 +303,8 @@ gain-tracker-bench:
 	printf '%s\n' $(abspath rtl/gain_tracker.sv tb/gain_tracker_latency_tb.sv) > $(GAIN_TRACKER_BUILD)/files.f
 	$(SIMULATE_UNIT) $(GAIN_TRACKER_BUILD)/files.f gain_tracker_latency_tb > $(GAIN_TRACKER_BUILD)/sim.log 2>&1; \
 	  status=$$?; grep -m5 'BENCH' $(GAIN_TRACKER_BUILD)/sim.log; exit $$status
-	rm -rf $(GAIN_TRACKER_BUILD)/fault
-	mkdir -p $(GAIN_TRACKER_BUILD)/fault
-	cp -r rtl $(GAIN_TRACKER_BUILD)/fault/
-	patch -s -d $(GAIN_TRACKER_BUILD)/fault -p1 < $(GAIN_TRACKER_FAULT)
-	printf '%s\n' $(abspath $(GAIN_TRACKER_BUILD)/fault/rtl/gain_tracker.sv tb/gain_tracker_latency_tb.sv) \
-	  > $(GAIN_TRACKER_BUILD)/fault/files.f
-	$(call expect,FE_LATENCY bit 0 read at the pop,fail,$(GAIN_TRACKER_FAULT_RUN) || ! $(GAIN_TRACKER_CHECK_FAILED))
-	grep -m3 '^BENCH FAIL cycle' $(GAIN_TRACKER_BUILD)/fault/sim.log
-	grep -o 'BENCH FAIL [0-9]* checks failed' $(GAIN_TRACKER_BUILD)/fault/sim.log
+	$(call gain_tracker_fault,fe_latency_bit0_at_pop,FE_LATENCY bit 0 read at the pop)
+	$(call gain_tracker_fault,pop_on_due_pair,the head taken only on its due pair)
 
 # Reset sequence of the 160 MHz grade
 # At the grade's period of 6.25 ns the testbench's reg_clk of 25 ns is exactly

@@ -318,15 +318,16 @@ cycle. The bench first writes the other parity in each cycle from a change's
 push to its pop, then runs 100,000 cycles of random strobes and writes under
 the one-channel rules (strobes at least 8 cycles apart, ``FE_LATENCY`` up to
 59) and 100,000 under the two-channel rules (two such strobe streams, up to
-27). It passes in about a second, with about 6,400 writes landing while a
+27). It passes in about a second, with about 6,500 writes landing while a
 change waits. On a copy with ``tests/faults/fe_latency_bit0_at_pop.patch``,
 which reads bit 0 at the pop, it fails at the first write of the other parity.
 
-The bench gives no strobe whose change would be due at or before the one
-queued ahead of it. A write that lowers ``FE_LATENCY`` between two changes can
-do that (by 15 or more, with strobes 8 pairs apart), and because the queue
-pops only its head, at its due pair, the later change then waits until the
-8-bit pair counter comes round again.
+The bench also gives changes that fall due at or before the one queued ahead
+of them, from writes that lower ``FE_LATENCY`` by 15 or more between strobes 8
+cycles apart at one and at two channels and from the random part (about 840 in
+all), and each must reach lane 1 in the cycle after the change ahead of it. On
+a copy with ``tests/faults/pop_on_due_pair.patch``, which takes the queue's
+head only on its exact due pair, it fails at the first of them.
 
 Mutants
 -------

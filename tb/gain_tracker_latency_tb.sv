@@ -7,6 +7,8 @@ module gain_tracker_latency_tb;
   localparam int LATENCY_LIMIT_ONE = 59;
   localparam int LATENCY_LIMIT_TWO = 27;
   localparam int HOP_SPACING = 8;
+  localparam int LOWERED_BY = 15;
+  localparam int DIRECTED_CYCLES = 20000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -31,10 +33,11 @@ module gain_tracker_latency_tb;
   );
 
   // Expected lanes
-  // A change queued in cycle c with FE_LATENCY L leaves the queue in cycle
-  // c + floor(L / 2) + 1. Lane 1 shows it from the cycle after, and lane 0
-  // from the same cycle for an even L or one cycle later for an odd L. A
-  // later change that lands on the same cycle wins.
+  // A change queued in cycle c with FE_LATENCY L is due to leave the queue in
+  // cycle c + floor(L / 2) + 1. It leaves then, or in the cycle after the
+  // change ahead of it left, whichever is later. Lane 1 shows it from the
+  // cycle after, and lane 0 from the same cycle for an even L or one cycle
+  // later for an odd L. A later change that lands on the same cycle wins.
   int         cycle = 0;
   int         changes = 0;
   int         pushed_cycle [MOST_CHANGES];
@@ -47,6 +50,7 @@ module gain_tracker_latency_tb;
   int         last_hop [2] = '{-HOP_SPACING, -HOP_SPACING};
   int         failures = 0;
   int         late_writes = 0;
+  int         overdue_changes = 0;
 
   function automatic logic [2:0] lane_expected(input bit lane_one);
     logic [2:0] step = '0;
@@ -86,18 +90,20 @@ module gain_tracker_latency_tb;
     end
   end
 
-  // A hop strobe of a channel in the current cycle. The queue serves changes
-  // in order, so a strobe whose change would leave before the one queued
-  // ahead of it is not given.
+  // A hop strobe of a channel in the current cycle
   task automatic hop(input int channel, input logic [2:0] step);
     int pop;
-    pop = cycle + int'(fe_latency[7:1]) + 1;
-    if ((cycle - last_hop[channel] < HOP_SPACING) || ((step != newest) && (pop <= last_pop)))
+    if (cycle - last_hop[channel] < HOP_SPACING)
       return;
     gain_change = 1'b1;
     gain_step = step;
     last_hop[channel] = cycle;
     if (step != newest) begin
+      pop = cycle + int'(fe_latency[7:1]) + 1;
+      if (pop <= last_pop) begin
+        overdue_changes++;
+        pop = last_pop + 1;
+      end
       pushed_cycle[changes] = cycle;
       pushed_latency[changes] = fe_latency;
       pushed_step[changes] = step;
@@ -126,6 +132,22 @@ module gain_tracker_latency_tb;
     repeat (40) next_cycle();
   endtask
 
+  // A change at FE_LATENCY first, then followers at the lowered value,
+  // spacing cycles apart on the channels in turn. With lowered at least
+  // LOWERED_BY below first, a follower falls due at or before the change
+  // ahead of it, or a cycle or two after.
+  task automatic lowered_changes(input int channels, input int spacing, input int followers,
+                                 input logic [7:0] first, input logic [7:0] lowered);
+    fe_latency = first;
+    hop(0, 3'(newest + 1));
+    for (int follower = 1; follower <= followers; follower++) begin
+      repeat (spacing) next_cycle();
+      fe_latency = lowered;
+      hop(follower % channels, 3'(newest + follower % 3 + 1));
+    end
+    repeat (40) next_cycle();
+  endtask
+
   task automatic random_run(input int channels, input int latency_limit);
     for (int count = 0; count < RANDOM_CYCLES / 2 && changes < MOST_CHANGES - 1; count++) begin
       if ($urandom_range(0, 15) == 0) begin
@@ -143,7 +165,7 @@ module gain_tracker_latency_tb;
 
   // Watchdog
   initial begin
-    #(real'(RANDOM_CYCLES + 10000) * 10ns);
+    #(real'(RANDOM_CYCLES + DIRECTED_CYCLES) * 10ns);
     $fatal(1, "BENCH FAIL watchdog: the run did not finish in time");
   end
 
@@ -162,14 +184,31 @@ module gain_tracker_latency_tb;
     change_then_write(3'd2, 8'd0, 8'd59, 1);
     change_then_write(3'd6, 8'd1, 8'd0, 1);
 
+    // Changes due at or before the one ahead, one channel
+    for (int first = LATENCY_LIMIT_ONE - 1; first <= LATENCY_LIMIT_ONE; first++) begin
+      for (int lowered = 0; lowered <= first - LOWERED_BY; lowered++) begin
+        lowered_changes(1, HOP_SPACING, 1, 8'(first), 8'(lowered));
+        lowered_changes(1, HOP_SPACING, 3, 8'(first), 8'(lowered));
+      end
+    end
+
+    // Changes due at or before the one ahead, two channels
+    for (int first = LATENCY_LIMIT_TWO - 1; first <= LATENCY_LIMIT_TWO; first++) begin
+      for (int lowered = 0; lowered <= first - LOWERED_BY; lowered++) begin
+        lowered_changes(2, HOP_SPACING, 1, 8'(first), 8'(lowered));
+        lowered_changes(2, 1, 1, 8'(first), 8'(lowered));
+        lowered_changes(2, HOP_SPACING / 2, 3, 8'(first), 8'(lowered));
+      end
+    end
+
     // Random strobes and FE_LATENCY writes, within the rules for one channel
     // and then for two
     random_run(1, LATENCY_LIMIT_ONE);
     random_run(2, LATENCY_LIMIT_TWO);
 
     if (failures == 0) begin
-      $display("BENCH PASS %0d cycles, %0d changes, %0d FE_LATENCY writes while a change waited",
-               cycle, changes, late_writes);
+      $display("BENCH PASS %0d cycles, %0d changes, %0d of them due at or before the one ahead, %0d FE_LATENCY writes while a change waited",
+               cycle, changes, overdue_changes, late_writes);
       $finish;
     end else begin
       $fatal(1, "BENCH FAIL %0d checks failed", failures);
