@@ -46,7 +46,7 @@ signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
 	$(MAKE) --no-print-directory -k load-gate-proof load-gate-fault || status=1; \
-	$(MAKE) --no-print-directory -k aborted-proof || status=1; \
+	$(MAKE) --no-print-directory -k aborted-proof request-proof gain-tracker-bench || status=1; \
 	exit $$status
 
 # Stepping A1, with the metal-only check's own test and the own checks on its
