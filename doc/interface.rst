@@ -98,9 +98,9 @@ Word     Content
 =======  ================================================================
 
 The parser accepts the packet only if all of these hold: the header's fixed
-bits are as shown, the Stream ID equals ``CTX_STREAM_ID`` of a channel (the
-lowest such channel is taken), 1 ≤ *N* ≤ the channel's free slots, *S* = 3 +
-4\ *N*, and ``ctx_last`` comes with the beat that holds word *S* − 1 and not
+bits are as shown, bits 31:8 of word 2 are 0, the Stream ID equals
+``CTX_STREAM_ID`` of a channel (the lowest such channel is taken), 1 ≤ *N* ≤
+the channel's free slots, *S* = 3 + 4\ *N*, and ``ctx_last`` comes with the beat that holds word *S* − 1 and not
 before. As *S* is odd, the low half of the last beat is not used. A packet
 that fails is dropped whole and counted in ``CTX_DROP_COUNT``. A packet that
 runs past word *S* − 1 is discarded up to its ``ctx_last``. An accepted packet
@@ -146,13 +146,15 @@ Register port
 -------------
 
 An access is a four-phase handshake. The master drives ``reg_addr``,
-``reg_we`` and ``reg_wdata``, then raises ``reg_req`` and holds all four until
-``reg_ack`` rises. ``reg_rdata`` is valid from the edge at which ``reg_ack``
-rises until the master drops ``reg_req``. The port drops ``reg_ack`` after it
-sees ``reg_req`` low, and the master may raise ``reg_req`` again once
-``reg_ack`` is low. Registers are 32 bits at byte addresses that are multiples
-of 4. A read of an unused address returns 0, and a write to it or to a
-read-only register does nothing and is still acknowledged.
+``reg_we`` and ``reg_wdata`` in the ``reg_clk`` cycle in which it raises
+``reg_req`` or earlier, and holds all four until ``reg_ack`` rises.
+``reg_rdata`` is valid from the edge at which ``reg_ack`` rises until the
+master drops ``reg_req``. The port drops ``reg_ack`` after it sees ``reg_req``
+low, and the master may raise ``reg_req`` again once ``reg_ack`` is low.
+Registers are 32 bits at the byte addresses in the tables below, all multiples
+of 4. Any other address is unused. A read of an unused address returns 0, and
+a write to it or to a read-only register does nothing and is still
+acknowledged.
 
 Resets
 ~~~~~~
@@ -184,11 +186,23 @@ Order of requests on one resource
 ---------------------------------
 
 * Hop table: one access per cycle, in the order scheduler read, parser write,
-  register debug read. A debug read can wait but always completes, because the
-  other two leave idle cycles.
+  register debug read. A debug read goes ahead only in a cycle in which the
+  scheduler does not read and the parser has no row waiting, so its wait has
+  no bound while context packets keep coming. For example, with a context beat
+  offered in every cycle, a hop every 8 pairs and packets of 8 beats that each
+  stage 6 rows (accepted or dropped), the table is busy in every cycle for as
+  long as such packets come, with one channel or two. The ``DEBUG_ADDR`` write
+  is acknowledged only after its row is read, so the register port waits as
+  long. Once no beat is accepted, the read goes ahead within 7 cycles (14 with
+  two channels) of the later of the cycle in which the core executes the write
+  and the cycle that accepted the last beat.
 * A context packet for a channel that is in mid-hop: publication only appends
   entries, so the hop that is firing and the entry already prefetched are
   never changed. The new entries follow in list order.
+* A hop near a packet's count check: the parser checks *N* against the free
+  slots as they stand when the beat that holds word 2 is accepted. A hop of
+  the channel whose strobe comes within 3 cycles of that beat may or may not
+  count among them, and which one is free.
 * A channel enable change near a hop: the new value takes effect at the
   channel's first hop that fires after the core has seen the write. Which hop
   that is, for a write that lands within a few cycles of a hop, is free.
@@ -197,6 +211,9 @@ Order of requests on one resource
 * ``EPOCH_TRIM`` and a detector trim in the same cycle both apply. Each
   channel has its own counter, so a trim of one channel and any event of the
   other never interact.
+* A ``GAIN_HIGH``, ``MIN_POWER`` or ``DETECT_CONTROL`` write between a hop and
+  its estimate: the estimate takes each register's value whole, old or new,
+  and which one is free.
 
 With two channels these hold as well:
 
@@ -223,6 +240,7 @@ Registers
 ---------
 
 Counters are 32 bits, saturate at all ones, and are cleared by any write.
+Bits that the tables do not name read 0 and ignore writes.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -233,7 +251,12 @@ Address    Name                    Access  Reset        Content
 0x0000     ``ID``                  RO      0x5946_4854  block identifier
 0x0004     ``CONFIG``              RO      see content  bits 3:0 ``CHANNELS``, bits 15:8 ``LIST_SIZE``
 0x0008     ``CONTROL``             RW      0            bit *ch*: enable of channel *ch*
-0x000C     ``STATUS``              RO      0            bit *ch*: channel *ch* active; bit 8 + *ch*: next entry loaded
+0x000C     ``STATUS``              RO      0            bit *ch*: channel *ch* active. Bit 8 + *ch*: the
+                                                        channel's next entry, eligible or not, is held in
+                                                        the scheduler (from at most 13 cycles, 15 with two
+                                                        channels, after the later of the edge that accepts
+                                                        its packet's ``ctx_last`` and the rise of the
+                                                        strobe of the hop before it, until its own hop)
 0x0010     ``FE_LATENCY``          RW      16           bits 7:0: front-end latency of a gain change, samples (at most 59, 27 with two channels); stepping A1 and the derivative store the limit for a larger value
 0x0014     ``GAIN_HIGH``           RW      0x1000_0000  highest normalized power wanted at the ADC
 0x0018     ``MIN_POWER``           RW      0x0001_0000  least reference power *R* for an estimate (about 62 *A*\ :sup:`2` for a carrier of amplitude *A* LSB)
