@@ -164,6 +164,7 @@ sweep draw from:
 
 * carrier centres anywhere from 10 to 130 MHz, hop steps of 17.5 MHz or more,
   up or down;
+* the transmitter's new carrier at the amplitude of its old one;
 * the other carrier at least 35 MHz from this channel's old and new
   frequency, up to 10 dB stronger, hopping at samples of its own (at one
   channel it is a carrier that the block does not track);
@@ -303,19 +304,19 @@ limited to −32 … +32. The constant comes from the filter: the triangle's
 output falls to half when its window ends 14.5 samples after the
 transmitter's hop, and block *k* − 1 ends at sample 4\ *k* − 1, which gives
 11.5. The integer 11 puts estimates half a sample late on average (+0.35
-samples in sweep-2). If block *k*\ :sub:`h` − 6 is low as well as the first
-pair, the old carrier had gone before the search began and δ = −32. If no
-pair of lows is found, δ = +32. A positive δ means the transmitter hopped
-after our edge. The trim is −δ when trimming is enabled (``DETECT_CONTROL``),
-else 0, and ``LAST_ESTIMATE`` records δ with a count of the estimates (*Yapok-FHT
-interface*, section Channel registers).
+samples in sweep-2). If the first pair starts at block *k*\ :sub:`h` − 5 and
+block *k*\ :sub:`h` − 6 is low too, the old carrier had gone before the search
+began and δ = −32. If no pair of lows is found, δ = +32. A positive δ means
+the transmitter hopped after our edge. The trim is −δ when trimming is enabled
+(``DETECT_CONTROL``), else 0, and ``LAST_ESTIMATE`` records δ with a count of
+the estimates (*Yapok-FHT interface*, section Channel registers).
 
 Eligible edges
 ~~~~~~~~~~~~~~
 
 An edge gives an estimate when the channel was active over the dwell before
 it, that dwell held at least 8 reference blocks (about 130 samples from the
-hop before), no later hop of the channel fires within 32 pairs of it,
+hop before), no later hop of the channel fires on the 31 pairs after it,
 *R*\ :sub:`0` ≥ ``MIN_POWER``, and, with two or more channels, the attenuation changes at no
 sample of blocks *k*\ :sub:`h` − 13 … *k*\ :sub:`h` + 13. Otherwise there is
 no estimate, and the counter, ``LAST_TRIM``, ``LAST_ESTIMATE`` and the gain
@@ -378,7 +379,8 @@ of the pair in the input register: E(0) = 0 after reset, and E(*p* + 1) = E(*p*)
 + 2 + the trims that take effect at pair *p* + 1 (mod 2\ :sup:`48`). Lane 1 of
 pair *p* has epoch E(*p*) + 1. The counters run on the ungated clock whether
 the channel is active or not. A trim written through ``EPOCH_TRIM`` takes
-effect at a pair a few cycles after the core sees the write.
+effect at pair *q* + 2, where *q* is the pair in the input register in the
+cycle in which the core executes the write.
 
 Hop decision
 ~~~~~~~~~~~~
@@ -485,11 +487,13 @@ at its own hops: at each hop the channel's active state takes the value of its
 enable bit. An inactive channel with its enable bit clear consumes no entries
 and gives no strobes. The channel's clock gate is open during reset, so that
 the channel's flops see it, while the enable bit is set, while the channel is
-active, and for 64 cycles after a hop that makes it
-inactive, so that the hop's flush reaches the decimator's output and the last
-capture is handed over. A due hop of a channel whose gate has been open for
-fewer than 4 cycles waits, then fires (late if *d* < 0 by then). A capture
-that is waiting when a channel is disabled is still drained.
+active, and for 64 cycles after the edge that registers the decision of a hop
+that makes it inactive, so that the hop's flush reaches the decimator's output
+and the last capture is handed over. A due hop of a channel whose gate has
+passed fewer than 4 clock edges (when a ``CONTROL`` write opens the gate, the
+first is the second edge after ``CONTROL`` takes the new value) waits, then
+fires (late if *d* < 0 by then). A capture that is waiting when a channel is
+disabled is still drained.
 
 Context parser and hop table
 ----------------------------
