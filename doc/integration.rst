@@ -260,9 +260,11 @@ Reset           Domain      Minimum length       Release
 ==============  ==========  ===================  ==============================
 
 Both resets are active low and asserted asynchronously, and both clocks must
-run while either is low. The chip may release them at any time, since each is
-synchronized inside the block, and the path from each pin to its synchronizer
-is bounded to 6.8 ns. While the core is in reset ``ctx_ready`` and
+run while either is low. Either clock may stop while its reset is high and no
+register access is in flight, and the block's state holds until it runs again.
+The chip may release the resets at any time, since each is synchronized
+inside the block, and the path from each pin to its synchronizer is bounded to
+6.8 ns. While the core is in reset ``ctx_ready`` and
 ``pkt_valid`` are low and ``reg_ack`` does not rise. What a reset of one
 domain alone does to an access in flight is given in the *Yapok-FHT
 interface*, section *Resets*.
