@@ -651,7 +651,10 @@ the same way (T-6 to T-21), whose rows are covered at the commit of release
      - The released levels keep release 1.4's netlists and routed DEFs byte
        for byte, and the grade's RTL change sits under its own define.
      - ``make released-check`` in ``make signoff`` (signoff-15);
-       ``make released-check-fault``
+       ``make released-check-fault``. Release 1.6 mends the RTL of every
+       level and builds the ECO revision and A1 again on its new A0, so the
+       check passes at release 1.5's commit (e8f2539) and is no longer part
+       of the sign-off.
    * - T-2
      - The SRAM read margins at 160 MHz were quoted without the flop's
        setup: the FIFO read keeps 0.16 ns before the clock advance, so a

@@ -100,8 +100,8 @@ Word     Content
 The parser accepts the packet only if all of these hold: the header's fixed
 bits are as shown, bits 31:8 of word 2 are 0, the Stream ID equals
 ``CTX_STREAM_ID`` of a channel (the lowest such channel is taken), 1 ≤ *N* ≤
-the channel's free slots, *S* = 3 + 4\ *N*, and ``ctx_last`` comes with the beat that holds word *S* − 1 and not
-before. As *S* is odd, the low half of the last beat is not used. A packet
+the channel's free slots, *S* = 3 + 4\ *N*, and ``ctx_last`` comes with the
+beat that holds word *S* − 1 and not before. As *S* is odd, the low half of the last beat is not used. A packet
 that fails is dropped whole and counted in ``CTX_DROP_COUNT``. A packet that
 runs past word *S* − 1 is discarded up to its ``ctx_last``. An accepted packet
 counts in ``CTX_ACCEPT_COUNT``. Its entries are appended to the channel's list
@@ -175,7 +175,10 @@ Resets
   ``reg_req``. The port takes a new request only after it has sampled
   ``reg_req`` low, which it also does during the reset, so a master that holds
   ``reg_req`` low through the reset can start an access in the first cycle
-  after it. A request that is high at any ``reg_clk`` edge while ``reg_rst_n``
+  after it. The port also waits until the core has finished an aborted
+  access that it had already started, such as a ``DEBUG_ADDR`` write whose
+  row read is still waiting, so that access completes before the next one is
+  executed. A request that is high at any ``reg_clk`` edge while ``reg_rst_n``
   is low is never acknowledged, however long it is held after the reset; the
   master must drop it and raise it again. Core state is never changed by
   ``reg_rst_n``.
@@ -214,6 +217,10 @@ Order of requests on one resource
 * A ``GAIN_HIGH``, ``MIN_POWER`` or ``DETECT_CONTROL`` write between a hop and
   its estimate: the estimate takes each register's value whole, old or new,
   and which one is free.
+* A ``FE_LATENCY`` write while a gain change is on its way to the ADC: the
+  detectors place each change by the value in force when its hop changed
+  ``fe_gain_step``, or one pair after the change ahead of it if that is
+  later, so changes never overtake each other.
 
 With two channels these hold as well:
 

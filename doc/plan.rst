@@ -1488,16 +1488,17 @@ own, which the testbench would then expect.
 Released levels
 ~~~~~~~~~~~~~~~
 
-A0, the ECO revision, A1 and the derivative keep release 1.4's synthesized
-netlists, layout netlists and routed DEFs byte for byte, so that A1's spares,
-the ECO's count of changed instances and the delivered masks stay valid. Any
-RTL change for the grade's timing is made under ``YAPOK_GRADE_FAST`` in the
-one RTL, and is tested and proved like the rest. The constraints read the
-grade from ``SPEED_GRADE`` and give the other levels their own values
-unchanged. ``make released-check`` compares the four levels with release
-1.4's checksums (``runs/release-1.4.sha256``) and runs in ``make signoff``,
-and ``make released-check-fault`` shows that a base built with the grade's
-define fails it.
+In release 1.5 A0, the ECO revision, A1 and the derivative kept release
+1.4's synthesized netlists, layout netlists and routed DEFs byte for byte,
+so that A1's spares, the ECO's count of changed instances and the delivered
+masks stayed valid (``make released-check`` against
+``runs/release-1.4.sha256``, which passes at release 1.5's commit). Release
+1.6 mends faults in the RTL that every level shares, so every level is laid
+out again, A1 is built again as a metal-only change on the new A0, and the
+ECO round runs again on that A0. An RTL change for the grade's timing alone
+is still made under ``YAPOK_GRADE_FAST`` in the one RTL, and is tested and
+proved like the rest. The constraints read the grade from ``SPEED_GRADE``
+and give the other levels their own values.
 
 Budgets at 160 MHz
 ~~~~~~~~~~~~~~~~~~
@@ -1596,18 +1597,20 @@ Floorplan
 
 The grade routed at 54.0% of the base's core (fast-2), over the band of 52.5
 to 53.5%, since synthesis at 6.25 ns and the repair at 160 MHz add about
-11,300 um² of standard cells. Its outline is therefore derived again like the
-base's, from that routed area at 53% and 1.6:1: (574,686 + 384,691) um² /
-0.53 = 1,810,145 um², rounded up to 3,551 sites by 281 rows, a core of
-1,704.48 x 1,062.18 um and, with the base's ring margins, a die of 1,744.80 x
-1,099.98 um (1,919,245 um²). For a routed utilization of 52.5 to 53.5%
-the standard cells must then take 565,803 to 583,908 um².
+11,300 um² of standard cells. Its outline is therefore derived like the
+base's, from its routed area at 53% and 1.6:1. With release 1.6's RTL it
+routed at 53.53% on the first such outline (run fix-1), so the outline was
+derived again from that area: (584,373 + 384,691) um² / 0.53 = 1,828,423
+um², rounded up to 3,561 sites by 283 rows, a core of 1,709.28 x 1,069.74 um
+and, with the base's ring margins, a die of 1,749.60 x 1,107.54 um
+(1,937,752 um²). For a routed utilization of 52.5 to 53.5% the standard
+cells must then take 575,264 to 593,549 um².
 
 Every pin keeps the base's edge and order. The ring margins are the base's,
 so each pin keeps its place from the die's south and west edges, and the
 packet pins above the hop table keep theirs from the north edge, beside the
 FIFO's high half. ``make handoff`` compares the grade's LEF with the base's
-pin plan by edge and order. The footprint is 19.7 um wider and 7.6 um taller
+pin plan by edge and order. The footprint is 24.5 um wider and 15.1 um taller
 than the base's, so the chip reserves the grade's outline where it may take
 either grade. The grid is laid by the same script over the new outline, and
 its feed points are taken from its own straps. The Metal5 straps over the
