@@ -230,8 +230,10 @@ gate-proof:
 # Two-channel mutants of release 1.4 behind the load gates, property proofs
 # Mutant 6 is proved equal where the estimate reads it, and a shadow that keeps
 # its value must fail. Mutants 96 and 103 are applied to patched copies, which
-# must fail the edge gate rule and the starved rule. Each of these runs must end
-# in a failed assertion (exit status 2), since an error would also fail.
+# must fail the edge gate rule and the starved rule. The starved rule must also
+# fail, at one and two channels, on a copy that first compares the dwell end at
+# the second pair after the hop. Each of these runs must end in a failed
+# assertion (exit status 2), since an error would also fail.
 SBY_FAILED := [ $$? -ne 2 ]
 MUTANT_FAULTS := tests/faults
 MINIMUM_BUILD ?= build/minimum_proof
@@ -259,6 +261,12 @@ starved-proof:
 	cp -r rtl tb $(STARVED_BUILD)_m103/
 	patch -s -d $(STARVED_BUILD)_m103 -p1 < $(MUTANT_FAULTS)/m103_hop_scheduler.patch
 	$(call expect,mutant 103 against the starved rule,fail,(cd $(STARVED_BUILD)_m103 && sby -f tb/hop_scheduler_starved.sby bmc_two; $(SBY_FAILED)))
+	rm -rf $(STARVED_BUILD)_second_pair
+	mkdir -p $(STARVED_BUILD)_second_pair
+	cp -r rtl tb $(STARVED_BUILD)_second_pair/
+	patch -s -d $(STARVED_BUILD)_second_pair -p1 < $(MUTANT_FAULTS)/starved_second_pair.patch
+	$(call expect,dwell end from the second pair at one channel,fail,(cd $(STARVED_BUILD)_second_pair && sby -f tb/hop_scheduler_starved.sby bmc_one; $(SBY_FAILED)))
+	$(call expect,dwell end from the second pair at two channels,fail,(cd $(STARVED_BUILD)_second_pair && sby -f tb/hop_scheduler_starved.sby bmc_two; $(SBY_FAILED)))
 
 # Reset sequence of the 160 MHz grade
 # At the grade's period of 6.25 ns the testbench's reg_clk of 25 ns is exactly

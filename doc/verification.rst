@@ -374,6 +374,26 @@ it, and the bench fails from an all-ones start), and at two channels its
 equal function rests on the reasoning above, since the equivalence check did
 not finish.
 
+The starved rule of ``make starved-proof`` starts at the hop pair
+(*Yapok-FHT design plan*, section Dwell length). The check takes the dwell's
+end from the entry that fires and compares it with the epoch of the hop pair,
+of the next pair and of every later pair, while both trims stay free on every
+pair. A register or detector trim can then move the epoch back on the pair
+right after a late hop, or on the pair after a dwell's first end. A dwell that
+has ended at one of its first three pairs must count in the cycle after the
+third. The proof runs on ``hop_scheduler`` alone at one and two channels
+(abc pdr, under 10 s each, and about 5 minutes for the covers). Its covers
+reach a late hop whose ended dwell counts although ``EPOCH_TRIM``
+0x8000_0000, or a detector trim, lands on the next pair, and a dwell that
+ends on the pair after its hop with a trim back on the pair after that.
+``tests/faults/starved_second_pair.patch`` puts back the scheduler that first
+compared the dwell end at the second pair after the hop, and the bounded runs
+on it fail at step 21 at one and two channels, as the proof itself does.
+The check takes the head registers to hold the fired entry in the cycle of
+the hop strobe, and it makes no claim for the rest of a dwell in which the
+next entry loses its eligibility without a hop. The proof's free publications
+can overfill a list and do that, but the parser publishes only into free slots.
+
 Release 1.3 adds ``REVISION``, the latency clamp and the new cases, and the
 draw at commit 7ed2cc2 (``signoff run ... --only mutants``, each level in its
 own folder) left the survivors below. Every one is a mutant of an earlier
