@@ -302,9 +302,8 @@ class Block:
         fired = [self.decide(e, p, ch) for ch in self.channels]
         if any(fired):
             self.update_gain(e, p)
-        for ch, hop in zip(self.channels, fired):
-            if hop is None:
-                self.check_dwell_end(e, p, ch)
+        for ch in self.channels:
+            self.check_dwell_end(e, p, ch)
 
         self.mix_pair(e, p)
         if p % 8 == 7:
