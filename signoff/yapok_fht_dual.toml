@@ -35,7 +35,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_reg_port.request_level", "u_core.u_reg_port.acknowledge_level"]
+from = ["u_core.u_reg_port.request_level", "u_core.u_reg_port.acknowledge_level", "u_core.u_reg_port.executing"]
 reason = "request and acknowledge levels of the register port handshake and the core's executing flag, each through a two-flop synchronizer"
 
 [[crossing]]
