@@ -998,3 +998,63 @@ tree.
      - 0 (router and KLayout)
      - as signoff-15
      - ``signoff-15.rst``
+   * - fix-1 (first form)
+     - 6ae3062
+     - route, base, derivative and grade on release 1.5's outlines
+     - +0.610, +0.546, +0.368
+     - 0.000
+     - +0.075, n/r, +0.066 (fast)
+     - 1, 1, 3
+     - 0
+     - 564,616 (53.43%), 1,006,179 (53.65%), 584,373 (53.53%)
+     - ``fix-1.rst``
+   * - fix-1 (second form)
+     - 776cb35
+     - route, the same three
+     - +0.547, +0.632, +0.459
+     - 0.000
+     - n/r
+     - n/r
+     - 0
+     - 569,827 (53.72%), 1,019,052 (54.11%), 580,641 (53.32%)
+     - ``fix-1.rst``
+   * - fix-1 (test_mode at the edge)
+     - e7cc0e4
+     - route, base and derivative
+     - +0.697, +0.566
+     - 0.000
+     - +0.069, +0.068 (fast)
+     - 1, 1
+     - 0
+     - 563,812 (53.38%), 985,622 (52.91%)
+     - ``fix-1.rst``
+   * - fix-1 (grade's outline)
+     - e22f869
+     - route, grade on its new outline
+     - +0.400
+     - 0.000
+     - +0.054 (fast)
+     - 2
+     - 0
+     - 585,739 (53.07%)
+     - ``fix-1.rst``
+   * - fix-1 (queue's mend)
+     - cc6b846
+     - route, base, derivative and grade
+     - +0.638, +0.683, +0.401
+     - 0.000
+     - +0.066, +0.069, +0.073 (fast)
+     - 100, 1, 1
+     - 0
+     - 565,093 (53.45%), 990,875 (53.10%), 582,529 (52.90%)
+     - ``fix-1.rst``
+   * - signoff-16
+     - 12fe4d2 (the derivative's sign-off again at c9c1597)
+     - sign-off of A0, the ECO revision, A1, the derivative and the grade: PASS, OPEN (frozen), PASS, PASS, OPEN (resets run)
+     - +0.691, +0.416, +0.691, +0.751, +0.465
+     - 0.000
+     - +0.014, +0.014, +0.015 (shift, fast), +0.064, +0.069 (fast)
+     - as fix-1
+     - 0 (router and KLayout)
+     - 565,278 (53.46%), the same, the same, 991,114 (53.11%), 582,715 (52.91%)
+     - ``signoff-16.rst``

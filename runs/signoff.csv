@@ -34,19 +34,19 @@ yapok_fht_a1,wire_length_um,1.87876e+06
 yapok_fht_dual,bench_cycles_per_sample,8
 yapok_fht_dual,bench_hop_latency_cycles,2
 yapok_fht_dual,bench_offset_error_samples,4
-yapok_fht_dual,cell_area_um2,984227
+yapok_fht_dual,cell_area_um2,991114
 yapok_fht_dual,core_area_um2,2.77695e+06
 yapok_fht_dual,die_area_um2,2.91131e+06
-yapok_fht_dual,excepted_endpoints,1578
+yapok_fht_dual,excepted_endpoints,1582
 yapok_fht_dual,exceptions,14
-yapok_fht_dual,hold_slack_ns,0.066474
+yapok_fht_dual,hold_slack_ns,0.064392
 yapok_fht_dual,max_delays_ns,6.8
 yapok_fht_dual,period_ns,7.14286
-yapok_fht_dual,power_mw,72.6578
-yapok_fht_dual,setup_slack_ns,0.521772
-yapok_fht_dual,synth_cells,53481
-yapok_fht_dual,timed_endpoints,40374
-yapok_fht_dual,wire_length_um,2.99155e+06
+yapok_fht_dual,power_mw,73.5101
+yapok_fht_dual,setup_slack_ns,0.751413
+yapok_fht_dual,synth_cells,53631
+yapok_fht_dual,timed_endpoints,40786
+yapok_fht_dual,wire_length_um,3.07764e+06
 yapok_fht_eco,bench_cycles_per_sample,8
 yapok_fht_eco,bench_hop_latency_cycles,2
 yapok_fht_eco,bench_offset_error_samples,4
