@@ -378,6 +378,47 @@ which the sign-off command cannot run on a layout that equals its start;
 the project's checksum comparison and SRAM and grid check stand in for it
 (run record *signoff-7*).
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 mends three faults of the RTL that every cell shares, so every
+cell is laid out again: A0 and the derivative on their outlines, A1 as the
+same metal change on the new A0, the ECO revision on the new A0, and the
+160 MHz grade on an outline of its own that is a little larger than release
+1.5's. Register map, ``REVISION`` codes, pins and their order are unchanged.
+
+* Register port: after ``reg_rst_n`` the port takes the next request only
+  once the core has finished an aborted access that it had started, such as
+  a ``DEBUG_ADDR`` write whose row read was still waiting. In release 1.5
+  the next access could run first, and a ``DEBUG_DATA_*`` read after the
+  reset could return a mix of two rows. An access in the first cycle after
+  the reset may now wait for that row read (*Yapok-FHT interface*, section
+  Resets).
+* Gain request: each estimate takes ``GAIN_HIGH`` once, with ``MIN_POWER``.
+  A write during an estimate could give a request that neither value gives.
+  Each gain change on its way to the ADC keeps the ``FE_LATENCY`` of its
+  hop, and none waits behind a later one, so a write of ``FE_LATENCY`` no
+  longer shifts or holds a change already made (section Order of requests on
+  one resource).
+* ``STARVED_COUNT`` counts a late hop whose dwell had ended also when a trim
+  moves the epoch back on the pair after the hop.
+* The grade's die is 1,749.60 x 1,107.54 um (release 1.5: 1,744.80 x
+  1,099.98 um), with the same ring margins and every pin on the same edge in
+  the same order, so its east-edge pins stand 4.80 um further east, and its
+  north-edge pins and the packet pins above the hop table 7.56 um higher,
+  than in release 1.5.
+* Size, timing and power at the workload (sign-off run *signoff-16*): the
+  base and A1 33,808 placed cells with the spares, 53.46% utilization, setup
+  +0.691 ns at the slow corner, hold +0.064 ns in the functional mode and
+  +0.014 ns in the shift mode at the fast corner, 39.6 mW; the ECO revision
+  +0.416 ns at 145.6 MHz and 41.2 mW; the derivative 60,579 cells, 53.11%,
+  +0.751 ns, +0.064 ns and 73.5 mW. The clock reaches the base's registers at
+  1.80 ns on average at the slow corner, and the timing models carry it.
+* The interface now states the register port's and the table's behaviour in
+  the cases that it left open, among them that a debug read of the hop table
+  has no bound on its wait while context packets keep coming, since the
+  parser's row writes go first (section Order of requests on one resource).
+
 Changes in release 1.5
 ----------------------
 
@@ -566,19 +607,19 @@ activity (run signoff-12; release 1.1: 102.9 mW).
 ``yapok_fht_fast`` is the released block's design with stepping A1's
 function, laid out for ``core_clk`` at 160 MHz (6.25 ns). Everything in the
 sections above holds for it except what follows, and the figures are those of
-run signoff-15.
+run signoff-16.
 
-* The die is 1,744.80 x 1,099.98 um (1,919,245 um²), with the same ring
+* The die is 1,749.60 x 1,107.54 um (1,937,752 um²), with the same ring
   margins as the released block (20.16 um at the west and east edges, 18.90 um
-  at the north and south edges), so the core is 1,704.48 x 1,062.18 um. The
-  routed layout holds 34,755 standard cells (574,379 um²) at 52.97%
+  at the north and south edges), so the core is 1,709.28 x 1,069.74 um. The
+  routed layout holds 35,444 standard cells (582,715 um²) at 52.91%
   utilization.
 * The pins are the released block's, in the same order on the same edges.
   Each keeps its place from the die's south and west edges, and the 35 packet
   pins above the hop table (``pkt_data[63:32]``, ``pkt_valid``,
   ``pkt_last``, ``pkt_ready``) keep theirs from the north edge, so they stand
-  7.56 um higher than in the released block, and every north-edge pin stands
-  7.56 um higher with the edge. ``yapok_fht_fast.pins`` gives every pin.
+  15.12 um higher than in the released block, and every north-edge pin stands
+  15.12 um higher with the edge. ``yapok_fht_fast.pins`` gives every pin.
 * The pre-trigger banks start 50 um further east than in the released block.
   The hop table keeps its 120 um from the east edge. Grid, straps and pitch
   are the released block's, laid over the larger outline, with 88 VDD and
@@ -599,11 +640,11 @@ run signoff-15.
   ``reg_clk`` stays at 25 ns and scan shift at 40 ns.
 * The timing models have the same three corners (``slow_1p08V_125C``,
   ``typ_1p20V_25C`` and ``fast_1p32V_m40C``). The clock reaches the
-  registers at 1.94 ns on average at the slow corner (0.82 ns at the fast
-  one), against 1.83 ns in the released block.
-* At 160 MHz it has +0.503 ns of setup and +0.060 ns of hold slack and draws
-  46.2 mW at the workload's activity, against a goal of 48.0 mW (the released
-  block's 42.0 mW scaled by the clock). Static IR drop is 0.12%.
+  registers at 1.95 ns on average at the slow corner (0.83 ns at the fast
+  one), against 1.80 ns in the released block.
+* At 160 MHz it has +0.465 ns of setup and +0.069 ns of hold slack and draws
+  46.5 mW at the workload's activity, against a goal of 48.0 mW (the released
+  block's 42.0 mW scaled by the clock). Static IR drop is 0.13%.
 * It is not signed off. Its sign-off is OPEN and its release run fails,
   both on the testbench's ``resets`` run, which cannot end when ``reg_clk`` is
   exactly four ``core_clk`` periods (*Yapok-FHT verification*, section Faster

@@ -333,6 +333,35 @@ Mutants
 -------
 
 The sign-off mutant check runs every bench run on each mutant that it draws.
+Release 1.6's draws (signoff-16, on commit 12fe4d2) moved with the lines of
+the mended units, and every survivor but one is a mutant of an earlier draw
+on the same line:
+
+==========  =====================  =====================================================
+Level       Caught                 Survivors and what covers them
+==========  =====================  =====================================================
+A0          main 27 of 30,         4 (``make counters-bench``), 15 (``make
+            control 18 of 20       reset-rule-proof``), 25 (``make mutant-proofs``);
+                                   control 102 (``freq_loaded_q``, ``make
+                                   loaded-proof``) and 114 (the gate count without
+                                   reset, release 1.5's 113, ``make gate-proof``)
+A1          main 27 of 30,         as A0; control 92 (``hop_lane``, below) and 102
+            control 18 of 20
+two         main 28 of 30,         4 (a bank's ``A_REN`` stuck at 1, set aside by kind
+channels    control 16 of 20       in earlier draws) and 6 (``make minimum-proof``);
+                                   control 97 (release 1.4's 96, ``make
+                                   edge-gate-proof``), 100 (below), 101 (the 4-cycle
+                                   gate wait dropped, release 1.5's 97, ``make
+                                   gate-proof``) and 112 (``hop_lane``, as A1's 92)
+==========  =====================  =====================================================
+
+The new survivor is the derivative's control mutant 100: the gain tracker
+shifts its queue when the head is not taken instead of when it is. The
+tracker only tells the detectors where a gain change takes effect, and no
+bench run shows the difference. ``make gain-tracker-bench`` checks both lanes in every cycle
+and fails on it in its 20th cycle; we applied the change by hand to a copy of
+``gain_tracker.sv`` and ran the bench on it.
+
 Release 1.4's draws (signoff-14, on commit 364197e) reached the new gate
 logic: at one channel mutants 24 and 31 (the detector's reference and edge
 enables) and 97 (the scheduler's list enable) were caught by ``hop_lanes``,
