@@ -1058,3 +1058,13 @@ tree.
      - 0 (router and KLayout)
      - 565,278 (53.46%), the same, the same, 991,114 (53.11%), 582,715 (52.91%)
      - ``signoff-16.rst``
+   * - release-7
+     - 9b8127b (the derivative at 2b37deb)
+     - release runs of A0, A1, the derivative and the grade on signoff-16's layouts: PASS (30, 32, 30 passed); the grade FAIL (26 passed; the resets run, coverage, mutants, gate-level resets)
+     - +0.691, +0.691, +0.751, +0.465
+     - 0.000
+     - +0.014, +0.015 (shift, fast), +0.064, +0.069 (fast)
+     - as signoff-16
+     - 0 (router and KLayout)
+     - as signoff-16
+     - ``signoff-16.rst``

@@ -104,13 +104,13 @@ release-7: the release runs
 
 ``signoff run ... --release`` ran on signoff-16's layouts in the same
 checkouts, after the figures were recorded (commit 9b8127b; the derivative's
-at RELEASE_DUAL_COMMIT):
+at 2b37deb):
 
 .. code-block:: text
 
    SIGNOFF PASS yapok_fht: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS yapok_fht_a1: 32 passed; not applicable: rebuilt, levels
-   RELEASE_DUAL_LINE
+   SIGNOFF PASS yapok_fht_dual: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL yapok_fht_fast (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
 
 The grade fails on the four items of its ``resets`` run, which its sign-off
