@@ -46,7 +46,7 @@ signoff-revisions: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=6_final CHECK_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k eco-frozen eco-changes || status=1; \
 	$(MAKE) --no-print-directory -k load-gate-proof load-gate-fault || status=1; \
-	$(MAKE) --no-print-directory -k aborted-proof request-proof gain-tracker-bench || status=1; \
+	$(MAKE) --no-print-directory -k aborted-proof request-proof gain-tracker-bench debug-read-proof || status=1; \
 	exit $$status
 
 # Stepping A1, with the metal-only check's own test and the own checks on its
@@ -440,6 +440,23 @@ aborted-proof:
 	cp -r rtl tb $(ABORTED_BUILD)_fault/
 	patch -s -d $(ABORTED_BUILD)_fault -p1 < $(ABORTED_FAULT)
 	$(call expect,a port that takes a request while the core executes one,fail,(cd $(ABORTED_BUILD)_fault && sby -f tb/reg_port_aborted.sby prove; $(SBY_FAILED)))
+
+# Wait of a hop table debug read against its bound at one and two channels, a
+# property proof. The covers must reach the bound, and the copy whose refused
+# read does not hold the context stream back must fail it.
+DEBUG_READ_BUILD ?= build/debug_read_proof
+DEBUG_READ_FAULT := $(MUTANT_FAULTS)/debug_read_not_held.patch
+
+.PHONY: debug-read-proof
+
+debug-read-proof:
+	sby -f -j 4 tb/debug_read_bound.sby prove_one prove_two cover_one cover_two --prefix $(DEBUG_READ_BUILD)
+	rm -rf $(DEBUG_READ_BUILD)_fault
+	mkdir -p $(DEBUG_READ_BUILD)_fault
+	cp -r rtl tb $(DEBUG_READ_BUILD)_fault/
+	patch -s -d $(DEBUG_READ_BUILD)_fault -p1 < $(DEBUG_READ_FAULT)
+	$(call expect,a refused debug read that leaves ctx_ready as it was at one channel,fail,(cd $(DEBUG_READ_BUILD)_fault && sby -f tb/debug_read_bound.sby bmc_one; $(SBY_FAILED)))
+	$(call expect,a refused debug read that leaves ctx_ready as it was at two channels,fail,(cd $(DEBUG_READ_BUILD)_fault && sby -f tb/debug_read_bound.sby bmc_two; $(SBY_FAILED)))
 
 # Load gates
 # Each unit with load gates is synthesized alone and proved equal to its RTL

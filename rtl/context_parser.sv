@@ -33,6 +33,7 @@ module context_parser #(
   output logic [7:0]                table_write_row,
   output logic [63:0]               table_write_data,
   input  logic                      table_write_grant,
+  input  logic                      debug_waiting,
 
   output logic                      accept_count_pulse,
   output logic                      drop_count_pulse
@@ -236,7 +237,8 @@ module context_parser #(
   end
 
   // Ready is a register, so one more beat can arrive after it falls. It falls
-  // when the rows buffered after this edge and that beat could fill the buffer.
+  // when the rows buffered after this edge and that beat could fill the buffer,
+  // and while a debug read of the table is refused.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_write_q <= '0;
@@ -247,7 +249,7 @@ module context_parser #(
       buffer_write_q <= buffer_write_q + 2'(push);
       buffer_read_q <= buffer_read_q + 2'(pop);
       buffer_count_q <= buffer_count_next;
-      ready_q <= (buffer_count_next + 3'(ready_q)) < 3'd4;
+      ready_q <= ((buffer_count_next + 3'(ready_q)) < 3'd4) & ~debug_waiting;
     end
   end
 

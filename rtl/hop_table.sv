@@ -17,7 +17,8 @@ module hop_table (
   // register debug read, data in read_data one cycle after the grant
   input  logic        debug_read,
   input  logic [7:0]  debug_row,
-  output logic        debug_grant
+  output logic        debug_grant,
+  output logic        debug_waiting
 );
 
   logic       memory_enable;
@@ -28,6 +29,10 @@ module hop_table (
   // fixed priority
   assign parser_grant = parser_write & ~schedule_read;
   assign debug_grant = debug_read & ~schedule_read & ~parser_write;
+
+  // A refused debug read holds the context stream back, so that the parser's
+  // rows drain and the read gets a cycle between scheduler reads.
+  assign debug_waiting = debug_read & ~debug_grant;
 
   assign memory_write = parser_grant;
   assign memory_read = schedule_read | debug_grant;

@@ -67,6 +67,7 @@ module yapok_fht #(
   logic                      debug_read;
   logic [7:0]                debug_row;
   logic                      debug_grant;
+  logic                      debug_waiting;
 
   // hops
   logic [CHANNELS-1:0]       hop_fire;
@@ -228,6 +229,7 @@ module yapok_fht #(
     .table_write_row    (table_write_row),
     .table_write_data   (table_write_data),
     .table_write_grant  (table_write_grant),
+    .debug_waiting      (debug_waiting),
     .accept_count_pulse (ctx_accept_count_pulse),
     .drop_count_pulse   (ctx_drop_count_pulse)
   );
@@ -244,7 +246,8 @@ module yapok_fht #(
     .parser_grant  (table_write_grant),
     .debug_read    (debug_read),
     .debug_row     (debug_row),
-    .debug_grant   (debug_grant)
+    .debug_grant   (debug_grant),
+    .debug_waiting (debug_waiting)
   );
 
   // Channels and their pre-trigger banks
