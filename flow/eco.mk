@@ -21,7 +21,7 @@ include tools/eco.mk
 ECO_MAKE = $(ORFS_MAKE) FLOW_VARIANT=eco WORK_HOME=$(abspath $(ECO_FLOW_BUILD))
 ECO_ENV = CORE_PERIOD=$(ECO_PERIOD) ECO_SDC=$(abspath constraints/func.sdc) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)"
+	ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" ECO_SIZING="$(ECO_SIZING)"
 
 # One script under the flow's settings, with its log kept: $(call eco_run,SCRIPT,LOG)
 eco_run = $(ECO_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) > /dev/null 2>&1 \

@@ -10,6 +10,9 @@ file mkdir $record
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+# Sizing settings of the round, in place of those that the base's database keeps
+eval $::env(ECO_SIZING)
+
 # Wire values for the repair's estimates, as the flow sets them
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)

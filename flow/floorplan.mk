@@ -26,6 +26,7 @@ export MAKE_TRACKS = $(FLOW_SETTINGS)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SETTINGS)revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)scan_swap.tcl
+include $(PROJECT_ROOT)/tools/sizing.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)macros.tcl
 
 # The macro script sets its own keep-outs, and the stock halo would ring

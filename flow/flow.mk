@@ -106,7 +106,7 @@ $(FLOW_RESULTS)/$(1).odb: $(FLOW_STAMPS)/$(1).sum
 	$$(ORFS_MAKE) do-$(1)
 endef
 
-FLOORPLAN_SETTINGS := flow/floorplan.mk
+FLOORPLAN_SETTINGS := flow/floorplan.mk tools/sizing.mk tools/sizing.tcl
 PLACE_SETTINGS := flow/place.mk
 
 $(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc,$(FLOORPLAN_SETTINGS) flow/tracks.tcl flow/fastroute.tcl flow/revision_ties.tcl flow/scan_swap.tcl))

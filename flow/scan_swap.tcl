@@ -50,3 +50,6 @@ foreach flop $flops {
 }
 
 puts "scan: [llength $flops] flops swapped for their scan twins"
+
+# Sizing settings for the later steps
+source $::env(SIZING_TCL)
