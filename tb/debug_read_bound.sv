@@ -1,11 +1,13 @@
 // Context parser, hop table and hop scheduler from a reset, with free streams,
 // settings and table words, and a debug read that is held until its grant
 // The read is started only while none waits, as reg_file does. WAIT_LIMIT is
-// the most cycles in which a read may be refused.
+// the most cycles in which a read may be refused, and the cover reaches a
+// grant after WAIT_COVER refusals.
 module debug_read_bound #(
   parameter int CHANNELS   = 2,
   parameter int LIST_SIZE  = 64,
-  parameter int WAIT_LIMIT = 16
+  parameter int WAIT_LIMIT = 16,
+  parameter int WAIT_COVER = WAIT_LIMIT
 ) (
   input logic                       clk,
   input logic                       rst_n,
@@ -192,7 +194,7 @@ module debug_read_bound #(
 
   always @(posedge clk) begin
     if (rst_n) begin
-      cover (debug_grant && refused_q == 8'(WAIT_LIMIT));
+      cover (debug_grant && refused_q == 8'(WAIT_COVER));
     end
   end
 
