@@ -27,7 +27,10 @@ of release 1.3, and for P-1 to P-6 at the commit of release 1.4. The plan of the
 160 MHz grade (section *Faster speed grade*) came with five faults found
 before it was written down (T-1 to T-5), and its section had one review in
 the same way (T-6 to T-21), whose rows are covered at the commit of release
-1.5.
+1.5. Release 1.7's change to the hop table's debug read, which holds
+``ctx_ready`` low while a read is refused, had one review in the same way,
+given the requirements, the plan, the interface and the RTL (H-1 to H-4),
+whose rows are covered at the commit of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -798,3 +801,40 @@ the same way (T-6 to T-21), whose rows are covered at the commit of release
        a core reset asserted within a setup time of a ``reg_clk`` edge may
        let that edge complete the acknowledge, with undefined data.
      - reading; listed as a weakness
+   * - H-1
+     - A ``DEBUG_ADDR`` write that the core executes during a long packet,
+       with a row written every cycle and no hop, publication or reset within
+       24 cycles, is refused for 3 cycles while the parser's rows drain, and
+       ``ctx_ready`` is low for 3 cycles with a beat waiting. The locked testbench's ready check allows that
+       only around hops, publications and resets, so it would fail such a
+       case.
+     - moderate
+     - Kept: the interface gives the new low cycles and their number. None
+       of the locked cases places a ``DEBUG_ADDR`` write among context beats,
+       so no top-level run checks these cycles; their number per write is
+       bounded by the proof. Listed as a weakness.
+     - ``make debug-read-proof``; listed as a weakness
+   * - H-2
+     - "``ctx_ready`` is high whenever no debug read waits" is false in the
+       cycle of the grant, because ready is a register and follows a refusal
+       one cycle later.
+     - minor
+     - The interface says that ready is high when no debug read was refused
+       in the cycle before, and that it is low from the cycle after the first
+       refusal through the cycle of the grant.
+     - reading
+   * - H-3
+     - The figure of 9 core cycles (15) more for a ``DEBUG_ADDR`` write holds
+       where the core completes the access, not at ``reg_ack``, whose
+       ``reg_clk`` sampling can make the difference 3 ``reg_clk`` cycles (5).
+     - minor
+     - The interface gives both figures.
+     - reading
+   * - H-4
+     - The bounds were written down before the two-channel proof had ended,
+       and release 1.6's integration notes still said that the wait had no
+       bound.
+     - minor
+     - The documents give the bounds with the proof's result, and the notes
+       of release 1.6 no longer say so.
+     - ``make debug-read-proof`` (signoff-17)

@@ -49,7 +49,10 @@ What a round may change
 A round may resize, buffer and move standard cells, and nothing else. The kit
 has one Vt, so there is no Vt swap. Pin swaps, gate cloning, rebuilt logic
 and buffer removal are turned off in the repair, so every change is a size, a
-new buffer or a new place.
+new buffer or a new place. The base gives setup slack beyond its repairs'
+margins back for area and power, and its database keeps that setting. A
+round turns it off first, so that its repair changes only the cells on the
+paths that it mends.
 
 =====================================  =====================================
 Changed by a round                     Held by a round

@@ -378,6 +378,37 @@ which the sign-off command cannot run on a layout that equals its start;
 the project's checksum comparison and SRAM and grid check stand in for it
 (run record *signoff-7*).
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 mends the register port's hang on a ``DEBUG_ADDR`` write under a
+steady context stream, a fault of the RTL that every cell shares, so every
+cell is laid out again, on release 1.6's outlines: A0, A1 as the same metal
+change on the new A0, the ECO revision on the new A0, the derivative and the
+160 MHz grade. Register map, ``REVISION`` codes, pins and their order are
+unchanged.
+
+* Hop table: a debug read that the table refuses now holds ``ctx_ready`` low
+  until it is granted, so its wait has a bound under any traffic. In release
+  1.6 a stream that kept the scheduler's reads and the parser's rows coming
+  in every cycle kept the read, and the register port with it, waiting for
+  as long as the stream lasted. Upstream
+  logic must therefore expect ``ctx_ready`` to fall for a few cycles after a
+  ``DEBUG_ADDR`` write, also away from hops and publications (*Yapok-FHT
+  interface*, sections Streams and Order of requests on one resource).
+* Layout: the layout's repairs now give slack beyond their 0.35 ns aim back
+  for area and power, which brought the base back into the utilization band
+  and the grade under its power goal after the mend moved their placement.
+* Size, timing and power at the workload (sign-off run *signoff-18*): the
+  base and A1 33,738 placed cells with the spares, 53.35% utilization, setup
+  +0.567 ns at the slow corner, hold +0.064 ns in the functional mode and
+  +0.043 ns in the shift mode at the fast corner, 39.3 mW; the ECO revision
+  +0.292 ns at 145.6 MHz and 40.9 mW; the derivative 60,430 cells, 52.84%,
+  +0.482 ns, +0.048 ns and 72.3 mW; the grade 34,675 cells, 52.69%, +0.447
+  ns, +0.064 ns and 46.5 mW at 160 MHz. The clock reaches the base's
+  registers at 1.92 ns on average at the slow corner (release 1.6: 1.80 ns),
+  and the timing models carry it.
+
 Changes in release 1.6
 ----------------------
 
@@ -415,9 +446,7 @@ same metal change on the new A0, the ECO revision on the new A0, and the
   +0.751 ns, +0.064 ns and 73.5 mW. The clock reaches the base's registers at
   1.80 ns on average at the slow corner, and the timing models carry it.
 * The interface now states the register port's and the table's behaviour in
-  the cases that it left open, among them that a debug read of the hop table
-  has no bound on its wait while context packets keep coming, since the
-  parser's row writes go first (section Order of requests on one resource).
+  the cases that it left open (section Order of requests on one resource).
 
 Changes in release 1.5
 ----------------------
@@ -607,7 +636,7 @@ activity (run signoff-12; release 1.1: 102.9 mW).
 ``yapok_fht_fast`` is the released block's design with stepping A1's
 function, laid out for ``core_clk`` at 160 MHz (6.25 ns). Everything in the
 sections above holds for it except what follows, and the figures are those of
-run signoff-16.
+run signoff-18.
 
 * The die is 1,749.60 x 1,107.54 um (1,937,752 um²), with the same ring
   margins as the released block (20.16 um at the west and east edges, 18.90 um
@@ -640,11 +669,11 @@ run signoff-16.
   ``reg_clk`` stays at 25 ns and scan shift at 40 ns.
 * The timing models have the same three corners (``slow_1p08V_125C``,
   ``typ_1p20V_25C`` and ``fast_1p32V_m40C``). The clock reaches the
-  registers at 1.95 ns on average at the slow corner (0.83 ns at the fast
-  one), against 1.80 ns in the released block.
-* At 160 MHz it has +0.465 ns of setup and +0.069 ns of hold slack and draws
+  registers at 1.85 ns on average at the slow corner (0.78 ns at the fast
+  one), against 1.92 ns in the released block.
+* At 160 MHz it has +0.447 ns of setup and +0.064 ns of hold slack and draws
   46.5 mW at the workload's activity, against a goal of 48.0 mW (the released
-  block's 42.0 mW scaled by the clock). Static IR drop is 0.13%.
+  block's 42.0 mW scaled by the clock). Static IR drop is 0.15%.
 * It is not signed off. Its sign-off is OPEN and its release run fails,
   both on the testbench's ``resets`` run, which cannot end when ``reg_clk`` is
   exactly four ``core_clk`` periods (*Yapok-FHT verification*, section Faster

@@ -70,13 +70,18 @@ Both streams move one 64-bit beat per cycle while valid and ready are both
 high. A beat carries two 32-bit VITA 49 words, the first in bits 63:32. Data
 and ``last`` must stay stable while valid is high and ready is low. While the
 core is in reset ``ctx_ready`` and ``pkt_valid`` are low. ``ctx_ready`` is high
-whenever the parser can take a beat. It falls only when the table rows waiting
-to be written, with one beat that may already be on its way, could fill the
-parser's buffer of four rows. The scheduler's table reads, which hold up the
+whenever the parser can take a beat and no debug read of the hop table was
+refused in the cycle before. It falls when the table rows waiting to be
+written, with one beat that may already be on its way, could fill the
+parser's buffer of four rows. It also falls in the cycle after each cycle in
+which a debug read is refused a table cycle, which happens in a bounded
+number of cycles for each ``DEBUG_ADDR`` write (section Order of requests on
+one resource). The scheduler's table reads, which hold up the
 parser's writes, come only around hops and publications, so with a beat
 waiting ``ctx_ready`` is low only from 2 cycles before a hop strobe of any
 channel to 24 cycles after it, within 24 cycles after the edge that accepts a
-packet's ``ctx_last``, and within 24 cycles after the core reset ends.
+packet's ``ctx_last``, within 24 cycles after the core reset ends, and in the
+cycles after a ``DEBUG_ADDR`` write given above.
 
 Context packets
 ~~~~~~~~~~~~~~~
@@ -189,16 +194,16 @@ Order of requests on one resource
 ---------------------------------
 
 * Hop table: one access per cycle, in the order scheduler read, parser write,
-  register debug read. A debug read goes ahead only in a cycle in which the
-  scheduler does not read and the parser has no row waiting, so its wait has
-  no bound while context packets keep coming. For example, with a context beat
-  offered in every cycle, a hop every 8 pairs and packets of 8 beats that each
-  stage 6 rows (accepted or dropped), the table is busy in every cycle for as
-  long as such packets come, with one channel or two. The ``DEBUG_ADDR`` write
-  is acknowledged only after its row is read, so the register port waits as
-  long. Once no beat is accepted, the read goes ahead within 7 cycles (14 with
-  two channels) of the later of the cycle in which the core executes the write
-  and the cycle that accepted the last beat.
+  register debug read. A refused debug read holds ``ctx_ready`` low from the
+  cycle after its first refusal through the cycle of its grant, so the
+  parser's rows drain and the read takes the first cycle after them that the
+  scheduler leaves free. It is refused in at most 7 consecutive cycles (12
+  with two channels), so it is granted within 8 cycles (13) of the cycle in
+  which the core executes the ``DEBUG_ADDR`` write, whatever the traffic. The write completes only once
+  its row is read, so the core completes it at most 10 cycles (15) later than
+  it would complete another write. Through the register port's synchronizers
+  that makes ``reg_ack`` at most 3 ``reg_clk`` cycles (5) later than for
+  another write.
 * A context packet for a channel that is in mid-hop: publication only appends
   entries, so the hop that is firing and the entry already prefetched are
   never changed. The new entries follow in list order.

@@ -516,7 +516,15 @@ header checks up to its ``ctx_last``.
 
 Table accesses are granted one per cycle, in the order scheduler read, parser
 write, register debug read. The parser holds up to four rows, so a scheduler
-read does not stall the stream.
+read does not stall the stream. A debug read that is refused holds
+``ctx_ready`` low until it is granted, because under a steady stream the
+scheduler's reads and the parser's rows could otherwise take every cycle. The
+parser's buffer then drains, and the read takes the next cycle that the
+scheduler leaves free. With two channels the worst case is four scheduler
+reads, four buffered rows and four more reads of the next loads. With one
+channel the worst case found is two reads and four rows. The bounds that
+``make debug-read-proof`` proves are given in the *Yapok-FHT interface*,
+section Order of requests on one resource.
 
 Pre-trigger capture and framing
 -------------------------------
@@ -627,6 +635,8 @@ pair in the input register.
   reads no published row earlier.
 * ``hop_table``: a scheduler read in cycle *c* returns its row in cycle *c* + 1.
   A parser write or debug read is done in the cycle in which it is granted.
+  ``debug_waiting`` is high in each cycle in which a debug read is refused,
+  and the parser's ready is low in the cycle after it.
 * ``hop_scheduler`` to ``reg_file``: ``next_loaded`` is 1 exactly while both
   rows of the channel's next entry are held in the scheduler. A row read in
   cycle *c* is captured at the end of cycle *c* + 2, so the bit rises in cycle
@@ -893,7 +903,10 @@ and 0.75 ns at 145.6 MHz before clock skew. The macros also need 0.50 to
 0.7 ns ahead of the flops around it, which adds that much to the read margin
 and covers most of the hold. The address side has over 4 ns of setup slack to
 pay for it. Every other register-to-register path is closed at 140 MHz with at
-least 0.3 ns of setup slack, so that the 4% ECO touches few cells.
+least 0.3 ns of setup slack, so that the 4% ECO touches few cells. The
+layout's setup repairs aim at 0.35 ns, and the slack that cells have beyond
+that is given back for area and power. The ECO rounds give none back, so
+they change only what they repair.
 
 Clock tree
 ----------
@@ -1492,10 +1505,10 @@ In release 1.5 A0, the ECO revision, A1 and the derivative kept release
 1.4's synthesized netlists, layout netlists and routed DEFs byte for byte,
 so that A1's spares, the ECO's count of changed instances and the delivered
 masks stayed valid (``make released-check`` against
-``runs/release-1.4.sha256``, which passes at release 1.5's commit). Release
-1.6 mends faults in the RTL that every level shares, so every level is laid
-out again, A1 is built again as a metal-only change on the new A0, and the
-ECO round runs again on that A0. An RTL change for the grade's timing alone
+``runs/release-1.4.sha256``, which passes at release 1.5's commit). Releases
+1.6 and 1.7 mend faults in the RTL that every level shares, so every level is
+laid out again, A1 is built again as a metal-only change on the new A0, and
+the ECO round runs again on that A0. An RTL change for the grade's timing alone
 is still made under ``YAPOK_GRADE_FAST`` in the one RTL, and is tested and
 proved like the rest. The constraints read the grade from ``SPEED_GRADE``
 and give the other levels their own values.

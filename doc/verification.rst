@@ -333,6 +333,14 @@ Mutants
 -------
 
 The sign-off mutant check runs every bench run on each mutant that it draws.
+Release 1.7's draws (signoff-18, on commit d8a1dcb) catch as many as release
+1.6's, and their survivors are release 1.6's at A0 and at two channels, with
+the covers below. A1's survivors are A0's: the check proved its control
+mutant 92 equivalent this time, and 114 survived, as in A0. Two mutants of
+the hop table's read enable (main 26 and control 104) were set aside by the
+check, as it sets aside main 18, the FIFO's read enable held high, in the
+same draw.
+
 Release 1.6's draws (signoff-16, on commit 12fe4d2) moved with the lines of
 the mended units, and every survivor but one is a mutant of an earlier draw
 on the same line:
@@ -718,6 +726,58 @@ release 1.5, which took the next request while the core still executed an
 aborted one, and on that copy the proof fails. It also fails on release 1.5's
 RTL itself. The engine does not always stop on the same claim, and runs on
 the old port have ended on each of the three, between steps 103 and 122.
+
+Debug read of the hop table
+---------------------------
+
+A debug read waits for a table cycle that neither the scheduler nor the
+parser takes, and a refused read holds ``ctx_ready`` low until it is granted.
+``make debug-read-proof`` checks the bound of that wait on the parser, the
+table and the scheduler together (``tb/debug_read_bound.sv``), at one and at
+two channels. They start from a reset, and the streams, the settings, the
+trims and the resets after the first cycle are free. The macro's read word is
+free in every cycle (``tb/hop_table_macro_free.sv``), so the scheduler may
+load any entry. As in the register file, the debug read is held until its
+grant and a new one starts only while none waits. In the proofs each
+channel's due flag is cut free too, so a hop may come at any pair that the
+scheduler's other rules allow. That only adds behaviour, and it takes the
+48-bit epoch counters out of the proof, which at two channels had not ended
+after 30 minutes with them. The covers run on the design as it is.
+
+The worst case at two channels is a read that starts as both channels' loads
+start, while the parser holds two rows and two more beats are on their way.
+The four scheduler reads come first, then the four rows, and then the four
+reads of the next loads, which start 8 cycles after the first. At one channel
+the worst case found is two reads and four rows, 6 refusals.
+
+These are the results of ``make debug-read-proof`` in a clean checkout of
+commit 72f6362 (run record *signoff-18*), beside the sign-off runs:
+
+=========  ============  ===========  ==========================
+Channels   Proved bound  Cover        Time (pdr, cover)
+=========  ============  ===========  ==========================
+1          7 refusals    6, step 26   3 s, 29 s
+2          12 refusals   12, step 36  7 min 11 s, 5 min 46 s
+=========  ============  ===========  ==========================
+
+At one channel the bound of 6 is not proved. With the cut, pdr ran on it for
+an hour and was stopped without an answer (29 minutes on the design without
+the cut), and a k-induction run of depth 24 failed on states of the parser's
+buffer and the scheduler's reads that no run from reset reaches. Bounded runs
+of that claim found no counterexample up to step 47 on the design and up to
+step 62 with the cut. The interface therefore gives 7.
+
+``tests/faults/debug_read_not_held.patch`` puts back the parser of release
+1.6, whose ready did not follow a refused read, and bounded runs of that copy
+(``bmc_one``, ``bmc_two``) must end in a failed assertion. They do, at steps
+14 and 19, on a packet whose rows come one a cycle and keep the parser's
+buffer from emptying.
+
+The locked testbench checks that ``ctx_ready`` is low with a beat waiting
+only around hops, publications and the end of a core reset. A refused debug
+read now holds it low away from those too, and none of the locked cases
+places a ``DEBUG_ADDR`` write among context beats, so no top-level run checks
+those cycles. Their number for each write is the proof's bound.
 
 Two-carrier derivative
 ----------------------
