@@ -1068,3 +1068,24 @@ tree.
      - 0 (router and KLayout)
      - as signoff-16
      - ``signoff-16.rst``
+   * - signoff-17
+     - 6c904cc
+     - sign-off of A0, A1, the derivative and the grade on the debug read's mend: PASS, PASS, PASS, FAIL (power 48.04 mW over 48.0); the base's utilization 53.51%, over the band
+     - +0.590, +0.590, +0.612, +0.522
+     - 0.000
+     - +0.062, +0.062, +0.029, +0.082
+     - n/r
+     - 0 (router and KLayout)
+     - 566,051 (53.51%), the same, 987,538 (52.98%), 590,014 (53.31%)
+     - ``signoff-17.rst``
+   * - signoff-18
+     - d8a1dcb
+     - sign-off of A0, the ECO revision, A1, the derivative and the grade: PASS, OPEN (frozen), PASS, PASS, OPEN (resets run)
+     - +0.567, +0.292, +0.567, +0.482, +0.447
+     - 0.000
+     - +0.043, +0.043, +0.043 (shift, fast), +0.048, +0.064 (fast)
+     - 6, 6, 6, 3, 5
+     - 0 (router and KLayout)
+     - 563,297 (53.35%), the same, the same, 983,806 (52.84%), 578,824 (52.69%)
+     - ``signoff-18.rst``
+
