@@ -1088,4 +1088,14 @@ tree.
      - 0 (router and KLayout)
      - 563,297 (53.35%), the same, the same, 983,806 (52.84%), 578,824 (52.69%)
      - ``signoff-18.rst``
+   * - release-8
+     - 957b7d1
+     - release runs of A0, A1, the derivative and the grade on signoff-18's layouts: PASS (30, 32, 30 passed); the grade FAIL (26 passed; the resets run, coverage, mutants, gate-level resets)
+     - +0.567, +0.567, +0.482, +0.447
+     - 0.000
+     - +0.043, +0.043 (shift, fast), +0.048, +0.064 (fast)
+     - as signoff-18
+     - 0 (router and KLayout)
+     - as signoff-18
+     - ``signoff-18.rst``
 

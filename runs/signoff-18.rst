@@ -93,5 +93,30 @@ section Debug read of the hop table), in a clean checkout of its own:
    a refused debug read that leaves ctx_ready as it was at one channel: failed assertion at step 14
    a refused debug read that leaves ctx_ready as it was at two channels: failed assertion at step 19
 
-Not run in this record: the sweep, whose model did not change (its figures
-are sweep-2's).
+The sweep (``make sweep``) ran in the working tree at commit 957b7d1, on the
+model that has not changed since sweep-2, and gave sweep-2's figures: 2 of
+10,000 edges more than 8 samples off (worst 12), and at 15 dB CNR 9 of 2,000
+(worst 18), so it fails as before (``signoff/pending``, design review F-2).
+
+release-8: the release runs
+---------------------------
+
+``signoff run ... --release`` ran on signoff-18's layouts in the same
+checkouts, at commit 957b7d1, which holds the merged figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS yapok_fht: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS yapok_fht_a1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS yapok_fht_dual: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL yapok_fht_fast (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+
+The grade fails on the four items of its ``resets`` run, which its sign-off
+listed as open, since the release bars accept no open item. The ECO
+revision has no release run while its frozen check is open. The hand-off
+views of all five layouts were then written in the same checkouts (``make
+handoff-base``, ``handoff-eco``, ``handoff-a1``, ``handoff-dual`` and
+``handoff-fast``), and ``runs/handoff-1.7.txt`` lists their checksums. Each
+LEF of ``yapok_fht`` matches release 1.0's pin table, and the grade's keeps
+its order.
+
