@@ -919,8 +919,10 @@ Three checks of the bench were added for the derivative's mutants and run at
 both channel counts: ``reg_rdata`` must hold the value that it had when
 ``reg_ack`` rose while ``reg_ack`` and ``reg_req`` stay high, a read held
 across a core reset must keep its data, and ``ctx_ready`` may be low with a
-beat waiting only in the windows that the interface document gives. The
-released block's run logs are unchanged by them.
+beat waiting only around hops, publications and the end of a core reset,
+the windows that the interface document gave before release 1.7 (section
+Debug read of the hop table, above, for the cycles after a refused debug
+read). The released block's run logs are unchanged by them.
 
 Mutants at two channels
 ~~~~~~~~~~~~~~~~~~~~~~~
